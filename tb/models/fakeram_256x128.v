@@ -1,0 +1,28 @@
+// behavioural model of the kit SRAM macro, used by every simulation of the project.
+// a write overwrites the word (the kit's own model ORs it into the old contents), and the
+// read port drives X in any cycle without an access, so a stale read is caught as unknown.
+module fakeram_256x128 (
+  output reg [127:0] rd_out,
+  input [7:0] addr_in,
+  input we_in,
+  input [127:0] wd_in,
+  input clk,
+  input ce_in
+);
+
+  reg [127:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+        rd_out <= {128{1'bx}};
+      end else begin
+        rd_out <= mem[addr_in];
+      end
+    end else begin
+      rd_out <= {128{1'bx}};
+    end
+  end
+
+endmodule
