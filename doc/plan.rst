@@ -1,0 +1,752 @@
+Plan
+====
+
+Lizardfish-CTR merges the sixteen exchange feeds of the market-data appliance into one record
+stream ordered by exchange timestamp. Each venue sends its records on two lines, A and B, and the
+block keeps the first copy of each sequence number. A venue's records are reordered in a 256-slot
+window held in one SRAM, gaps are filled from a recovery port, and a gap that stays open for a
+programmed wait is released with a gap marker. A tournament tree of two-entry nodes merges the
+sixteen venues onto one 128-bit output at one record a cycle. A record that arrives after the
+merged stream has passed its key leaves on a 64-bit late stream. The core clock is 1.0 GHz in
+ASAP7. What is seen at the ports and registers, and every ordering rule, is given in the
+interface specification.
+
+Levels and instances
+--------------------
+
+The block is built from two levels. The partition ``ctr_partition`` serves four venues, each with
+one ``fakeram_256x128`` SRAM, and holds tree levels 1 and 2. It is hardened once and placed four
+times. The top level ``ctr_top`` holds the four partition instances and the hub, which holds tree
+levels 3 and 4, the time base, recovery steering, the late-stream merge, the event counters and
+the register ring master.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - index p
+     - venues
+   * - ``u_partition_nw``
+     - R0
+     - 0
+     - 0 to 3
+   * - ``u_partition_ne``
+     - MY
+     - 1
+     - 4 to 7
+   * - ``u_partition_sw``
+     - MX
+     - 2
+     - 8 to 11
+   * - ``u_partition_se``
+     - R180
+     - 3
+     - 12 to 15
+
+The partition is estimated at 25,000 cells and the top at 14,000, so the block holds about
+114,000 cells and 16 SRAMs. The partition parameter ``VENUES`` (3 to 4, default 4) is the one
+sizing parameter, and the top never overrides it. The partition carries no identity strap. The
+hub adds the partition index to every venue tag and the ring addresses stops by position, so the
+four copies are one netlist in every context.
+
+Records, keys and entries
+-------------------------
+
+The record layout and the merge key ``{timestamp, venue[3:0]}`` are given in the interface
+specification. Inside the tree every entry carries a two-bit kind: 0 watermark, 1 record, 2 gap
+marker. A watermark carries its time in record bits 127:80, with the other bits zero.
+
+A record or a gap marker is transferred exactly once, and a node pops its child only for one of
+these. A watermark is a promise that its subtree will offer no lower key. It is copied and never
+popped, and a newer entry arriving behind it overwrites it.
+
+Venue leaf
+----------
+
+Each venue has one leaf ``ctr_venue_leaf``, a short pipeline in front of its SRAM.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - stage
+     - work
+   * - F1
+     - feed input registers of lines A and B (valid, last, 64-bit data)
+   * - assembly
+     - per line, the first beat is held and the second completes a 128-bit record into the
+       line's one-record holding register
+   * - F2
+     - one record a cycle from the A, B and recovery holding registers, in that priority: window
+       classification against the head, valid bitmap and release-mark lookup, and in the same
+       cycle the slot claim or the head advance, then the gap timer's release step
+   * - F3
+     - SRAM write of the claimed record at slot ``seq[7:0]``, or bypass into the head queue when
+       the record is the head and nothing is pending
+   * - head
+     - three-entry head queue, read ahead from the SRAM while entries plus reads in flight are
+       below three, offered to tree level 1
+
+The valid bitmap (256 bits), the release marks (256 bits) and the release tag of each slot (bit 8
+of the released number, 256 bits) are held in flip-flops, so duplicate checks never use the SRAM
+port. Because F2 claims the slot and moves the head in the cycle that it classifies a record, the
+next record in F2 already sees the claim, and two copies of one number are resolved to one
+delivery at any skew between the lines (design review, R1). The release step is decided after the
+claim of the same cycle, so a claim of the head slot cancels the release (R2).
+
+The SRAM has one port and serves one access a cycle, writes ahead of the head read. Read data is
+used only in the cycle after the read, and a slot whose write is still in F3 is forwarded, never
+read. Each line completes at most one record every two cycles, so the two lines together offer at
+most one record a cycle, which F2 takes. One holding register per line is therefore enough to keep
+the feed lossless, and recovered records wait behind the feed through their credits.
+
+The head queue has three entries because the SRAM returns data one cycle after the read. With
+two entries a venue that holds the next keys would feed only two records every three cycles
+(R5). With three, one read is always in flight and the queue keeps one record a cycle.
+
+The gap timer, the beyond-window rule, the release marks and the late stream behave as the
+interface specification states. The watermark is ``min(now - BOUND, smallest pending
+timestamp)``, saturated at zero and never below the venue's floor. The smallest pending timestamp
+is a running minimum of the records claimed since the window was last empty, which may be lower
+than the true minimum without harm. While a gap is open the leaf offers its floor unchanged. Each
+leaf has a one-record late register. The partition serves the four late registers round robin
+onto ``lat_*``, two beats a record. With ``VENUES`` at 3 the absent leaf offers a constant
+watermark at the top key.
+
+Merge tree
+----------
+
+Every node ``ctr_tree_node`` has a two-entry output queue built as a shift queue, so its head is
+a plain flip-flop. In one cycle a node compares the heads of its two children, selects the lower
+key, pops the winner's child if the winner is a record or marker, and writes its own queue. A
+node accepts an entry when its registered count is below two or when its tail is a watermark,
+which the new entry overwrites. The decision uses the node's own registers only, so no ready
+signal chains between levels. A node that holds one entry and is popped by its parent accepts a
+new one in the same cycle, so one entry a cycle still flows. After reset each node holds a
+watermark of time zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - node
+     - children
+     - key width
+   * - 1
+     - two per partition
+     - leaves 0 and 1, leaves 2 and 3
+     - 50 bits
+   * - 2
+     - one per partition
+     - the two level-1 nodes
+     - 50 bits
+   * - 3
+     - one per side of the spine
+     - nw and sw (west), ne and se (east)
+     - 52 bits
+   * - 4 (root)
+     - one, on the spine axis
+     - west and east level-3 nodes
+     - 52 bits
+
+The node loop (a 52-bit compare, the select and the pop into the child's queue) must close in one
+cycle at the slow corner with at most 25% of the level's cells in SLVT. It is the deepest logic in
+the block. Entries of one venue always travel one path of FIFO queues, so per-venue order is kept
+without a sequence compare.
+
+Partition-to-hub crossing
+-------------------------
+
+Every partition port is registered inside the partition, and its hub end is registered in the
+hub, with no register between. The winner bus ``win_*`` carries 133 bits: valid, kind, local
+venue and the record. Records and gap markers need a credit. A watermark needs none and is sent
+in every cycle in which no record is sent. When the level-2 head is a record without a credit, the
+partition sends a watermark at that record's key. In the hub a watermark updates the partition's
+watermark register, and the level-3 child head is the input queue's head when the queue holds an
+entry and that register otherwise. Records and watermarks share one ordered path, so the register
+never runs ahead of a queued record.
+
+.. list-table:: Credit loop of ``win_*``
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - event
+   * - n
+     - the partition's winner register sends an entry and spends a credit
+   * - n+1
+     - the hub input queue captures the entry
+   * - n+2
+     - level 3 pops it at the earliest, and the hub's credit register pulses ``win_credit``
+   * - n+3
+     - the partition's credit input register captures the pulse
+   * - n+4
+     - the returned credit sends the next entry
+
+A credit is away for four cycles, so four credits let one partition send one entry a cycle. The
+partition never has more entries in the hub than it holds credits, so a four-entry input queue
+cannot overflow, and four is also the fewest entries that sustain one entry a cycle.
+
+The recovery and late channels use the same loop with 64-bit beats. The hub holds four recovery
+credits for each partition, enough for one beat a cycle. The late channel has two credits
+because its rate is low. Two beats every four cycles is one record every four cycles per
+partition. The four partitions can then offer two beats a cycle against the one that ``late_*``
+carries, so a burst of late records is limited by ``late_*`` and by the one-record late register
+of each venue (design review, S3).
+
+Hub
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - work
+   * - input queues
+     - four, one per partition, four entries each, written straight from ``win_*``, plus the
+       watermark registers
+   * - tree levels 3 and 4
+     - one level-3 node on each side of the spine and the root at block center, all with 4-bit
+       venues
+   * - output
+     - ``out_*`` driven from the root's head register, popped by ``out_ready``
+   * - time base
+     - 48-bit ns counter, set through the ring, broadcast through one register for each
+       partition, so all four see the same time two cycles after the hub
+   * - recovery steering
+     - ``recovery_*`` captured at the spine's south end and steered by ``recovery_venue[3:2]`` to
+       the partition's ``rcv_*`` channel
+   * - late merge
+     - a two-beat buffer for each partition, merged round robin by whole records onto ``late_*``
+   * - counters
+     - 64 event counters of 12 bits (16 venues, four kinds) fed by the partitions' ``event_*``
+       pulses
+   * - ring master
+     - ring stop on ``ring_clk``, one handshake crossing into ``clk``, and the ``clk`` ring
+       through the hub stop and the partitions in the order nw, ne, sw, se
+   * - resets
+     - one synchronizer for each clock domain, bypassed in ``test_mode``, and the reset pipeline
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 1.0 ns in ``func``, 10 ns in ``shift``
+     - the whole core, both levels
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - the ring master's ring side in the hub
+
+Setup and hold are timed at SS, 0.63 V and 100 C with 5% OCV on cells and nets, and hold is
+also timed at FF. Setup uncertainty is 30 ps and hold uncertainty 8 ps. The SRAM has only a
+typical view, so its cells are derated by 10%, and every figure on an SRAM path is an estimate.
+
+There are two modes. In ``func`` the scan controls are held low. In ``shift`` both clocks run at 10
+ns with ``scan_enable`` and ``test_mode`` high. The only clock-domain crossing is the ring master's
+four-phase handshake. The request and acknowledge levels and the core-ready flag pass through
+two-flop synchronizers (``ctr_sync``), and the request packet is held stable until it is
+acknowledged. The crossing is bounded by a maximum delay without clock latency and has no hold
+check.
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``ctr_sram_256x128``,
+``ctr_clock_gate`` and ``ctr_sync``. The clock gate is ``ICGx1_ASAP7_75t_R``. It serves wide
+registers that load seldom: holding registers, head-queue entries, hub input queues and counters.
+The local reset forces every gate's enable, so synchronous resets reach gated registers (R7), and
+``scan_enable`` drives the gate's test enable. Valid bits and counts are never gated.
+
+Both resets assert asynchronously at their synchronizer and are released through it. Every
+register behind a synchronizer resets synchronously, so every functional flop can take a scan
+flop (the kit has no scan flop with an asynchronous reset). The partition sees ``rst_n`` as a
+synchronous input from a hub register. Edge 1 is the first rising edge of ``clk`` after
+``rst_n`` is released.
+
+.. list-table:: Release of ``rst_n``
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - stage
+     - high after edge
+     - stages
+   * - hub reset synchronizer
+     - 2
+     - two
+   * - hub register driving each partition's ``rst_n``
+     - 3
+     - one
+   * - partition reset pipeline (local reset of the leaves)
+     - 7
+     - four
+   * - hub local reset, after the synchronizer
+     - 7
+     - five
+
+The leaves' F1 registers therefore take the feed beat sampled at edge 8 and ignore the one at
+edge 7, and the hub keeps ``recovery_ready``, ``out_valid`` and ``late_valid`` low until edge 8
+at the earliest. The hub's five stages match the partition's one plus four, so both levels leave
+reset together.
+
+The interface specification sets the minimum reset lengths, 64 ``clk`` cycles for ``rst_n`` and
+four ``ring_clk`` cycles for ``ring_rst_n``. On assertion the deepest registers (the leaves) see
+the reset five edges after the synchronizer and take it at the sixth. The core-ready flag then
+reaches the ring side through its synchronizer within three ``ring_clk`` cycles (30 ``clk``
+cycles), where the ring master turns a request in flight into an error response. That is 36
+cycles, which leaves 28 of the 64 as margin. On the ring side every register takes the reset at
+the first ``ring_clk`` edge, and the ``clk`` side sees the request fall within two ``clk``
+cycles, so four ``ring_clk`` cycles leave margin too.
+
+Latency budget
+--------------
+
+The specification's bound is 13 cycles from a record's last feed beat to the output port, with no
+gap or earlier record pending in its venue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register that takes the record
+     - edge
+   * - F1 samples the last feed beat at the partition port
+     - 0
+   * - holding register, F2, and F3 with the bypass into the head queue
+     - 1 to 3
+   * - tree levels 1 and 2
+     - 4, 5
+   * - partition winner register, hub input queue
+     - 6, 7
+   * - level 3, root (its head register drives ``out_*``)
+     - 8, 9
+
+With nothing pending the record is on ``out_*`` in cycle 9, four cycles inside the bound. A
+record that cannot take the bypass goes through the SRAM. The write in F3 at edge 3
+is followed by the read at edge 4 and the head queue at edge 5, which adds two cycles and gives
+11, two inside the bound. The bench counts up to the edge at which the consumer takes the record
+with ``out_ready`` high, one edge later, so its figure reads 10 on the bypass path and 12 through
+the SRAM. The bound holds for a record whose key is already at or below every
+other venue's offer when its last beat arrives. Any other record waits for the other venues'
+watermarks by design, and the idle-latency run builds that case (R6).
+
+Flop and scan budget
+--------------------
+
+The scan limit is eight chains in the partition and four at the top, none over 1,500 flops. The
+figures below are estimates, to be recounted at the first synthesis.
+
+.. list-table:: Partition
+   :header-rows: 1
+   :widths: 70 30
+
+   * - unit
+     - flops
+   * - valid bitmaps, release marks and release tags, 4 x 768
+     - 3,072
+   * - rest of the four leaves (line, holding and pipeline registers, head queues, late
+       registers, head, floor, timer)
+     - about 4,000 to 5,500
+   * - levels 1 and 2, winner register, recovery intake, late path, ring stop, time and events
+     - about 1,000 to 1,500
+   * - total
+     - about 8,000 to 10,000
+
+Eight chains of 1,500 hold 12,000 flops, so the partition's chains are 1,000 to 1,250 long with
+2,000 flops of headroom.
+
+.. list-table:: Top
+   :header-rows: 1
+   :widths: 70 30
+
+   * - unit
+     - flops
+   * - input queues, 4 x 4 entries x 133 bits
+     - 2,128
+   * - watermark registers
+     - about 200
+   * - level 3 and root, 3 nodes x 2 entries x 134 bits
+     - 804
+   * - time base, staging and broadcast registers
+     - about 290
+   * - recovery capture and channel registers
+     - about 340
+   * - late buffers, 4 x 2 beats x 67 bits, and the output register
+     - about 610
+   * - event capture, ring stop and master, credits, reset pipeline
+     - about 360
+   * - hub outside the counters
+     - about 4,700
+   * - event counters, 64 x 12 bits
+     - 768
+   * - top total
+     - about 5,500
+
+The top is held within 5,600 scan flops, four chains of 1,400, which keeps 100 flops of each
+chain under the limit for the recount. With 4,700 flops outside the counters, 900 are left for 64
+counters, so at most 14 bits each. The counters are 12 bits, which leaves about 130 flops of
+margin.
+
+Floorplan
+---------
+
+Grid
+~~~~
+
+Block sizes are multiples of 8.64 um. The site is 0.054 x 0.270 um, and the routing pitches of
+the kit's technology LEF are 0.036 um (M1 to M3), 0.048 um (M4, M5), 0.064 um (M6, M7) and
+0.080 um (M8, M9). Their least common multiple is 2^6 x 3^3 x 5 nm, which is 8.64 um, so an edge
+on this grid falls on a site, a row and a track of every layer.
+
+The platform lays tracks a quarter pitch in from the origin (M5 at 12 nm on a 48 nm pitch).
+Mirroring a block that is a whole number of pitches wide moves such a track to three quarters of
+a pitch, half a pitch off the top's tracks. Both levels therefore lay M4 to M7 tracks at
+half-pitch offsets, which map onto themselves under mirroring. Partition pins use M4 to M7 only,
+and partition origins lie on the 0.192 um grid common to those layers, so all four copies land on
+the top's tracks (R11).
+
+Partition
+~~~~~~~~~
+
+The master is the north-west partition in R0. Its bounding box is 155.52 x 146.88 um (18 x 17
+steps of 8.64 um), with a notch of 95.04 x 60.48 um (11 x 7 steps) cut at its south-east corner,
+which faces block center. The notch is 25.2% of the box.
+
+The four SRAMs (16.72 x 84.0 um) stand upright in an 86.4 um band along the north edge, flush
+with the west and east edges, as two facing pairs with the inner two back to back. The band's
+lower edge is the notch's upper edge. The width left between the SRAMs is
+155.52 - 4 x 16.72 = 88.64 um, two channels of 44.32 um. Each channel faces the pins of its pair
+and holds those two venues' feed registers, window logic and head queues. Feed pins are on the
+north edge above each channel, so each venue's data flows straight down its channel. Level-1 nodes
+sit at the south end of each channel, and level 2 and the winner register at the L's inner
+corner.
+
+.. list-table:: Partition area
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - um2
+   * - bounding box, 155.52 x 146.88
+     - 22,842.8
+   * - notch, 95.04 x 60.48
+     - 5,748.0
+   * - L
+     - 17,094.8
+   * - four SRAMs, 4 x 16.72 x 84.0
+     - 5,617.9
+   * - free area of the L
+     - 11,476.8
+   * - cell area at the 52% utilization target
+     - 5,968
+   * - one channel, 44.32 x 86.4
+     - 3,829.2
+   * - cell area of the far channel at its 65% limit
+     - 2,489
+
+The scan flop ``SDFHx1`` is 0.36 um2. At 10,000 flops the flops alone take 3,645 um2, 61% of the
+cell area that the target allows, so the other 15,000 cells must average below 0.155 um2. This is
+the tightest of the partition's estimates.
+
+The east channel is the far channel. It is closed by SRAMs on both sides and by the notch below,
+so its cells cannot spread into the rest of the L. Its two venues and their level-1 node are
+estimated at 2,030 um2, 53% of the channel. Its density is checked at placement against 65%, which
+leaves 23% of growth, beside the 52% over the L (R9). The west channel opens into the L's lower
+leg.
+
+.. list-table:: Partition pins by side (master in R0)
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - edge
+     - pins
+     - layers
+   * - north, above the west channel
+     - ``feed_a_*``, ``feed_b_*`` of venues 0 and 1 (264)
+     - M5
+   * - north, above the east channel
+     - ``feed_a_*``, ``feed_b_*`` of venues 2 and 3 (264)
+     - M5
+   * - notch, east-facing edge
+     - ``clk`` nearest the inner corner, then ``win_*``, ``time_*``, ``rst_n``, ``ring_*``,
+       ``event_*``, scan and test ports (317)
+     - M4, M6
+   * - notch, south-facing edge under the east channel
+     - ``rcv_*``, ``lat_*`` (138)
+     - M5
+   * - west, south, outer east
+     - none
+     -
+
+Top
+~~~
+
+The top places NW and SW on the west of the spine and NE and SE on the east, one master in four
+orientations. The west partitions meet along the block's horizontal center line, as do the east
+ones. The hub fills the four notches around block center, so the four winner flights and the
+four clock flights are equal by symmetry. The four notches and the spine between them give the
+hub 200.45 x 120.96 um, about 24,200 um2. The hub's cells are estimated at about 3,000 um2, so the
+hub is not bound by area. Its size follows from the partition's SRAM band and channels.
+
+Each level-3 node stands between the winner pins of its two partitions, about 60 um from each.
+The root at block center is about 100 um from each level-3 node, so the root's node loop carries
+the longest wires of any node and is checked at the first top placement.
+
+Plain strips along the north and south die edges hold the port buffers. Each strip is 8.64 um
+high. The north strip holds the 1,056 feed buffers of NW and NE, and the south strip those of SW
+and SE and the 453 ports of the spine's south end (``out_*``, ``late_*``, ``recovery_*``,
+``ring_*``, scan, clocks and resets). At 0.073 um2 a buffer (``BUFx2``), neither strip is 5% full.
+The die is 2 x 155.52 + 10.368 = 321.408 um wide and 2 x 146.88 + 2 x 8.64 = 311.04 um high.
+The top's pins are all on the north and south edges. The feeds of NW and NE enter from the north
+edge above their channels, those of SW and SE from the south edge, and every other port is on the
+south edge at the foot of the spine.
+
+The top routes signals on M1 to M7 outside the partitions and on M7 over them. M8 and M9 carry
+power. The partition's abstract carries the L as its outline, with obstructions over the L alone.
+Rows are cut only under the L, and the hub's cells are placed, legalized and routed inside the
+notches. The first top floorplan run must show that the L works as a hardened block, and if a
+tool treats the bounding box as solid, its message is recorded before any workaround.
+
+Spine
+~~~~~
+
+The spine is a plain vertical channel between the west and east partitions. Its south part runs
+86.4 um between the SRAM bands of SW and SE, from the south strip to the notches, where it steps
+out by 95.04 um on each side into the hub. Every net from the south strip to the hub runs in it.
+
+.. list-table:: Nets in the spine
+   :header-rows: 1
+
+   * - group
+     - nets
+   * - ``out_*`` (valid, gap, venue, record, ready)
+     - 135
+   * - ``late_*`` (valid, last, venue, data, ready)
+     - 71
+   * - ``recovery_*`` (valid, last, venue, data, ready)
+     - 71
+   * - ``ring_in_*``, ``ring_out_*``
+     - 98
+   * - ``scan_in``, ``scan_out``, ``scan_enable``, ``test_mode``
+     - 74
+   * - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``
+     - 4
+   * - total
+     - 453
+
+The two clocks are routed at double width and spacing, three tracks each, so the nets take 457
+tracks. The top may use the vertical layers M3, M5 and M7 in the spine, on pitches of 0.036,
+0.048 and 0.064 um.
+
+The spine is sized as a stepped channel in the manner of Optimal Routing of Stepped Channels,
+sections 4 and 5. The parts of the channel that no net may use are entered as fixed wires, like
+the virtual nets that the method puts in a stepped channel's boundary zones, and the density of
+each zone counts them with the real nets. Without them the density understates the tracks
+needed. The fixed wires in the spine are these:
+
+- one track on each side of each layer, next to the partitions' obstruction edge,
+- the top's M5 straps, one VDD and one VSS strap of 0.12 um every 2.16 um, four tracks each,
+- one VDD and one VSS strap of 0.544 um on M7, which joins the M8 mesh to the spine's M6 grid,
+  ten tracks each.
+
+No partition pin faces the spine, since the SRAMs stand flush with the partitions' spine edges.
+The nearest partition pins are the ``rcv_*`` and ``lat_*`` rows of SW and SE, 16.72 um from the
+spine in the step zone. Their keep-outs are fixed wires of that zone, which is more than 200 um
+wide, so the zone between the SRAM bands binds.
+
+.. list-table:: Density between the SRAM bands
+   :header-rows: 1
+
+   * - spine width (um)
+     - M3, M5, M7 tracks
+     - fixed wires
+     - density
+     - use of tracks
+   * - 8.64
+     - 240 + 180 + 135 = 555
+     - 58
+     - 515
+     - 93%
+   * - 10.368
+     - 288 + 216 + 162 = 666
+     - 66
+     - 523
+     - 79%
+   * - 12.0
+     - 333 + 250 + 187 = 770
+     - 74
+     - 531
+     - 69%
+
+The spine is 10.368 um wide. That is six steps of 1.728 um, the least common multiple of the
+vertical pitches, the site width and the 0.192 um origin grid, so the east partitions keep their
+origins on that grid and the hub's rows on both sides share one site grid. At this width a fifth of
+the tracks stays free for the vias and jogs at both ends of the channel and for growth before the
+pins freeze. At 8.64 um the channel would be 93% used, too full to route. The top may also route M7
+over the SRAM bands between the partitions' M7 supply straps. That capacity is left out of the count
+and kept in reserve. The count is redone against the top's power grid script and pin placement.
+
+Power grid
+----------
+
+The partition has M1 and M2 rails, M5 and M6 straps (M5 across each SRAM's M4 supply rails), and
+M7 straps as its supply pins. The top has an M8 and M9 mesh over the die, joined to the
+partitions' M7 pins and to its own M5 and M6 grid in the hub, spine and strips.
+
+The specification allows a static IR drop of 3% on each rail, with 3 mW for each SRAM (12 mW for a
+partition, 48 mW for the block). The drops of the two levels add, so the limit is split as 1.0%
+for the partition and 2.0% for the top. The top takes the larger share because its mesh carries
+the current of all sixteen SRAMs and the hub from the feed points to the partitions' pins. A
+block's own grid on this kit drops about 0.2% (R10). Every IR figure rests on the SRAM's assumed
+power and is an estimate.
+
+Scan
+----
+
+The partition has eight chains and the top four, 36 in all, none over 1,500 flops. Chains are
+stitched by placement after the plain flops are swapped for ``SDFHx1``, which has only an inverted
+output, so a chain may invert its data. A chain that changes clock domain gets a lockup latch
+(``DLLx1``). No chain ends on a synchronizer's first stage. Scan ports are declared in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - level
+     - ports
+   * - ``ctr_partition``
+     - ``scan_enable``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - ``ctr_top``
+     - ``scan_enable``, ``test_mode``, ``scan_in[35:0]``, ``scan_out[35:0]`` (bits 3:0 the top's
+       own chains, then eight for each partition in the order nw, ne, sw, se)
+
+Partition port budgets
+----------------------
+
+One partition constraint set holds in all four contexts. Port budgets count from the mean clock
+arrival at the partition's registers. Each partition port is registered inside the partition and
+at the hub end, so a crossing holds the hub register's clock-to-output, the flight, the partition
+register's setup and 30 ps of uncertainty. At the slow corner the first and third are about 80
+and 20 ps, so about 870 ps of the 1000 ps cycle are left for the flight on both sides. The table
+gives each port group the delay outside the partition as a share of the cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 16 14 14
+
+   * - ports
+     - direction
+     - delay outside (max)
+     - share
+     - min
+   * - ``feed_a_*``, ``feed_b_*``
+     - in
+     - 680 ps
+     - 68%
+     - 10 ps
+   * - ``rst_n``, ``win_credit``, ``rcv_valid``, ``rcv_last``, ``rcv_venue``, ``rcv_data``,
+       ``lat_credit``, ``time_valid``, ``time_now``, ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 520 ps
+     - 52%
+     - 20 ps
+   * - ``win_valid``, ``win_kind``, ``win_venue``, ``win_record``, ``rcv_credit``, ``lat_valid``,
+       ``lat_last``, ``lat_venue``, ``lat_data``, ``ring_out_valid``, ``ring_out_data``,
+       ``event_*``
+     - out
+     - 480 ps
+     - 48%
+     - -10 ps
+   * - ``scan_in``, ``scan_enable``, ``test_mode``
+     - in
+     - half the period
+     - 50%
+     - 10 ps
+   * - ``scan_out``
+     - out
+     - half the period
+     - 50%
+     - -10 ps
+
+Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs carry 5 fF. A feed reaches the die edge
+400 ps after the clock (the specification's budget), so the 680 ps at the partition pin leave
+280 ps for the strip buffer and the flight down to the partition's north edge. The F1 registers
+stand under the feed pins. These are the initial budgets. They are rebudgeted once from flat
+timing, after which the partition constraint set stays unchanged. The rebudgeted figures and each
+instance's worst slack per port group join this table from the first flat timing run, which has
+not been made.
+
+Verification
+------------
+
+Every simulation and the sign-off configuration use the project's own model of the SRAM
+(``tb/models/fakeram_256x128.v``). A write overwrites the slot, and the read data is unknown in
+every cycle after a cycle without a read, so read data is used only in the cycle after a read. The
+kit's model ORs a write into the old contents, which a four-state run would read as unknown keys
+(R15).
+
+The self-checking top-level testbench is written from the interface specification against a
+transaction-level reference model, by an engineer other than the RTL's authors. It checks that
+every record that completes on a feed line is delivered on ``out_*``, delivered on ``late_*``, or
+counted as a duplicate or drop exactly once, that ``out_*`` never goes back in key, that gap
+markers report exactly the numbers never delivered in order, and that no control output is
+unknown after reset.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - covers
+   * - ``workload``
+     - all sixteen venues at one record per 16 cycles with A/B copies at small skews, ``out_ready``
+       high, prints ``FIGURE records_per_kilocycle`` (limit at least 1000) and gives the activity
+       for power
+   * - ``idle_latency``
+     - a record whose key is already at or below every other venue's offer, prints ``FIGURE
+       idle_latency_cycles`` (limit at most 13)
+   * - ``ab_skew``
+     - A/B skew of 0, 1 and 2 beats both ways, one line missing (R1)
+   * - ``gaps``
+     - release after ``GAP_WAIT``, recoveries before, in and after the release cycle, several gaps,
+       repeated recoveries, the late stream (R2, R3)
+   * - ``overflow``
+     - a record beyond the window, a start far from the reset head, a full window (R4)
+   * - ``bursts``
+     - same-timestamp bursts from one venue at full rate, equal timestamps across venues (R5)
+   * - ``backpressure``
+     - random ``out_ready`` and ``late_ready``
+   * - ``ring``
+     - every register, error responses, the time base set late and written backwards, counters
+       with a clear meeting an event (R8)
+   * - ``resets_core``
+     - ``rst_n`` alone in mid-traffic and at its minimum length, a feed beat at edges 7 and 8, a
+       recovery in the first cycle of ``recovery_ready``, ``rst_n`` during a ring transfer
+   * - ``resets_ring``
+     - ``ring_rst_n`` alone in mid-transfer and at its minimum length, both resets together, the
+       assertion swept over each cycle of a ring transfer
+   * - ``review``
+     - the second review's cases S1 to S4
+   * - ``random``
+     - a randomized mix of losses, recoveries, skews, bursts and backpressure
+
+The project's own scripts add a scan shift simulation through every chain, a short four-state
+simulation (Icarus) in which no control output is unknown after reset, flat timing across both
+levels with extracted parasitics, and a check of the placed design against the floorplan and scan
+targets (utilization, channel density, keep-outs, pin sides, macro orientation, chains, routing
+layers).
+
+Two small Murphi models check the protocol, and ``make model`` runs them outside CI with rumur,
+each within five minutes. The first models the venue protocol at a window of four slots
+(lines A and B, recovery, the gap timer, the watermark and the late stream), with an error on any
+message that a state does not expect. It checks order, delivery or report of every number exactly
+once, and freedom from deadlock. The second models the leaf pipeline and one tree node across the
+credit crossing, cycle by cycle, with all its tables and only the stalls and bypasses given here. It
+checks slot ownership, data, order, exactly-once delivery, and that four credits sustain one entry a
+cycle without deadlock. Each counterexample becomes a bench case.
+
+None of these runs has yet been made on the full design, and sign-off has not been run at any
+level.
