@@ -143,7 +143,7 @@ Second review
        gap timer runs, so an in-time retransmission goes late.
      - serious
      - While a gap is open the venue offers its floor unchanged, and markers are keyed at the
-       higher of the floor and the smallest pending timestamp.
+       higher of the floor and the timestamp of the record that ends the gap.
      - bench run ``review``, case b
    * - S3
      - A burst of late records from one line outruns the late channel and is lost without trace.

@@ -135,24 +135,25 @@ the next taken slot and emits one gap marker for them. A record that arrives for
 its release is taken as usual. A record that arrives for a released number goes to the late
 stream.
 
-The release marks are kept for each slot together with bit 8 of the released number. A mark is
-cleared by the first late copy of its number, and is overwritten only when the same slot is
-released again, 256 or more numbers later. A late copy of a number whose mark was overwritten is
-discarded as a duplicate. When a skip releases more than 256 numbers, only the last 256 of them
-are marked.
+The release marks are kept for each slot together with bit 8 of the released number, so a mark
+survives the reuse of its slot by the number 256 above. A mark is cleared by the first late copy
+of its number, when the head passes the number 512 above it, or when the same slot is released
+again. A late copy that finds no mark is discarded as a duplicate. When a skip releases more than
+256 numbers, only the last 256 of them are marked.
 
 Watermarks and the late stream
 ------------------------------
 
 When a venue has no record to offer, it offers a watermark, a promise that it will offer no key
-below it. The watermark time is the lower of ``now - BOUND`` (saturated at zero) and the
-smallest timestamp pending in the window. Until the time base has been written after reset,
+below it. With nothing pending in the venue, the watermark time is ``now - BOUND``, saturated at
+zero, as seen two cycles after the partition receives ``time_now``. While any record of the venue
+is pending, in flight or queued, the watermark stays at the time last offered. Until the time base has been written after reset,
 every venue offers zero, so nothing is released.
 
 Each venue keeps a floor, the highest key that it has offered, and never offers less. While a
 gap is open the venue offers its floor, unchanged, until the gap is filled or released. This
 keeps a retransmission that arrives inside ``GAP_WAIT`` in the merged stream. A gap marker is
-keyed at the higher of the floor and the smallest timestamp pending.
+keyed at the higher of the floor and the timestamp of the record that ends the gap.
 
 A record whose key is below the floor when it reaches the head of its venue leaves on the late
 stream instead of the merged stream, because the merged stream never goes back in time. So does

@@ -106,10 +106,10 @@ two entries a venue that holds the next keys would feed only two records every t
 (R5). With three, one read is always in flight and the queue keeps one record a cycle.
 
 The gap timer, the beyond-window rule, the release marks and the late stream behave as the
-interface specification states. The watermark is ``min(now - BOUND, smallest pending
-timestamp)``, saturated at zero and never below the venue's floor. The smallest pending timestamp
-is a running minimum of the records claimed since the window was last empty, which may be lower
-than the true minimum without harm. While a gap is open the leaf offers its floor unchanged. Each
+interface specification states. With nothing pending the watermark is ``now - BOUND``, saturated at
+zero and never below the venue's floor. While any record of the venue is pending, in flight or
+queued, the leaf holds the watermark at the time last offered. That is lower than the pending
+records' keys, which is safe, and it also holds the floor while a gap is open. Each
 leaf has a one-record late register. The partition serves the four late registers round robin
 onto ``lat_*``, two beats a record. With ``VENUES`` at 3 the absent leaf offers a constant
 watermark at the top key.

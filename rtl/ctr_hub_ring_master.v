@@ -1,0 +1,87 @@
+module ctr_hub_ring_master (
+  input ring_clk,
+  input rst_n,
+
+  input ring_in_valid,
+  input [47:0] ring_in_data,
+  output reg ring_out_valid,
+  output reg [47:0] ring_out_data,
+
+  output reg request,
+  output reg [47:0] request_data,
+  input acknowledge,
+  input [47:0] response_data,
+  input core_in_reset
+);
+
+  localparam OP_ERROR = 3'd7;
+
+  // from clk
+  wire acknowledge_sync;
+  wire core_in_reset_sync;
+
+  ctr_sync u_acknowledge_sync (
+    .clk(ring_clk),
+    .rst_n(rst_n),
+    .data_in(acknowledge),
+    .data_out(acknowledge_sync)
+  );
+
+  ctr_sync u_core_sync (
+    .clk(ring_clk),
+    .rst_n(rst_n),
+    .data_in(core_in_reset),
+    .data_out(core_in_reset_sync)
+  );
+
+  // a request taken after a response waits until the acknowledge has fallen
+  reg pending;
+
+  always @(posedge ring_clk) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+      pending <= 1'b0;
+      ring_out_valid <= 1'b0;
+      ring_out_data <= 48'd0;
+    end else begin
+      ring_out_valid <= 1'b0;
+      if (request) begin
+        if (core_in_reset_sync) begin
+          request <= 1'b0;
+          ring_out_valid <= 1'b1;
+          ring_out_data <= {OP_ERROR, request_data[44:0]};
+        end else if (acknowledge_sync) begin
+          request <= 1'b0;
+          ring_out_valid <= 1'b1;
+          ring_out_data <= response_data;
+        end
+      end else if (pending) begin
+        if (core_in_reset_sync) begin
+          pending <= 1'b0;
+          ring_out_valid <= 1'b1;
+          ring_out_data <= {OP_ERROR, request_data[44:0]};
+        end else if (!acknowledge_sync) begin
+          pending <= 1'b0;
+          request <= 1'b1;
+        end
+      end else if (ring_in_valid) begin
+        if (core_in_reset_sync) begin
+          ring_out_valid <= 1'b1;
+          ring_out_data <= {OP_ERROR, ring_in_data[44:0]};
+        end else if (acknowledge_sync) begin
+          pending <= 1'b1;
+        end else begin
+          request <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // held stable while the request is raised
+  always @(posedge ring_clk) begin
+    if (!request && !pending && ring_in_valid) begin
+      request_data <= ring_in_data;
+    end
+  end
+
+endmodule
