@@ -200,7 +200,8 @@ Register ring
 The ring carries one 48-bit packet at a time on ``ring_clk``. A request is a one-cycle
 ``ring_in_valid`` pulse. The response is a one-cycle ``ring_out_valid`` pulse, at most 16
 ``ring_clk`` cycles later. A request that arrives before the response to the previous one is
-ignored and gets no response.
+ignored and gets no response. A request that arrives after the response is served, once the
+previous handshake has closed.
 
 =======  ======  ===================================================================
 field    bits    meaning
@@ -211,7 +212,8 @@ address  41:32   register address within the stop
 data     31:0    write data, or read data in a read response
 =======  ======  ===================================================================
 
-A response carries the request's stop and address. A write response carries the written data.
+A response carries the request's stop and address. A write response and an error response carry
+the request's data.
 An error response (op 7) answers a request with an unknown op, stop or address, a write to a
 read-only register, and any request while the core is in reset. Requests are executed on
 ``clk``, in the order they are sent.
@@ -270,8 +272,9 @@ master on ``ring_clk`` see it. Call the first rising edge of ``clk`` after its r
   reset, is answered with an error response.
 
 ``ring_rst_n`` resets the ring master's ``ring_clk`` side only. It must be held low for at least
-four ``ring_clk`` cycles. A request in flight is dropped without a response, and requests are
-ignored until the second rising edge of ``ring_clk`` after the release. Traffic on ``clk`` is not
+four ``ring_clk`` cycles. A request in flight is dropped without a response. Requests sampled
+at the first two rising edges of ``ring_clk`` after the release are ignored, and from the third
+edge on they are taken. Traffic on ``clk`` is not
 disturbed, and a register write that reached the core before the reset still takes effect.
 
 Both resets may be asserted together, in any order, from any state.

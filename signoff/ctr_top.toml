@@ -1,0 +1,37 @@
+include = "signoff/ctr_top.limits.toml"
+design = "designs/ctr_top.json"
+
+[files]
+synth = "build/ctr_top/results/asap7/ctr_top/base/1_2_yosys.v"
+odb = "build/ctr_top/results/asap7/ctr_top/base/6_final.odb"
+gds = "build/ctr_top/results/asap7/ctr_top/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "ctr_partition"
+lef = "build/ctr_partition/views/ctr_partition.lef"
+gds = "build/ctr_partition/results/asap7/ctr_partition/base/6_final.gds"
+lib = { slow = "build/ctr_partition/views/ctr_partition_slow.lib", fast = "build/ctr_partition/views/ctr_partition_fast.lib", typical = "build/ctr_partition/views/ctr_partition_typical.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ctr_top/ctr_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ctr_top/ctr_top.sdc"]
+
+[[inserted]]
+hold = { scan_enable = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released through the hub's reset synchronizers"
