@@ -1,0 +1,2390 @@
+`timescale 1ns/1ps
+
+module ctr_top_tb;
+
+  import ctr_tb_pkg::*;
+  import ctr_model_pkg::*;
+
+  localparam int LINE_A = 0;
+  localparam int LINE_B = 1;
+  localparam int RECOVERY = 2;
+
+  localparam bit [2:0] OP_READ = 3'd1;
+  localparam bit [2:0] OP_WRITE = 3'd2;
+  localparam bit [2:0] OP_READ_RESPONSE = 3'd5;
+  localparam bit [2:0] OP_WRITE_RESPONSE = 3'd6;
+  localparam bit [2:0] OP_ERROR = 3'd7;
+
+  localparam bit [9:0] TIME_LO = 10'h000;
+  localparam bit [9:0] TIME_HI = 10'h001;
+  localparam bit [9:0] HUB_STATUS = 10'h002;
+  localparam bit [9:0] EVENT_BASE = 10'h100;
+  localparam bit [9:0] VENUES_REGISTER = 10'h040;
+
+  localparam int REG_BOUND = 0;
+  localparam int REG_GAP_WAIT = 1;
+  localparam int REG_HEAD = 2;
+  localparam int REG_STATUS = 3;
+  localparam int REG_FLOOR = 4;
+
+  localparam int KIND_DUPLICATE = 0;
+  localparam int KIND_GAP = 1;
+  localparam int KIND_LATE = 2;
+  localparam int KIND_DROP = 3;
+
+  localparam real RING_HALF_NS = 5.0035;
+  localparam real RING_PHASE_NS = 3.3;
+
+  string test_name;
+  int unsigned seed;
+  real period_ns;
+  longint watchdog_ns;
+  prng random;
+
+  logic clk;
+  logic ring_clk;
+  logic rst_n;
+  logic ring_rst_n;
+  logic [15:0] feed_a_valid;
+  logic [15:0] feed_a_last;
+  logic [1023:0] feed_a_data;
+  logic [15:0] feed_b_valid;
+  logic [15:0] feed_b_last;
+  logic [1023:0] feed_b_data;
+  logic recovery_valid;
+  logic recovery_last;
+  logic [3:0] recovery_venue;
+  logic [63:0] recovery_data;
+  wire recovery_ready;
+  wire out_valid;
+  wire out_gap;
+  wire [3:0] out_venue;
+  wire [127:0] out_record;
+  logic out_ready;
+  wire late_valid;
+  wire late_last;
+  wire [3:0] late_venue;
+  wire [63:0] late_data;
+  logic late_ready;
+  logic ring_in_valid;
+  logic [47:0] ring_in_data;
+  wire ring_out_valid;
+  wire [47:0] ring_out_data;
+  logic scan_enable;
+  logic test_mode;
+  logic [35:0] scan_in;
+  wire [35:0] scan_out;
+
+  ctr_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .feed_a_valid(feed_a_valid),
+    .feed_a_last(feed_a_last),
+    .feed_a_data(feed_a_data),
+    .feed_b_valid(feed_b_valid),
+    .feed_b_last(feed_b_last),
+    .feed_b_data(feed_b_data),
+    .recovery_valid(recovery_valid),
+    .recovery_last(recovery_last),
+    .recovery_venue(recovery_venue),
+    .recovery_data(recovery_data),
+    .recovery_ready(recovery_ready),
+    .out_valid(out_valid),
+    .out_gap(out_gap),
+    .out_venue(out_venue),
+    .out_record(out_record),
+    .out_ready(out_ready),
+    .late_valid(late_valid),
+    .late_last(late_last),
+    .late_venue(late_venue),
+    .late_data(late_data),
+    .late_ready(late_ready),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_enable(scan_enable),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // clocks
+
+  longint cycle_count;
+  longint ring_cycle_count;
+
+  initial begin
+    string text;
+    period_ns = 1.0;
+    if ($value$plusargs("period_ns=%s", text))
+      period_ns = text.atoreal();
+    clk = 1'b0;
+    cycle_count = 1;
+    current_cycle = 1;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+      cycle_count = cycle_count + 1;
+      current_cycle = cycle_count;
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    ring_cycle_count = 1;
+    #(RING_PHASE_NS);
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_HALF_NS);
+      ring_clk = 1'b0;
+      ring_cycle_count = ring_cycle_count + 1;
+      #(RING_HALF_NS);
+    end
+  end
+
+  // model and scoreboard
+
+  time_model times;
+  venue_model model [NUM_VENUES];
+  venue_score score [NUM_VENUES];
+  bit [51:0] last_key;
+  bit key_valid;
+  byte expect_where [bit [35:0]];
+  longint out_at [bit [35:0]];
+  longint completed_at [bit [35:0]];
+
+  localparam byte WHERE_OUT = 1;
+  localparam byte WHERE_LATE = 2;
+  localparam byte WHERE_NOWHERE = 3;
+
+  initial begin
+    times = new();
+    for (int v = 0; v < NUM_VENUES; v++) begin
+      model[v] = new(v, times);
+      score[v] = new(v);
+    end
+  end
+
+  function automatic bit [35:0] number_key(int venue, bit [31:0] seq);
+    bit [3:0] venue_field;
+    venue_field = venue[3:0];
+    return {venue_field, seq};
+  endfunction
+
+  function automatic void expect_delivery(int venue, bit [31:0] seq, byte where);
+    expect_where[number_key(venue, seq)] = where;
+  endfunction
+
+  // reset bookkeeping
+
+  longint edges_after_release;
+  bit reset_checks_on;
+  longint reset_asserted_cycle;
+  bit first_reset_done;
+  longint ring_edges_after_release;
+
+  function automatic void clear_epoch();
+    times.reset();
+    for (int v = 0; v < NUM_VENUES; v++) begin
+      model[v].reset();
+      score[v].clear();
+    end
+    key_valid = 0;
+    last_key = 0;
+    expect_where.delete();
+    completed_at.delete();
+    out_at.delete();
+  endfunction
+
+  // feed lanes, lane 2v for line A of venue v and lane 2v+1 for line B
+
+  typedef struct packed {
+    longint cycle;
+    bit last;
+    bit [63:0] data;
+  } beat_t;
+
+  beat_t lane_beats [2 * NUM_VENUES][$];
+  bit idle_junk;
+
+  function automatic void put_beat(int lane, longint cycle, bit last, bit [63:0] data);
+    beat_t beat;
+    int position;
+    beat.cycle = cycle;
+    beat.last = last;
+    beat.data = data;
+    position = lane_beats[lane].size();
+    while (position > 0 && lane_beats[lane][position - 1].cycle > cycle)
+      position--;
+    if (position > 0 && lane_beats[lane][position - 1].cycle == cycle)
+      fail($sformatf("bench: two beats scheduled on lane %0d in cycle %0d", lane, cycle));
+    if (cycle <= cycle_count)
+      fail($sformatf("bench: beat on lane %0d scheduled in the past (%0d)", lane, cycle));
+    lane_beats[lane].insert(position, beat);
+  endfunction
+
+  function automatic void send_record(int venue, int line, bit [127:0] record, longint last_cycle, int spacing = 1);
+    put_beat(2 * venue + line, last_cycle - spacing, 1'b0, record[127:64]);
+    put_beat(2 * venue + line, last_cycle, 1'b1, record[63:0]);
+  endfunction
+
+  function automatic bit lanes_empty();
+    for (int lane = 0; lane < 2 * NUM_VENUES; lane++)
+      if (lane_beats[lane].size() != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  always @(posedge clk) begin
+    logic [15:0] a_valid;
+    logic [15:0] a_last;
+    logic [1023:0] a_data;
+    logic [15:0] b_valid;
+    logic [15:0] b_last;
+    logic [1023:0] b_data;
+    a_valid = '0;
+    a_last = '0;
+    b_valid = '0;
+    b_last = '0;
+    a_data = idle_junk ? {16{random.next()}} : feed_a_data;
+    b_data = idle_junk ? {16{random.next()}} : feed_b_data;
+    for (int v = 0; v < NUM_VENUES; v++) begin
+      for (int line = 0; line < 2; line++) begin
+        int lane;
+        lane = 2 * v + line;
+        while (lane_beats[lane].size() != 0 && lane_beats[lane][0].cycle <= cycle_count) begin
+          fail($sformatf("bench: stale beat on lane %0d for cycle %0d", lane, lane_beats[lane][0].cycle));
+          void'(lane_beats[lane].pop_front());
+        end
+        if (lane_beats[lane].size() != 0 && lane_beats[lane][0].cycle == cycle_count + 1) begin
+          if (line == LINE_A) begin
+            a_valid[v] = 1'b1;
+            a_last[v] = lane_beats[lane][0].last;
+            a_data[64 * v +: 64] = lane_beats[lane][0].data;
+          end else begin
+            b_valid[v] = 1'b1;
+            b_last[v] = lane_beats[lane][0].last;
+            b_data[64 * v +: 64] = lane_beats[lane][0].data;
+          end
+          void'(lane_beats[lane].pop_front());
+        end else if (idle_junk) begin
+          if (line == LINE_A)
+            a_last[v] = random.next() & 1;
+          else
+            b_last[v] = random.next() & 1;
+        end
+      end
+    end
+    feed_a_valid <= a_valid;
+    feed_a_last <= a_last;
+    feed_a_data <= a_data;
+    feed_b_valid <= b_valid;
+    feed_b_last <= b_last;
+    feed_b_data <= b_data;
+  end
+
+  // recovery port
+
+  typedef struct packed {
+    int venue;
+    bit [127:0] record;
+    longint not_before;
+    int split;
+  } recovery_t;
+
+  recovery_t recovery_queue [$];
+  int recovery_state;
+  int recovery_wait;
+
+  function automatic void recover(int venue, bit [127:0] record, longint not_before = 0, int split = 0);
+    recovery_t item;
+    int position;
+    item.venue = venue;
+    item.record = record;
+    item.not_before = not_before;
+    item.split = split;
+    position = recovery_queue.size();
+    while (position > 1 && recovery_queue[position - 1].not_before > not_before)
+      position--;
+    recovery_queue.insert(position, item);
+  endfunction
+
+  always @(posedge clk) begin
+    bit accepted;
+    accepted = recovery_valid && recovery_ready;
+    if (!rst_n) begin
+      recovery_state <= 0;
+      recovery_valid <= 1'b0;
+    end else begin
+      case (recovery_state)
+        0: begin
+          if (recovery_queue.size() != 0 && recovery_queue[0].not_before <= cycle_count + 1) begin
+            recovery_valid <= 1'b1;
+            recovery_last <= 1'b0;
+            recovery_venue <= recovery_queue[0].venue[3:0];
+            recovery_data <= recovery_queue[0].record[127:64];
+            recovery_state <= 1;
+          end else begin
+            recovery_valid <= 1'b0;
+          end
+        end
+        1: begin
+          if (accepted) begin
+            if (recovery_queue[0].split > 0) begin
+              recovery_valid <= 1'b0;
+              recovery_wait <= recovery_queue[0].split;
+              recovery_state <= 2;
+            end else begin
+              recovery_last <= 1'b1;
+              recovery_data <= recovery_queue[0].record[63:0];
+              recovery_state <= 3;
+            end
+          end
+        end
+        2: begin
+          if (recovery_wait <= 1) begin
+            recovery_valid <= 1'b1;
+            recovery_last <= 1'b1;
+            recovery_data <= recovery_queue[0].record[63:0];
+            recovery_state <= 3;
+          end else begin
+            recovery_wait <= recovery_wait - 1;
+          end
+        end
+        3: begin
+          if (accepted) begin
+            void'(recovery_queue.pop_front());
+            recovery_valid <= 1'b0;
+            recovery_state <= 0;
+          end
+        end
+        default: recovery_state <= 0;
+      endcase
+    end
+  end
+
+  // consumer ready signals
+
+  int out_ready_percent;
+  int late_ready_percent;
+  bit out_ready_forced_low;
+  bit late_ready_forced_low;
+
+  always @(posedge clk) begin
+    out_ready <= !out_ready_forced_low && (out_ready_percent >= 100 || random.chance(out_ready_percent));
+    late_ready <= !late_ready_forced_low && (late_ready_percent >= 100 || random.chance(late_ready_percent));
+  end
+
+  // monitors
+
+  typedef struct packed {
+    longint cycle;
+    int venue;
+    bit gap;
+    bit [127:0] record;
+  } out_event_t;
+
+  out_event_t out_log [$];
+  bit out_logging;
+  longint window_start;
+  longint window_end;
+  int unsigned window_records;
+  int unsigned total_out_records;
+  int unsigned total_late_records;
+  bit hold_pending;
+  logic [133:0] hold_value;
+  bit late_first_held;
+  bit [63:0] late_first_data;
+  bit [3:0] late_first_venue;
+  bit lane_first_held [2 * NUM_VENUES];
+  bit [63:0] lane_first_data [2 * NUM_VENUES];
+  bit recovery_first_held;
+  bit [63:0] recovery_first_data;
+  bit [3:0] recovery_first_venue;
+  longint last_activity;
+  int outcome_count [6];
+  int trace_venue = -1;
+
+  // +trace=V prints every completion and delivery of venue V
+  initial
+    void'($value$plusargs("trace=%d", trace_venue));
+
+  function automatic void trace(int venue, string message);
+    if (venue == trace_venue)
+      note($sformatf("venue %0d %s", venue, message));
+  endfunction
+
+  function automatic void completed(int venue, int source, bit [127:0] record);
+    outcome_t outcome;
+    bit [35:0] key;
+    key = number_key(venue, record_seq(record));
+    score[venue].add_copy(record);
+    if (!completed_at.exists(key))
+      completed_at[key] = cycle_count;
+    outcome = model[venue].classify(record_seq(record), record_time(record), source, cycle_count);
+    trace(venue, $sformatf("line %0d number %0d time %0d: %s", source, record_seq(record), record_time(record),
+                           outcome.name()));
+    outcome_count[outcome]++;
+    last_activity = cycle_count;
+  endfunction
+
+  function automatic void handle_out(bit is_marker, int venue, bit [127:0] record);
+    bit [51:0] key;
+    bit [3:0] venue_field;
+    out_event_t entry;
+    venue_field = venue[3:0];
+    key = {record[127:80], venue_field};
+    if (key_valid && key < last_key)
+      fail($sformatf("out: key %h (venue %0d %s %0d) below the previous key %h", key, venue,
+                     is_marker ? "gap marker" : "record", record[79:48], last_key));
+    last_key = key;
+    key_valid = 1;
+    if (is_marker) begin
+      score[venue].on_marker(record);
+    end else begin
+      score[venue].on_out_record(record);
+      total_out_records++;
+      if (cycle_count >= window_start && cycle_count < window_end)
+        window_records++;
+    end
+    trace(venue, $sformatf("out %s %0d count %0d key %0d", is_marker ? "gap marker" : "record", record[79:48],
+                           is_marker ? record[47:16] : 0, record[127:80]));
+    model[venue].observe_out(is_marker, record, cycle_count);
+    if (!is_marker)
+      out_at[number_key(venue, record[79:48])] = cycle_count;
+    if (out_logging) begin
+      entry.cycle = cycle_count;
+      entry.venue = venue;
+      entry.gap = is_marker;
+      entry.record = record;
+      out_log.push_back(entry);
+    end
+    last_activity = cycle_count;
+  endfunction
+
+  function automatic void handle_late(int venue, bit [127:0] record);
+    trace(venue, $sformatf("late %0d", record_seq(record)));
+    score[venue].on_late_record(record);
+    model[venue].observe_late(record_seq(record), cycle_count);
+    total_late_records++;
+    last_activity = cycle_count;
+  endfunction
+
+  function automatic bit unknown_control();
+    return $isunknown({out_valid, late_valid, recovery_ready});
+  endfunction
+
+  always @(posedge clk) begin
+    current_cycle = cycle_count;
+    if (!rst_n)
+      edges_after_release <= 0;
+    else
+      edges_after_release <= edges_after_release + 1;
+
+    if (reset_checks_on && cycle_count >= reset_asserted_cycle) begin
+      if (unknown_control())
+        fail("control output unknown after reset");
+      if ((!rst_n || edges_after_release + 1 < 8)
+          && (out_valid || late_valid || recovery_ready))
+        fail($sformatf("out_valid %b late_valid %b recovery_ready %b high in reset or before edge 8 (edge %0d)",
+                       out_valid, late_valid, recovery_ready, rst_n ? edges_after_release + 1 : 0));
+    end
+
+    for (int v = 0; v < NUM_VENUES; v++)
+      model[v].tick(cycle_count);
+
+    // out stream
+    if (rst_n && hold_pending) begin
+      if (!out_valid || {out_gap, out_venue, out_record} != hold_value)
+        fail("out_* changed while out_valid was high and out_ready low");
+    end
+    if (rst_n && out_valid && out_ready)
+      handle_out(out_gap, out_venue, out_record);
+    hold_pending = rst_n && out_valid && !out_ready;
+    hold_value = {out_gap, out_venue, out_record};
+
+    // late stream
+    if (rst_n && late_valid && late_ready) begin
+      if (!late_last) begin
+        if (late_first_held)
+          fail("late: first beat after a first beat");
+        late_first_held = 1;
+        late_first_data = late_data;
+        late_first_venue = late_venue;
+      end else begin
+        if (!late_first_held)
+          fail("late: second beat with no first beat");
+        else if (late_venue != late_first_venue)
+          fail($sformatf("late: second beat venue %0d differs from first beat venue %0d", late_venue, late_first_venue));
+        else
+          handle_late(late_venue, {late_first_data, late_data});
+        late_first_held = 0;
+      end
+    end
+
+    // feed lines, line A before line B of each venue
+    for (int v = 0; v < NUM_VENUES; v++) begin
+      for (int line = 0; line < 2; line++) begin
+        int lane;
+        logic valid;
+        logic last;
+        logic [63:0] data;
+        lane = 2 * v + line;
+        valid = (line == LINE_A) ? feed_a_valid[v] : feed_b_valid[v];
+        last = (line == LINE_A) ? feed_a_last[v] : feed_b_last[v];
+        data = (line == LINE_A) ? feed_a_data[64 * v +: 64] : feed_b_data[64 * v +: 64];
+        if (!(rst_n && edges_after_release + 1 >= 8)) begin
+          lane_first_held[lane] = 0;
+        end else if (valid) begin
+          if (!last) begin
+            lane_first_held[lane] = 1;
+            lane_first_data[lane] = data;
+          end else if (lane_first_held[lane]) begin
+            lane_first_held[lane] = 0;
+            completed(v, line, {lane_first_data[lane], data});
+          end else begin
+            score[v].strays++;
+            model[v].stray_second_beat();
+            last_activity = cycle_count;
+          end
+        end
+      end
+    end
+
+    // recovery port, after both lines
+    if (!rst_n) begin
+      recovery_first_held = 0;
+    end else if (recovery_valid && recovery_ready) begin
+      if (!recovery_last) begin
+        recovery_first_held = 1;
+        recovery_first_data = recovery_data;
+        recovery_first_venue = recovery_venue;
+      end else begin
+        if (!recovery_first_held || recovery_first_venue != recovery_venue)
+          fail("bench: recovery beats out of order");
+        else
+          completed(recovery_venue, RECOVERY, {recovery_first_data, recovery_data});
+        recovery_first_held = 0;
+      end
+    end
+  end
+
+  always @(negedge rst_n) begin
+    reset_asserted_cycle = first_reset_done ? cycle_count : cycle_count + 2;
+    first_reset_done = 1;
+    clear_epoch();
+    hold_pending = 0;
+    late_first_held = 0;
+  end
+
+  // register ring
+
+  typedef struct packed {
+    bit [47:0] data;
+    longint ring_cycle;
+    longint clk_cycle;
+  } ring_response_t;
+
+  ring_response_t ring_responses [$];
+  bit ring_checks_on;
+  bit ring_outstanding;
+  bit ring_busy;
+  longint ring_request_ring_cycle;
+  longint ring_request_clk_cycle;
+  longint ring_response_clk_cycle;
+  int ring_latency_max;
+  int ring_latency_min;
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n)
+      ring_edges_after_release <= 0;
+    else
+      ring_edges_after_release <= ring_edges_after_release + 1;
+    if (ring_checks_on && $isunknown(ring_out_valid))
+      fail("ring_out_valid unknown");
+    if (ring_checks_on && ring_out_valid === 1'b1) begin
+      ring_response_t response;
+      response.data = ring_out_data;
+      response.ring_cycle = ring_cycle_count;
+      response.clk_cycle = cycle_count;
+      if (!ring_outstanding)
+        fail($sformatf("ring: response %h with no request outstanding (ring edge %0d, ring_rst_n %b, %0d edges after its release)",
+                       ring_out_data, ring_cycle_count, ring_rst_n, ring_edges_after_release));
+      else
+        ring_responses.push_back(response);
+      ring_outstanding = 0;
+    end
+  end
+
+  function automatic bit [47:0] ring_packet(bit [2:0] op, bit [2:0] stop, bit [9:0] address, bit [31:0] data);
+    return {op, stop, address, data};
+  endfunction
+
+  task automatic ring_send(input bit [47:0] packet);
+    @(posedge ring_clk);
+    ring_in_valid <= 1'b1;
+    ring_in_data <= packet;
+    @(posedge ring_clk);
+    ring_request_ring_cycle = ring_cycle_count;
+    ring_request_clk_cycle = cycle_count;
+    ring_outstanding = 1;
+    ring_in_valid <= 1'b0;
+    ring_in_data <= random.next();
+  endtask
+
+  task automatic ring_wait(output bit got, output ring_response_t response, input int limit = 24);
+    got = 0;
+    while (ring_cycle_count <= ring_request_ring_cycle + limit) begin
+      if (ring_responses.size() != 0) begin
+        response = ring_responses.pop_front();
+        got = 1;
+        ring_response_clk_cycle = response.clk_cycle;
+        break;
+      end
+      @(posedge ring_clk);
+    end
+  endtask
+
+  task automatic ring_access(input bit [2:0] op, input bit [2:0] stop, input bit [9:0] address, input bit [31:0] data,
+                             input bit [2:0] expect_op, output bit [31:0] read_data);
+    bit got;
+    ring_response_t response;
+    int latency;
+    if (ring_busy)
+      fail("bench: two ring accesses at once");
+    ring_busy = 1;
+    ring_send(ring_packet(op, stop, address, data));
+    ring_wait(got, response);
+    ring_busy = 0;
+    read_data = response.data[31:0];
+    if (!got) begin
+      fail($sformatf("ring: no response to op %0d stop %0d address %h", op, stop, address));
+      ring_outstanding = 0;
+      return;
+    end
+    latency = int'(response.ring_cycle - ring_request_ring_cycle);
+    if (latency > 16)
+      fail($sformatf("ring: response %0d ring_clk cycles after the request", latency));
+    ring_latency_max = int'(max2(ring_latency_max, latency));
+    ring_latency_min = (ring_latency_min == 0) ? latency : int'(min2(ring_latency_min, latency));
+    if (response.data[47:45] != expect_op)
+      fail($sformatf("ring: op %0d stop %0d address %h data %h answered with op %0d, expected %0d", op, stop, address,
+                     data, response.data[47:45], expect_op));
+    if (response.data[44:42] != stop || response.data[41:32] != address)
+      fail($sformatf("ring: response stop %0d address %h for request stop %0d address %h", response.data[44:42],
+                     response.data[41:32], stop, address));
+    if (expect_op == OP_WRITE_RESPONSE && response.data[31:0] != data)
+      fail($sformatf("ring: write response data %h for written %h", response.data[31:0], data));
+  endtask
+
+  task automatic ring_read(input bit [2:0] stop, input bit [9:0] address, output bit [31:0] value);
+    ring_access(OP_READ, stop, address, 32'd0, OP_READ_RESPONSE, value);
+  endtask
+
+  task automatic ring_write(input bit [2:0] stop, input bit [9:0] address, input bit [31:0] value);
+    bit [31:0] ignored;
+    ring_access(OP_WRITE, stop, address, value, OP_WRITE_RESPONSE, ignored);
+  endtask
+
+  task automatic ring_expect_error(input bit [2:0] op, input bit [2:0] stop, input bit [9:0] address,
+                                   input bit [31:0] data);
+    bit [31:0] ignored;
+    ring_access(op, stop, address, data, OP_ERROR, ignored);
+  endtask
+
+  function automatic bit [2:0] venue_stop(int venue);
+    return 3'(1 + venue / 4);
+  endfunction
+
+  function automatic bit [9:0] venue_address(int venue, int register);
+    return 10'(16 * (venue % 4) + register);
+  endfunction
+
+  task automatic set_time(input longint value);
+    bit got;
+    ring_response_t response;
+    ring_write(3'd0, TIME_LO, value[31:0]);
+    ring_busy = 1;
+    ring_send(ring_packet(OP_WRITE, 3'd0, TIME_HI, {16'd0, value[47:32]}));
+    times.begin_write(value, ring_request_clk_cycle);
+    ring_wait(got, response);
+    ring_busy = 0;
+    if (!got || response.data[47:45] != OP_WRITE_RESPONSE) begin
+      fail("ring: TIME_HI write not answered");
+      times.abandon_write();
+    end else begin
+      times.end_write(response.clk_cycle);
+    end
+  endtask
+
+  task automatic read_time(output longint value);
+    bit [31:0] low;
+    bit [31:0] high;
+    ring_read(3'd0, TIME_LO, low);
+    ring_read(3'd0, TIME_HI, high);
+    value = {high[15:0], low};
+  endtask
+
+  task automatic set_bound(input int venue, input int value);
+    longint old_value;
+    old_value = model[venue].bound_low;
+    model[venue].bound_low = min2(old_value, value);
+    model[venue].bound_high = max2(old_value, value);
+    ring_write(venue_stop(venue), venue_address(venue, REG_BOUND), value);
+    model[venue].bound_low = value;
+    model[venue].bound_high = value;
+  endtask
+
+  task automatic set_gap_wait(input int venue, input int value);
+    ring_write(venue_stop(venue), venue_address(venue, REG_GAP_WAIT), value);
+    model[venue].gap_wait = value;
+  endtask
+
+  task automatic read_venue(input int venue, input int register, output bit [31:0] value);
+    ring_read(venue_stop(venue), venue_address(venue, register), value);
+  endtask
+
+  task automatic read_event(input int venue, input int kind, output int unsigned value);
+    bit [31:0] data;
+    ring_read(3'd0, EVENT_BASE + 10'(4 * venue + kind), data);
+    value = data[11:0];
+  endtask
+
+  // timestamps
+
+  bit [31:0] next_seq [NUM_VENUES];
+  longint last_time [NUM_VENUES];
+
+  // a timestamp that no floor of the venue can have reached when the record completes at the cycle
+  function automatic longint fresh_time(int venue, longint cycle, int margin = 8);
+    longint stamp;
+    stamp = times.now_high(cycle) + FEED_DELAY + WATERMARK_LAG + margin - model[venue].bound_low;
+    stamp = max2(stamp, model[venue].floor_high + 1);
+    stamp = max2(stamp, last_time[venue]);
+    if (stamp < 0)
+      stamp = 0;
+    return stamp;
+  endfunction
+
+  function automatic bit [127:0] new_record(int venue, longint stamp);
+    bit [127:0] record;
+    record = make_record(stamp, next_seq[venue], random.next());
+    next_seq[venue]++;
+    last_time[venue] = max2(last_time[venue], stamp);
+    return record;
+  endfunction
+
+  function automatic bit [127:0] numbered_record(int venue, bit [31:0] seq, longint stamp);
+    return make_record(stamp, seq, {seq[15:0], 8'(venue), 24'h5a_0000 ^ seq[23:0]});
+  endfunction
+
+  // waiting
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_until_cycle(input longint cycle);
+    while (cycle_count < cycle)
+      @(posedge clk);
+  endtask
+
+  function automatic bit models_quiet();
+    for (int v = 0; v < NUM_VENUES; v++)
+      if (!model[v].quiet())
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic longint lost_quiet_cycles();
+    longint cycles;
+    cycles = 0;
+    for (int v = 0; v < NUM_VENUES; v++)
+      if (model[v].lost)
+        cycles = max2(cycles, model[v].gap_wait + model[v].bound_high + 300);
+    return cycles;
+  endfunction
+
+  task automatic drain(input int limit, input string label);
+    longint start;
+    longint needed;
+    start = cycle_count;
+    while (cycle_count - start < limit) begin
+      needed = max2(32, lost_quiet_cycles());
+      if (lanes_empty() && recovery_queue.size() == 0 && recovery_state == 0 && models_quiet()
+          && !out_valid && !late_valid && cycle_count - last_activity > needed)
+        break;
+      @(posedge clk);
+    end
+    if (cycle_count - start >= limit) begin
+      fail($sformatf("%s: not drained after %0d cycles, last port activity at %0d, out_valid %b out_ready %b late_valid %b",
+                     label, limit, last_activity, out_valid, out_ready, late_valid));
+      for (int v = 0; v < NUM_VENUES; v++)
+        if (!model[v].quiet())
+          note($sformatf("  venue %0d: %0d items, gap %0d at %0d, holds %0d %0d, late expected %0d", v,
+                         model[v].items.size(), model[v].gap, model[v].head, model[v].hold[0].valid,
+                         model[v].hold[1].valid, model[v].late_expect.size()));
+    end
+    for (int v = 0; v < NUM_VENUES; v++)
+      model[v].settle(cycle_count);
+  endtask
+
+  // event counters against the ports and the model
+  task automatic check_accounts(input string label, input bit every_venue = 0);
+    int unsigned counts [4];
+    int unsigned unexplained;
+    for (int v = 0; v < NUM_VENUES; v++) begin
+      if (!every_venue && !score[v].active())
+        continue;
+      for (int k = 0; k < 4; k++)
+        read_event(v, k, counts[k]);
+      unexplained = score[v].check_coverage();
+      if (score[v].accounting_off)
+        continue;
+      if (score[v].copies + score[v].strays != score[v].out_records + score[v].late_records + counts[KIND_DUPLICATE]
+          + counts[KIND_DROP])
+        fail($sformatf("%s: venue %0d completed %0d and stray %0d, but out %0d + late %0d + duplicate %0d + drop %0d",
+                       label, v, score[v].copies, score[v].strays, score[v].out_records, score[v].late_records,
+                       counts[KIND_DUPLICATE], counts[KIND_DROP]));
+      if (counts[KIND_GAP] != score[v].markers)
+        fail($sformatf("%s: venue %0d gap counter %0d, gap markers on out %0d", label, v, counts[KIND_GAP],
+                       score[v].markers));
+      if (counts[KIND_LATE] < score[v].late_records || counts[KIND_LATE] > score[v].late_records + counts[KIND_DROP])
+        fail($sformatf("%s: venue %0d late counter %0d, late records %0d, drops %0d", label, v, counts[KIND_LATE],
+                       score[v].late_records, counts[KIND_DROP]));
+      if (unexplained > counts[KIND_DROP])
+        fail($sformatf("%s: venue %0d has %0d numbers neither on out, late nor in a marker, with %0d drops", label, v,
+                       unexplained, counts[KIND_DROP]));
+      if (!model[v].lost) begin
+        if (counts[KIND_DUPLICATE] != model[v].duplicates)
+          fail($sformatf("%s: venue %0d duplicate counter %0d, model %0d", label, v, counts[KIND_DUPLICATE],
+                         model[v].duplicates));
+        if (counts[KIND_DROP] != model[v].drops)
+          fail($sformatf("%s: venue %0d drop counter %0d, model %0d", label, v, counts[KIND_DROP], model[v].drops));
+        if (counts[KIND_GAP] != model[v].markers)
+          fail($sformatf("%s: venue %0d gap counter %0d, model %0d", label, v, counts[KIND_GAP], model[v].markers));
+        if (model[v].late_drops == 0 && counts[KIND_LATE] != score[v].late_records)
+          fail($sformatf("%s: venue %0d late counter %0d, late records %0d", label, v, counts[KIND_LATE],
+                         score[v].late_records));
+      end
+    end
+    foreach (expect_where[key]) begin
+      int venue;
+      bit [31:0] seq;
+      byte seen;
+      venue = int'(key[35:32]);
+      seq = key[31:0];
+      seen = score[venue].delivered.exists(seq) ? score[venue].delivered[seq] : WHERE_NOWHERE;
+      if (seen != expect_where[key])
+        fail($sformatf("%s: venue %0d number %0d delivered %s, expected %s", label, venue, seq,
+                       seen == WHERE_OUT ? "on out" : seen == WHERE_LATE ? "on late" : "nowhere",
+                       expect_where[key] == WHERE_OUT ? "on out" : expect_where[key] == WHERE_LATE ? "on late" : "nowhere"));
+    end
+    expect_where.delete();
+  endtask
+
+  // resets
+
+  task automatic core_reset(input int length);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    repeat (length) @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset(input int length);
+    @(posedge ring_clk);
+    #(RING_HALF_NS * 0.6);
+    ring_rst_n = 1'b0;
+    ring_outstanding = 0;
+    repeat (length) @(posedge ring_clk);
+    #(RING_HALF_NS * 0.7);
+    ring_rst_n = 1'b1;
+    ring_in_valid <= 1'b0;
+  endtask
+
+  task automatic wait_core_open();
+    while (!(rst_n && edges_after_release >= 12))
+      @(posedge clk);
+  endtask
+
+  task automatic start_up(input longint time_value = -1);
+    core_reset(80);
+    wait_core_open();
+    repeat (6) @(posedge ring_clk);
+    if (time_value >= 0)
+      set_time(time_value);
+  endtask
+
+  task automatic test_workload();
+    int delay [NUM_VENUES];
+    int skews [5] = '{-2, -1, 0, 1, 2};
+    longint first_cycle;
+    longint last_cycle;
+    int records_per_venue;
+    int unsigned figure;
+    start_up(48'h0000_4000_0000 + random.below(1 << 20));
+    for (int v = 0; v < NUM_VENUES; v++)
+      delay[v] = 16 * random.range(6, 38) + 5;
+    records_per_venue = 290;
+    first_cycle = cycle_count + 40;
+    for (int k = 0; k < records_per_venue; k++) begin
+      for (int v = 0; v < NUM_VENUES; v++) begin
+        longint last_beat;
+        bit [127:0] record;
+        bit lose_a;
+        bit lose_b;
+        last_beat = first_cycle + 16 * k + v;
+        record = new_record(v, times.now_high(last_beat) - delay[v]);
+        lose_a = random.chance(3);
+        lose_b = !lose_a && random.chance(3);
+        if (!lose_a)
+          send_record(v, LINE_A, record, last_beat, random.range(1, 2));
+        if (!lose_b)
+          send_record(v, LINE_B, record, last_beat + skews[random.below(5)], random.range(1, 2));
+        expect_delivery(v, record_seq(record), WHERE_OUT);
+      end
+    end
+    last_cycle = first_cycle + 16 * records_per_venue;
+    window_start = first_cycle + 1600;
+    window_end = window_start + 3000;
+    wait_until_cycle(window_end + 1);
+    figure = window_records * 1000 / 3000;
+    note($sformatf("workload: %0d records out in cycles %0d to %0d", window_records, window_start, window_end - 1));
+    wait_until_cycle(last_cycle);
+    drain(3000, "workload");
+    check_accounts("workload", 1);
+    if (outcome_count[OUTCOME_LATE] != 0 || total_late_records != 0)
+      fail("workload: late records in a workload stamped inside the bound");
+    $display("FIGURE records_per_kilocycle %0d", figure);
+  endtask
+
+  task automatic wait_delivered(input int venue, input bit [31:0] seq, input int limit, output longint cycle);
+    bit [35:0] key;
+    key = number_key(venue, seq);
+    cycle = -1;
+    for (int i = 0; i < limit; i++) begin
+      if (out_at.exists(key)) begin
+        cycle = out_at[key];
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic test_idle_latency();
+    int sample_venues [6] = '{0, 7, 10, 15, 4, 13};
+    int worst;
+    worst = 0;
+    start_up(48'h0000_0100_0000 + random.below(1 << 16));
+    for (int s = 0; s < 6; s++) begin
+      int v;
+      int line;
+      longint start;
+      longint sampled;
+      longint seen;
+      bit [127:0] record;
+      v = sample_venues[s];
+      start = cycle_count + 6;
+      for (int u = 0; u < NUM_VENUES; u++)
+        if (u != v)
+          send_record(u, LINE_A, new_record(u, times.now_high(start) + 400), start + u % 3, 1);
+      wait_until_cycle(start + 24);
+      sampled = cycle_count + 3;
+      record = new_record(v, times.now_high(sampled) - 500);
+      line = s % 2;
+      send_record(v, line, record, sampled, 1 + s / 3);
+      if (s >= 3)
+        send_record(v, 1 - line, record, sampled + s - 3, 1);
+      expect_delivery(v, record_seq(record), WHERE_OUT);
+      wait_delivered(v, record_seq(record), 60, seen);
+      if (seen < 0) begin
+        fail($sformatf("idle latency: venue %0d record %0d not on out within 60 cycles", v, record_seq(record)));
+      end else begin
+        note($sformatf("idle latency: venue %0d line %s, last beat at edge %0d, on out at edge %0d: %0d cycles", v,
+                       line == LINE_A ? "A" : "B", sampled, seen, seen - sampled));
+        worst = int'(max2(worst, seen - sampled));
+        if (seen - sampled > 13)
+          fail($sformatf("idle latency %0d cycles above 13", seen - sampled));
+      end
+      set_time(times.now_high(cycle_count) + 100000);
+      drain(600, "idle latency sample");
+    end
+    check_accounts("idle latency", 1);
+    $display("FIGURE idle_latency_cycles %0d", worst);
+  endtask
+
+  function automatic void send_copies(int venue, bit [127:0] record, longint last_cycle, bit on_a, bit on_b,
+                                      int skew = 0, int spacing = 1);
+    if (on_a)
+      send_record(venue, LINE_A, record, last_cycle, spacing);
+    if (on_b)
+      send_record(venue, LINE_B, record, last_cycle + skew, spacing);
+  endfunction
+
+  task automatic set_all_bounds(input int value);
+    for (int v = 0; v < NUM_VENUES; v++)
+      set_bound(v, value);
+  endtask
+
+  task automatic set_all_gap_waits(input int value);
+    for (int v = 0; v < NUM_VENUES; v++)
+      set_gap_wait(v, value);
+  endtask
+
+  // one delivered record per venue, so later numbers are classified against a set head
+  task automatic prime_venues(input bit [15:0] venues);
+    longint start;
+    start = cycle_count + 8;
+    for (int v = 0; v < NUM_VENUES; v++)
+      if (venues[v])
+        send_copies(v, new_record(v, fresh_time(v, start + v)), start + v, 1, 1, v % 3);
+  endtask
+
+  function automatic byte where_delivered(int venue, bit [31:0] seq);
+    return score[venue].delivered.exists(seq) ? score[venue].delivered[seq] : WHERE_NOWHERE;
+  endfunction
+
+  task automatic test_ab_skew();
+    int skews [5] = '{-2, -1, 0, 1, 2};
+    longint first;
+    start_up(48'h0000_0800_0000 + random.below(1 << 20));
+    idle_junk = 1;
+
+    // both lines, skews of -2 to 2 beats, beats back to back or split
+    first = cycle_count + 30;
+    for (int k = 0; k < 40; k++)
+      for (int v = 0; v < NUM_VENUES; v++) begin
+        longint last_beat;
+        bit [127:0] record;
+        last_beat = first + 16 * k + v;
+        record = new_record(v, fresh_time(v, last_beat));
+        send_copies(v, record, last_beat, 1, 1, skews[(k + v) % 5], 1 + (k / 5) % 2);
+        expect_delivery(v, record_seq(record), WHERE_OUT);
+      end
+
+    // one line missing
+    first += 16 * 40;
+    for (int k = 0; k < 20; k++)
+      for (int v = 0; v < NUM_VENUES; v++) begin
+        longint last_beat;
+        bit [127:0] record;
+        last_beat = first + 16 * k + v;
+        record = new_record(v, fresh_time(v, last_beat));
+        send_copies(v, record, last_beat, v < 8, v >= 8);
+        expect_delivery(v, record_seq(record), WHERE_OUT);
+      end
+
+    // crossed pairs, line A completing n+1 in the cycle line B completes n
+    first += 16 * 20;
+    for (int k = 0; k < 8; k++)
+      for (int v = 0; v < NUM_VENUES; v++) begin
+        longint last_beat;
+        bit [127:0] lower;
+        bit [127:0] upper;
+        last_beat = first + 32 * k + 2 * v;
+        lower = new_record(v, fresh_time(v, last_beat));
+        upper = new_record(v, fresh_time(v, last_beat));
+        send_record(v, LINE_A, upper, last_beat);
+        send_record(v, LINE_B, lower, last_beat);
+        send_record(v, LINE_A, lower, last_beat + 8);
+        send_record(v, LINE_B, upper, last_beat + 8);
+        expect_delivery(v, record_seq(lower), WHERE_OUT);
+        expect_delivery(v, record_seq(upper), WHERE_OUT);
+      end
+
+    // wide skews in both directions, and one number carried by line B alone 300 cycles late
+    first += 32 * 8 + 16;
+    for (int k = 0; k < 10; k++)
+      for (int v = 0; v < NUM_VENUES; v++) begin
+        longint last_beat;
+        bit [127:0] record;
+        last_beat = first + 16 * k + v + 60;
+        record = new_record(v, fresh_time(v, last_beat));
+        if (v == 3)
+          send_copies(v, record, last_beat, k != 4, 1, 300);
+        else
+          send_copies(v, record, last_beat, 1, 1, (v < 8) ? 40 : -40);
+        expect_delivery(v, record_seq(record), WHERE_OUT);
+      end
+
+    wait_until_cycle(first + 16 * 10 + 400);
+    drain(3000, "ab_skew");
+    check_accounts("ab_skew", 1);
+    if (total_late_records != 0)
+      fail("ab_skew: late records");
+  endtask
+
+  // one single-number gap per venue, filled by a copy that completes near the release cycle
+  task automatic gap_sweep(input int source, input int offsets [NUM_VENUES], input int first_venue);
+    longint base;
+    longint open_cycle [NUM_VENUES];
+    bit [127:0] missing [NUM_VENUES];
+    longint offset_seen [NUM_VENUES];
+    byte outcome [NUM_VENUES];
+    int venue_count;
+    int threshold;
+    bit ordered;
+    venue_count = NUM_VENUES - first_venue;
+    base = cycle_count + 10;
+    for (int i = 0; i < venue_count; i++) begin
+      int v;
+      longint last_beat;
+      bit [127:0] earlier;
+      bit [127:0] later;
+      v = first_venue + i;
+      last_beat = base + 12 * i;
+      earlier = new_record(v, fresh_time(v, last_beat));
+      missing[v] = new_record(v, fresh_time(v, last_beat + 8));
+      later = new_record(v, fresh_time(v, last_beat + 8));
+      send_copies(v, earlier, last_beat, 1, 1);
+      send_copies(v, later, last_beat + 8, 1, 1, 1);
+      open_cycle[v] = last_beat + 8;
+    end
+    for (int i = 0; i < venue_count; i++) begin
+      int v;
+      longint target;
+      v = first_venue + i;
+      target = open_cycle[v] + model[v].gap_wait + offsets[v];
+      if (source == RECOVERY)
+        recover(v, missing[v], target);
+      else
+        send_record(v, LINE_B, missing[v], target);
+    end
+    wait_until_cycle(base + 12 * venue_count + model[first_venue].gap_wait + 80);
+    drain(2000, "gap sweep");
+    for (int i = 0; i < venue_count; i++) begin
+      int v;
+      bit [35:0] key;
+      v = first_venue + i;
+      key = number_key(v, record_seq(missing[v]));
+      offset_seen[v] = completed_at.exists(key) ? completed_at[key] - open_cycle[v] - model[v].gap_wait : -999;
+      outcome[v] = where_delivered(v, record_seq(missing[v]));
+      if (outcome[v] == WHERE_NOWHERE)
+        fail($sformatf("gap sweep: venue %0d number %0d neither merged nor late", v, record_seq(missing[v])));
+    end
+    // merged below a threshold offset, late from it on
+    threshold = 999;
+    ordered = 1;
+    for (int i = 0; i < venue_count; i++) begin
+      int v;
+      v = first_venue + i;
+      if (outcome[v] == WHERE_LATE && offset_seen[v] < threshold)
+        threshold = int'(offset_seen[v]);
+    end
+    for (int i = 0; i < venue_count; i++) begin
+      int v;
+      v = first_venue + i;
+      note($sformatf("gap sweep (%s): venue %0d copy %0d cycles after open + GAP_WAIT: %s",
+                     source == RECOVERY ? "recovery" : "line B", v, offset_seen[v],
+                     outcome[v] == WHERE_OUT ? "merged" : outcome[v] == WHERE_LATE ? "late" : "lost"));
+      if (outcome[v] == WHERE_OUT && offset_seen[v] >= threshold)
+        ordered = 0;
+    end
+    if (!ordered)
+      fail("gap sweep: a copy merged after a copy that completed earlier went late");
+    if (threshold == 999 || threshold <= offsets[first_venue])
+      fail($sformatf("gap sweep: the release threshold (%0d) is not inside the swept offsets", threshold));
+  endtask
+
+  task automatic test_gaps();
+    int sweep_offsets [NUM_VENUES] = '{0, 0, 0, 0, -8, -4, -2, -1, 0, 1, 2, 3, 4, 6, 10, 16};
+    longint start;
+    bit [127:0] kept [4][$];
+    start_up(48'h0000_1000_0000 + random.below(1 << 20));
+    set_all_bounds(100);
+    set_all_gap_waits(150);
+    prime_venues(16'hffff);
+    wait_cycles(200);
+    drain(1000, "gaps prime");
+
+    // venue 0 has one gap released, then its recovery goes late and a second recovery and a line copy
+    // are duplicates, venue 1 has gaps at +5, +7 to +9 and +20 released one after another, venue 2 a
+    // recovery inside the wait that merges, and venue 3 gaps at +10 and +50
+    start = cycle_count + 10;
+    for (int v = 0; v < 4; v++) begin
+      int length;
+      length = (v == 0) ? 5 : (v == 1) ? 31 : (v == 2) ? 4 : 61;
+      kept[v].delete();
+      for (int k = 0; k < length; k++) begin
+        bit lost;
+        bit [127:0] record;
+        record = new_record(v, fresh_time(v, start + 4 * k + v));
+        kept[v].push_back(record);
+        case (v)
+          0: lost = (k == 2);
+          1: lost = (k == 5 || (k >= 7 && k <= 9) || k == 20);
+          2: lost = (k == 1);
+          default: lost = (k == 10 || k == 50);
+        endcase
+        if (!lost) begin
+          send_copies(v, record, start + 4 * k + v, 1, 1, k % 3);
+          expect_delivery(v, record_seq(record), WHERE_OUT);
+        end else if (v == 2) begin
+          recover(v, record, start + 4 * k + 70);
+          expect_delivery(v, record_seq(record), WHERE_OUT);
+        end else begin
+          expect_delivery(v, record_seq(record), WHERE_LATE);
+        end
+      end
+    end
+    wait_until_cycle(start + 300);
+    drain(3000, "gaps released");
+    start = cycle_count + 10;
+    recover(0, kept[0][2], start);
+    recover(0, kept[0][2], start + 40);
+    send_record(0, LINE_B, kept[0][2], start + 80);
+    recover(1, kept[1][5], start + 120);
+    recover(1, kept[1][8], start + 160);
+    recover(1, kept[1][8], start + 200);
+    send_record(1, LINE_B, kept[1][7], start + 240);
+    recover(1, kept[1][9], start + 280);
+    recover(1, kept[1][20], start + 320);
+    recover(3, kept[3][10], start + 360);
+    recover(3, kept[3][50], start + 400);
+    wait_until_cycle(start + 420);
+    drain(2000, "gaps recovered");
+
+    gap_sweep(RECOVERY, sweep_offsets, 4);
+    gap_sweep(LINE_B, sweep_offsets, 4);
+
+    // a record stamped below its venue's floor goes late, the next one merges
+    start = cycle_count + 10;
+    for (int v = 0; v < 4; v++) begin
+      bit [127:0] record;
+      record = new_record(v, model[v].floor_low > 600 ? model[v].floor_low - 500 : 0);
+      send_copies(v, record, start + 4 * v, 1, 1, 2);
+      expect_delivery(v, record_seq(record), WHERE_LATE);
+      record = new_record(v, fresh_time(v, start + 4 * v + 40));
+      send_copies(v, record, start + 4 * v + 40, 1, 1, 1);
+      expect_delivery(v, record_seq(record), WHERE_OUT);
+    end
+    wait_cycles(200);
+    drain(2000, "gaps floor");
+    check_accounts("gaps", 1);
+  endtask
+
+  task automatic test_overflow();
+    longint start;
+    longint stamp;
+    bit [31:0] head;
+    bit [127:0] record;
+    bit [127:0] skipped_late;
+    bit [127:0] second_range;
+    start_up(48'h0000_2000_0000 + random.below(1 << 20));
+    set_gap_wait(0, 4000);
+    set_gap_wait(1, 200);
+    set_gap_wait(2, 200);
+    set_gap_wait(5, 200);
+
+    // venue 3 starts just below the wrap of the sequence number, venue 4 far from the reset head
+    next_seq[3] = 32'hffff_fff8;
+    next_seq[4] = 32'h8000_1234;
+    prime_venues(16'hffff);
+    wait_cycles(100);
+    drain(1000, "overflow prime");
+    start = cycle_count + 10;
+    for (int k = 0; k < 16; k++) begin
+      record = new_record(3, fresh_time(3, start + 2 * k));
+      send_copies(3, record, start + 2 * k, 1, 1, 1);
+      expect_delivery(3, record_seq(record), WHERE_OUT);
+    end
+    wait_cycles(100);
+    drain(1000, "overflow wrap");
+
+    // venue 0 with a gap at the head, 255 numbers pending behind it, then one number beyond the window
+    head = next_seq[0];
+    start = cycle_count + 10;
+    stamp = fresh_time(0, start + 300);
+    record = numbered_record(0, head, stamp);
+    expect_delivery(0, head, WHERE_LATE);
+    for (int k = 1; k <= 256; k++) begin
+      bit [127:0] pending;
+      pending = numbered_record(0, head + k, stamp);
+      send_record(0, (k % 2 == 1) ? LINE_A : LINE_B, pending, start + k + ((k == 256) ? 6 : 0));
+      expect_delivery(0, head + k, WHERE_OUT);
+    end
+    next_seq[0] = head + 257;
+    last_time[0] = stamp;
+    wait_until_cycle(start + 256 + 200);
+    if (score[0].markers != 1)
+      fail($sformatf("overflow: venue 0 gap not released at once by the record beyond the window (%0d markers)",
+                     score[0].markers));
+    recover(0, record);
+
+    // a record 1000 ahead skips the head of venue 1 with one marker, and one 300 ahead that of venue 2
+    head = next_seq[1];
+    start = cycle_count + 10;
+    record = numbered_record(1, head + 1000, fresh_time(1, start));
+    send_copies(1, record, start, 1, 1, 1);
+    expect_delivery(1, head + 1000, WHERE_OUT);
+    // the skip marks head+489 to head+744, and the release of head+745 to head+999 then overwrites
+    // every one of those slots but that of head+744
+    skipped_late = numbered_record(1, head + 744, 0);
+    second_range = numbered_record(1, head + 800, 0);
+    next_seq[1] = head + 1001;
+    record = numbered_record(2, next_seq[2] + 300, fresh_time(2, start + 4));
+    send_copies(2, record, start + 4, 1, 1, 0);
+    expect_delivery(2, next_seq[2] + 300, WHERE_OUT);
+    next_seq[2] += 301;
+    wait_cycles(400);
+    drain(2000, "overflow skip");
+    recover(1, numbered_record(1, head + 10, 0));
+    recover(1, numbered_record(1, head + 600, 0), cycle_count + 20);
+    recover(1, skipped_late, cycle_count + 60);
+    recover(1, second_range, cycle_count + 100);
+    expect_delivery(1, head + 10, WHERE_NOWHERE);
+    expect_delivery(1, head + 600, WHERE_NOWHERE);
+    expect_delivery(1, head + 744, WHERE_LATE);
+    expect_delivery(1, head + 800, WHERE_LATE);
+    wait_cycles(150);
+    drain(1000, "overflow late copies");
+
+    // venue 5 holds a full window of records stamped ahead, one more number at the window edge on line A,
+    // one far beyond on line B that waits, and one more on line B that finds the holding register occupied
+    head = next_seq[5];
+    start = cycle_count + 10;
+    stamp = times.now_high(start) + 3000;
+    for (int k = 0; k < 256; k++) begin
+      send_record(5, (k % 2 == 0) ? LINE_A : LINE_B, numbered_record(5, head + k, stamp), start + k);
+      expect_delivery(5, head + k, WHERE_OUT);
+    end
+    send_record(5, LINE_B, numbered_record(5, head + 600, stamp), start + 270);
+    send_record(5, LINE_B, numbered_record(5, head + 601, stamp), start + 280);
+    send_record(5, LINE_A, numbered_record(5, head + 256, stamp), start + 290);
+    expect_delivery(5, head + 256, WHERE_OUT);
+    expect_delivery(5, head + 600, WHERE_OUT);
+    expect_delivery(5, head + 601, WHERE_NOWHERE);
+    wait_until_cycle(start + 300);
+    if (total_out_records != 0 && out_at.exists(number_key(5, head)))
+      fail("overflow: venue 5 records stamped ahead left before the time allowed");
+    set_time(times.now_high(cycle_count) + 20000);
+    wait_cycles(700);
+    drain(3000, "overflow full window");
+    record = numbered_record(5, head + 602, fresh_time(5, cycle_count + 10));
+    send_copies(5, record, cycle_count + 10, 1, 1, 1);
+    expect_delivery(5, head + 602, WHERE_OUT);
+    next_seq[5] = head + 603;
+    wait_cycles(300);
+    drain(1000, "overflow dropped number");
+    check_accounts("overflow", 1);
+  endtask
+
+  // consecutive out transfers for the records of a burst
+  task automatic check_back_to_back(input string label, input int venue, input int expected);
+    longint previous;
+    int count;
+    previous = -1;
+    count = 0;
+    foreach (out_log[i]) begin
+      if (venue >= 0 && out_log[i].venue != venue)
+        continue;
+      if (previous >= 0 && out_log[i].cycle != previous + 1)
+        fail($sformatf("%s: bubble of %0d cycles on out after %0d records of the burst", label,
+                       out_log[i].cycle - previous - 1, count));
+      previous = out_log[i].cycle;
+      count++;
+    end
+    if (count != expected)
+      fail($sformatf("%s: %0d records of the burst on out, expected %0d", label, count, expected));
+    note($sformatf("%s: %0d records of the burst on out", label, count));
+  endtask
+
+  task automatic test_bursts();
+    longint start;
+    longint stamp;
+    start_up(48'h0000_3000_0000 + random.below(1 << 20));
+    prime_venues(16'hffff);
+    wait_cycles(100);
+    set_time(times.now_high(cycle_count) + 5000);
+    drain(2000, "bursts prime");
+
+    // one venue, 250 records with one timestamp, held back and then released together
+    start = cycle_count + 10;
+    stamp = times.now_high(start) + 2000;
+    for (int k = 0; k < 250; k++) begin
+      bit [127:0] record;
+      record = new_record(5, stamp);
+      send_record(5, (k % 2 == 0) ? LINE_A : LINE_B, record, start + k);
+      expect_delivery(5, record_seq(record), WHERE_OUT);
+    end
+    wait_until_cycle(start + 260);
+    out_log.delete();
+    out_logging = 1;
+    set_time(times.now_high(cycle_count) + 5000);
+    wait_cycles(400);
+    drain(2000, "single venue burst");
+    check_back_to_back("single venue burst", 5, 250);
+    out_logging = 0;
+
+    // fifteen venues with twelve records each at one timestamp leave in venue order, then sequence order,
+    // and venue 15 stays idle so that its watermark holds the burst until the time moves on
+    start = cycle_count + 10;
+    stamp = times.now_high(start) + 1500;
+    for (int k = 0; k < 12; k++)
+      for (int v = 0; v < NUM_VENUES - 1; v++) begin
+        bit [127:0] record;
+        record = new_record(v, stamp);
+        send_copies(v, record, start + 2 * k + (v % 2), 1, 1, 2 * (v % 3));
+        expect_delivery(v, record_seq(record), WHERE_OUT);
+      end
+    wait_until_cycle(start + 40);
+    out_log.delete();
+    out_logging = 1;
+    set_time(times.now_high(cycle_count) + 5000);
+    wait_cycles(400);
+    drain(2000, "equal timestamps");
+    check_burst_order("equal timestamps", 180);
+    out_logging = 0;
+
+    // timestamps common to several venues in small groups
+    start = cycle_count + 10;
+    stamp = times.now_high(start) + 1500;
+    for (int k = 0; k < 8; k++)
+      for (int v = 0; v < NUM_VENUES - 1; v++) begin
+        bit [127:0] record;
+        record = new_record(v, stamp + k / 2 + (v % 3));
+        send_copies(v, record, start + 2 * k + (v % 2), 1, 1, -(v % 3));
+        expect_delivery(v, record_seq(record), WHERE_OUT);
+      end
+    wait_until_cycle(start + 40);
+    out_log.delete();
+    out_logging = 1;
+    set_time(times.now_high(cycle_count) + 5000);
+    wait_cycles(300);
+    drain(2000, "mixed timestamps");
+    check_burst_order("mixed timestamps", 120);
+    out_logging = 0;
+
+    // one venue at one record every two cycles with copies on line B, passed as they arrive,
+    // then at one record a cycle with different numbers on the two lines
+    for (int rate = 2; rate >= 1; rate--) begin
+      longint worst;
+      longint last_done;
+      bit [31:0] first_seq;
+      start = cycle_count + 10;
+      stamp = fresh_time(9, start, 2);
+      first_seq = next_seq[9];
+      for (int k = 0; k < 100; k++) begin
+        bit [127:0] record;
+        record = new_record(9, stamp);
+        if (rate == 2)
+          send_copies(9, record, start + 2 * k, 1, 1, 1);
+        else
+          send_record(9, (k % 2 == 0) ? LINE_A : LINE_B, record, start + k);
+        expect_delivery(9, record_seq(record), WHERE_OUT);
+      end
+      wait_until_cycle(start + 100 * rate);
+      wait_cycles(200);
+      drain(2000, "streaming venue");
+      worst = 0;
+      last_done = 0;
+      for (int k = 0; k < 100; k++) begin
+        bit [35:0] key;
+        key = number_key(9, first_seq + k);
+        if (out_at.exists(key) && completed_at.exists(key)) begin
+          worst = max2(worst, out_at[key] - completed_at[key]);
+          last_done = max2(last_done, out_at[key] - completed_at[key]);
+          if (k == 99)
+            last_done = out_at[key] - completed_at[key];
+        end
+      end
+      note($sformatf("streaming venue at one record every %0d cycles: longest wait %0d cycles, last record %0d cycles",
+                     rate, worst, last_done));
+      if (rate == 2 && last_done > 30)
+        fail("streaming venue: the venue does not keep up with one record every two cycles");
+    end
+    check_accounts("bursts", 1);
+  endtask
+
+  // the whole burst in key order, with the cycles lost between venues reported but not failed
+  task automatic check_burst_order(input string label, input int expected);
+    int bubbles;
+    bubbles = 0;
+    if (out_log.size() != expected)
+      fail($sformatf("%s: %0d records of the burst on out, expected %0d", label, out_log.size(), expected));
+    foreach (out_log[i])
+      if (i > 0) begin
+        if (out_log[i].venue < out_log[i - 1].venue && out_log[i].record[127:80] == out_log[i - 1].record[127:80])
+          fail($sformatf("%s: venue %0d after venue %0d at one timestamp", label, out_log[i].venue,
+                         out_log[i - 1].venue));
+        bubbles += int'(out_log[i].cycle - out_log[i - 1].cycle - 1);
+      end
+    note($sformatf("%s: %0d records in key order over %0d cycles", label, out_log.size(),
+                   out_log.size() + bubbles));
+  endtask
+
+  // steady traffic on every venue with losses, recoveries and records stamped below the floor
+  task automatic mixed_traffic(input longint first, input int length, input int period, input int loss_percent,
+                               input int late_percent, input bit [15:0] venues);
+    for (int k = 0; k * period < length; k++)
+      for (int v = 0; v < NUM_VENUES; v++) begin
+        longint last_beat;
+        bit [127:0] record;
+        int skew;
+        if (!venues[v])
+          continue;
+        last_beat = first + k * period + v * (period / NUM_VENUES > 0 ? period / NUM_VENUES : 1) + random.below(3);
+        if (random.chance(late_percent) && model[v].floor_low > 2000)
+          record = make_record(model[v].floor_low - 1500 + random.below(500), next_seq[v]++, random.next());
+        else
+          record = new_record(v, fresh_time(v, last_beat, 8 + random.below(200)));
+        skew = random.range(-3, 3);
+        if (random.chance(loss_percent)) begin
+          if (random.chance(50))
+            recover(v, record, last_beat + random.range(20, 3 * model[v].gap_wait), random.below(3));
+        end else if (random.chance(loss_percent)) begin
+          send_record(v, LINE_B, record, last_beat + skew, random.range(1, 3));
+        end else if (random.chance(loss_percent)) begin
+          send_record(v, LINE_A, record, last_beat, random.range(1, 3));
+        end else begin
+          send_copies(v, record, last_beat, 1, 1, skew, random.range(1, 3));
+        end
+      end
+  endtask
+
+  task automatic test_backpressure();
+    longint start;
+    start_up(48'h0000_5000_0000 + random.below(1 << 20));
+    set_all_gap_waits(150);
+    prime_venues(16'hffff);
+    wait_cycles(100);
+    set_time(times.now_high(cycle_count) + 3000);
+    drain(2000, "backpressure prime");
+
+    out_ready_percent = 60;
+    late_ready_percent = 40;
+    start = cycle_count + 20;
+    mixed_traffic(start, 3000, 32, 2, 4, 16'hffff);
+
+    // long stalls on each stream while traffic runs
+    wait_until_cycle(start + 800);
+    out_ready_forced_low = 1;
+    wait_cycles(250);
+    out_ready_forced_low = 0;
+    wait_until_cycle(start + 1600);
+    late_ready_forced_low = 1;
+    wait_cycles(300);
+    late_ready_forced_low = 0;
+    wait_until_cycle(start + 3000);
+    set_time(times.now_high(cycle_count) + 3000);
+    drain(4000, "backpressure");
+    out_ready_percent = 100;
+    late_ready_percent = 100;
+    check_accounts("backpressure", 1);
+  endtask
+
+  task automatic test_random();
+    longint start;
+    start_up(48'h0000_6000_0000 + random.below(1 << 24));
+    idle_junk = random.chance(50);
+    for (int v = 0; v < NUM_VENUES; v++) begin
+      if (random.chance(50))
+        set_bound(v, random.range(150, 1200));
+      set_gap_wait(v, random.range(60, 300));
+    end
+    prime_venues(16'(random.next()) | 16'h0001);
+    wait_cycles(50);
+    out_ready_percent = random.range(50, 100);
+    late_ready_percent = random.range(30, 100);
+    start = cycle_count + 20;
+    for (int phase = 0; phase < 4; phase++) begin
+      int period;
+      period = 16 * random.range(1, 4);
+      mixed_traffic(start, 1500, period, random.range(0, 8), random.range(0, 6), 16'(random.next()) | 16'h8001);
+
+      // a burst from one venue with one timestamp
+      if (random.chance(60)) begin
+        int v;
+        longint stamp;
+        v = random.below(NUM_VENUES);
+        stamp = fresh_time(v, start + 1500, random.below(300));
+        for (int k = 0; k < 20; k++)
+          send_copies(v, new_record(v, stamp), start + 1500 + 4 * k + 40, 1, random.chance(80), random.range(0, 2));
+      end
+      start += 1650;
+      wait_until_cycle(start - 100);
+      if (random.chance(50)) begin
+        out_ready_forced_low = 1;
+        wait_cycles(random.range(10, 200));
+        out_ready_forced_low = 0;
+      end
+      start = max2(start, cycle_count + 20);
+    end
+    wait_until_cycle(start);
+    set_time(times.now_high(cycle_count) + 5000);
+    drain(6000, "random");
+    out_ready_percent = 100;
+    late_ready_percent = 100;
+    check_accounts("random", 1);
+  endtask
+
+  task automatic test_review();
+    longint start;
+    longint stamp;
+    longint origin;
+    bit [127:0] record;
+    bit [127:0] held [$];
+    bit [31:0] value;
+    start_up(-1);
+
+    // venue 9 with BOUND 500 and GAP_WAIT 3000 loses record 10, gets 11 at time 1200 and 10 again at 2500
+    set_bound(9, 500);
+    set_gap_wait(9, 3000);
+    set_gap_wait(10, 4000);
+    set_gap_wait(11, 150);
+    set_time(700);
+    origin = cycle_count;
+    wait_until_cycle(origin + 180);
+    send_copies(9, numbered_record(9, 9, 900), cycle_count + 5, 1, 1, 1);
+    expect_delivery(9, 9, WHERE_OUT);
+    while (times.now_low(cycle_count) < 1200)
+      @(posedge clk);
+    send_copies(9, numbered_record(9, 11, 1100), cycle_count + 3, 1, 1, 0);
+    expect_delivery(9, 11, WHERE_OUT);
+    while (times.now_low(cycle_count) < 2500)
+      @(posedge clk);
+    recover(9, numbered_record(9, 10, 1000));
+    expect_delivery(9, 10, WHERE_OUT);
+    wait_cycles(200);
+    if (!out_at.exists(number_key(9, 10)))
+      fail("review b: venue 9 record 10 not merged on out 200 cycles after its recovery");
+    else if (out_at.exists(number_key(9, 11)) && out_at[number_key(9, 11)] < out_at[number_key(9, 10)])
+      fail("review b: venue 9 record 11 left before record 10");
+
+    // venue 10 loses record 10 at its head, holds 11 to 265, and 266 beyond the window reuses slot 10
+    start = cycle_count + 10;
+    stamp = fresh_time(10, start);
+    send_copies(10, numbered_record(10, 9, stamp), start, 1, 1, 1);
+    expect_delivery(10, 9, WHERE_OUT);
+    wait_cycles(1200);
+    start = cycle_count + 10;
+    stamp = fresh_time(10, start + 300);
+    for (int k = 11; k <= 266; k++) begin
+      send_record(10, (k % 2 == 1) ? LINE_A : LINE_B, numbered_record(10, k, stamp), start + k + ((k == 266) ? 8 : 0));
+      expect_delivery(10, k, WHERE_OUT);
+    end
+    wait_until_cycle(start + 266 + 200);
+    if (score[10].markers != 1)
+      fail($sformatf("review a: venue 10 gap at 10 not released at once (%0d markers after 200 cycles)",
+                     score[10].markers));
+    recover(10, numbered_record(10, 10, 0));
+    recover(10, numbered_record(10, 10, 0), cycle_count + 60);
+    expect_delivery(10, 10, WHERE_LATE);
+
+    // venue 11 line A loses 100 to 119, they are released, and line B then delivers them back to back
+    start = cycle_count + 10;
+    for (int k = 80; k <= 140; k++) begin
+      if (k >= 100 && k < 120)
+        continue;
+      send_record(11, LINE_A, numbered_record(11, k, fresh_time(11, start + 2 * (k - 80))), start + 2 * (k - 80));
+      expect_delivery(11, k, WHERE_OUT);
+    end
+    wait_until_cycle(start + 130 + 150 + 200);
+    if (score[11].markers != 1)
+      fail($sformatf("review c: venue 11 expected one gap marker for 100 to 119, got %0d", score[11].markers));
+    start = cycle_count + 10;
+    for (int k = 100; k < 120; k++)
+      send_record(11, LINE_B, numbered_record(11, k, 0), start + 2 * (k - 100));
+    wait_until_cycle(start + 60);
+    drain(2000, "review a to c");
+    held.delete();
+    for (int k = 100; k < 120; k++)
+      if (where_delivered(11, k) == WHERE_NOWHERE)
+        held.push_back(numbered_record(11, k, 0));
+      else if (where_delivered(11, k) != WHERE_LATE)
+        fail($sformatf("review c: venue 11 number %0d delivered on out", k));
+    note($sformatf("review c: %0d of 20 late records delivered, %0d dropped", 20 - held.size(), held.size()));
+    start = cycle_count + 10;
+    foreach (held[i]) begin
+      recover(11, held[i], start + 30 * i);
+      expect_delivery(11, record_seq(held[i]), WHERE_LATE);
+    end
+    recover(11, numbered_record(11, 100, 0), start + 30 * held.size() + 30);
+    wait_until_cycle(start + 30 * held.size() + 100);
+    drain(2000, "review c recoveries");
+
+    // time 0x0001_ffff_ff00 corrected to 0x0002_0000_0100 through TIME_LO then TIME_HI
+    set_time(48'h0001_ffff_ff00);
+    ring_write(3'd0, TIME_LO, 32'h0000_0100);
+    ring_read(3'd0, TIME_LO, value);
+    if ({16'h0001, value} < times.now_low(cycle_count) - 200 && {16'h0002, value} > times.now_high(cycle_count) + 200)
+      fail($sformatf("review d: TIME_LO reads %h after staging, the running time was replaced", value));
+    ring_busy = 1;
+    ring_send(ring_packet(OP_WRITE, 3'd0, TIME_HI, 32'h0000_0002));
+    times.begin_write(48'h0002_0000_0100, ring_request_clk_cycle);
+    begin
+      bit got;
+      ring_response_t response;
+      ring_wait(got, response);
+      ring_busy = 0;
+      if (!got)
+        fail("review d: TIME_HI write not answered");
+      times.end_write(response.clk_cycle);
+    end
+    start = cycle_count + 10;
+    for (int v = 12; v < 16; v++)
+      for (int k = 0; k < 4; k++) begin
+        record = new_record(v, fresh_time(v, start + 8 * k + v, 8 + 300 * (k % 2)));
+        send_copies(v, record, start + 8 * k + v, 1, 1, 1);
+        expect_delivery(v, record_seq(record), WHERE_OUT);
+      end
+    wait_cycles(100);
+    set_time(times.now_high(cycle_count) + 5000);
+    drain(3000, "review d");
+    check_accounts("review", 1);
+  endtask
+
+  task automatic expect_register(input int venue, input int register, input bit [31:0] expected, input string label);
+    bit [31:0] value;
+    read_venue(venue, register, value);
+    if (register <= REG_GAP_WAIT ? value[15:0] != expected[15:0] : value != expected)
+      fail($sformatf("%s: venue %0d register %0d reads %0d, expected %0d", label, venue, register, value, expected));
+  endtask
+
+  task automatic expect_hub(input bit [9:0] address, input bit [31:0] mask, input bit [31:0] expected,
+                            input string label);
+    bit [31:0] value;
+    ring_read(3'd0, address, value);
+    if ((value & mask) != expected)
+      fail($sformatf("%s: hub register %h reads %h, expected %h under mask %h", label, address, value, expected, mask));
+  endtask
+
+  // copies of one delivered number, one a cycle across both lines
+  task automatic duplicate_stream(input int venue, input bit [127:0] record, input longint first, input int count);
+    for (int k = 0; k < count; k++)
+      send_record(venue, (k % 2 == 0) ? LINE_A : LINE_B, record, first + k);
+  endtask
+
+  task automatic test_ring();
+    int bad_ops [6] = '{0, 3, 4, 5, 6, 7};
+    bit [9:0] bad_hub [4] = '{10'h003, 10'h0ff, 10'h140, 10'h3ff};
+    bit [9:0] bad_partition [5] = '{10'h005, 10'h00f, 10'h03f, 10'h041, 10'h3ff};
+    bit [31:0] value;
+    bit [31:0] previous;
+    longint start;
+    longint now;
+    int unsigned count;
+    bit [127:0] record;
+    bit got;
+    ring_response_t response;
+    start_up(-1);
+
+    // reset values
+    expect_hub(HUB_STATUS, 32'h1, 32'h0, "reset");
+    for (int stop = 1; stop <= 4; stop++) begin
+      ring_read(3'(stop), VENUES_REGISTER, value);
+      if (value != 4)
+        fail($sformatf("ring: VENUES of stop %0d reads %0d", stop, value));
+    end
+    for (int v = 0; v < NUM_VENUES; v += 5) begin
+      expect_register(v, REG_BOUND, 1000, "reset");
+      expect_register(v, REG_GAP_WAIT, 1000, "reset");
+      expect_register(v, REG_HEAD, 0, "reset");
+      expect_register(v, REG_STATUS, 0, "reset");
+      expect_register(v, REG_FLOOR, 0, "reset");
+    end
+
+    // error responses
+    for (int stop = 5; stop <= 7; stop++) begin
+      ring_expect_error(OP_READ, 3'(stop), 10'h000, 0);
+      ring_expect_error(OP_WRITE, 3'(stop), 10'h001, 32'h5);
+    end
+    foreach (bad_ops[i]) begin
+      ring_expect_error(3'(bad_ops[i]), 3'd0, TIME_LO, 0);
+      ring_expect_error(3'(bad_ops[i]), 3'd2, 10'h000, 0);
+    end
+    foreach (bad_hub[i])
+      ring_expect_error(OP_READ, 3'd0, bad_hub[i], 0);
+    foreach (bad_partition[i]) begin
+      ring_expect_error(OP_READ, 3'(1 + i % 4), bad_partition[i], 0);
+      ring_expect_error(OP_WRITE, 3'(1 + i % 4), bad_partition[i], 32'h77);
+    end
+    ring_expect_error(OP_WRITE, 3'd0, HUB_STATUS, 1);
+    ring_expect_error(OP_WRITE, 3'd1, venue_address(0, REG_HEAD), 7);
+    ring_expect_error(OP_WRITE, 3'd2, venue_address(5, REG_STATUS), 7);
+    ring_expect_error(OP_WRITE, 3'd3, venue_address(10, REG_FLOOR), 7);
+    ring_expect_error(OP_WRITE, 3'd4, VENUES_REGISTER, 3);
+
+    // a request sent before the previous response is ignored
+    ring_busy = 1;
+    ring_send(ring_packet(OP_READ, 3'd0, HUB_STATUS, 0));
+    ring_send(ring_packet(OP_WRITE, 3'd1, venue_address(0, REG_BOUND), 55));
+    ring_wait(got, response);
+    if (!got || response.data[47:45] != OP_READ_RESPONSE || response.data[41:32] != HUB_STATUS)
+      fail("ring: the first of two overlapping requests was not answered");
+    repeat (24) @(posedge ring_clk);
+    ring_busy = 0;
+    expect_register(0, REG_BOUND, 1000, "overlapping request");
+
+    // nothing leaves before the time base is written
+    start = cycle_count + 10;
+    for (int v = 0; v < 8; v++)
+      for (int k = 0; k < 3; k++) begin
+        record = new_record(v, 6000 + 50 * k + v);
+        send_copies(v, record, start + 8 * k + v, 1, 1, 1);
+        expect_delivery(v, record_seq(record), WHERE_OUT);
+      end
+    wait_cycles(300);
+    if (total_out_records != 0)
+      fail("ring: records left before the time base was written");
+    expect_register(0, REG_STATUS, 1, "time not written");
+    expect_register(12, REG_FLOOR, 0, "time not written");
+    read_venue(0, REG_FLOOR, value);
+    if (value > 6100)
+      fail($sformatf("ring: venue 0 FLOOR %0d above every key it holds before the time base is written", value));
+    read_venue(0, REG_HEAD, value);
+    if (int'(value - (next_seq[0] - 3)) < 0 || int'(value - (next_seq[0] - 3)) > 3)
+      fail($sformatf("ring: venue 0 HEAD %0d with %0d to %0d pending", value, next_seq[0] - 3, next_seq[0] - 1));
+    set_time(6500);
+    expect_hub(HUB_STATUS, 32'h1, 32'h1, "time written");
+    wait_cycles(200);
+    drain(1000, "ring time written");
+    if (total_out_records != 24)
+      fail($sformatf("ring: %0d of 24 records left after the time base was written", total_out_records));
+
+    // reads of the time and the capture of its upper bits
+    read_time(now);
+    if (now < times.now_low(ring_request_clk_cycle) - 200 || now > times.now_high(cycle_count))
+      fail($sformatf("ring: time reads %0d, expected %0d to %0d", now, times.now_low(ring_request_clk_cycle),
+                     times.now_high(cycle_count)));
+    set_time(48'h0001_ffff_ff00);
+    ring_read(3'd0, TIME_LO, value);
+    if (value < 32'hffff_ff00)
+      fail($sformatf("ring: TIME_LO %h read after 0x0001_ffff_ff00 was written", value));
+    wait_cycles(300);
+    expect_hub(TIME_HI, 32'hffff, 32'h0001, "captured upper time");
+    expect_hub(TIME_HI, 32'hffff, 32'h0001, "captured upper time, read again");
+    read_time(now);
+    if (now[47:32] != 16'h0002)
+      fail($sformatf("ring: time %h after the carry", now));
+
+    // TIME_LO stages and TIME_HI loads both halves at once
+    ring_write(3'd0, TIME_LO, 32'h1234_5678);
+    ring_read(3'd0, TIME_LO, value);
+    if (value[31:16] == 16'h1234)
+      fail($sformatf("ring: TIME_LO reads %h, the staged value reached the time base", value));
+    ring_busy = 1;
+    ring_send(ring_packet(OP_WRITE, 3'd0, TIME_HI, 32'h0000_0003));
+    times.begin_write(48'h0003_1234_5678, ring_request_clk_cycle);
+    ring_wait(got, response);
+    ring_busy = 0;
+    times.end_write(response.clk_cycle);
+    read_time(now);
+    if (now < 48'h0003_1234_5678 || now > 48'h0003_1234_5678 + 400)
+      fail($sformatf("ring: time %h after the two-part write of 0x0003_1234_5678", now));
+
+    // time written backwards, floors hold and records stamped below them go late
+    start = cycle_count + 10;
+    for (int v = 0; v < 3; v++) begin
+      record = new_record(v, fresh_time(v, start + 4 * v));
+      send_copies(v, record, start + 4 * v, 1, 1, 1);
+      expect_delivery(v, record_seq(record), WHERE_OUT);
+    end
+    wait_cycles(100);
+    drain(1500, "ring before backwards write");
+    read_venue(0, REG_FLOOR, previous);
+    set_time(times.now_high(cycle_count) - 100000);
+    wait_cycles(50);
+    read_venue(0, REG_FLOOR, value);
+    if (int'(value - previous) < 0)
+      fail($sformatf("ring: venue 0 floor went from %h to %h after the time was written backwards", previous, value));
+    start = cycle_count + 10;
+    for (int v = 0; v < 3; v++) begin
+      record = new_record(v, times.now_high(start) - 300);
+      send_copies(v, record, start + 4 * v, 1, 1, 1);
+      expect_delivery(v, record_seq(record), WHERE_LATE);
+    end
+    record = new_record(3, model[3].floor_high + 50);
+    send_copies(3, record, start + 20, 1, 1, 1);
+    expect_delivery(3, record_seq(record), WHERE_OUT);
+    wait_cycles(200);
+    if (out_at.exists(number_key(3, record_seq(record))))
+      fail("ring: a record above the floor left although the time was written back below it");
+    set_time(times.now_high(cycle_count) + 110000);
+    wait_cycles(100);
+    drain(1500, "ring backwards write");
+
+    // counter read, clear, and a clear meeting a stream of duplicates
+    read_event(0, KIND_LATE, count);
+    if (count != score[0].late_records)
+      fail($sformatf("ring: venue 0 late counter %0d, late records %0d", count, score[0].late_records));
+    ring_write(3'd0, EVENT_BASE + 10'(4 * 0 + KIND_LATE), 0);
+    read_event(0, KIND_LATE, count);
+    if (count != 0)
+      fail($sformatf("ring: venue 0 late counter %0d after a clear", count));
+    score[0].accounting_off = 1;
+
+    record = new_record(6, fresh_time(6, cycle_count + 10));
+    send_copies(6, record, cycle_count + 10, 1, 0);
+    wait_cycles(100);
+    start = cycle_count + 10;
+    duplicate_stream(6, record, start, 400);
+    wait_until_cycle(start + 100);
+    ring_write(3'd0, EVENT_BASE + 10'(4 * 6 + KIND_DUPLICATE), 0);
+    begin
+      longint clear_request;
+      longint clear_response;
+      longint most;
+      longint least;
+      clear_request = ring_request_clk_cycle;
+      clear_response = ring_response_clk_cycle;
+      wait_until_cycle(start + 430);
+      read_event(6, KIND_DUPLICATE, count);
+      // a duplicate reaches its counter some cycles after it completes
+      most = start + 400 - (clear_request - 24);
+      least = start + 400 - (clear_response + 8);
+      if (count > most || count < least)
+        fail($sformatf("ring: duplicate counter %0d after a clear during a stream, expected %0d to %0d", count, least,
+                       most));
+    end
+
+    // a single duplicate near the clear leaves a count of 0 or 1, never the old count plus one
+    for (int offset = 0; offset <= 48; offset += 8) begin
+      duplicate_stream(6, record, cycle_count + 10, 5);
+      wait_cycles(40);
+      fork
+        ring_write(3'd0, EVENT_BASE + 10'(4 * 6 + KIND_DUPLICATE), 0);
+        begin
+          wait_cycles(2);
+          send_record(6, LINE_A, record, cycle_count + 2 + offset);
+        end
+      join
+      wait_cycles(60);
+      read_event(6, KIND_DUPLICATE, count);
+      if (count > 1)
+        fail($sformatf("ring: duplicate counter %0d after a clear met a duplicate %0d cycles in", count, offset));
+    end
+    score[6].accounting_off = 1;
+
+    // saturation at 4095
+    record = new_record(7, fresh_time(7, cycle_count + 10));
+    send_copies(7, record, cycle_count + 10, 1, 0);
+    wait_cycles(50);
+    start = cycle_count + 10;
+    duplicate_stream(7, record, start, 4100);
+    wait_until_cycle(start + 4120);
+    read_event(7, KIND_DUPLICATE, count);
+    if (count != 4095)
+      fail($sformatf("ring: duplicate counter %0d after 4100 duplicates, expected 4095", count));
+    score[7].accounting_off = 1;
+
+    // every partition register written and read back while traffic runs
+    start = cycle_count + 20;
+    mixed_traffic(start, 4000, 32, 0, 0, 16'hff00);
+    for (int v = 0; v < NUM_VENUES; v++) begin
+      set_bound(v, 1000 + 8 * v);
+      set_gap_wait(v, 1200 + 16 * v);
+    end
+    for (int v = 0; v < NUM_VENUES; v++) begin
+      expect_register(v, REG_BOUND, 1000 + 8 * v, "written");
+      expect_register(v, REG_GAP_WAIT, 1200 + 16 * v, "written");
+    end
+    expect_register(9, REG_STATUS, 1, "traffic");
+    begin
+      longint low;
+      low = model[9].floor_low;
+      read_venue(9, REG_FLOOR, value);
+      if (int'(value - low[31:0]) < -8 || int'(model[9].floor_high[31:0] - value) < -8)
+        fail($sformatf("ring: venue 9 FLOOR %h outside %h to %h", value, low[31:0], model[9].floor_high[31:0]));
+    end
+    wait_until_cycle(start + 4000);
+    set_time(times.now_high(cycle_count) + 3000);
+    drain(3000, "ring");
+    check_accounts("ring", 1);
+  endtask
+
+  // feed beats around edge 8 after the release, and a recovery waiting for recovery_ready
+  task automatic reset_with_probes(input int length, output bit [127:0] probes [4]);
+    longint edge_one;
+    probes[0] = numbered_record(4, 500, 0);
+    probes[1] = numbered_record(5, 600, 0);
+    probes[2] = numbered_record(6, 700, 0);
+    probes[3] = numbered_record(7, 800, 0);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    repeat (length) @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1'b1;
+    edge_one = cycle_count + 1;
+    put_beat(2 * 4 + LINE_A, edge_one + 6, 1'b0, probes[0][127:64]);
+    put_beat(2 * 4 + LINE_A, edge_one + 7, 1'b1, probes[0][63:0]);
+    put_beat(2 * 5 + LINE_A, edge_one + 7, 1'b0, probes[1][127:64]);
+    put_beat(2 * 5 + LINE_A, edge_one + 8, 1'b1, probes[1][63:0]);
+    put_beat(2 * 6 + LINE_B, edge_one + 5, 1'b0, probes[2][127:64]);
+    put_beat(2 * 6 + LINE_B, edge_one + 6, 1'b1, probes[2][63:0]);
+    put_beat(2 * 7 + LINE_B, edge_one + 6, 1'b0, make_record(0, 799, 0) >> 64);
+    put_beat(2 * 7 + LINE_B, edge_one + 7, 1'b0, probes[3][127:64]);
+    put_beat(2 * 7 + LINE_B, edge_one + 8, 1'b1, probes[3][63:0]);
+  endtask
+
+  task automatic test_resets_core();
+    longint start;
+    longint time_guess;
+    bit [31:0] value;
+    bit [127:0] probes [4];
+    bit [127:0] record;
+    int unsigned count;
+    start_up(48'h0000_7000_0000 + random.below(1 << 20));
+    set_all_gap_waits(200);
+    set_bound(0, 300);
+    set_gap_wait(0, 5000);
+    set_gap_wait(1, 5000);
+    prime_venues(16'hffff);
+    wait_cycles(100);
+
+    // dirty state with traffic, an open gap, a late record held by late_ready and a stalled output
+    start = cycle_count + 10;
+    mixed_traffic(start, 1600, 32, 0, 0, 16'hfff7);
+    record = new_record(1, fresh_time(1, start + 40));
+    record = new_record(1, fresh_time(1, start + 40));
+    send_copies(1, record, start + 40, 1, 1, 1);
+    record = new_record(3, model[3].floor_low > 2000 ? model[3].floor_low - 1000 : 0);
+    late_ready_forced_low = 1;
+    send_copies(3, record, start + 60, 1, 1, 1);
+    wait_until_cycle(start + 500);
+    out_ready_forced_low = 1;
+    wait_cycles(60);
+
+    // rst_n alone for its minimum length in mid-traffic, with a ring request while it is low
+    time_guess = times.now_high(cycle_count);
+    fork
+      core_reset(64);
+      begin
+        wait (rst_n == 1'b0);
+        repeat (3) @(posedge ring_clk);
+        ring_expect_error(OP_READ, 3'd0, HUB_STATUS, 0);
+      end
+    join
+    out_ready_forced_low = 0;
+    late_ready_forced_low = 0;
+    wait_core_open();
+    begin
+      int served;
+      served = -1;
+      for (int k = 0; k < 24 && served < 0; k++) begin
+        bit got;
+        ring_response_t response;
+        ring_busy = 1;
+        ring_send(ring_packet(OP_READ, 3'd0, HUB_STATUS, 0));
+        ring_wait(got, response);
+        ring_busy = 0;
+        if (got && response.data[47:45] == OP_READ_RESPONSE) begin
+          served = k;
+          if (response.data[0] != 0)
+            fail("resets_core: time base marked written after rst_n");
+        end
+      end
+      note($sformatf("resets_core: %0d ring requests refused once the core was open", served));
+      if (served < 0)
+        fail("resets_core: ring requests still refused long after rst_n was released");
+    end
+    expect_register(0, REG_BOUND, 1000, "after rst_n");
+    expect_register(0, REG_GAP_WAIT, 1000, "after rst_n");
+    expect_register(1, REG_GAP_WAIT, 1000, "after rst_n");
+    expect_register(3, REG_HEAD, 0, "after rst_n");
+    expect_register(3, REG_STATUS, 0, "after rst_n");
+    expect_register(3, REG_FLOOR, 0, "after rst_n");
+    for (int k = 0; k < 4; k++) begin
+      read_event(3, k, count);
+      if (count != 0)
+        fail($sformatf("resets_core: venue 3 counter %0d reads %0d after rst_n", k, count));
+    end
+    set_time(time_guess + 2000);
+    wait_until_cycle(start + 1700);
+    drain(4000, "traffic across rst_n");
+    check_accounts("resets_core mid-traffic", 0);
+
+    // accesses in the first cycles after the release
+    recover(8, numbered_record(8, 900, 0));
+    reset_with_probes(64, probes);
+    expect_delivery(4, 500, WHERE_NOWHERE);
+    expect_delivery(5, 600, WHERE_OUT);
+    expect_delivery(6, 700, WHERE_NOWHERE);
+    expect_delivery(7, 800, WHERE_OUT);
+    expect_delivery(8, 900, WHERE_OUT);
+    wait_core_open();
+    repeat (6) @(posedge ring_clk);
+    set_time(time_guess + 10000);
+    wait_cycles(200);
+    drain(2000, "first cycles after rst_n");
+    check_accounts("resets_core first cycles", 0);
+
+    // a ring write in flight when rst_n asserts is answered with an error
+    for (int offset = 2; offset <= 32; offset += 6) begin
+      bit got;
+      ring_response_t response;
+      ring_busy = 1;
+      ring_send(ring_packet(OP_WRITE, 3'd1, venue_address(0, REG_BOUND), 321));
+      fork
+        ring_wait(got, response);
+        begin
+          wait_cycles(offset);
+          core_reset(64);
+        end
+      join
+      ring_busy = 0;
+      if (!got)
+        fail($sformatf("resets_core: no response to a write in flight when rst_n asserted %0d cycles in", offset));
+      else if (response.clk_cycle > reset_asserted_cycle && response.data[47:45] != OP_ERROR)
+        fail($sformatf("resets_core: write in flight when rst_n asserted %0d cycles in answered with op %0d", offset,
+                       response.data[47:45]));
+      wait_core_open();
+      repeat (8) @(posedge ring_clk);
+      expect_register(0, REG_BOUND, 1000, "after a write cut by rst_n");
+    end
+  endtask
+
+  // ring_rst_n for four ring_clk cycles, optionally with a request sampled at edge 1 or 2 after the release
+  task automatic ring_reset_probe(input int probe_edge, input bit [47:0] packet);
+    @(posedge ring_clk);
+    #(RING_HALF_NS * 0.6);
+    ring_rst_n = 1'b0;
+    ring_outstanding = 0;
+    repeat (4) @(posedge ring_clk);
+    if (probe_edge == 1) begin
+      ring_in_valid <= 1'b1;
+      ring_in_data <= packet;
+    end
+    #(RING_HALF_NS * 0.7);
+    ring_rst_n = 1'b1;
+    @(posedge ring_clk);
+    ring_in_valid <= 1'b0;
+    if (probe_edge >= 2) begin
+      repeat (probe_edge - 2) @(posedge ring_clk);
+      ring_in_valid <= 1'b1;
+      ring_in_data <= packet;
+      @(posedge ring_clk);
+      ring_request_ring_cycle = ring_cycle_count;
+      ring_request_clk_cycle = cycle_count;
+      ring_outstanding = 1;
+      ring_in_valid <= 1'b0;
+    end
+  endtask
+
+  task automatic ring_still_works(input string label);
+    bit [31:0] value;
+    ring_read(3'd0, HUB_STATUS, value);
+    read_venue(13, REG_GAP_WAIT, value);
+  endtask
+
+  task automatic test_resets_ring();
+    longint start;
+    bit [31:0] value;
+    bit got;
+    ring_response_t response;
+    start_up(48'h0000_8000_0000 + random.below(1 << 20));
+    set_all_gap_waits(300);
+    prime_venues(16'hffff);
+    start = cycle_count + 100;
+    mixed_traffic(start, 9000, 32, 1, 1, 16'hffff);
+    wait_until_cycle(start);
+
+    // ring_rst_n alone with a write in flight gets no response, leaves traffic untouched and the ring usable
+    ring_busy = 1;
+    ring_send(ring_packet(OP_WRITE, 3'd1, venue_address(3, REG_BOUND), 777));
+    model[3].bound_low = 777;
+    ring_reset(4);
+    ring_busy = 0;
+    repeat (30) @(posedge ring_clk);
+    ring_read(3'd1, venue_address(3, REG_BOUND), value);
+    if (value != 777 && value != 1000)
+      fail($sformatf("resets_ring: BOUND reads %0d after a write cut by ring_rst_n", value));
+    note($sformatf("resets_ring: a write cut by ring_rst_n one ring cycle in %s", value == 777 ? "took effect" :
+                   "was lost"));
+    model[3].bound_low = value;
+    model[3].bound_high = value;
+
+    // requests at the first and third rising edge of ring_clk after the release are ignored
+    ring_reset_probe(1, ring_packet(OP_READ, 3'd0, HUB_STATUS, 0));
+    repeat (24) @(posedge ring_clk);
+    ring_busy = 1;
+    ring_reset_probe(3, ring_packet(OP_READ, 3'd0, HUB_STATUS, 0));
+    ring_wait(got, response);
+    ring_busy = 0;
+    if (got)
+      fail("resets_ring: request at the third ring_clk edge after the release was served");
+    repeat (24) @(posedge ring_clk);
+
+    // a request at the fourth edge is served
+    ring_busy = 1;
+    ring_reset_probe(4, ring_packet(OP_READ, 3'd0, HUB_STATUS, 0));
+    ring_wait(got, response);
+    ring_busy = 0;
+    if (!got || response.data[47:45] != OP_READ_RESPONSE)
+      fail("resets_ring: request at the fourth ring_clk edge after the release not served");
+    ring_still_works("after ring_rst_n");
+    // ring_rst_n asserted at every point of a transfer
+    for (int step = 0; step < 20; step++) begin
+      real delay;
+      longint asserted;
+      delay = 2.5 * step;
+      ring_busy = 1;
+      ring_send(ring_packet(OP_READ, 3'd2, venue_address(4, REG_GAP_WAIT), 0));
+      #(delay);
+      asserted = ring_cycle_count;
+      ring_rst_n = 1'b0;
+      // a response already on the port when the reset asserts is still taken at the next edge
+      if (ring_responses.size() != 0)
+        void'(ring_responses.pop_front());
+      ring_outstanding = (ring_out_valid === 1'b1);
+      repeat (4) @(posedge ring_clk);
+      #(RING_HALF_NS * 0.7);
+      ring_rst_n = 1'b1;
+      repeat (3) @(posedge ring_clk);
+      ring_responses.delete();
+      ring_outstanding = 0;
+      ring_busy = 0;
+      ring_still_works("after ring_rst_n in a transfer");
+    end
+
+    // both resets, ring first and core released first, then both at once
+    fork
+      ring_reset(6);
+      begin
+        repeat (2) @(posedge ring_clk);
+        core_reset(70);
+      end
+    join
+    wait_core_open();
+    repeat (6) @(posedge ring_clk);
+    expect_hub(HUB_STATUS, 32'h1, 32'h0, "after both resets");
+    set_all_gap_waits(300);
+    set_time(times.now_high(cycle_count) + 48'h0000_8000_0000);
+    wait_cycles(1500);
+    fork
+      ring_reset(4);
+      core_reset(64);
+    join
+    wait_core_open();
+    repeat (6) @(posedge ring_clk);
+    expect_register(13, REG_GAP_WAIT, 1000, "after both resets");
+    set_all_gap_waits(300);
+    set_time(48'h0000_9000_0000 + cycle_count);
+    wait_until_cycle(start + 9000);
+    set_time(times.now_high(cycle_count) + 5000);
+    drain(3000, "resets_ring");
+    check_accounts("resets_ring", 1);
+  endtask
+
+
+  initial begin
+    longint started;
+    string text;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random = new({32'h1234_5678, seed} ^ {test_name.len(), 24'd0});
+
+    // gate-level runs start every variable at random, the bench's own included
+    error_count = 0;
+    reset_checks_on = 0;
+    ring_checks_on = 0;
+    first_reset_done = 0;
+    reset_asserted_cycle = 0;
+    edges_after_release = 0;
+    ring_edges_after_release = 0;
+    idle_junk = 0;
+    recovery_state = 0;
+    recovery_wait = 0;
+    out_ready_forced_low = 0;
+    late_ready_forced_low = 0;
+    out_logging = 0;
+    total_out_records = 0;
+    total_late_records = 0;
+    window_records = 0;
+    hold_pending = 0;
+    late_first_held = 0;
+    recovery_first_held = 0;
+    last_activity = 0;
+    key_valid = 0;
+    last_key = 0;
+    ring_busy = 0;
+    ring_outstanding = 0;
+    ring_latency_max = 0;
+    ring_latency_min = 0;
+    foreach (lane_first_held[lane])
+      lane_first_held[lane] = 0;
+    foreach (outcome_count[i])
+      outcome_count[i] = 0;
+    for (int v = 0; v < NUM_VENUES; v++)
+      last_time[v] = 0;
+
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    feed_a_valid = '0;
+    feed_a_last = '0;
+    feed_a_data = '0;
+    feed_b_valid = '0;
+    feed_b_last = '0;
+    feed_b_data = '0;
+    recovery_valid = 1'b0;
+    recovery_last = 1'b0;
+    recovery_venue = '0;
+    recovery_data = '0;
+    out_ready_percent = 100;
+    late_ready_percent = 100;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    scan_enable = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    window_start = -1;
+    window_end = -1;
+    for (int v = 0; v < NUM_VENUES; v++)
+      next_seq[v] = 32'(1000 * v + random.below(100));
+    #(0.3);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    reset_checks_on = 1;
+    repeat (2) @(posedge ring_clk);
+    ring_checks_on = 1;
+    repeat (4) @(posedge ring_clk);
+    #(1.7);
+    ring_rst_n = 1'b1;
+    started = cycle_count;
+    case (test_name)
+      "workload": test_workload();
+      "idle_latency": test_idle_latency();
+      "ab_skew": test_ab_skew();
+      "gaps": test_gaps();
+      "overflow": test_overflow();
+      "bursts": test_bursts();
+      "backpressure": test_backpressure();
+      "ring": test_ring();
+      "resets_core": test_resets_core();
+      "resets_ring": test_resets_ring();
+      "review": test_review();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("test %s: %0d cycles, %0d records out, %0d late, ring latency %0d to %0d ring cycles", test_name,
+             cycle_count - started, total_out_records, total_late_records, ring_latency_min, ring_latency_max);
+    if (error_count != 0) begin
+      $display("BENCH FAIL %0d errors", error_count);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+  initial begin
+    watchdog_ns = 400000;
+    if ($value$plusargs("watchdog_ns=%d", watchdog_ns))
+      ;
+    #(watchdog_ns * 1.0);
+    fail($sformatf("watchdog: test %s still running after %0d ns", test_name, watchdog_ns));
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
