@@ -27,9 +27,13 @@ module ctr_hub_ring_launch (
     .data_out(request_sync)
   );
 
+  // The request synchronizer reads low in reset, so the launch is armed only by a low request after it
+  // has refilled. A request still raised from before a core reset then does not run again.
+  reg [1:0] refilled;
+  reg armed;
   reg busy;
 
-  wire start = request_sync && !busy && !acknowledge;
+  wire start = request_sync && armed && !busy;
   wire finish = busy && return_valid;
 
   // a packet that comes back still a request found no stop
@@ -40,18 +44,26 @@ module ctr_hub_ring_launch (
   always @(posedge clk) begin
     if (!rst_n) begin
       core_in_reset <= 1'b1;
+      refilled <= 2'b00;
+      armed <= 1'b0;
       busy <= 1'b0;
       acknowledge <= 1'b0;
       launch_valid <= 1'b0;
     end else begin
       core_in_reset <= 1'b0;
+      refilled <= {refilled[0], 1'b1};
       launch_valid <= start;
+      if (start) begin
+        armed <= 1'b0;
+      end else if (!request_sync && refilled[1]) begin
+        armed <= 1'b1;
+      end
       if (start) begin
         busy <= 1'b1;
       end else if (finish) begin
         busy <= 1'b0;
       end
-      if (finish) begin
+      if (finish && request_sync) begin
         acknowledge <= 1'b1;
       end else if (!request_sync) begin
         acknowledge <= 1'b0;

@@ -34,13 +34,16 @@ module ctr_hub_ring_master (
     .data_out(core_in_reset_sync)
   );
 
-  // a request taken after a response waits until the acknowledge has fallen
-  reg pending;
+  // The response waits until the acknowledge has fallen and one more edge has passed, because the
+  // acknowledge and the core reset cross in separate synchronizers. A core reset seen until then gives an error.
+  reg closing;
+  reg settling;
 
   always @(posedge ring_clk) begin
     if (!rst_n) begin
       request <= 1'b0;
-      pending <= 1'b0;
+      closing <= 1'b0;
+      settling <= 1'b0;
       ring_out_valid <= 1'b0;
       ring_out_data <= 48'd0;
     end else begin
@@ -52,24 +55,28 @@ module ctr_hub_ring_master (
           ring_out_data <= {OP_ERROR, request_data[44:0]};
         end else if (acknowledge_sync) begin
           request <= 1'b0;
-          ring_out_valid <= 1'b1;
+          closing <= 1'b1;
           ring_out_data <= response_data;
         end
-      end else if (pending) begin
+      end else if (closing) begin
         if (core_in_reset_sync) begin
-          pending <= 1'b0;
+          closing <= 1'b0;
           ring_out_valid <= 1'b1;
           ring_out_data <= {OP_ERROR, request_data[44:0]};
         end else if (!acknowledge_sync) begin
-          pending <= 1'b0;
-          request <= 1'b1;
+          closing <= 1'b0;
+          settling <= 1'b1;
+        end
+      end else if (settling) begin
+        settling <= 1'b0;
+        ring_out_valid <= 1'b1;
+        if (core_in_reset_sync) begin
+          ring_out_data <= {OP_ERROR, request_data[44:0]};
         end
       end else if (ring_in_valid) begin
         if (core_in_reset_sync) begin
           ring_out_valid <= 1'b1;
           ring_out_data <= {OP_ERROR, ring_in_data[44:0]};
-        end else if (acknowledge_sync) begin
-          pending <= 1'b1;
         end else begin
           request <= 1'b1;
         end
@@ -77,9 +84,9 @@ module ctr_hub_ring_master (
     end
   end
 
-  // held stable while the request is raised
+  // held stable until the response
   always @(posedge ring_clk) begin
-    if (!request && !pending && ring_in_valid) begin
+    if (!request && !closing && !settling && ring_in_valid) begin
       request_data <= ring_in_data;
     end
   end

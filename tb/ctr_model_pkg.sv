@@ -171,6 +171,7 @@ package ctr_model_pkg;
     longint bound_low;
     longint bound_high;
     longint gap_wait;
+    longint gap_wait_high;
 
     // predicted events
     int unsigned duplicates;
@@ -214,6 +215,7 @@ package ctr_model_pkg;
       bound_low = 1000;
       bound_high = 1000;
       gap_wait = 1000;
+      gap_wait_high = 1000;
       duplicates = 0;
       drops = 0;
       markers = 0;
@@ -622,7 +624,7 @@ package ctr_model_pkg;
       end else begin
         idle_since = -1;
       end
-      if (gap && gap_open_high >= 0 && cycle >= gap_open_high + gap_wait + RELEASE_SLACK)
+      if (gap && gap_open_high >= 0 && cycle >= gap_open_high + gap_wait_high + RELEASE_SLACK)
         release_gap(cycle, cycle);
       if (hold[0].valid || hold[1].valid)
         process_holds(cycle);

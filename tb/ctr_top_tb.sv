@@ -741,8 +741,12 @@ module ctr_top_tb;
   endtask
 
   task automatic set_gap_wait(input int venue, input int value);
+    // the write lands somewhere between the request and the response
+    model[venue].gap_wait = min2(model[venue].gap_wait, value);
+    model[venue].gap_wait_high = max2(model[venue].gap_wait_high, value);
     ring_write(venue_stop(venue), venue_address(venue, REG_GAP_WAIT), value);
     model[venue].gap_wait = value;
+    model[venue].gap_wait_high = value;
   endtask
 
   task automatic read_venue(input int venue, input int register, output bit [31:0] value);
@@ -955,6 +959,13 @@ module ctr_top_tb;
     last_cycle = first_cycle + 16 * records_per_venue;
     window_start = first_cycle + 1600;
     window_end = window_start + 3000;
+
+    // a short stall ahead of the window leaves a backlog, so the window measures what the output
+    // sustains rather than the offered load
+    wait_until_cycle(window_start - 200);
+    out_ready_forced_low = 1;
+    wait_cycles(64);
+    out_ready_forced_low = 0;
     wait_until_cycle(window_end + 1);
     figure = window_records * 1000 / 3000;
     note($sformatf("workload: %0d records out in cycles %0d to %0d", window_records, window_start, window_end - 1));
