@@ -4,8 +4,10 @@ set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [regexp $::env(VENUE_PATTERN) [$inst getName] -> venue] && $venue == 0} {
     lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
     $inst setOrient R0
     $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
   }
 }
 set clock [$block findBTerm clk]

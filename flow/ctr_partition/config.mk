@@ -1,0 +1,44 @@
+export DESIGN_NAME = ctr_partition
+include $(PROJECT_HOME)/flow/lib/common.mk
+
+export VERILOG_FILES ?= $(addprefix $(PROJECT_HOME)/,$(DESIGN_FILES))
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# synthesis
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# floorplan
+export DIE_AREA = 0 0 233.28 138.24
+export CORE_AREA = 0.54 0.54 232.74 137.70
+export NOTCH_AREA = 95.04 0 233.28 51.84
+export SRAM_BAND = 86.4
+export VENUE_PATTERN = u_leaf_([0-9]+)
+export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan_swap.tcl
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export POST_PDN_TCL = $(BLOCK_DIR)/pins.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# placement
+export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/anchor.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/global_place_end.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/post_place.tcl
+export SCAN_CHAINS = 8
+export SCAN_CHAIN_LIMIT = 1500
+export PORT_BUFFER = BUFx4_ASAP7_75t_L
+export UTILIZATION_TARGET = 52
+export UTILIZATION_FLOOR = 46
+export CHANNEL_DENSITY_LIMIT = 65
+export SLVT_LIMIT = 25
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN = 10
+

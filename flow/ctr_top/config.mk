@@ -1,0 +1,53 @@
+export DESIGN_NAME = ctr_top
+include $(PROJECT_HOME)/flow/lib/common.mk
+
+export ABSTRACT_DIR = $(WORK_HOME)/abstract
+export PARTITION_PORTS = $(WORK_HOME)/ports/ctr_partition.v
+export PORTS_LEF = $(WORK_HOME)/ports/ctr_partition.lef
+export HARD_BLOCKS = ctr_partition
+
+# synthesis
+# The hub is synthesized around the partition's port list, and the netlist is linked to the
+# partition's abstract, or to a view of its ports alone until the abstract exists.
+export VERILOG_FILES ?= $(filter-out %/ctr_partition.v,$(sort $(wildcard $(PROJECT_HOME)/rtl/*.v))) \
+  $(PARTITION_PORTS)
+export SYNTH_BLACKBOXES = ctr_partition
+export ADDITIONAL_LEFS = $(firstword $(wildcard $(ABSTRACT_DIR)/ctr_partition.lef) $(PORTS_LEF))
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# floorplan
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(wildcard $(ABSTRACT_DIR)/ctr_partition_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(wildcard $(ABSTRACT_DIR)/ctr_partition_fast.lib)
+export SPINE_WIDTH = 8.64
+export STRIP_HEIGHT = 8.64
+export EDGE_MARGIN = 0.54
+export DIE_AREA = $(shell awk -v spine=$(SPINE_WIDTH) -v strip=$(STRIP_HEIGHT) \
+  '$$1 == "SIZE" { printf "0 0 %.3f %.3f", 2 * $$2 + spine, 2 * $$4 + 2 * strip; exit }' \
+  $(ABSTRACT_DIR)/ctr_partition.lef 2>/dev/null)
+export CORE_AREA = $(shell echo $(DIE_AREA) | awk -v margin=$(EDGE_MARGIN) \
+  'NF == 4 { printf "%.3f %.3f %.3f %.3f", margin, margin, $$3 - margin, $$4 - margin }')
+export MAKE_TRACKS = $(FLOW_LIB)/make_tracks.tcl
+export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
+export TAPCELL_TCL = $(BLOCK_DIR)/tapcell.tcl
+export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
+export POST_PDN_TCL = $(BLOCK_DIR)/pins.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+
+# placement
+export PLACE_DENSITY = 0.40
+export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place_start.tcl
+export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/place_end.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(BLOCK_DIR)/place_start.tcl
+export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export MIN_CLK_ROUTING_LAYER = M4

@@ -1,0 +1,29 @@
+source $::env(FLOW_LIB)/hier.tcl
+
+# supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# hub, spine and strips
+# M5 and M6 feed the rails wherever the top has rows, and M8 and M9 run over the whole die,
+# partitions included. The stacked vias from M5 to M8 and from M8 to M9 take the cut pitches
+# that the rule deck needs above M6.
+define_pdn_grid -name top -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 17.28 -offset 4.32
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 17.28 -offset 4.32
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# partitions
+# Each partition brings its supply up to M7 straps, which the M8 straps cross.
+define_pdn_grid -name partition -macro -cells $::env(HARD_BLOCKS) -voltage_domains CORE
+add_pdn_connect -grid partition -layers {M7 M8}

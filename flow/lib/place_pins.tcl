@@ -1,0 +1,98 @@
+# Spreads pins evenly from 'from' towards 'to' along an edge at coordinate 'line', on the tracks of
+# the given layers in turn. 'side' is the direction in which the pins face. A track that would come
+# within one spacing of another pin or of a supply wire on that layer is skipped.
+proc place_pin_row {pins layers side line from to} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set length [expr {round(0.24 * $dbu)}]
+  set line [expr {round($line * $dbu)}]
+  set step [expr {($to - $from) * $dbu / [llength $pins]}]
+  set direction [expr {$step < 0 ? -1 : 1}]
+  set along [expr {$side in {north south} ? "X" : "Y"}]
+  set taken [pin_row_obstacles $block $layers $side $line $length]
+
+  set index 0
+  foreach name $pins {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      utl::error FLW 902 "Port $name not found."
+    }
+    set layer [$tech findLayer [lindex $layers [expr {$index % [llength $layers]}]]]
+    set half_width [expr {[$layer getWidth] / 2}]
+    set gap [$layer getSpacing]
+    lassign [[$block findTrackGrid $layer] getGridPattern$along 0] origin count pitch
+    set target [expr {$from * $dbu + ($index + 0.5) * $step}]
+    set track [expr {$origin + round(($target - $origin) / double($pitch)) * $pitch}]
+
+    while {[pin_row_collides [dict get $taken [$layer getName]] \
+              [expr {$track - $half_width - $gap}] [expr {$track + $half_width + $gap}]]} {
+      set track [expr {$track + $direction * $pitch}]
+      if {($track - $to * $dbu) * $direction > 0} {
+        utl::error FLW 901 "No free track for pin $name on [$layer getName]."
+      }
+    }
+
+    set low [expr {$track - $half_width}]
+    set high [expr {$track + $half_width}]
+    switch $side {
+      north { set box [list $low [expr {$line - $length}] $high $line] }
+      south { set box [list $low $line $high [expr {$line + $length}]] }
+      east  { set box [list [expr {$line - $length}] $low $line $high] }
+      west  { set box [list $line $low [expr {$line + $length}] $high] }
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer {*}$box
+    $bpin setPlacementStatus FIRM
+    dict lappend taken [$layer getName] [list $low $high]
+    incr index
+  }
+}
+
+# Spans along the edge, by layer, of pins and supply wires that reach within a pin's length of it.
+proc pin_row_obstacles {block layers side line length} {
+  set taken {}
+  foreach layer_name $layers {
+    dict set taken $layer_name {}
+  }
+  set shapes {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      lappend shapes {*}[$bpin getBoxes]
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia]} {
+          lappend shapes $shape
+        }
+      }
+    }
+  }
+  foreach shape $shapes {
+    set layer_name [[$shape getTechLayer] getName]
+    if {![dict exists $taken $layer_name]} continue
+    if {$side in {north south}} {
+      set near [expr {[$shape yMin] <= $line + $length && [$shape yMax] >= $line - $length}]
+      set span [list [$shape xMin] [$shape xMax]]
+    } else {
+      set near [expr {[$shape xMin] <= $line + $length && [$shape xMax] >= $line - $length}]
+      set span [list [$shape yMin] [$shape yMax]]
+    }
+    if {$near} {
+      dict lappend taken $layer_name $span
+    }
+  }
+  return $taken
+}
+
+proc pin_row_collides {spans low high} {
+  foreach span $spans {
+    if {[lindex $span 0] < $high && [lindex $span 1] > $low} {
+      return 1
+    }
+  }
+  return 0
+}

@@ -1,0 +1,2 @@
+# supply pins of cells added since the grid was built
+global_connect
