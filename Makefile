@@ -116,3 +116,4 @@ $(RESULTS)/2_floorplan.odb: $(ABSTRACT)/ctr_partition.lef flow/ctr_top/tapcell.t
 
 $(RESULTS)/3_place.odb: flow/ctr_top/place_start.tcl flow/ctr_top/place_end.tcl
 endif
+include ci.mk

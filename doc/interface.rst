@@ -138,7 +138,8 @@ stream.
 The release marks are kept for each slot together with bit 8 of the released number, so a mark
 survives the reuse of its slot by the number 256 above. A mark is cleared by the first late copy
 of its number, when the head passes the number 512 above it, or when the same slot is released
-again. A late copy that finds no mark is discarded as a duplicate. When a skip releases more than
+again. A late copy is taken only within 512 numbers behind the head, and a copy that finds no
+mark, or lies further behind, is discarded as a duplicate. When a skip releases more than
 256 numbers, only the last 256 of them are marked.
 
 Watermarks and the late stream

@@ -249,6 +249,7 @@ module ctr_venue_leaf (
   wire in_window = lower_below ? upper_next_equal : upper_equal;
   wire [31:0] distance = f2_sequence - head;
   wire behind = distance[31];
+  wire behind_recent = &distance[31:9];
   wire beyond = ~in_window & ~behind;
   wire at_head = f2_sequence == head;
 
@@ -262,7 +263,9 @@ module ctr_venue_leaf (
   wire mark_cleared = f3_late & ~late_valid_q & (f3_slot == f2_sequence[7:0]);
   wire mark_passed = head_passed & (previous_head == f2_sequence[8:0]);
   wire mark_held = lookup_mark & (lookup_tag == f2_sequence[8]) & ~mark_cleared & ~mark_passed;
-  wire released = mark_forward | mark_held;
+  // a mark names its number only by slot and bit 8, so a copy more than 512 behind the head
+  // could match a newer release of the same slot
+  wire released = (mark_forward | mark_held) & behind_recent;
 
   // room and window occupancy
   wire [2:0] reserved = {1'b0, queue_count} + {2'b0, f3_bypass} + {2'b0, read_inflight} + {2'b0, marker_valid};

@@ -35,3 +35,64 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "both resets assert asynchronously and are released through the hub's reset synchronizers"
+
+# port budgets the specification leaves to the project
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "feed_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "recovery_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "late_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 4.5]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_hub.u_ring_master.request", "u_hub.u_ring_launch.acknowledge", "u_hub.u_ring_launch.core_in_reset"]
+reason = "four-phase ring handshake between ring_clk and clk, each level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_hub.u_ring_master.request_data", "u_hub.u_ring_launch.response_data"]
+reason = "request and response words are held stable while the handshake level that qualifies them is raised"

@@ -532,7 +532,8 @@ package ctr_model_pkg;
       slot = seq[7:0];
       distance = int'(seq - head);
       if (distance < 0) begin
-        if (mark[slot] && mark_bit8[slot] == seq[8]) begin
+        // a late copy counts only within 512 numbers of the head
+        if (mark[slot] && mark_bit8[slot] == seq[8] && distance >= -512) begin
           if (mark_unsure[slot]) begin
             lose("late copy of a number whose previous late copy is undecided");
             return OUTCOME_UNKNOWN;

@@ -1722,6 +1722,28 @@ module ctr_top_tb;
     wait_until_cycle(start + 30 * held.size() + 100);
     drain(2000, "review c recoveries");
 
+    // a copy 512 behind a released number shares its slot and bit 8, and is still a duplicate
+    set_gap_wait(8, 150);
+    start = cycle_count + 10;
+    for (int k = 1000; k <= 1100; k++) begin
+      if (k == 1001)
+        continue;
+      send_record(8, LINE_A, numbered_record(8, k, fresh_time(8, start + 2 * (k - 1000))), start + 2 * (k - 1000));
+      expect_delivery(8, k, WHERE_OUT);
+    end
+    wait_until_cycle(start + 200 + 150 + 200);
+    if (score[8].markers != 1)
+      fail($sformatf("review e: venue 8 expected one gap marker for 1001, got %0d", score[8].markers));
+    recover(8, numbered_record(8, 489, 0));
+    wait_cycles(100);
+    if (where_delivered(8, 489) != WHERE_NOWHERE)
+      fail("review e: venue 8 copy of 489, 512 below the released 1001, was delivered");
+    recover(8, numbered_record(8, 1001, 0));
+    expect_delivery(8, 1001, WHERE_LATE);
+    recover(8, numbered_record(8, 1001, 0), cycle_count + 60);
+    wait_cycles(200);
+    drain(2000, "review e");
+
     // time 0x0001_ffff_ff00 corrected to 0x0002_0000_0100 through TIME_LO then TIME_HI
     set_time(48'h0001_ffff_ff00);
     ring_write(3'd0, TIME_LO, 32'h0000_0100);
