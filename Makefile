@@ -65,7 +65,8 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAGE)/placement.mk \
 
 # fault cases
 # Each case must fail its check with the finding named beside it.
-expect_failure = ! $(ORFS) $(1) $(2) > $(WORK)/case.log 2>&1 && grep -q '$(3)' $(WORK)/case.log
+expect_failure = mkdir -p $(WORK)/cases && ! $(ORFS) $(1) $(2) > $(WORK)/cases/$(basename $(notdir $(2))).log 2>&1 \
+	&& grep -q '$(3)' $(WORK)/cases/$(basename $(notdir $(2))).log
 
 check-cases: place
 	$(call expect_failure,check-place,BLOCK_SDC=$(CURDIR)/tests/cases/unmatched_name.sdc,^FAIL sdc:)

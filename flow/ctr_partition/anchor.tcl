@@ -1,8 +1,8 @@
 # far channel node
-# The registers of the east pair's level-1 node are held at the south-west end of its channel,
-# nearest level 2 at the inner corner, during global placement. Left free, the placer draws them
-# to level 2 and stretches the head queues of venues 2 and 3 across the die. Spread along the whole
-# channel, the node's far bits miss its own loop. They are released for legalization after.
+# The registers of the east pair's level-1 node are held in a compact block at the middle of the
+# channel's south end during global placement, between the offers of venues 2 and 3 and as near
+# level 2 as the channel allows. Left free, the placer draws them to level 2 at the inner corner
+# and stretches the two head queues across the die. They are released for legalization after.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set srams {}
@@ -29,9 +29,9 @@ if {![llength $rows]} {
 set rows [lmap entry [lsort -integer -index 0 $rows] { lindex $entry 1 }]
 set site [[lindex $rows 0] getSite]
 set spacing [expr {2 * [$site getWidth]}]
-set margin [expr {round(1.0 * $dbu)}]
-set x0 [expr {[[[lindex $rows 0] getBBox] xMin] + $margin}]
-set x1 [expr {$x0 + round(16.0 * $dbu)}]
+set middle [expr {([[[lindex $rows 0] getBBox] xMin] + [[[lindex $rows 0] getBBox] xMax]) / 2}]
+set x0 [expr {$middle - round(12.0 * $dbu)}]
+set x1 [expr {$middle + round(12.0 * $dbu)}]
 
 set row_index 0
 set x $x0
