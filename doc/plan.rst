@@ -411,14 +411,17 @@ the top's tracks (R11).
 Partition
 ~~~~~~~~~
 
-The master is the north-west partition in R0. Its bounding box is 155.52 x 146.88 um (18 x 17
-steps of 8.64 um), with a notch of 95.04 x 60.48 um (11 x 7 steps) cut at its south-east corner,
-which faces block center. The notch is 25.2% of the box.
+The master is the north-west partition in R0. The plan's first estimate was a bounding box of
+155.52 x 146.88 um with a 95.04 x 60.48 um notch. The first synthesis gave about 60,800 cells and
+11,400 flip-flops, 8,200 um2 of cells, which would fill 71% of that L's free area against the 52%
+target. The box was therefore regrown to 233.28 x 138.24 um (27 x 16 steps of 8.64 um), with a
+notch of 138.24 x 51.84 um (16 x 6 steps) cut at its south-east corner, which faces block center.
+The notch is 22.2% of the box. The figures below are for the regrown box.
 
 The four SRAMs (16.72 x 84.0 um) stand upright in an 86.4 um band along the north edge, flush
 with the west and east edges, as two facing pairs with the inner two back to back. The band's
 lower edge is the notch's upper edge. The width left between the SRAMs is
-155.52 - 4 x 16.72 = 88.64 um, two channels of 44.32 um. Each channel faces the pins of its pair
+233.28 - 4 x 16.72 = 166.4 um, two channels of 83.2 um. Each channel faces the pins of its pair
 and holds those two venues' feed registers, window logic and head queues. Feed pins are on the
 north edge above each channel, so each venue's data flows straight down its channel. Level-1 nodes
 sit at the south end of each channel, and level 2 and the winner register at the L's inner
@@ -430,31 +433,30 @@ corner.
 
    * - item
      - um2
-   * - bounding box, 155.52 x 146.88
-     - 22,842.8
-   * - notch, 95.04 x 60.48
-     - 5,748.0
+   * - bounding box, 233.28 x 138.24
+     - 32,248.6
+   * - notch, 138.24 x 51.84
+     - 7,166.4
    * - L
-     - 17,094.8
+     - 25,082.2
    * - four SRAMs, 4 x 16.72 x 84.0
      - 5,617.9
-   * - free area of the L
-     - 11,476.8
+   * - free area of the L (the floorplan script counts 19,464 after halos and taps)
+     - 19,464.3
    * - cell area at the 52% utilization target
-     - 5,968
-   * - one channel, 44.32 x 86.4
-     - 3,829.2
+     - 10,121
+   * - one channel, 83.2 x 86.4
+     - 7,188.5
    * - cell area of the far channel at its 65% limit
-     - 2,489
+     - 4,672
 
-The scan flop ``SDFHx1`` is 0.36 um2. At 10,000 flops the flops alone take 3,645 um2, 61% of the
-cell area that the target allows, so the other 15,000 cells must average below 0.155 um2. This is
-the tightest of the partition's estimates.
+The scan flop ``SDFHx1`` is 0.36 um2, so the 11,727 scan flops of the placed partition take
+about 4,300 um2, close to half of its 9,484 um2 of placed cells (48.7% of the free area).
 
 The east channel is the far channel. It is closed by SRAMs on both sides and by the notch below,
-so its cells cannot spread into the rest of the L. Its two venues and their level-1 node are
-estimated at 2,030 um2, 53% of the channel. Its density is checked at placement against 65%, which
-leaves 23% of growth, beside the 52% over the L (R9). The west channel opens into the L's lower
+so its cells cannot spread into the rest of the L. Its two venues and their level-1 node take
+about 3,900 um2 after synthesis, and the first placements measured 51% in each channel. Its
+density is checked at placement against 65%, beside the 52% over the L (R9). The west channel opens into the L's lower
 leg.
 
 .. list-table:: Partition pins by side (master in R0)
@@ -488,8 +490,8 @@ The top places NW and SW on the west of the spine and NE and SE on the east, one
 orientations. The west partitions meet along the block's horizontal center line, as do the east
 ones. The hub fills the four notches around block center, so the four winner flights and the
 four clock flights are equal by symmetry. The four notches and the spine between them give the
-hub 200.45 x 120.96 um, about 24,200 um2. The hub's cells are estimated at about 3,000 um2, so the
-hub is not bound by area. Its size follows from the partition's SRAM band and channels.
+hub 285.12 x 103.68 um, about 29,600 um2. The hub's cells take about 3,700 um2 after
+synthesis, so the hub is not bound by area. Its size follows from the partition's SRAM band and channels.
 
 Each level-3 node stands between the winner pins of its two partitions, about 60 um from each.
 The root at block center is about 100 um from each level-3 node, so the root's node loop carries
@@ -499,7 +501,7 @@ Plain strips along the north and south die edges hold the port buffers. Each str
 high. The north strip holds the 1,056 feed buffers of NW and NE, and the south strip those of SW
 and SE and the 453 ports of the spine's south end (``out_*``, ``late_*``, ``recovery_*``,
 ``ring_*``, scan, clocks and resets). At 0.073 um2 a buffer (``BUFx2``), neither strip is 5% full.
-The die is 2 x 155.52 + 10.368 = 321.408 um wide and 2 x 146.88 + 2 x 8.64 = 311.04 um high.
+The die is 2 x 233.28 + 8.64 = 475.2 um wide and 2 x 138.24 + 2 x 8.64 = 293.76 um high.
 The top's pins are all on the north and south edges. The feeds of NW and NE enter from the north
 edge above their channels, those of SW and SE from the south edge, and every other port is on the
 south edge at the foot of the spine.
@@ -515,7 +517,7 @@ Spine
 
 The spine is a plain vertical channel between the west and east partitions. Its south part runs
 86.4 um between the SRAM bands of SW and SE, from the south strip to the notches, where it steps
-out by 95.04 um on each side into the hub. Every net from the south strip to the hub runs in it.
+out by 138.24 um on each side into the hub. Every net from the south strip to the hub runs in it.
 
 .. list-table:: Nets in the spine
    :header-rows: 1
@@ -581,13 +583,13 @@ wide, so the zone between the SRAM bands binds.
      - 531
      - 69%
 
-The spine is 10.368 um wide. That is six steps of 1.728 um, the least common multiple of the
-vertical pitches, the site width and the 0.192 um origin grid, so the east partitions keep their
-origins on that grid and the hub's rows on both sides share one site grid. At this width a fifth of
-the tracks stays free for the vias and jogs at both ends of the channel and for growth before the
-pins freeze. At 8.64 um the channel would be 93% used, too full to route. The top may also route M7
-over the SRAM bands between the partitions' M7 supply straps. That capacity is left out of the count
-and kept in reserve. The count is redone against the top's power grid script and pin placement.
+The count above asks for 10.368 um, six steps of 1.728 um, at which a fifth of the tracks stays
+free. The top's floorplan was built with a spine of 8.64 um, one step of the partition grid, and
+its own count on the built grid finds 550 vertical tracks on M3, M5 and M7, 24 of them under
+supply wires, for the 453 nets: 86% of the free tracks, with the boundary tracks not yet counted
+as fixed wires. That is too full to route without the reserve of M7 over the SRAM bands, so the
+spine width stays open until the top's first global route, and the channel may widen to 10.368 um
+then.
 
 Power grid
 ----------
@@ -644,22 +646,22 @@ gives each port group the delay outside the partition as a share of the cycle.
      - min
    * - ``feed_a_*``, ``feed_b_*``
      - in
-     - 680 ps
-     - 68%
+     - 670 ps
+     - 67%
      - 10 ps
    * - ``rst_n``, ``win_credit``, ``rcv_valid``, ``rcv_last``, ``rcv_venue``, ``rcv_data``,
        ``lat_credit``, ``time_valid``, ``time_now``, ``ring_in_valid``, ``ring_in_data``
      - in
-     - 520 ps
-     - 52%
-     - 20 ps
+     - 510 ps
+     - 51%
+     - 25 ps
    * - ``win_valid``, ``win_kind``, ``win_venue``, ``win_record``, ``rcv_credit``, ``lat_valid``,
        ``lat_last``, ``lat_venue``, ``lat_data``, ``ring_out_valid``, ``ring_out_data``,
        ``event_*``
      - out
-     - 480 ps
-     - 48%
-     - -10 ps
+     - 490 ps
+     - 49%
+     - 0 ps
    * - ``scan_in``, ``scan_enable``, ``test_mode``
      - in
      - half the period
@@ -669,11 +671,11 @@ gives each port group the delay outside the partition as a share of the cycle.
      - out
      - half the period
      - 50%
-     - -10 ps
+     - 0 ps
 
-Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs carry 5 fF. A feed reaches the die edge
-400 ps after the clock (the specification's budget), so the 680 ps at the partition pin leave
-280 ps for the strip buffer and the flight down to the partition's north edge. The F1 registers
+Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs carry 10 fF. A feed reaches the die edge
+400 ps after the clock (the specification's budget), so the 670 ps at the partition pin leave
+270 ps for the strip buffer and the flight down to the partition's north edge. The F1 registers
 stand under the feed pins. These are the initial budgets. They are rebudgeted once from flat
 timing, after which the partition constraint set stays unchanged. The rebudgeted figures and each
 instance's worst slack per port group join this table from the first flat timing run, which has
