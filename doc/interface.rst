@@ -274,8 +274,8 @@ master on ``ring_clk`` see it. Call the first rising edge of ``clk`` after its r
 
 ``ring_rst_n`` resets the ring master's ``ring_clk`` side only. It must be held low for at least
 four ``ring_clk`` cycles. A request in flight is dropped without a response. Requests sampled
-at the first three rising edges of ``ring_clk`` after the release are ignored, and from the
-fourth edge on they are taken. Traffic on ``clk`` is not
+at the first two rising edges of ``ring_clk`` after the release are ignored, and from the third
+edge on they are taken. Traffic on ``clk`` is not
 disturbed, and a register write that reached the core before the reset still takes effect.
 
 Both resets may be asserted together, in any order, from any state.

@@ -16,6 +16,30 @@ module ctr_hub_ring_master (
 
   localparam OP_ERROR = 3'd7;
 
+  // port register
+  // The port register has no reset and no logic in front of it, because a simulator may otherwise take a
+  // packet and its valid bit on different edges when the driver changes them on the clock edge.
+  reg port_valid;
+  reg [47:0] port_data;
+
+  always @(posedge ring_clk) begin
+    port_valid <= ring_in_valid;
+    port_data <= ring_in_data;
+  end
+
+  // port ignored in the first edge after the reset
+  reg opened;
+
+  always @(posedge ring_clk) begin
+    if (!rst_n) begin
+      opened <= 1'b0;
+    end else begin
+      opened <= 1'b1;
+    end
+  end
+
+  wire taken = port_valid && opened;
+
   // from clk
   wire acknowledge_sync;
   wire core_in_reset_sync;
@@ -73,10 +97,10 @@ module ctr_hub_ring_master (
         if (core_in_reset_sync) begin
           ring_out_data <= {OP_ERROR, request_data[44:0]};
         end
-      end else if (ring_in_valid) begin
+      end else if (taken) begin
         if (core_in_reset_sync) begin
           ring_out_valid <= 1'b1;
-          ring_out_data <= {OP_ERROR, ring_in_data[44:0]};
+          ring_out_data <= {OP_ERROR, port_data[44:0]};
         end else begin
           request <= 1'b1;
         end
@@ -86,8 +110,8 @@ module ctr_hub_ring_master (
 
   // held stable until the response
   always @(posedge ring_clk) begin
-    if (!request && !closing && !settling && ring_in_valid) begin
-      request_data <= ring_in_data;
+    if (!request && !closing && !settling && taken) begin
+      request_data <= port_data;
     end
   end
 
