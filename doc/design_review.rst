@@ -158,3 +158,15 @@ Second review
      - serious
      - TIME_LO stages the low bits and TIME_HI loads all 48 bits in one cycle.
      - bench run ``review``, case d
+   * - S5
+     - Found by the protocol model: a copy 512 below a released number has the same slot and
+       bit 8, so it matched the release mark and went late although it had been delivered.
+     - serious
+     - A late copy is taken only within 512 numbers behind the head.
+     - protocol model cut ``venue_marks_as_written``, bench run ``review``, case e
+   * - S6
+     - Found by the pipeline model: a read-ahead that decides from the bitmap after the cycle's
+       claim reads a slot one cycle before its record is written.
+     - serious
+     - The leaf forwards the F3 write to the head instead of reading the slot.
+     - pipeline model cut ``leaf_read_next_bitmap``; no directed bench run yet

@@ -24,7 +24,7 @@ for both pop outcomes. A private placement of that RTL measured the loop at -53 
 Second run
 ----------
 
-The flow's own placement of the committed RTL::
+The flow's placement of the same RTL, before the level-1 node was anchored::
 
    setup at slow corner: WNS -197.9 ps, TNS -36773.6 ps
    hold at fast corner: WNS -8.6 ps
@@ -46,3 +46,24 @@ clock tree.
 Open: the loop is 198 ps short at placement, against the 50 ps allowed before the clock tree. The
 fixes in reach are the channel guidance and an SLVT compare on the loop. The placement check also
 failed on one cell whose ground pin was not connected, which the next run must clear.
+
+Third run
+---------
+
+With the east level-1 node's registers held in a block at the middle of the east channel's south
+end during global placement, and released for legalization::
+
+   setup at slow corner: WNS -69.1 ps, TNS -2724.4 ps
+   hold at fast corner: WNS 7.3 ps
+   cells 62081 (scan flops 11727, buffers and inverters 12441, SLVT 4813), taps and end caps 2897, macros 4
+   utilization of the free area: 48.7% (9484 of 19464 um2)
+   SLVT share: 7.8% of cells
+   channel 16.72 to 99.92 um: density 50.4%
+   channel 133.36 to 216.56 um: density 51.0%
+   place-stage checks passed
+
+The 76 failing endpoints are still the far channel's level-1 loop, from venue 3's offer register
+through the compare and a pop select with fanouts of 30 and 18 into venue 2's head queue, about 80
+um away. Weak gates drive long wires on it (a NAND2x1 on 19 fF takes 100 ps). Synthesis took 177
+s, floorplan 107 s and placement 722 s on four threads. The picture in the README is from the
+second run.

@@ -49,6 +49,16 @@ are empty.
      -
      - 9,484
      - partition_placement.rst
+   * - level-1 node anchored
+     - ctr_partition
+     - detailed placement
+     - -69.1
+     - -2,724
+     - +7.3
+     -
+     -
+     - 9,484
+     - partition_placement.rst
    * - first floorplan and placement
      - ctr_top
      - detailed placement

@@ -23,3 +23,70 @@ hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# the partition's own port budgets, from the plan's port budget table
+[[timing.port]]
+name = "feed_*"
+input_ns = [0.01, 0.67]
+
+[[timing.port]]
+name = "win_*"
+input_ns = [0.025, 0.51]
+output_ns = [0.0, 0.49]
+
+[[timing.port]]
+name = "rcv_*"
+input_ns = [0.025, 0.51]
+output_ns = [0.0, 0.49]
+
+[[timing.port]]
+name = "lat_*"
+input_ns = [0.025, 0.51]
+output_ns = [0.0, 0.49]
+
+[[timing.port]]
+name = "time_*"
+input_ns = [0.025, 0.51]
+
+[[timing.port]]
+name = "ring_in_*"
+input_ns = [0.025, 0.51]
+
+[[timing.port]]
+name = "ring_out_*"
+output_ns = [0.0, 0.49]
+
+[[timing.port]]
+name = "event_*"
+output_ns = [0.0, 0.49]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.025, 0.51]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.01, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.01, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.01, 0.5]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.01, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10

@@ -27,7 +27,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # port drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl

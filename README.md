@@ -24,16 +24,17 @@ whole at either level. What has run is listed below and in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | placed partition WNS -198 ps (ideal clocks, no timing repair) | runs/partition_placement.rst |
+| core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | placed partition WNS -69.1 ps, TNS -2,724 ps, hold +7.3 ps (ideal clocks, before repair) | runs/partition_placement.rst |
 | top level placed | same | WNS -76 ps from `out_ready` and `late_ready` | runs/top_floorplan.rst |
 | output rate | 1000 records per kilocycle | 1000 | bench, run workload |
 | latency | at most 13 cycles | 10 | bench, run idle_latency |
-| partition cells | 25,000 estimated, 50,000 planned in the limits | 61,595 placed (59,092 synthesized) | runs/partition_placement.rst |
+| partition cells | 25,000 estimated, 50,000 planned in the limits | 62,081 placed, 11,727 of them scan flops | runs/partition_placement.rst |
 | top cells (hub) | 14,000 estimated, 28,000 planned in the limits | 28,783 synthesized | runs/top_floorplan.rst |
-| partition utilization | 52% of the L's free area | 48.7% at placement | runs/partition_placement.rst |
-| channel density | at most 65% | 51.5% and 51.9% | runs/partition_placement.rst |
-| SLVT share | at most 25% of cells | 7.9% (partition, placed) | runs/partition_placement.rst |
+| partition utilization | 52% of the L's free area | 48.7% at placement (9,484 of 19,464 um2) | runs/partition_placement.rst |
+| channel density | at most 65% | 50.4% and 51.0% | runs/partition_placement.rst |
+| SLVT share | at most 25% of cells | 7.8% (partition, placed) | runs/partition_placement.rst |
 | scan chains | 8 per partition, 4 at the top, at most 1,500 flops | partition 8 chains of at most 1,466; top chains not stitched | runs/partition_placement.rst |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 18 of 30 and 13 of 20; top 23 of 30 and 14 of 20 | signoff run --only mutants |
 | static IR drop | 1.0% partition, 2.0% top | not run | |
 | setup and hold, extracted, flat | met | not run | |
 | DRC, LVS, antennas | clean | not run | |
@@ -50,7 +51,7 @@ pipeline (`make model`), the four-state reset check, and both levels placed on t
 floorplans.
 
 Open items stand in `signoff/pending`. The main ones are the level-1 tree-node loop in the
-partition (about 200 ps short at placement), the top's ready-input paths, the top's scan chains,
+partition (69 ps short at placement, before repair), the top's ready-input paths, the top's scan chains,
 clock trees, routing and everything after it, and the rebudget of the partition's port
 constraints from flat timing.
 
