@@ -34,7 +34,7 @@ whole at either level. What has run is listed below and in `runs/`.
 | channel density | at most 65% | 50.4% and 51.0% | runs/partition_placement.rst |
 | SLVT share | at most 25% of cells | 7.8% (partition, placed) | runs/partition_placement.rst |
 | scan chains | 8 per partition, 4 at the top, at most 1,500 flops | partition 8 chains of at most 1,466; top chains not stitched | runs/partition_placement.rst |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 18 of 30 and 13 of 20; top 23 of 30 and 14 of 20 | signoff run --only mutants |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 18 of 30 and 13 of 20; top 22 of 30, control logic passed | signoff run --only mutants |
 | static IR drop | 1.0% partition, 2.0% top | not run | |
 | setup and hold, extracted, flat | met | not run | |
 | DRC, LVS, antennas | clean | not run | |
