@@ -40,6 +40,7 @@
       "rtl/ctr_hub_time_base.v",
       "rtl/ctr_hub_recovery.v",
       "rtl/ctr_hub_late_merge.v",
+      "rtl/ctr_hub_output.v",
       "rtl/ctr_hub_counters.v",
       "rtl/ctr_hub_ring_stop.v",
       "rtl/ctr_hub_ring_launch.v",

@@ -167,15 +167,14 @@ module ctr_hub (
     .head_pop(east_pop)
   );
 
-  // root
-  wire [1:0] root_kind;
+  // root and output
+  wire root_valid;
   wire root_pop;
 
-  ctr_tree_node #(
-    .VENUE_WIDTH(4)
-  ) u_node_root (
+  ctr_hub_output u_output (
     .clk(clk),
     .rst_n(hub_rst_n),
+    .scan_enable(scan_enable),
     .a_kind(west_kind),
     .a_venue(west_venue),
     .a_record(west_record),
@@ -184,7 +183,8 @@ module ctr_hub (
     .b_venue(east_venue),
     .b_record(east_record),
     .b_pop(east_pop),
-    .head_kind(root_kind),
+    .head_valid(root_valid),
+    .head_gap(out_gap),
     .head_venue(out_venue),
     .head_record(out_record),
     .head_pop(root_pop)
@@ -192,8 +192,7 @@ module ctr_hub (
 
   // output valid, late valid and recovery ready are gated with the reset synchronizer, so that they
   // fall as soon as rst_n asserts and not only when the delayed local reset reaches their registers
-  assign out_valid = ((root_kind == 2'd1) || (root_kind == 2'd2)) && core_rst_n;
-  assign out_gap = root_kind == 2'd2;
+  assign out_valid = root_valid && core_rst_n;
   assign root_pop = out_valid && out_ready;
 
   // time base

@@ -24,53 +24,59 @@ module ctr_hub_late_merge (
   wire [4*BEAT_WIDTH-1:0] heads;
 
   // two-entry beat buffer per partition
+  // The entries stay in place and a read pointer names the head. A pop reaches the pointer and
+  // count one cycle late through the credit register, and the offered head and occupancy skip
+  // the popped beat meanwhile, so late_ready drives no buffer register.
   genvar part;
   generate
     for (part = 0; part < 4; part = part + 1) begin : buffer
       reg [1:0] count;
-      reg [BEAT_WIDTH-1:0] head;
-      reg [BEAT_WIDTH-1:0] tail;
-      wire head_clk;
-      wire tail_clk;
+      reg read_pointer;
+      reg [BEAT_WIDTH-1:0] entry_0;
+      reg [BEAT_WIDTH-1:0] entry_1;
+      wire entry_0_clk;
+      wire entry_1_clk;
+      wire write_pointer = read_pointer ^ count[0];
       wire [BEAT_WIDTH-1:0] incoming = {lat_last[part], lat_venue[part*2 +: 2], lat_data[part*64 +: 64]};
 
-      ctr_clock_gate u_head_gate (
+      ctr_clock_gate u_entry_0_gate (
         .clk(clk),
-        .enable(lat_valid[part] || (count != 2'd0)),
+        .enable(lat_valid[part] && !write_pointer),
         .force_on(!rst_n),
         .scan_enable(scan_enable),
-        .gated_clk(head_clk)
+        .gated_clk(entry_0_clk)
       );
 
-      ctr_clock_gate u_tail_gate (
+      ctr_clock_gate u_entry_1_gate (
         .clk(clk),
-        .enable(lat_valid[part] && (count != 2'd0)),
+        .enable(lat_valid[part] && write_pointer),
         .force_on(!rst_n),
         .scan_enable(scan_enable),
-        .gated_clk(tail_clk)
+        .gated_clk(entry_1_clk)
       );
 
-      wire [BEAT_WIDTH-1:0] head_popped = (count == 2'd2) ? tail : incoming;
-      wire [BEAT_WIDTH-1:0] head_kept = (count == 2'd0) ? incoming : head;
-
-      always @(posedge head_clk) begin
-        head <= pop[part] ? head_popped : head_kept;
+      always @(posedge entry_0_clk) begin
+        entry_0 <= incoming;
       end
 
-      always @(posedge tail_clk) begin
-        tail <= incoming;
+      always @(posedge entry_1_clk) begin
+        entry_1 <= incoming;
       end
 
       always @(posedge clk) begin
         if (!rst_n) begin
           count <= 2'd0;
+          read_pointer <= 1'b0;
         end else begin
-          count <= count + {1'b0, lat_valid[part]} - {1'b0, pop[part]};
+          count <= count + {1'b0, lat_valid[part]} - {1'b0, lat_credit[part]};
+          read_pointer <= read_pointer ^ lat_credit[part];
         end
       end
 
-      assign occupied[part] = count != 2'd0;
-      assign heads[part*BEAT_WIDTH +: BEAT_WIDTH] = head;
+      wire head_pointer = read_pointer ^ lat_credit[part];
+
+      assign occupied[part] = (count == 2'd2) || ((count == 2'd1) && !lat_credit[part]);
+      assign heads[part*BEAT_WIDTH +: BEAT_WIDTH] = head_pointer ? entry_1 : entry_0;
     end
   endgenerate
 
@@ -116,21 +122,35 @@ module ctr_hub_late_merge (
   end
 
   // late beat register
+  // The beat bits sit behind a clock gate enabled by the take, so that late_ready reaches only
+  // the gate enable and the valid, lock and credit flops.
+  wire beat_clk;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       late_valid <= 1'b0;
+    end else if (load) begin
+      late_valid <= chosen_valid;
+    end
+  end
+
+  ctr_clock_gate u_beat_gate (
+    .clk(clk),
+    .enable(take),
+    .force_on(!rst_n),
+    .scan_enable(scan_enable),
+    .gated_clk(beat_clk)
+  );
+
+  always @(posedge beat_clk) begin
+    if (!rst_n) begin
       late_last <= 1'b0;
       late_venue <= 4'd0;
       late_data <= 64'd0;
     end else begin
-      if (load) begin
-        late_valid <= chosen_valid;
-      end
-      if (take) begin
-        late_last <= beat_last;
-        late_venue <= {chosen, beat[65:64]};
-        late_data <= beat[63:0];
-      end
+      late_last <= beat_last;
+      late_venue <= {chosen, beat[65:64]};
+      late_data <= beat[63:0];
     end
   end
 

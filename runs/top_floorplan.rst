@@ -49,8 +49,20 @@ At placement, with placed-only partition views::
    shift  slow setup +734 ps                          fast hold +17.2 ps
 
 All 350 failing endpoints start at ``late_ready`` (340) or ``out_ready`` (10), whose 550 ps input
-budget leaves too little for the pop logic behind them. The hub's output stage is being rebuilt so
-that each ready input only selects between two registered candidates.
+budget leaves too little for the pop logic behind them. The hub's output stage was rebuilt: the
+root and the ``out_*`` register are one unit whose record bits sit behind a clock gate, so
+``out_ready`` reaches only that gate's enable and three flip-flops, and the late buffers keep their
+entries in place behind a read pointer, so ``late_ready`` reaches one gate enable and three
+flip-flops. A placement of the top with that RTL measured::
+
+   late_ready (in) ... 143.9 slack (MET)
+   out_ready (in) ... 155.7 slack (MET)
+
+Its worst slack in the flow's view is -231 ps, all from ``test_mode`` and ``scan_enable``, which
+the flow leaves free and sign-off holds by case analysis. The clock gate on the output record
+loads with every record, against the plan's rule of gating only registers that load seldom. It is
+kept because the alternative, registered candidates for the next output, costs about 133
+flip-flops in a hub whose scan budget is nearly spent.
 
 Not run: clock tree, routing, the top's scan stitching (the hub mixes ``clk`` and ``ring_clk`` and
 the stitch script has no lockup latches yet), and sign-off's placement check, which reads every

@@ -25,7 +25,7 @@ whole at either level. What has run is listed below and in `runs/`.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | placed partition WNS -69.1 ps, TNS -2,724 ps, hold +7.3 ps (ideal clocks, before repair) | runs/partition_placement.rst |
-| top level placed | same | WNS -76 ps from `out_ready` and `late_ready` | runs/top_floorplan.rst |
+| top level placed | same | ready inputs +143.9 ps (`late_ready`) and +155.7 ps (`out_ready`), after the output stage was rebuilt; -76 ps before | runs/top_floorplan.rst |
 | output rate | 1000 records per kilocycle | 1000 | bench, run workload |
 | latency | at most 13 cycles | 10 | bench, run idle_latency |
 | partition cells | 25,000 estimated, 50,000 planned in the limits | 62,081 placed, 11,727 of them scan flops | runs/partition_placement.rst |
@@ -51,7 +51,7 @@ pipeline (`make model`), the four-state reset check, and both levels placed on t
 floorplans.
 
 Open items stand in `signoff/pending`. The main ones are the level-1 tree-node loop in the
-partition (69 ps short at placement, before repair), the top's ready-input paths, the top's scan chains,
+partition (69 ps short at placement, before repair), the top's placed timing per mode after its output stage was rebuilt, the top's scan chains,
 clock trees, routing and everything after it, and the rebudget of the partition's port
 constraints from flat timing.
 
