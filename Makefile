@@ -55,7 +55,7 @@ INPUTS_placement = $(wildcard $(addprefix flow/$(BLOCK)/,anchor.tcl place_start.
 INPUTS_clock_tree = $(wildcard flow/$(BLOCK)/clock.tcl) flow/lib/clock_start.tcl flow/lib/clock_sram.tcl \
 	flow/lib/parasitics.tcl
 INPUTS_routing =
-INPUTS_eco = flow/lib/eco.tcl
+INPUTS_eco = $(addprefix flow/lib/,eco.tcl eco_route.tcl eco_report.tcl extract.tcl)
 
 $(STAGE)/%.mk: FORCE
 	@mkdir -p $(STAGE)
@@ -91,6 +91,7 @@ $(RESULTS)/5_2_detail.odb: $(RESULTS)/5_1_grt.odb
 # The last violations are repaired on the routed database, ahead of the fill cells.
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_detail.odb $(STAGE)/eco.mk
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
@@ -135,11 +136,12 @@ orfs-%:
 
 # top level
 # ctr_top is synthesized around the partition's port list, so its netlist needs nothing from the
-# partition's flow. Its floorplan takes the partition's abstract, written from the partition's
-# database at PARTITION_STAGE, and each new abstract links the netlist to it again.
+# partition's flow. Its floorplan takes the partition's abstract: the routed partition's views,
+# or for an early start a view written from the partition's database at PARTITION_STAGE. Each
+# new abstract links the netlist to it again.
 ifeq ($(BLOCK),ctr_top)
 PARTITION_BUILD ?= build/ctr_partition
-PARTITION_STAGE ?= 3_place
+PARTITION_STAGE ?= 6_final
 PARTITION_DB := $(abspath $(PARTITION_BUILD))/results/asap7/ctr_partition/base/$(PARTITION_STAGE).odb
 PARTITION_SDC ?= $(CURDIR)/constraints/ctr_partition/ctr_partition.sdc
 # The GDS merge takes the partition's layout from PARTITION_GDS once that file exists.
@@ -158,6 +160,18 @@ $(WORK)/ports/ctr_partition.lef: $(WORK)/ports/ctr_partition.v flow/ctr_top/port
 
 $(RESULTS)/1_synth.odb: $(WORK)/ports/ctr_partition.v $(WORK)/ports/ctr_partition.lef
 
+ifeq ($(PARTITION_STAGE),6_final)
+# A routed partition gives the top its hand-off views.
+PARTITION_VIEWS := $(abspath $(PARTITION_BUILD))/views
+$(PARTITION_VIEWS)/ctr_partition.lef:
+	$(MAKE) --no-print-directory views BLOCK=ctr_partition BUILD=$(PARTITION_BUILD)
+
+$(ABSTRACT)/ctr_partition.lef: $(PARTITION_VIEWS)/ctr_partition.lef
+	@mkdir -p $(ABSTRACT)
+	cp $(addprefix $(PARTITION_VIEWS)/,ctr_partition_fast.lib ctr_partition_typical.lib ctr_partition_slow.lib) $(ABSTRACT)
+	cp $< $@
+	if [ -f $(RESULTS)/1_2_yosys.v ]; then $(ORFS) do-1_synth; fi
+else
 $(ABSTRACT)/ctr_partition.lef: $(PARTITION_DB) $(PARTITION_SDC) flow/ctr_top/abstract.tcl flow/lib/hier.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ctr_top/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
 		ABSTRACT_CORNER=fast PARTITION_DB=$(PARTITION_DB) PARTITION_SDC=$(PARTITION_SDC)
@@ -166,6 +180,7 @@ $(ABSTRACT)/ctr_partition.lef: $(PARTITION_DB) $(PARTITION_SDC) flow/ctr_top/abs
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ctr_top/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
 		ABSTRACT_CORNER=slow PARTITION_DB=$(PARTITION_DB) PARTITION_SDC=$(PARTITION_SDC)
 	if [ -f $(RESULTS)/1_2_yosys.v ]; then $(ORFS) do-1_synth; fi
+endif
 
 $(RESULTS)/2_floorplan.odb: $(ABSTRACT)/ctr_partition.lef
 

@@ -5,7 +5,7 @@ Integration notes
 appliance into one record stream ordered by exchange timestamp. It takes lines A and B of each
 venue from the MAC blocks at the die's north and south edges and a recovery stream, and it gives
 the merged stream on ``out_*`` and records that missed the merge on ``late_*``. It is configured
-through a 48-bit register ring on its own clock. The block is planned at 475.2 x 293.76 um,
+through a 48-bit register ring on its own clock. The block is planned at 476.928 x 293.76 um,
 with 16 SRAMs. Its ports, packets and registers are specified in the interface specification, and
 its construction in the plan.
 

@@ -399,7 +399,8 @@ Grid
 Block sizes are multiples of 8.64 um. The site is 0.054 x 0.270 um, and the routing pitches of
 the kit's technology LEF are 0.036 um (M1 to M3), 0.048 um (M4, M5), 0.064 um (M6, M7) and
 0.080 um (M8, M9). Their least common multiple is 2^6 x 3^3 x 5 nm, which is 8.64 um, so an edge
-on this grid falls on a site, a row and a track of every layer.
+on this grid falls on a site, a row and a track of every layer. The spine alone moves blocks
+in x only, by steps of 1.728 um (see Spine).
 
 The platform lays tracks a quarter pitch in from the origin (M5 at 12 nm on a 48 nm pitch).
 Mirroring a block that is a whole number of pitches wide moves such a track to three quarters of
@@ -516,7 +517,7 @@ Plain strips along the north and south die edges hold the port buffers. Each str
 high. The north strip holds the 1,056 feed buffers of NW and NE, and the south strip those of SW
 and SE and the 453 ports of the spine's south end (``out_*``, ``late_*``, ``recovery_*``,
 ``ring_*``, scan, clocks and resets). At 0.073 um2 a buffer (``BUFx2``), neither strip is 5% full.
-The die is 2 x 233.28 + 8.64 = 475.2 um wide and 2 x 138.24 + 2 x 8.64 = 293.76 um high.
+The die is 2 x 233.28 + 10.368 = 476.928 um wide and 2 x 138.24 + 2 x 8.64 = 293.76 um high.
 The top's pins are all on the north and south edges. The feeds of NW and NE enter from the north
 edge above their channels, those of SW and SE from the south edge, and every other port is on the
 south edge at the foot of the spine.
@@ -599,12 +600,14 @@ wide, so the zone between the SRAM bands binds.
      - 69%
 
 The count above asks for 10.368 um, six steps of 1.728 um, at which a fifth of the tracks stays
-free. The top's floorplan was built with a spine of 8.64 um, one step of the partition grid, and
-its own count on the built grid finds 550 vertical tracks on M3, M5 and M7, 24 of them under
-supply wires, for the 453 nets: 86% of the free tracks, with the boundary tracks not yet counted
-as fixed wires. That is too full to route without the reserve of M7 over the SRAM bands, so the
-spine width stays open until the top's first global route, and the channel may widen to 10.368 um
-then.
+free. The step of 1.728 um is the common multiple of the 0.192 um placement grid, the 0.054 um
+site and the vertical track pitches of M3, M5 and M7, so the east copies keep their tracks on the
+top's. The top's first floorplans were built with a spine of 8.64 um, where the floorplan's own
+count found 550 vertical tracks on M3, M5 and M7, 24 of them under supply wires, for the 453
+nets. Global routing on that floorplan left 31 overflowed gcells on M4 and M6 at the spine's
+west edge beside SW, where nets step out of the spine (see the run record of the top's route),
+so the spine is now 10.368 um, and the floorplan counts 661 vertical tracks, 24 of them under
+supply wires.
 
 Power grid
 ----------

@@ -18,6 +18,11 @@ sdc = ["constraints/ctr_partition/ctr_partition.sdc"]
 name = "shift"
 sdc = ["constraints/ctr_partition/ctr_partition.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the plan's partition port list carries test_mode, but the partition has no reset synchronizer to bypass: its rst_n comes synchronized from the hub, so nothing inside reads it"
+
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

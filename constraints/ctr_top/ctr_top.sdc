@@ -76,9 +76,13 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # While the flow leaves them free, scan_enable and test_mode still change only between tester
 # patterns, with the shift clock, so their own transitions get the shift period of 10 cycles.
+# Toward ring_clk registers the ring crossing's bound below would take precedence, and with the
+# input delay counted from the late clk tree it asked the flow for 360 ps that no mode needs, so
+# there the controls keep the shift period as a bound of their own.
 if {![info exists ::env(SIGNOFF_MODE)]} {
   set_multicycle_path 10 -setup -from [get_ports {scan_enable test_mode}]
   set_multicycle_path 9 -hold -from [get_ports {scan_enable test_mode}]
+  set_max_delay 10000 -from [get_ports {scan_enable test_mode}] -to [get_clocks ring_clk]
 }
 
 # resets

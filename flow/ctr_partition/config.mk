@@ -52,8 +52,8 @@ export HOLD_SLACK_MARGIN = 10
 export ROUTING_LAYER_ADJUSTMENT = 0.30
 
 # eco
-# The first repair round stopped in its incremental global route (GRT-0116) after hold repair, so
-# the stage passes the routed database through until that is solved.
+# Hold is repaired on the routed block with extracted parasitics. The margin leaves room for the
+# few picoseconds that a block loses in flat timing at the top.
 export ECO_SETUP_MARGIN = 0
-export ECO_HOLD_MARGIN = 0
-export ECO_REPAIR = 0
+export ECO_HOLD_MARGIN = 10
+export ECO_REPAIR = 1

@@ -20,7 +20,7 @@ export SYNTH_ARGS = -noabc
 # floorplan
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(wildcard $(ABSTRACT_DIR)/ctr_partition_slow.lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(wildcard $(ABSTRACT_DIR)/ctr_partition_fast.lib)
-export SPINE_WIDTH = 8.64
+export SPINE_WIDTH = 10.368
 export STRIP_HEIGHT = 8.64
 export EDGE_MARGIN = 0.54
 export DIE_AREA = $(shell awk -v spine=$(SPINE_WIDTH) -v strip=$(STRIP_HEIGHT) \
@@ -65,3 +65,10 @@ export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route_spine.tcl
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_report_start.tcl
 export ADDITIONAL_GDS = $(wildcard $(PARTITION_GDS))
 export GDS_ALLOW_EMPTY = $(if $(ADDITIONAL_GDS),,ctr_partition)
+
+# eco
+# As in the partition: setup, slew and hold are repaired on the routed top with extracted
+# parasitics, with a hold margin for the picoseconds that flat timing finds beyond the views.
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 10
+export ECO_REPAIR = 1

@@ -24,10 +24,15 @@ set spine [expr {round($::env(SPINE_WIDTH) * $dbu)}]
 set strip [expr {round($::env(STRIP_HEIGHT) * $dbu)}]
 set unit [expr {round(8.64 * $dbu)}]
 set grid [expr {round(0.192 * $dbu)}]
+# The spine moves the east copies only in x, where 1.728 um is the common step of the 0.192 um
+# grid, the 0.054 um site and the vertical tracks of M3, M5 and M7.
+set x_unit [expr {round(1.728 * $dbu)}]
 
-foreach {name size} [list width $width height $height spine $spine strip $strip] {
-  if {$size % $unit} {
-    utl::error FLW 961 "The $name of [expr {$size / double($dbu)}] um is not a multiple of 8.64 um."
+foreach {name size step} [list width $width $unit height $height $unit spine $spine $x_unit \
+    strip $strip $unit] {
+  if {$size % $step} {
+    utl::error FLW 961 "The $name of [expr {$size / double($dbu)}] um is not a multiple of\
+      [expr {$step / double($dbu)}] um."
   }
 }
 foreach {name size} [list spine $spine strip $strip] {

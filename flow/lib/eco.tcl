@@ -3,41 +3,91 @@ load_design 5_2_detail.odb 5_1_grt.sdc
 source $::env(FASTROUTE_TCL)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
 
-# extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-
-proc report_slack {label} {
-  utl::info FLW 985 "$label: setup WNS [format %.1f [sta::worst_slack -max]] ps,\
-    TNS [format %.1f [sta::total_negative_slack -max]] ps, hold WNS [format %.1f [sta::worst_slack -min]] ps"
-}
+source $::env(FLOW_LIB)/eco_report.tcl
+extract_corners $::env(RESULTS_DIR)/5_2_detail.odb 5_2_eco_routed
 report_slack "routed"
+
+# nets that the detailed router left with violations
+set drc_nets {}
+set report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {[file exists $report]} {
+  set stream [open $report]
+  foreach name [regexp -all -inline {net:(\S+)} [read $stream]] {
+    if {![string match net:* $name]} {
+      dict set drc_nets $name 1
+    }
+  }
+  close $stream
+}
+set drc_nets [lmap name [dict keys $drc_nets] { $block findNet $name }]
+set drc_nets [lsearch -all -inline -not $drc_nets NULL]
+
+# names
+# A SPEF reader takes a flat name that ends in [N] for a bus bit, so the cells and nets that the
+# flow made with such names (the scan port buffers) lose their pins' parasitics at sign-off.
+# They are renamed with the index after an underscore. Port nets keep their ports' names.
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[regexp {^([^./\\]+)\[([0-9]+)\]$} [$inst getName] -> stem index]} {
+    $inst rename ${stem}_$index
+    incr renamed
+  }
+}
+foreach net [$block getNets] {
+  if {[llength [$net getBTerms]] == 0 && [regexp {^([^./\\]+)\[([0-9]+)\]$} [$net getName] -> stem index]} {
+    $net rename ${stem}_$index
+    incr renamed
+  }
+}
+utl::info FLW 991 "Renamed $renamed cells and nets made by the flow."
+
+# The repaired database goes to the detailed router in a session of its own, which holds no
+# timing data, with the count of nets that it has to route.
+proc write_eco {} {
+  set nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      incr nets
+    }
+  }
+  utl::info FLW 993 "$nets nets to route."
+  orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
+  set stream [open $::env(RESULTS_DIR)/5_2_eco.nets w]
+  puts $stream $nets
+  close $stream
+}
 
 set setup_margin [expr {$::env(ECO_SETUP_MARGIN) + 0.0}]
 set hold_margin [expr {$::env(ECO_HOLD_MARGIN) + 0.0}]
-if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold_margin} {
+if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold_margin
+    && [sta::max_slew_violation_count] == 0 && [llength $drc_nets] == 0} {
   utl::info FLW 986 "No ECO needed."
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  write_eco
   exit
 }
 if {![env_var_equals ECO_REPAIR 1]} {
   utl::warn FLW 988 "ECO repair is switched off; the routed database passes through with its violations."
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  write_eco
   exit
 }
 
 # repair
 # Cells that exist now stay where they are, so that only new and resized cells move and only
 # their nets are routed again.
-set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-global_route -start_incremental
+# The routed block is full enough that the incremental router reports congestion where the
+# detailed routes already stand (GRT-0116); the detailed router clears what little remains.
+global_route -start_incremental -allow_congestion
+repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+report_slack "repaired, before routing"
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -51,33 +101,28 @@ foreach inst [$block getInsts] {
 }
 
 # nets to route again
+# Those of new, moved or resized cells, and those that the detailed router left with violations.
 set changed 0
+set nets $drc_nets
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr changed
-    }
+    lappend nets [$iterm getNet]
   }
 }
-utl::info FLW 987 "Routing $changed nets again."
-global_route -end_incremental
+foreach net $nets {
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr changed
+  }
+}
+utl::info FLW 987 "Routing $changed nets again, [llength $drc_nets] of them for the detailed router's violations."
+global_route -end_incremental -allow_congestion
 global_connect
 
-set arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
-if {[env_var_exists_and_non_empty OR_SEED]} {
-  lappend arguments -or_seed $::env(OR_SEED)
-}
-detailed_route {*}$arguments
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_slack "after the ECO"
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+write_eco

@@ -5,7 +5,9 @@
 # and the other groups sit in the middle of the last chain. Where a chain passes from one group to
 # another, a lockup latch (LOCKUP_LATCH, open while its clock is low) is clocked with the flop
 # ahead of it, so that the next flop samples data held for half a cycle. SDFH has only QN, so each
-# flop passes its inverted state on, and a chain of odd length inverts.
+# flop passes its inverted state on, and a chain of odd length inverts. The cells and nets made
+# here carry no bracket in their names: a SPEF reader takes a flat NAME[N] for a bus bit, and then
+# loses the cell's pins (seen at the partition's sign-off power check).
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set band [expr {round(8.64 * $dbu)}]
@@ -167,15 +169,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {[$scan_in getNet] eq "NULL"} {
     $scan_in connect [odb::dbNet_create $block "scan_in\[$chain\]"]
   }
-  set net [odb::dbNet_create $block "scan_in_buffered\[$chain\]"]
-  add_cell $block $buffer_master "scan_in_buffer\[$chain\]" [dict create A [$scan_in getNet] Y $net] \
+  set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  add_cell $block $buffer_master "scan_in_buffer_$chain" [dict create A [$scan_in getNet] Y $net] \
     [pin_location $scan_in]
 
   set previous ""
   foreach flop $members {
     if {$previous ne "" && [dict get $domain $flop] ne [dict get $domain $previous]} {
-      set held [odb::dbNet_create $block "scan_lockup\[$latches\]"]
-      set latch [add_cell $block $latch_master "scan_lockup_latch\[$latches\]" \
+      set held [odb::dbNet_create $block "scan_lockup_$latches"]
+      set latch [add_cell $block $latch_master "scan_lockup_latch_$latches" \
         [dict create D $net CLK [[$previous findITerm CLK] getNet] Q $held] [$previous getLocation]]
       lassign [$previous getLocation] x y
       puts $report [format "lockup %s chain %d after %s (%s) before %s (%s) at %.2f %.2f um" \
@@ -200,7 +202,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set port_net [odb::dbNet_create $block "scan_out\[$chain\]"]
   $scan_out connect $port_net
-  add_cell $block $buffer_master "scan_out_buffer\[$chain\]" [dict create A $net Y $port_net] \
+  add_cell $block $buffer_master "scan_out_buffer_$chain" [dict create A $net Y $port_net] \
     [pin_location $scan_out]
 
   set clocks [lsort -unique [lmap flop $members { dict get $domain $flop }]]

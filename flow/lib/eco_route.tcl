@@ -1,0 +1,56 @@
+# Detailed routing of the ECO's repaired database, in a session that holds no timing data until
+# the router has finished, then the slack on its extracted parasitics.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_eco.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+set stream [open $::env(RESULTS_DIR)/5_2_eco.nets]
+set nets [string trim [read $stream]]
+close $stream
+if {![string is integer -strict $nets]} {
+  utl::error FLW 992 "No count of nets to route in 5_2_eco.nets."
+}
+if {$nets > 0} {
+  set arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+  if {[env_var_exists_and_non_empty OR_SEED]} {
+    lappend arguments -or_seed $::env(OR_SEED)
+  }
+  # The router can stop on a pin without an access point (DRT-1231), often on a net that the
+  # repair did not touch but whose cell's neighbours changed. The wires of that cell's signal
+  # nets are then destroyed and routing starts again, up to four times.
+  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  set attempt 0
+  while {[catch {detailed_route {*}$arguments} message]} {
+    set pins {}
+    if {[file exists $log]} {
+      set stream [open $log]
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+      close $stream
+    }
+    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || [incr attempt] > 4} {
+      error $message
+    }
+    set pin [string map {\\ {}} [lindex $pins end]]
+    set split [string last / $pin]
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 994 "The router's pin $pin is not in the database."
+    }
+    set destroyed 0
+    foreach other [[$iterm getInst] getITerms] {
+      set net [$other getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    utl::warn FLW 995 "No access point on $pin: $destroyed nets of its cell routed again (attempt $attempt)."
+  }
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
+source $::env(FLOW_LIB)/eco_report.tcl
+extract_corners $::env(RESULTS_DIR)/5_2_route.odb 5_2_eco_final
+report_slack "after the ECO"

@@ -1,0 +1,61 @@
+Partition sign-off
+==================
+
+First whole run
+---------------
+
+``signoff run signoff/ctr_partition.toml -j 4`` (signoff 1.6d) ran whole on the routed partition
+of commit 64e17cc, the database that the ECO stage had passed through with its repair switched
+off. It took 42 minutes. The verdict was FAIL, with 18 checks passed::
+
+   FAIL  structure    5 of 6 items passed
+         fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": test_mode
+   FAIL  lvs          6 of 7 items passed
+         fail gds/wires: 10 wires, vias or pins of the database are missing from the GDS: on M2 ...
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 115 pins over; worst u_recovery.port_data[7]$_DFF_P_/SE 0.3933 ns (at most 0.32)
+   FAIL  parasitics   0 of 3 items passed
+         fail SS: 32 of 77395 loaded nets have no or partial parasitics (unrouted or open?): _005976_, ...
+   FAIL  slack        29 of 36 items passed
+         fail setup/func/SS: -0.063043 ns (at least 0), u_level1_1.head_record[106]$_SDFFE_PN0P_/QN
+              to u_level1_1.head_record[96]$_SDFFE_PN0P_/D; 276 of 24059 endpoints miss, by 6.472 ns in all
+         fail hold/func/SS: -0.031415 ns (at least 0), scan_in[7] to u_leaf_2.u_line_b.f1_data[33]$_DFF_P_/SI;
+              4 of 24059 endpoints miss
+   ERROR power        the parasitics do not fit the layout (instance scan_out_buffer\[0\]:A not found)
+   ERROR ir           (the same)
+   FAIL  routing      5 of 21 items passed (corner spacing on M2 to M6, 1,455 on M2 and 8,218 on M3)
+         note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+   FAIL  drc          2 of 9 items passed
+         fail rule/V1.M2.EN.2: 22020 of 'enclosure of V1 by M2 on one side : 5nm'
+         fail rule/M3.S.6: 2717 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+   FAIL  record       runs/signoff.csv has no row for ctr_partition
+
+Passed among others: equiv, crossings, corners, macros, coverage (99.6% of lines, 98.3% of
+branches), bench, rtl, gatesim (24 runs), mutants (100%, control mutants 85%), sdc, clocks,
+constrained, exceptions, placement, grid and size. Timing figures of the run: setup -63.0 ps at
+SS, +161.0 ps at TT and +196.3 ps at FF in func; hold -31.4 ps at SS; clock latency 288 ps and
+skew 96 ps at the port registers; port skew 26.8 ps.
+
+What each failure came from
+---------------------------
+
+- Patches. The ECO stage extracted parasitics in the session that then wrote the routed
+  database, and extract_parasitics drops the detailed router's patches. Without them the layout
+  lost its via enclosures and corner fills, which gave the 22,020 enclosure markers, the corner
+  spacing markers and the 10 wires missing from the GDS. The ECO now extracts in a session of its
+  own and never writes a database that has been extracted.
+- Names. The scan stitch names its port buffers ``scan_in_buffer[N]`` and ``scan_out_buffer[N]``
+  and their nets ``scan_in_buffered[N]``. A SPEF reader takes such a flat name for a bus bit, so
+  those cells lost their pins' parasitics (the 32 partial nets) and the power check could not
+  read the SPEF at all. The ECO renames them with an underscore, and the top's scan stitch no
+  longer makes them.
+- Setup. The ECO stage's own timing had read +91.4 ps on this routing where the final report
+  and sign-off read -63 ps: parasitics attached by extract_parasitics did not reach the slow
+  corner. The ECO now reads a written SPEF for each corner, and its first figures come close to
+  sign-off's: setup -63.5 ps at the slow corner against -63.0, hold -26.8 ps against -31.4.
+- Slew. The scan enable's buffer tree drives the recovery unit's flops at 393 ps, over the 320 ps
+  limit. The flow's SDC gives ``scan_enable`` a one-cycle budget in the func period, and the
+  repair at placement left these nets. The ECO now runs repair_design first.
+- test_mode. The partition has no reset synchronizer, so nothing inside reads ``test_mode``; the
+  port stands in the plan's port list. It is listed under ``[[allow]]`` with that reason.
+- Record. The run was not made with ``--record``; runs/signoff.csv is written by ``make signoff``.
