@@ -186,7 +186,8 @@ $(RESULTS)/2_floorplan.odb: $(ABSTRACT)/ctr_partition.lef
 
 INPUTS_placement += flow/lib/scan_stitch_domains.tcl
 INPUTS_clock_tree += flow/ctr_top/clock_start.tcl flow/lib/block_clock.tcl
-INPUTS_routing += $(wildcard flow/ctr_top/route_*.tcl)
+INPUTS_routing += $(wildcard flow/ctr_top/route_*.tcl) flow/ctr_top/spine.tcl
+INPUTS_eco += flow/ctr_top/fill_start.tcl
 
 # The stitch must refuse chains over the limit.
 .PHONY: check-scan-limit

@@ -52,8 +52,9 @@ ci-top-flow:
 
 # full sign-off
 # Rebuilds both levels to GDS, runs sign-off whole at each level and then the project's own
-# checks, and records every verdict in runs/signoff.csv. A step that fails is counted, and the
-# later steps still run on what was built.
+# checks. Sign-off records its own figures in runs/signoff.csv (--record), and every verdict of
+# both levels and of the project's own checks goes to runs/checks.csv. A step that fails is
+# counted, and the later steps still run on what was built.
 SIGNOFF_CHECKS := build/signoff_checks
 PARTITION_FINAL := build/ctr_partition/results/asap7/ctr_partition/base
 
@@ -61,16 +62,16 @@ PARTITION_FINAL := build/ctr_partition/results/asap7/ctr_partition/base
 signoff:
 	rm -rf $(SIGNOFF_CHECKS) && mkdir -p $(SIGNOFF_CHECKS)
 	@$(MAKE) --no-print-directory CHECKS=$(SIGNOFF_CHECKS) signoff-steps
-	python3 scripts/signoff_csv.py runs/signoff.csv $(SIGNOFF_CHECKS)/results \
+	python3 scripts/signoff_csv.py runs/checks.csv $(SIGNOFF_CHECKS)/results \
 		ctr_partition build/signoff/ctr_partition/report.json ctr_top build/signoff/ctr_top/report.json
 	@sort $(SIGNOFF_CHECKS)/results
 
 .PHONY: signoff-steps
 signoff-steps:
 	@$(call step,flow ctr_partition,$(MAKE) --no-print-directory final views BLOCK=ctr_partition > $(CHECKS)/partition_flow.log 2>&1)
-	@$(call step,signoff ctr_partition,signoff run signoff/ctr_partition.toml -j $(SIGNOFF_CORES) > $(CHECKS)/partition_signoff.log 2>&1)
+	@$(call step,signoff ctr_partition,signoff run signoff/ctr_partition.toml --record -j $(SIGNOFF_CORES) > $(CHECKS)/partition_signoff.log 2>&1)
 	@$(call step,flow ctr_top,$(MAKE) --no-print-directory final BLOCK=ctr_top PARTITION_STAGE=6_final > $(CHECKS)/top_flow.log 2>&1)
-	@$(call step,signoff ctr_top,signoff run signoff/ctr_top.toml -j $(SIGNOFF_CORES) > $(CHECKS)/top_signoff.log 2>&1)
+	@$(call step,signoff ctr_top,signoff run signoff/ctr_top.toml --record -j $(SIGNOFF_CORES) > $(CHECKS)/top_signoff.log 2>&1)
 	@$(call step,flat timing,$(MAKE) --no-print-directory flat-timing > $(CHECKS)/flat_timing.log 2>&1)
 	@$(call step,scan shift ctr_partition,$(MAKE) --no-print-directory scan-shift BLOCK=ctr_partition > $(CHECKS)/partition_scan.log 2>&1)
 	@$(call step,scan shift ctr_top,$(MAKE) --no-print-directory scan-shift BLOCK=ctr_top > $(CHECKS)/top_scan.log 2>&1)

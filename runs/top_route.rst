@@ -141,3 +141,73 @@ mode was not run at any stage of this run. The flow's placement check fails as o
 reads the partition's layout from ``PARTITION_GDS`` once that file exists, and until then
 ``GDS_ALLOW_EMPTY`` names ``ctr_partition``, so a GDS written now would leave the partitions
 empty.
+
+Routed partition, wider spine
+-----------------------------
+
+The top was taken again from synthesis with the routed partition's views (before the partition's
+ECO) as its abstract, and the spine widened from 8.64 to 10.368 um, the width that the plan's
+stepped-channel count asks for. The floorplan counts 661 vertical tracks on M3, M5 and M7 in the
+spine, 24 of them under supply wires, for the 453 nets of the south end.
+
+The -360 ps behind ``u_hub.u_ring_master.ring_out_data`` in the last two runs was not a clock
+problem. Timed in func mode at the slow corner alone, on the last run's tree, the worst path
+there had +624 ps. The flow's SDC leaves ``scan_enable`` and ``test_mode`` free and gives them the
+shift period by a multicycle, but toward ``ring_clk`` registers the ring crossing's
+``set_max_delay 1000`` from ``clk`` takes precedence, and the input delay counts from the hub's
+late tree. A flow-only bound of 10 ns from the two controls to ``ring_clk`` now stands beside the
+multicycle; sign-off holds both controls by case analysis and never sees it.
+
+After the tree, the partitions' latest registers came 222 ps after the hub's, and eight
+``BUFx4`` at the hub's root brought them to +0.4 ps. Hold repair inserted 5,463 buffers. Setup
+repair in the flow's session stopped at -176 ps on ``out_valid``; timed in func mode at the slow
+corner alone, the database reads -83.6 ps on three endpoints, all input ports into clock-gate
+enables (``out_ready`` into ``u_hub.u_output.u_head_gate``: the port net's 105 ps and the gate's
+clock 213 ps ahead of the registers' mean), hold +7.3 ps.
+
+Global routing, in gcells overflowed after the extra iterations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spine (um)
+     - setting
+     - overflowed gcells
+   * - 8.64
+     - 30 extra iterations
+     - 31, M4 and M6, at the east edge of SW
+   * - 10.368
+     - 30 extra iterations
+     - 5, M6 (47, 48, 31, 10, 9, 5 at every fifth iteration)
+   * - 10.368
+     - 60 extra iterations
+     - 4, M6
+   * - 10.368
+     - M7 obstructed along the partitions' spine edges while the global router runs
+     - 0 (after 25 extra iterations)
+
+Every gcell left over in the second and third rows lay at a partition edge on the spine, below the
+notches of SW and SE, where the router stepped a net from the spine onto M7 over the partition
+with an M6 segment across the edge (``net7396`` from the spine at 239.8, 79.9 um to a hub cell in
+SE's notch went up M7 at x = 245 um). The partitions' M6 is solid to their edges, so no wire can
+do that. A strip of 2.28 um of M7 along each partition's spine edge is therefore obstructed while
+the global router runs, and the route hook removes it before detailed routing.
+
+Timing at global route and the route stage
+-------------------------------------------
+
+The route stage's own repair after global routing is off at the top (``SKIP_INCREMENTAL_REPAIR``):
+the legalizer was still in its diamond search for 71 slew buffers 45 minutes after they were
+inserted (read with gdb), most likely because it reads each partition's bounding box as solid,
+as the placement check does. Antenna repair is off too: the kit has no antenna rules, and its
+placement check failed on the hub's cells in the notches for the same reason.
+
+Timed in func mode at the slow corner alone with global-route parasitics, the top reads setup
+-214.5 ps (36 endpoints, TNS -1,663 ps) and hold -50.3 ps (724 endpoints). The setup misses are
+input ports into clock-gate enables and the late merge's credit registers. Each port net runs
+unbuffered from the south edge to the port buffer, which placement put beside the hub:
+``recovery_valid`` carries 40.5 fF at 334 ps of slew and takes 217 ps before its buffer, and
+``late_ready`` 38.9 fF and 214 ps. The clock gates are clocked 200 ps ahead of the hub's mean
+register arrival, against which the port budgets count. Detailed routing was started on this
+database all the same, to take the top to GDS in this pass; buffering the spine's port nets
+from the south strip is the next change at the top.

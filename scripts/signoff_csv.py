@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes runs/signoff.csv from whole sign-off runs and the project's own check steps."""
+"""Writes runs/checks.csv: every verdict of whole sign-off runs and of the project's own check steps."""
 import csv
 import json
 import subprocess

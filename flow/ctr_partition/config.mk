@@ -52,8 +52,10 @@ export HOLD_SLACK_MARGIN = 10
 export ROUTING_LAYER_ADJUSTMENT = 0.30
 
 # eco
-# Hold is repaired on the routed block with extracted parasitics. The margin leaves room for the
-# few picoseconds that a block loses in flat timing at the top.
+# Hold, slew and setup repair on the routed block is switched off: the first round with
+# per-corner parasitics inserted 250 buffers and resized 270 cells, and detailed routing of the
+# 1,000 nets that it touched stopped improving at 3,348 violations (615 shorts on M2). The stage
+# passes the routed block through, renamed, with its timing on record in the log.
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 10
-export ECO_REPAIR = 1
+export ECO_REPAIR = 0

@@ -60,6 +60,17 @@ export HOLD_SLACK_MARGIN = 10
 
 # routing
 export MIN_CLK_ROUTING_LAYER = M4
+# With the stock 30 extra iterations, the overflowed gcells fell from 47 to 5 and were still
+# falling, all of them M6 steps at the spine's edges where a partition covers part of the gcell.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
+# The stage's own repair after global routing inserted 71 buffers for slew, and the detailed
+# placement that legalizes them was still in its diamond search 45 minutes later, most likely
+# because the legalizer, like the placement check, reads each partition's bounding box as solid.
+# Timing is repaired by the ECO stage on the routed top instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+# The kit has no antenna rules, and the placement check that follows antenna repair reads each
+# partition's bounding box as solid, so it fails on the hub's cells in the notches.
+export SKIP_ANTENNA_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route_start.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route_spine.tcl
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_report_start.tcl
@@ -72,3 +83,9 @@ export GDS_ALLOW_EMPTY = $(if $(ADDITIONAL_GDS),,ctr_partition)
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 10
 export ECO_REPAIR = 1
+# After global routing, the legalizer was still in its diamond search for 71 slew buffers 45
+# minutes later (read with gdb); where they had been put was not read. Until it is, the ECO at the
+# top repairs by sizing and hold buffers only.
+export ECO_REPAIR_DESIGN = 0
+export ECO_SETUP_ARGS = -skip_buffering
+export PRE_FILLCELL_TCL = $(BLOCK_DIR)/fill_start.tcl

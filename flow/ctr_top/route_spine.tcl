@@ -7,14 +7,9 @@ source $::env(FLOW_LIB)/hier.tcl
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
-set partitions {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    dict set partitions [$inst getName] $inst
-  }
-}
-set spine_x0 [[[dict get $partitions u_partition_sw] getBBox] xMax]
-set spine_x1 [[[dict get $partitions u_partition_se] getBBox] xMin]
+source $::env(BLOCK_DIR)/spine.tcl
+set partitions [partition_instances]
+lassign [spine_edges $partitions] spine_x0 spine_x1
 set band_y0 [[[dict get $partitions u_partition_sw] getBBox] yMin]
 set band_y1 [lindex [lsort -integer [lmap notch [instance_outline [dict get $partitions u_partition_sw] M1] {
   expr {[lindex $notch 2] == $spine_x0 ? [lindex $notch 3] : [continue]}
@@ -91,3 +86,11 @@ if {$stray} {
   utl::error FLW 1023 "$stray routing guides run on M8, which carries only the supply."
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# The M7 obstructions along the spine's edges served the global router only.
+if {![info exists ::spine_edge_obstructions]} {
+  utl::error FLW 1026 "The spine edges' M7 obstructions are not on record."
+}
+foreach obstruction $::spine_edge_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}

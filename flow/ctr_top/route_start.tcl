@@ -5,3 +5,34 @@
 # leaves M7 its own obstructions, and the route hook gives detailed routing M7 back as the top.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8
 set_global_routing_layer_adjustment M8 1.0
+
+# M7 along the spine's edges
+# The partitions' M6 is solid to their edges, so a net from the spine cannot step onto M7 over a
+# partition there. The global router still did so at the edges of SW and SE below the notches,
+# with an M6 segment across the edge, and kept 4 to 5 gcells overflowed there after 30 and 60
+# extra iterations. While it runs, M7 is obstructed along each partition's spine edge, and the
+# route hook takes the obstructions off again before detailed routing.
+source $::env(FLOW_LIB)/hier.tcl
+set block [ord::get_db_block]
+set m7 [[ord::get_db_tech] findLayer M7]
+set depth [expr {round(2.28 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+source $::env(BLOCK_DIR)/spine.tcl
+set partitions [partition_instances]
+lassign [spine_edges $partitions] spine_x0 spine_x1
+set ::spine_edge_obstructions {}
+foreach inst [dict values $partitions] {
+  foreach box [instance_outline $inst M6] {
+    lassign $box x0 y0 x1 y1
+    if {$x1 == $spine_x0} {
+      lappend ::spine_edge_obstructions [odb::dbObstruction_create $block $m7 \
+        [expr {$x1 - $depth}] $y0 $x1 $y1]
+    } elseif {$x0 == $spine_x1} {
+      lappend ::spine_edge_obstructions [odb::dbObstruction_create $block $m7 \
+        $x0 $y0 [expr {$x0 + $depth}] $y1]
+    }
+  }
+}
+if {[llength $::spine_edge_obstructions] < 4} {
+  utl::error FLW 1024 "Found [llength $::spine_edge_obstructions] partition edges on the spine, expected at least 4."
+}
+utl::info FLW 1025 "M7 obstructed along [llength $::spine_edge_obstructions] partition edges on the spine during global routing."

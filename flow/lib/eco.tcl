@@ -84,8 +84,12 @@ foreach inst [$block getInsts] {
 # The routed block is full enough that the incremental router reports congestion where the
 # detailed routes already stand (GRT-0116); the detailed router clears what little remains.
 global_route -start_incremental -allow_congestion
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -skip_pin_swap
+# ECO_REPAIR_DESIGN = 0 leaves slew to the setup repair, and ECO_SETUP_ARGS adds to its options.
+if {![env_var_equals ECO_REPAIR_DESIGN 0]} {
+  repair_design
+}
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -skip_pin_swap \
+  {*}[expr {[info exists ::env(ECO_SETUP_ARGS)] ? $::env(ECO_SETUP_ARGS) : ""}]
 repair_timing -hold -hold_margin $hold_margin
 report_slack "repaired, before routing"
 foreach inst [$block getInsts] {
@@ -93,7 +97,16 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# At the top the legalizer would read each hardened block's bounding box as solid, notch and all.
+set hard_blocks [expr {[info exists ::env(HARD_BLOCKS)] && $::env(HARD_BLOCKS) ne ""}]
+if {$hard_blocks} {
+  source $::env(FLOW_LIB)/hier.tcl
+  set_hard_block_class COVER
+}
 detailed_placement
+if {$hard_blocks} {
+  set_hard_block_class BLOCK
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED

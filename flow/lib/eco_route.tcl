@@ -30,9 +30,13 @@ if {$nets > 0} {
     if {![string match *DRT-1231* $message] || [llength $pins] == 0 || [incr attempt] > 4} {
       error $message
     }
-    set pin [string map {\\ {}} [lindex $pins end]]
+    set pin [lindex $pins end]
     set split [string last / $pin]
-    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$split - 1}]]]
+    set name [string range $pin 0 [expr {$split - 1}]]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]]
+    }
     set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
     if {$iterm eq "NULL"} {
       utl::error FLW 994 "The router's pin $pin is not in the database."

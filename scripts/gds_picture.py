@@ -1,0 +1,19 @@
+#!/usr/bin/env python3
+"""Draws a GDS as a PNG with KLayout's default layer colours: gds_picture.py GDS PNG [WIDTH]."""
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+if len(sys.argv) < 3:
+    sys.exit("usage: gds_picture.py GDS PNG [WIDTH]")
+width = int(sys.argv[3]) if len(sys.argv) > 3 else 1200
+view = lay.LayoutView()
+view.load_layout(sys.argv[1])
+view.max_hier()
+cell = view.active_cellview().cell
+box = cell.dbbox()
+height = max(1, round(width * box.height() / box.width()))
+view.zoom_box(box)
+view.save_image(sys.argv[2], width, height)
+print(f"{sys.argv[2]}: {cell.name}, {box.width():.2f} x {box.height():.2f} um, {width} x {height} pixels")
