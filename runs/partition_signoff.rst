@@ -59,3 +59,45 @@ What each failure came from
 - test_mode. The partition has no reset synchronizer, so nothing inside reads ``test_mode``; the
   port stands in the plan's port list. It is listed under ``[[allow]]`` with that reason.
 - Record. The run was not made with ``--record``; runs/signoff.csv is written by ``make signoff``.
+
+Second whole run
+----------------
+
+``signoff run signoff/ctr_partition.toml --record -j 4`` on the partition rebuilt through the
+new ECO stage with its repair switched off (commit 1d9ecf3's flow: the router's patches kept,
+the scan port buffers renamed). It took 44 minutes. FAIL, with 23 checks passed, among them LVS,
+parasitics, power (41.4 mW at the workload's activity), IR drop (0.95% against 1.0%), equiv,
+crossings, clocks, gatesim, bench, coverage and mutants::
+
+   FAIL  routing      5 of 7 items passed
+         fail rules/Metal_Spacing/M2: 2 ... scan_in_buffered_2 at 95.034 26.343 um, ... at 95.034 3.465 um
+         fail rules/Metal_Spacing/M5: 2 ... net20068 ... at 150.024 43.234 um, ... at 153.864 43.234 um
+   FAIL  drc          3 of 4 items passed
+         fail rule/M5.S.2: 4 of 'Min. vertical spacing between M5 : 40nm' at (184.68, 43.44) ...
+         note: the deck ran on 68 of the die's 336 windows
+   FAIL  slack        33 of 36 items passed
+         fail setup/func/SS: -0.063043 ns ... 276 of 24059 endpoints miss, by 6.472 ns in all
+         fail hold/func/SS: -0.001165 ns, scan_in[4] to u_leaf_1.late_record_q[73]$_DFF_P_/SI; 1 endpoint
+         fail hold/shift/SS: (the same)
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 115 pins over; worst u_recovery.port_data[7]$_DFF_P_/SE 0.3933 ns (at most 0.32)
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+
+The 22,020 enclosure markers, the missing GDS wires and the partial parasitics of the first run
+are gone, and with the scan port nets annotated, hold at the scan inputs went from -31.4 ps to
+-1.2 ps. What fails is the routed block's own state: the four router violations, setup on the
+level-1 node's loop, and the scan enable's slew.
+
+The ECO's repair round had been tried first on this routing. Before routing it brought setup at the
+slow corner from -63.5 to -29.0 ps and hold to +10 ps (the worst remaining setup endpoint a clock
+gate's scan enable, which only the flow times), with 215 hold buffers, 35 buffers splitting loads
+and 270 resized cells. The detailed router first stopped on a pin without an access point
+(``u_leaf_2.u_slots.mark_q[181]/SE``, DRT-1231); with that cell's nets routed again it ran, but
+stayed between 3,370 and 3,348 violations (615 shorts on M2, 735 end-of-line keep-outs on M2) from
+its fourth iteration on, where the block's first route had come down to 351 and then 36. The round
+is switched off until the cause is read; its repaired database is kept outside the repository.
+
+On the same routed database, the project's scan shift simulation passes all eight chains (1,465
+and 1,466 flops), and the clock checks pass at every corner and mode: clock-pin slew at most
+205.6 ps against 320 ps over 15,125 pins, mean register arrival 287.8 ps (slow), 221.3 ps
+(typical) and 184.1 ps (fast).

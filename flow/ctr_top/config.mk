@@ -82,7 +82,9 @@ export GDS_ALLOW_EMPTY = $(if $(ADDITIONAL_GDS),,ctr_partition)
 # parasitics, with a hold margin for the picoseconds that flat timing finds beyond the views.
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 10
-export ECO_REPAIR = 1
+# This pass takes the top to GDS without the repair round, since its detailed routing took
+# over an hour; hold (-50.3 ps at global route) and setup stay open.
+export ECO_REPAIR = 0
 # After global routing, the legalizer was still in its diamond search for 71 slew buffers 45
 # minutes later (read with gdb); where they had been put was not read. Until it is, the ECO at the
 # top repairs by sizing and hold buffers only.

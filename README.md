@@ -10,25 +10,25 @@ stream. The design has two levels: the partition `ctr_partition` (four venues, f
 vertical spine, and the top `ctr_top`, whose hub in the partitions' notches holds the tree root,
 the time base, recovery steering, the late merge, event counters and the register ring master.
 
-![placed partition](doc/images/ctr_partition_placed.png)
+![routed partition](doc/images/ctr_partition_routed.png)
 
-The placed partition (the L with its notch at the south-east, SRAMs dark in the north band).
-Cells are coloured by venue where synthesis kept the name (blue, green, orange, violet for venues
-0 to 3, red for the tree nodes, grey elsewhere). Drawn by `scripts/layout_picture.py` from the
-placement run recorded in `runs/partition_placement.rst`, on the partition's first floorplan.
+The routed partition's GDS (the L with its notch at the south-east), drawn in KLayout's default
+layer colours by `scripts/gds_picture.py` from the run recorded in `runs/partition_signoff.rst`.
 
-**The design is not signed off.** `signoff run` has not been run whole at either level. The
-partition is routed to GDS on its third floorplan, with four router violations and open hold
-misses, and sign-off has not been run on it. The top has been placed, scan
-stitched and clock-tree built on a placed partition, and its global route did not converge. What
-has run is listed below and in `runs/`.
+**The design is not signed off.** `signoff run` has run whole on the routed partition (second
+run, `runs/partition_signoff.rst`): it fails on setup (-63.0 ps), hold (-1.2 ps on one endpoint),
+clock-enable slew on 115 pins and the detailed router's four spacing violations, with the DRC
+result below; every other check passed, among them LVS, equivalence, parasitics, power, IR drop,
+crossings, clocks, the bench, coverage and mutants. The top is routed through global routing
+without overflow and its detailed routing was still running when this pass ended; it has no GDS
+yet and `signoff run` has not been run on it. What has run is listed below and in `runs/`.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | placed: WNS -1.5 ps, TNS -12.1 ps, hold -0.6 ps; global route, func mode: WNS -63.9 ps, TNS -977 ps, hold +13.3 ps | runs/partition_route.rst |
-| core clock, top | same | placed, func: WNS -79.9 ps (partition `scan_out` to top `scan_out` only), hold +0.1 ps; shift: +599.9 ps, hold +1.0 ps; on a placed partition | runs/top_route.rst |
+| core clock, partition | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | sign-off, routed: setup -63.0 ps (276 endpoints), hold -1.2 ps (one scan input), both modes; placed: WNS -1.5 ps | runs/partition_signoff.rst (second run, commit 1d9ecf3) |
+| core clock, top | same | global route, func, slow corner alone: setup -214.5 ps (36 endpoints, port nets into clock-gate enables), hold -50.3 ps; not yet routed to sign-off | runs/top_route.rst |
 | output rate | 1000 records per kilocycle | 1000 | bench, run workload |
 | latency | at most 13 cycles | 10 | bench, run idle_latency |
 | partition cells | 25,000 estimated, 50,000 planned in the limits | 61,285 placed, 11,727 of them scan flops; 10,562 hold buffers after the clock tree | runs/partition_route.rst |
@@ -36,12 +36,14 @@ has run is listed below and in `runs/`.
 | partition utilization | 52% of the L's free area | 45.5% at placement (9,404 of 20,659 um2) | runs/partition_route.rst |
 | channel density | at most 65% | 50.2% and 48.8% | runs/partition_route.rst |
 | SLVT share | at most 25% of cells | 7.9% (partition, placed) | runs/partition_route.rst |
-| scan chains | 8 per partition, 4 at the top, at most 1,500 flops | partition 8 chains of at most 1,466; top 4 chains of at most 1,408 with lockup latches; shift simulation passes all 36 chains of the placed top | runs/top_route.rst |
+| scan chains | 8 per partition, 4 at the top, at most 1,500 flops | partition 8 chains of at most 1,466, shift simulation passes on the routed partition; top 4 chains of at most 1,408 with lockup latches, shift simulation passes all 36 chains of the placed top | runs/partition_signoff.rst, runs/top_route.rst |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 17 of 20; top 29 of 30 and 16 of 20 | signoff run --only mutants |
-| line and branch coverage | 90% | passed at both levels | signoff run --only coverage |
-| static IR drop | 1.0% partition, 2.0% top | not run | |
+| line and branch coverage | 90% | partition 99.6% of lines, 98.3% of branches (sign-off); passed at both levels | signoff run --only coverage |
+| power | none set | partition 41.4 mW at the workload's activity (typical) | runs/partition_signoff.rst |
+| clock-pin slew | 320 ps in the SDC | partition at most 205.6 ps over 15,125 pins, every corner and mode | runs/partition_signoff.rst |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.95% (sign-off); top not run | runs/partition_signoff.rst |
 | setup and hold, extracted, flat | met | not run (the scripts exist and have run on placement estimates) | |
-| DRC, LVS, antennas | clean | partition: 4 router violations after detailed routing; sign-off's checks not run | runs/partition_route.rst |
+| DRC, LVS, antennas | clean | partition: LVS passes; DRC 4 markers (M5.S.2) and the router's 4 spacing violations; antennas N/A (the kit has none); top not run | runs/partition_signoff.rst |
 
 Figures from the bench come from `signoff run --only bench,coverage,mutants` on the committed
 RTL and bench. Placement and routing figures rest on the SRAM's abstract and typical-only timing
@@ -50,16 +52,20 @@ view and are estimates.
 ## What is closed and what is open
 
 Closed: the interface specification and plan, the review table with its covering runs, the full
-RTL of both levels, the self-checking testbench (twelve runs, all passing at both levels, the
-partition tested where it stands in the top) with both mutant bars and coverage met, two Murphi
-models of the venue protocol and the leaf pipeline (`make model`) whose counterexamples are bench
-cases, the four-state reset check, and placed timing within 50 ps of the period at the partition.
+RTL of both levels, frozen at commit 7795216 (see the plan, RTL freeze), the self-checking
+testbench (twelve runs, all passing at both levels, the partition tested where it stands in the
+top) with both mutant bars and coverage met, two Murphi models of the venue protocol and the leaf
+pipeline (`make model`) whose counterexamples are bench cases, the four-state reset check, and
+the partition's flow to GDS and hand-off views (`make final views BLOCK=ctr_partition`), with
+sign-off's LVS, equivalence, parasitics, power, IR drop, crossings, clocks and gate-level checks
+passing on it.
 
-Open items stand in `signoff/pending`. The main ones are the partition's routing, ECO, GDS and
-views, the top's global route (its M7 over the partitions), the clock balance between the
-partitions and the hub, everything at sign-off after that, flat timing on extracted parasitics
-and the one rebudget of the partition's port budgets, the late path across the partition's SRAM
-wall, and the RTL freeze, which waits for those runs.
+Open items stand in `signoff/pending`, each with its figure. The main ones are the partition's
+setup on the level-1 node's loop, its ECO round (which could not be routed), the scan enable's
+slew and the router's four spacing violations; at the top, the port nets that run unbuffered up
+the spine, detailed routing, GDS and sign-off; flat timing on extracted parasitics and the one
+rebudget of the partition's port budgets, which wait for the top's final netlist; and three
+control mutants that survive the bench.
 
 ## Building
 
