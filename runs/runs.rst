@@ -131,3 +131,43 @@ are empty.
      -
      -
      - top_route.rst
+   * - partition routed, ECO passing through
+     - ctr_partition
+     - GDS, sign-off whole
+     - -63.0 (sign-off, SS)
+     - -6,472
+     - -1.2 (SS; FF and TT met)
+     - 0
+     - 4 router, 4 DRC markers
+     - 11,011 (sign-off)
+     - partition_signoff.rst
+   * - partition ECO repair round
+     - ctr_partition
+     - detailed route of the repair (stopped)
+     - -29.0 (before routing)
+     - -320.5
+     - +10.0
+     -
+     - 3,348 and flat
+     -
+     - partition_signoff.rst
+   * - top on the routed partition's views, 10.368 um spine
+     - ctr_top
+     - global route (stopped)
+     - -83.6 (clock tree, func, slow alone)
+     - -89.8
+     - +7.3
+     - 5, then 4 with 60 iterations
+     -
+     -
+     - top_route.rst
+   * - top with M7 kept off the spine's edges
+     - ctr_top
+     - detailed route
+     - -214.5 (global route, func, slow alone)
+     - -1,663
+     - -50.3 (slow)
+     - 0
+     - 369 after 9 iterations
+     -
+     - top_route.rst

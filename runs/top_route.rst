@@ -211,3 +211,15 @@ unbuffered from the south edge to the port buffer, which placement put beside th
 register arrival, against which the port budgets count. Detailed routing was started on this
 database all the same, to take the top to GDS in this pass; buffering the spine's port nets
 from the south strip is the next change at the top.
+
+Detailed routing
+----------------
+
+Detailed routing of the top (six threads, 13.7 GB) went from 12,390 violations after its first
+pass to 1,717 after the second and 401 after the fourth, and then stayed between 365 and 440
+(iterations 4 to 12). At its tenth iteration all but four of them lay in the two strips, at
+y 0 to 9 um and 285 to 294 um, along the partitions' outer edges: metal spacing on M4 to M6, V5
+cut spacing and M5 end-of-line rules between the feed nets, the partitions' pins there and the
+strips' VDD and VSS straps (``net888`` against ``u_partition_nw`` and against ``VDD``). The strips
+carry the top's M5 and M6 straps at a pitch of 4.32 um beside the partitions' rows of feed pins;
+whether the straps or the pins' spacing leave the feed nets too little room has not been read.
