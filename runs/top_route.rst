@@ -217,7 +217,8 @@ Detailed routing
 
 Detailed routing of the top (six threads, 13.7 GB) went from 12,390 violations after its first
 pass to 1,717 after the second and 401 after the fourth, and then stayed between 365 and 440
-(iterations 4 to 12). At its tenth iteration all but four of them lay in the two strips, at
+(iterations 4 to 12), and came down to 213 by the 56th of its 64 iterations, where this pass
+ended without a routed database. At its tenth iteration all but four of them lay in the two strips, at
 y 0 to 9 um and 285 to 294 um, along the partitions' outer edges: metal spacing on M4 to M6, V5
 cut spacing and M5 end-of-line rules between the feed nets, the partitions' pins there and the
 strips' VDD and VSS straps (``net888`` against ``u_partition_nw`` and against ``VDD``). The strips

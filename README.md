@@ -15,13 +15,14 @@ the time base, recovery steering, the late merge, event counters and the registe
 The routed partition's GDS (the L with its notch at the south-east), drawn in KLayout's default
 layer colours by `scripts/gds_picture.py` from the run recorded in `runs/partition_signoff.rst`.
 
-**The design is not signed off.** `signoff run` has run whole on the routed partition (second
-run, `runs/partition_signoff.rst`): it fails on setup (-63.0 ps), hold (-1.2 ps on one endpoint),
-clock-enable slew on 115 pins and the detailed router's four spacing violations, with the DRC
-result below; every other check passed, among them LVS, equivalence, parasitics, power, IR drop,
-crossings, clocks, the bench, coverage and mutants. The top is routed through global routing
-without overflow and its detailed routing was still running when this pass ended; it has no GDS
-yet and `signoff run` has not been run on it. What has run is listed below and in `runs/`.
+**The design is not signed off.** `signoff run` has run whole on the routed partition (second run,
+`runs/partition_signoff.rst`): it fails on setup (-63.0 ps), hold (-1.2 ps on one endpoint),
+scan-enable slew on 115 pins, the detailed router's four spacing violations and four DRC markers;
+every other check passed, among them LVS, equivalence, parasitics, power, IR drop, crossings,
+clocks, the bench, coverage and mutants. The top is routed through global routing without overflow;
+its detailed routing was at 213 violations in the 56th of 64 iterations when this pass ended, so it
+has no GDS yet and `signoff run` has not been run on it. What has run is listed below and in
+`runs/`.
 
 ## Targets and measured results
 
