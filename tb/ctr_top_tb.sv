@@ -297,24 +297,32 @@ module ctr_top_tb;
 
   // recovery port
 
+  localparam int BEATS_BOTH = 0;
+  localparam int BEATS_FIRST = 1;
+  localparam int BEATS_SECOND = 2;
+
   typedef struct packed {
     int venue;
     bit [127:0] record;
     longint not_before;
     int split;
+    int beats;
   } recovery_t;
 
   recovery_t recovery_queue [$];
   int recovery_state;
   int recovery_wait;
+  logic recovery_lone;
 
-  function automatic void recover(int venue, bit [127:0] record, longint not_before = 0, int split = 0);
+  function automatic void recover(int venue, bit [127:0] record, longint not_before = 0, int split = 0,
+                                  int beats = BEATS_BOTH);
     recovery_t item;
     int position;
     item.venue = venue;
     item.record = record;
     item.not_before = not_before;
     item.split = split;
+    item.beats = beats;
     position = recovery_queue.size();
     while (position > 1 && recovery_queue[position - 1].not_before > not_before)
       position--;
@@ -327,22 +335,35 @@ module ctr_top_tb;
     if (!rst_n) begin
       recovery_state <= 0;
       recovery_valid <= 1'b0;
+      recovery_lone <= 1'b0;
     end else begin
       case (recovery_state)
         0: begin
           if (recovery_queue.size() != 0 && recovery_queue[0].not_before <= cycle_count + 1) begin
             recovery_valid <= 1'b1;
-            recovery_last <= 1'b0;
             recovery_venue <= recovery_queue[0].venue[3:0];
-            recovery_data <= recovery_queue[0].record[127:64];
-            recovery_state <= 1;
+            if (recovery_queue[0].beats == BEATS_SECOND) begin
+              recovery_last <= 1'b1;
+              recovery_lone <= 1'b1;
+              recovery_data <= recovery_queue[0].record[63:0];
+              recovery_state <= 3;
+            end else begin
+              recovery_last <= 1'b0;
+              recovery_lone <= 1'b0;
+              recovery_data <= recovery_queue[0].record[127:64];
+              recovery_state <= 1;
+            end
           end else begin
             recovery_valid <= 1'b0;
           end
         end
         1: begin
           if (accepted) begin
-            if (recovery_queue[0].split > 0) begin
+            if (recovery_queue[0].beats == BEATS_FIRST) begin
+              void'(recovery_queue.pop_front());
+              recovery_valid <= 1'b0;
+              recovery_state <= 0;
+            end else if (recovery_queue[0].split > 0) begin
               recovery_valid <= 1'b0;
               recovery_wait <= recovery_queue[0].split;
               recovery_state <= 2;
@@ -571,6 +592,9 @@ module ctr_top_tb;
         recovery_first_held = 1;
         recovery_first_data = recovery_data;
         recovery_first_venue = recovery_venue;
+      end else if (recovery_lone) begin
+        note($sformatf("recovery: lone second beat for venue %0d taken", recovery_venue));
+        last_activity = cycle_count;
       end else begin
         if (!recovery_first_held || recovery_first_venue != recovery_venue)
           fail("bench: recovery beats out of order");
@@ -997,8 +1021,46 @@ module ctr_top_tb;
     end
   endtask
 
+  // stream latency
+  // lines A and B take turns at one record a cycle, and the first record of the stream is held to
+  // the bound of a lone record, although the records behind it claim the window in every cycle.
+  task automatic stream_latency(input int venue, input int length);
+    longint start;
+    longint sampled;
+    longint latency;
+    longint stamp;
+    bit [31:0] first;
+    start = cycle_count + 6;
+    for (int u = 0; u < NUM_VENUES; u++)
+      if (u != venue)
+        send_record(u, LINE_A, new_record(u, times.now_high(start) + 400), start + u % 3, 1);
+    wait_until_cycle(start + 24);
+    sampled = cycle_count + 3;
+    stamp = times.now_high(sampled) - 500;
+    first = next_seq[venue];
+    for (int k = 0; k < length; k++) begin
+      bit [127:0] record;
+      record = new_record(venue, stamp);
+      send_record(venue, (k % 2 == 0) ? LINE_A : LINE_B, record, sampled + k, 1);
+      expect_delivery(venue, record_seq(record), WHERE_OUT);
+    end
+    wait_delivered(venue, first, 60, latency);
+    if (latency < 0) begin
+      fail($sformatf("stream latency: venue %0d record %0d not on out within 60 cycles", venue, first));
+    end else begin
+      latency -= sampled;
+      note($sformatf("stream latency: venue %0d, %0d records, first last beat at edge %0d, on out %0d cycles later",
+                     venue, length, sampled, latency));
+      if (latency > 13)
+        fail($sformatf("stream latency %0d cycles above 13", latency));
+    end
+    set_time(times.now_high(cycle_count) + 100000);
+    drain(600, "stream latency sample");
+  endtask
+
   task automatic test_idle_latency();
     int sample_venues [6] = '{0, 7, 10, 15, 4, 13};
+    int stream_venues [2] = '{3, 8};
     int worst;
     worst = 0;
     start_up(48'h0000_0100_0000 + random.below(1 << 16));
@@ -1035,6 +1097,8 @@ module ctr_top_tb;
       set_time(times.now_high(cycle_count) + 100000);
       drain(600, "idle latency sample");
     end
+    foreach (stream_venues[i])
+      stream_latency(stream_venues[i], 16);
     check_accounts("idle latency", 1);
     $display("FIGURE idle_latency_cycles %0d", worst);
   endtask
@@ -2450,6 +2514,40 @@ module ctr_top_tb;
     put_beat(2 * 7 + LINE_B, edge_one + 8, 1'b1, probes[3][63:0]);
   endtask
 
+  // recovery cut by rst_n
+  // the source sends the first beat before rst_n asserts and the second after the release. the
+  // recoveries behind the lone beat in the same partition must still be served. the interface does
+  // not say how a lone recovery beat is counted, so its venue carries nothing else and is left out
+  // of the accounts.
+  task automatic recovery_cut_by_reset(input longint time_value);
+    int venues [3] = '{1, 3, 0};
+    bit [127:0] cut;
+    longint start;
+    cut = numbered_record(2, 40, 0);
+    recover(2, cut, cycle_count + 2, 0, BEATS_FIRST);
+    for (int k = 0; k < 200 && (recovery_queue.size() != 0 || recovery_state != 0); k++)
+      @(posedge clk);
+    if (recovery_queue.size() != 0)
+      fail("recovery cut by rst_n: first beat not taken");
+    wait_cycles(12);
+    core_reset(64);
+    wait_core_open();
+    repeat (6) @(posedge ring_clk);
+    set_time(time_value);
+
+    start = cycle_count + 10;
+    recover(2, cut, start, 0, BEATS_SECOND);
+    foreach (venues[i]) begin
+      bit [31:0] number;
+      number = 32'(100 * (i + 1));
+      recover(venues[i], numbered_record(venues[i], number, fresh_time(venues[i], start + 40, 200)), start + 4);
+      expect_delivery(venues[i], number, WHERE_OUT);
+    end
+    wait_cycles(100);
+    drain(2000, "recovery cut by rst_n");
+    check_accounts("recovery cut by rst_n", 0);
+  endtask
+
   task automatic test_resets_core();
     int waiting_venues [4] = '{3, 6, 9, 12};
     longint stamp;
@@ -2557,6 +2655,7 @@ module ctr_top_tb;
     wait_cycles(200);
     drain(2000, "first cycles after rst_n");
     check_accounts("resets_core first cycles", 0);
+    recovery_cut_by_reset(time_guess + 30000);
 
     // a ring write in flight when rst_n asserts is answered with an error
     for (int offset = 2; offset <= 32; offset += 6) begin
@@ -2768,6 +2867,7 @@ module ctr_top_tb;
     feed_b_last = '0;
     feed_b_data = '0;
     recovery_valid = 1'b0;
+    recovery_lone = 1'b0;
     recovery_last = 1'b0;
     recovery_venue = '0;
     recovery_data = '0;
