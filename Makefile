@@ -50,7 +50,7 @@ elapsed:
 INPUTS_synthesis = $(RTL) $(SDC) flow/lib/common.mk flow/lib/platform.mk
 INPUTS_floorplan = $(wildcard $(addprefix flow/$(BLOCK)/,floorplan.tcl pdn.tcl pins.tcl tapcell.tcl)) \
 	flow/lib/make_tracks.tcl flow/lib/place_pins.tcl flow/lib/scan_swap.tcl flow/lib/hier.tcl
-INPUTS_placement = $(wildcard $(addprefix flow/$(BLOCK)/,anchor.tcl place_start.tcl place_end.tcl)) \
+INPUTS_placement = $(wildcard $(addprefix flow/$(BLOCK)/,anchor.tcl place_start.tcl global_place_end.tcl place_end.tcl)) \
 	flow/lib/global_place_end.tcl flow/lib/scan_stitch.tcl flow/lib/post_place.tcl
 INPUTS_clock_tree = $(wildcard flow/$(BLOCK)/clock.tcl) flow/lib/clock_start.tcl flow/lib/clock_sram.tcl \
 	flow/lib/parasitics.tcl

@@ -224,3 +224,72 @@ cut spacing and M5 end-of-line rules between the feed nets, the partitions' pins
 strips' VDD and VSS straps (``net888`` against ``u_partition_nw`` and against ``VDD``). The strips
 carry the top's M5 and M6 straps at a pitch of 4.32 um beside the partitions' rows of feed pins;
 whether the straps or the pins' spacing leave the feed nets too little room has not been read.
+
+Supply straps at the partitions' feed pins
+------------------------------------------
+
+The same database was routed again from global route with eight threads. It went from 12,390
+violations after the first pass to 379 after the 23rd iteration and 215 after the 52nd, as on
+the last run. The router's report at the 60th iteration of the last run holds 213 violations, and
+every one of them is against ``VDD``, 209 on M5 (84 shorts, 72 end-of-line keep-outs, 52 spacing)
+and one each on M6, M7 and V6. They lie in two rows, at y 8.50 um (south) and 285.22 um (north),
+96 nm from the partitions' outer edges.
+
+The top's M5 straps in the strips end at their last via. For ``VDD`` that was the stacked via to
+M8, since the M8 grid of 17.28 um put a ``VDD`` strap across each of those edges (7.26 to 8.86 um
+in the south, 283.74 to 285.34 um in the north). The partition's 528 feed pins on its outer edge
+are M5 stubs 24 nm wide, 0.24 to 0.38 um apart, and a strap pair is 0.31 um wide, so no offset of
+the M5 grid clears them (the best found leaves -0.14 um). A net that reaches its pin from the
+strip then meets the end of a ``VDD`` strap 96 nm below it::
+
+   VDD M5                   40.632   0.787   40.752   8.544
+   feed_b_data[43] (M5)     40.764   8.640   40.788   8.880   u_partition_sw
+
+The M8 pairs now repeat every 8.64 um, the strip's height, each from 1.36 to 6.16 um above a
+multiple of 8.64 um. Both strips then hold a whole pair away from the partitions' edges, and the
+M5 straps end at the rails, more than 1 um below the pins.
+
+Port buffers at their ports
+---------------------------
+
+Placement left 259 of the 2,563 buffers that stand alone on a port's net more than 30 um from
+their ports. A hook after global placement now moves each of them to the rows nearest its port
+(2,555 moved, 15.3 um on average), and the repair after global placement buffered the long wires
+that follow (247 buffers in 119 nets). With both changes, the top was taken again from its
+floorplan (the partition's final views as its abstract):
+
+.. list-table::
+   :header-rows: 1
+
+   * - at global route, func, slow corner alone
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - hold endpoints
+     - overflow
+   * - last run
+     - -214.5 (36 endpoints)
+     - -1,663
+     - -50.3
+     - 724
+     - 0
+   * - port buffers at their ports, M8 at 8.64 um
+     - -88.7 (11 endpoints)
+     - -224.1
+     - -48.7
+     - 669
+     - 0
+
+The worst setup path is now the clock gate's own clock, not the wire::
+
+   642.6  642.6   clock network delay (propagated)
+   550.0 1192.6 ^ input external delay
+    57.2 1253.5 ^ input2124/Y (BUFx2_ASAP7_75t_SL)
+                  u_hub.u_output.u_head_gate.u_cell/ENA (ICGx1_ASAP7_75t_R)
+   399.0 1399.0   clock network delay (propagated), at the gate's CLK
+
+The port's budget counts from the hub's mean register arrival (642.6 ps), and the gate is clocked
+244 ps before it. The hold misses run from the partitions' outputs into the hub's input queues,
+whose registers lie at the late end of the hub's tree (683.5 ps against the partitions' 224.2 ps
+at the clock pin and about 372 ps inside), so they need hold buffers, which the top's ECO adds
+only with its repair switched on.

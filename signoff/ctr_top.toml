@@ -1,5 +1,7 @@
 include = "signoff/ctr_top.limits.toml"
 design = "designs/ctr_top.json"
+# four routed partitions in the GDS: every tool gets three times its time-out
+patience = 3
 
 [files]
 synth = "build/ctr_top/results/asap7/ctr_top/base/1_2_yosys.v"

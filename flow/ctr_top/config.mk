@@ -43,7 +43,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan_swap.tcl
 # placement
 export PLACE_DENSITY = 0.40
 export PRE_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place_start.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/scan_stitch_domains.tcl
+export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/global_place_end.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/place_end.tcl
 export SCAN_CHAINS = 4
 export SCAN_CHAIN_LIMIT = 1500
@@ -74,8 +74,6 @@ export SKIP_ANTENNA_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route_start.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route_spine.tcl
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_report_start.tcl
-export ADDITIONAL_GDS = $(wildcard $(PARTITION_GDS))
-export GDS_ALLOW_EMPTY = $(if $(ADDITIONAL_GDS),,ctr_partition)
 
 # eco
 # As in the partition: setup, slew and hold are repaired on the routed top with extracted
@@ -91,3 +89,6 @@ export ECO_REPAIR = 0
 export ECO_REPAIR_DESIGN = 0
 export ECO_SETUP_ARGS = -skip_buffering
 export PRE_FILLCELL_TCL = $(BLOCK_DIR)/fill_start.tcl
+# The partitions' GDS holds the SRAMs as empty cells, as the kit has no layout for them.
+export ADDITIONAL_GDS = $(wildcard $(PARTITION_GDS))
+export GDS_ALLOW_EMPTY = fakeram.*$(if $(ADDITIONAL_GDS),,|ctr_partition)

@@ -126,6 +126,71 @@ foreach inst [$block getInsts] {
     lappend nets [$iterm getNet]
   }
 }
+# A new or moved cell can land under the wires of nets that the repair did not touch, which the
+# detailed router keeps as they are: on the partition, 615 M2 shorts stayed from the router's
+# fourth iteration on, without this. Nets whose wires or vias on the two lowest routing layers
+# overlap a new, moved or resized cell are routed again too; clock nets keep their wires.
+set bucket [expr {round(5.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
+    for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
+      dict lappend boxes $bx,$by $entry
+    }
+  }
+}
+set low_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= 2} {
+    dict set low_layers [$layer getName] 1
+  }
+}
+set path_itr [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set covering 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+  set hit 0
+  $path_itr begin $wire
+  while {!$hit && [$path_itr getNextPath $path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set layer [$path_shape cget -layer]
+      if {$layer eq "NULL" || ![dict exists $low_layers [$layer getName]]} continue
+      set shape [$path_shape cget -shape]
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      for {set bx [expr {$x0 / $bucket}]} {!$hit && $bx <= $x1 / $bucket} {incr bx} {
+        for {set by [expr {$y0 / $bucket}]} {!$hit && $by <= $y1 / $bucket} {incr by} {
+          if {![dict exists $boxes $bx,$by]} continue
+          foreach entry [dict get $boxes $bx,$by] {
+            lassign $entry cx0 cy0 cx1 cy1
+            if {$x0 < $cx1 && $x1 > $cx0 && $y0 < $cy1 && $y1 > $cy0} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+      if {$hit} break
+    }
+  }
+  if {$hit} {
+    lappend nets $net
+    incr covering
+  }
+}
+utl::info FLW 996 "$covering nets have wires over new or moved cells."
 foreach net $nets {
   if {$net eq "NULL" || [$net isSpecial]} continue
   set wire [$net getWire]
