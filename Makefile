@@ -189,6 +189,20 @@ INPUTS_clock_tree += flow/ctr_top/clock_start.tcl flow/lib/block_clock.tcl
 INPUTS_routing += $(wildcard flow/ctr_top/route_*.tcl) flow/ctr_top/spine.tcl
 INPUTS_eco += flow/ctr_top/fill_start.tcl
 
+# Cells against the partitions' outlines, on the database of OUTLINE_STAGE; the case must fail.
+OUTLINE_STAGE ?= 6_final
+.PHONY: check-outlines check-outline-case
+check-outlines:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/check_outlines.tcl RUN_LOG_NAME_STEM=check_outlines \
+		OUTLINE_STAGE=$(OUTLINE_STAGE)
+
+check-outline-case:
+	mkdir -p $(WORK)/cases
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/check_outlines.tcl RUN_LOG_NAME_STEM=outline_case \
+		OUTLINE_STAGE=$(OUTLINE_STAGE) CHECK_EDIT=$(CURDIR)/tests/cases/ctr_top_cell_on_partition.tcl \
+		> $(WORK)/cases/outline_case.log 2>&1
+	grep -q '^FAIL outlines:' $(WORK)/cases/outline_case.log
+
 # The stitch must refuse chains over the limit.
 .PHONY: check-scan-limit
 check-scan-limit: $(RESULTS)/2_floorplan.odb

@@ -72,6 +72,7 @@ signoff-steps:
 	@$(call step,signoff ctr_partition,signoff run signoff/ctr_partition.toml --record -j $(SIGNOFF_CORES) > $(CHECKS)/partition_signoff.log 2>&1)
 	@$(call step,flow ctr_top,$(MAKE) --no-print-directory final BLOCK=ctr_top PARTITION_STAGE=6_final > $(CHECKS)/top_flow.log 2>&1)
 	@$(call step,signoff ctr_top,signoff run signoff/ctr_top.toml --record -j $(SIGNOFF_CORES) > $(CHECKS)/top_signoff.log 2>&1)
+	@$(call step,outlines ctr_top,$(MAKE) --no-print-directory check-outlines BLOCK=ctr_top > $(CHECKS)/top_outlines.log 2>&1)
 	@$(call step,flat timing,$(MAKE) --no-print-directory flat-timing > $(CHECKS)/flat_timing.log 2>&1)
 	@$(call step,scan shift ctr_partition,$(MAKE) --no-print-directory scan-shift BLOCK=ctr_partition > $(CHECKS)/partition_scan.log 2>&1)
 	@$(call step,scan shift ctr_top,$(MAKE) --no-print-directory scan-shift BLOCK=ctr_top > $(CHECKS)/top_scan.log 2>&1)

@@ -293,3 +293,21 @@ The port's budget counts from the hub's mean register arrival (642.6 ps), and th
 whose registers lie at the late end of the hub's tree (683.5 ps against the partitions' 224.2 ps
 at the clock pin and about 372 ps inside), so they need hold buffers, which the top's ECO adds
 only with its repair switched on.
+
+Detailed routing of this database (six threads) went from 11,280 violations after the first pass
+to 25 after the third iteration and 9 after the fifth, all of them at the notches' edges on M3,
+M4 and M6, and reached 0 in the 16th iteration. The final report then stopped on the supplies::
+
+   [WARNING PSM-0039] Unconnected instance input1550/VDD at location (20.493um, 0.810um).
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+No row of the top had a stacked via from M5 to M8. The M6 straps repeat every 4.32 um, ``VSS``
+at 1.48 um and ``VDD`` at 1.86 um above each multiple, and the new M8 straps (``VSS`` 1.36 to
+2.96 um, ``VDD`` 4.56 to 6.16 um) lay over them in the strips, the spine and the hub alike.
+``check_power_grid`` on the floorplan reports the fault for both nets on this run's database and
+none on the last run's, so the top's pin hook now checks both supplies right after the grid is
+built. A first correction, with each M8 strap over M6 straps of its own net only, failed that
+check on both nets: pdngen drops a stack from M5 to M8 whose M6 landing overlaps any M6 strap.
+The M8 straps are now 1.2 um wide and lie between the M6 pairs, ``VDD`` at 2.3 to 3.5 um and
+``VSS`` at 4.3 to 5.5 um above each multiple of 8.64 um, and the check passes on both supplies
+with the stacks in place.

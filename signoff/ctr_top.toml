@@ -3,10 +3,13 @@ design = "designs/ctr_top.json"
 # four routed partitions in the GDS: every tool gets three times its time-out
 patience = 3
 
+[vars]
+results = "build/ctr_top/results/asap7/ctr_top/base"
+
 [files]
-synth = "build/ctr_top/results/asap7/ctr_top/base/1_2_yosys.v"
-odb = "build/ctr_top/results/asap7/ctr_top/base/6_final.odb"
-gds = "build/ctr_top/results/asap7/ctr_top/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -17,6 +20,11 @@ name = "ctr_partition"
 lef = "build/ctr_partition/views/ctr_partition.lef"
 gds = "build/ctr_partition/results/asap7/ctr_partition/base/6_final.gds"
 lib = { slow = "build/ctr_partition/views/ctr_partition_slow.lib", fast = "build/ctr_partition/views/ctr_partition_fast.lib", typical = "build/ctr_partition/views/ctr_partition_typical.lib" }
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch_*"]
+reason = "lockup latches inserted by the scan stitch where a top chain passes between the clk and the ring_clk flops; each is open while its clock is low, so the next flop samples data held for half a cycle"
 
 [[mode]]
 name = "func"

@@ -10,18 +10,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M5 and M6 feed the rails wherever the top has rows, and M8 and M9 run over the whole die,
 # partitions included. The stacked vias from M5 to M8 and from M8 to M9 take the cut pitches
 # that the rule deck needs above M6.
-# M8 pairs repeat every 8.64 um, the strip's height, each from 1.36 to 6.16 um above a multiple
-# of 8.64 um, so both strips hold a pair clear of the partitions' outer edges. At a pitch of
+# M8 pairs repeat every 8.64 um, the strip's height, VDD from 2.3 to 3.5 um and VSS from 4.3 to
+# 5.5 um above each multiple of 8.64 um, so both strips hold a pair clear of the partitions'
+# outer edges. Both lie between the M6 pairs, since pdngen drops a stacked via from M5 to M8
+# whose M6 landing would overlap an M6 strap: with M8 straps over M6 straps, the top's rows had
+# no via from M5 to M8 at all. At a pitch of
 # 17.28 um a VDD strap straddled each of those edges, and its stacked via stretched the M5 straps
 # to within 96 nm of the partitions' rows of feed pins on M5, which lie 0.24 to 0.38 um apart:
-# nearly all of the 213 violations that the top's detailed routing left were M5 spacing,
-# end-of-line and shorts there.
+# all 213 violations that the top's detailed routing left lay there, 209 of them on M5.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 8.64 -offset 1.62
+add_pdn_stripe -grid top -layer M8 -width 1.2 -spacing 0.8 -pitch 8.64 -offset 2.36 -starts_with POWER
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 17.28 -offset 4.32
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -1,6 +1,13 @@
 source $::env(FLOW_LIB)/hier.tcl
 source $::env(FLOW_LIB)/place_pins.tcl
 
+# supplies
+# The grid is checked here rather than at the final report: a grid whose strips had no via from
+# M5 to M8 passed the floorplan and failed only after detailed routing.
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
