@@ -171,3 +171,23 @@ are empty.
      - 369 after 9 iterations
      -
      - top_route.rst
+   * - top routed again, eight threads
+     - ctr_top
+     - GDS, sign-off whole
+     - -141.4 (sign-off, SS)
+     - -424
+     - -41.4 (FF)
+     - 0
+     - 213 router (all against VDD at the strips' edges)
+     -
+     - top_signoff.rst
+   * - port buffers at their ports, M8 every 8.64 um
+     - ctr_top
+     - detailed route; final report stopped (supplies open)
+     - -88.7 (global route, func, slow alone)
+     - -224.1
+     - -48.7 (slow)
+     - 0
+     - 0 after 16 iterations
+     -
+     - top_route.rst

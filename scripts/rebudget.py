@@ -5,6 +5,7 @@ import argparse
 import csv
 import fnmatch
 import math
+import os
 import sys
 import tkinter
 import tomllib
@@ -299,6 +300,8 @@ def main():
     modes = sorted({row["mode"] for row in rows}, key=lambda mode: (mode != "func", mode))
     text = table(results, notes, parasitics, modes)
     if arguments.out:
+        text = (f".. Written by scripts/rebudget.py (make rebudget) from {os.path.relpath(arguments.flat_csv)}.\n"
+                ".. Run it again rather than editing this file.\n\n" + text)
         with open(arguments.out, "w") as handle:
             handle.write(text)
     else:

@@ -15,21 +15,31 @@ the time base, recovery steering, the late merge, event counters and the registe
 The routed partition's GDS (the L with its notch at the south-east), drawn in KLayout's default
 layer colours by `scripts/gds_picture.py` from the run recorded in `runs/partition_signoff.rst`.
 
-**The design is not signed off.** `signoff run` has run whole on the routed partition (second run,
-`runs/partition_signoff.rst`): it fails on setup (-63.0 ps), hold (-1.2 ps on one endpoint),
-scan-enable slew on 115 pins, the detailed router's four spacing violations and four DRC markers;
-every other check passed, among them LVS, equivalence, parasitics, power, IR drop, crossings,
-clocks, the bench, coverage and mutants. The top is routed through global routing without overflow;
-its detailed routing was at 213 violations in the 56th of 64 iterations when this pass ended, so it
-has no GDS yet and `signoff run` has not been run on it. What has run is listed below and in
-`runs/`.
+![routed top](doc/images/ctr_top_routed.png)
+
+The routed top's GDS with the four partitions merged, without the supply straps on M8 and M9
+(`scripts/gds_picture.py GDS PNG 1400 80,85,88,90,98,100,235`), from the run that sign-off ran
+whole on (`runs/top_signoff.rst`). The SRAMs are empty cells, as the kit has no layout for them.
+
+**The design is not signed off.** `signoff run` has run whole at both levels. The partition
+(second run, `runs/partition_signoff.rst`) fails on setup (-63.0 ps), hold (-1.2 ps on one
+endpoint), scan-enable slew on 115 pins, the detailed router's four spacing violations and four
+DRC markers; every other check passed, among them LVS, equivalence, parasitics, power, IR drop,
+crossings, clocks, the bench, coverage and mutants. The top (`runs/top_signoff.rst`) was signed
+off on a layout whose strips left 213 routing violations against the supply straps; it fails
+on those, on setup and hold, slew, placement and the macro check, and passes LVS apart from the
+one short that those violations make, IR drop, equivalence, power and the function checks. The
+floorplan and placement that fix the strips and the spine's port nets reached detailed routing
+with no violation, and the grid under them was corrected after that run (`runs/top_route.rst`).
+Flat timing on both levels' extracted parasitics and the rebudget table have run
+(`runs/rebudget_table.rst`). What has run is listed below and in `runs/`.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | sign-off, routed: setup -63.0 ps (276 endpoints), hold -1.2 ps (one scan input), both modes; placed: WNS -1.5 ps | runs/partition_signoff.rst (second run, commit 1d9ecf3) |
-| core clock, top | same | global route, func, slow corner alone: setup -214.5 ps (36 endpoints, port nets into clock-gate enables), hold -50.3 ps; not yet routed to sign-off | runs/top_route.rst |
+| core clock, top | same | sign-off, routed (first top layout): setup -141.4 ps (20 endpoints, `out_ready` into a clock-gate enable), hold -41.4 ps at FF (593 endpoints); current floorplan at global route, func, slow alone: setup -88.7 ps, hold -48.7 ps | runs/top_signoff.rst, runs/top_route.rst |
 | output rate | 1000 records per kilocycle | 1000 | bench, run workload |
 | latency | at most 13 cycles | 10 | bench, run idle_latency |
 | partition cells | 25,000 estimated, 50,000 planned in the limits | 61,285 placed, 11,727 of them scan flops; 10,562 hold buffers after the clock tree | runs/partition_route.rst |
@@ -37,14 +47,14 @@ has no GDS yet and `signoff run` has not been run on it. What has run is listed 
 | partition utilization | 52% of the L's free area | 45.5% at placement (9,404 of 20,659 um2) | runs/partition_route.rst |
 | channel density | at most 65% | 50.2% and 48.8% | runs/partition_route.rst |
 | SLVT share | at most 25% of cells | 7.9% (partition, placed) | runs/partition_route.rst |
-| scan chains | 8 per partition, 4 at the top, at most 1,500 flops | partition 8 chains of at most 1,466, shift simulation passes on the routed partition; top 4 chains of at most 1,408 with lockup latches, shift simulation passes all 36 chains of the placed top | runs/partition_signoff.rst, runs/top_route.rst |
+| scan chains | 8 per partition, 4 at the top, at most 1,500 flops | partition 8 chains of at most 1,466, shift simulation passes on the routed partition; top 4 chains of at most 1,408 with lockup latches, shift simulation passes all 36 chains of the routed top | runs/partition_signoff.rst, runs/top_route.rst |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 17 of 20; top 29 of 30 and 16 of 20 | signoff run --only mutants |
 | line and branch coverage | 90% | partition 99.6% of lines, 98.3% of branches (sign-off); passed at both levels | signoff run --only coverage |
 | power | none set | partition 41.4 mW at the workload's activity (typical) | runs/partition_signoff.rst |
-| clock-pin slew | 320 ps in the SDC | partition at most 205.6 ps over 15,125 pins, every corner and mode | runs/partition_signoff.rst |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.95% (sign-off); top not run | runs/partition_signoff.rst |
-| setup and hold, extracted, flat | met | not run (the scripts exist and have run on placement estimates) | |
-| DRC, LVS, antennas | clean | partition: LVS passes; DRC 4 markers (M5.S.2) and the router's 4 spacing violations; antennas N/A (the kit has none); top not run | runs/partition_signoff.rst |
+| clock-pin slew | 320 ps in the SDC | partition at most 205.6 ps over 15,125 pins, top at most 162.1 ps over 7,559 pins, every corner and mode | runs/partition_signoff.rst, runs/top_signoff.rst |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.95%, top 0.56% (VDD) and 1.11% (VSS), both sign-off | runs/partition_signoff.rst, runs/top_signoff.rst |
+| setup and hold, extracted, flat | met | func SS setup -69.3 ps (1,143 endpoints), hold -64.8 ps; func FF hold -41.4 ps; shift SS hold -58.1 ps (first top layout) | runs/top_signoff.rst |
+| DRC, LVS, antennas | clean | partition: LVS passes; DRC 4 markers (M5.S.2) and the router's 4 spacing violations. Top (first layout): 213 router violations against VDD at the strips' edges and one LVS short from them; the current floorplan routed with none. Antennas N/A (the kit has none) | runs/partition_signoff.rst, runs/top_signoff.rst |
 
 Figures from the bench come from `signoff run --only bench,coverage,mutants` on the committed
 RTL and bench. Placement and routing figures rest on the SRAM's abstract and typical-only timing
@@ -59,14 +69,18 @@ top) with both mutant bars and coverage met, two Murphi models of the venue prot
 pipeline (`make model`) whose counterexamples are bench cases, the four-state reset check, and
 the partition's flow to GDS and hand-off views (`make final views BLOCK=ctr_partition`), with
 sign-off's LVS, equivalence, parasitics, power, IR drop, crossings, clocks and gate-level checks
-passing on it.
+passing on it, and the top's flow to GDS with the partitions merged, on whose first layout
+sign-off's equivalence, parasitics, power, IR drop, crossings, constraint and gate-level checks
+pass, as do the project's scan shift through all 36 chains and its clock checks.
 
 Open items stand in `signoff/pending`, each with its figure. The main ones are the partition's
 setup on the level-1 node's loop, its ECO round (which could not be routed), the scan enable's
-slew and the router's four spacing violations; at the top, the port nets that run unbuffered up
-the spine, detailed routing, GDS and sign-off; flat timing on extracted parasitics and the one
-rebudget of the partition's port budgets, which wait for the top's final netlist; and three
-control mutants that survive the bench.
+slew and the router's four spacing violations; at the top, setup into the clock gates that are
+clocked ahead of the registers, hold (the top's ECO repair stops in its first setup repair),
+the routing violations and LVS short of the first layout, the placement check's 30 notch cells
+and the macro check, which reads each partition's bounding box (a fault of the command: the
+project's `make check-outlines` stands in for it); the rebudget, whose table is written but not
+yet taken into the partition's constraints; and one control mutant that no port can see.
 
 ## Building
 
@@ -84,6 +98,7 @@ the protocol models (installed by `make model`). The repository builds from its 
 | `make flat-timing`, `make rebudget` | flat setup and hold over both levels with the partition's SPEF by instance, and the table of port budgets before and after |
 | `make scan-shift`, `make clock-checks BLOCK=...` | shifts a pattern through every traced scan chain; clock-pin slew and register arrival at the port groups |
 | `make timing-modes BLOCK=ctr_top TIMING_STAGE=...` | each mode and corner in a session of its own |
+| `make check-outlines BLOCK=ctr_top`, `make check-outline-case BLOCK=ctr_top` | the top's cells against the partitions' outlines on M1, standing in for sign-off's macro overlap item, and its one-cell case |
 | `make model` | runs both Murphi models (outside CI, about eight minutes) |
 | `make check-reset-x` | the four-state reset simulation in Icarus |
 
