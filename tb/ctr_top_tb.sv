@@ -1021,20 +1021,25 @@ module ctr_top_tb;
     end
   endtask
 
-  // stream latency
-  // lines A and B take turns at one record a cycle, and the first record of the stream is held to
-  // the bound of a lone record, although the records behind it claim the window in every cycle.
-  task automatic stream_latency(input int venue, input int length);
+  // every other venue offers a record later than the sample's, so the sample decides the merge
+  task automatic offer_others(input int venue);
     longint start;
-    longint sampled;
-    longint latency;
-    longint stamp;
-    bit [31:0] first;
     start = cycle_count + 6;
     for (int u = 0; u < NUM_VENUES; u++)
       if (u != venue)
         send_record(u, LINE_A, new_record(u, times.now_high(start) + 400), start + u % 3, 1);
     wait_until_cycle(start + 24);
+  endtask
+
+  // stream latency
+  // lines A and B take turns at one record a cycle, and the first record of the stream is held to
+  // the bound of a lone record, although the records behind it claim the window in every cycle.
+  task automatic stream_latency(input int venue, input int length);
+    longint sampled;
+    longint latency;
+    longint stamp;
+    bit [31:0] first;
+    offer_others(venue);
     sampled = cycle_count + 3;
     stamp = times.now_high(sampled) - 500;
     first = next_seq[venue];
@@ -1067,16 +1072,11 @@ module ctr_top_tb;
     for (int s = 0; s < 6; s++) begin
       int v;
       int line;
-      longint start;
       longint sampled;
       longint seen;
       bit [127:0] record;
       v = sample_venues[s];
-      start = cycle_count + 6;
-      for (int u = 0; u < NUM_VENUES; u++)
-        if (u != v)
-          send_record(u, LINE_A, new_record(u, times.now_high(start) + 400), start + u % 3, 1);
-      wait_until_cycle(start + 24);
+      offer_others(v);
       sampled = cycle_count + 3;
       record = new_record(v, times.now_high(sampled) - 500);
       line = s % 2;
