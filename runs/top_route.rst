@@ -311,3 +311,38 @@ check on both nets: pdngen drops a stack from M5 to M8 whose M6 landing overlaps
 The M8 straps are now 1.2 um wide and lie between the M6 pairs, ``VDD`` at 2.3 to 3.5 um and
 ``VSS`` at 4.3 to 5.5 um above each multiple of 8.64 um, and the check passes on both supplies
 with the stacks in place.
+
+Taken again from the floorplan with that grid (commit 06ea6e3), the top placed and routed
+globally as before: 2,555 port buffers moved to their ports, 252 buffers on the long nets after
+them, the hub's tree held back by seven buffers (partitions' registers -2.6 ps from the hub's
+mean), and hold repaired in the clock-tree stage to +10.0 ps with 3,691 buffers. Global routing
+ended with no overflow. Timed by mode with global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - hold endpoints
+   * - func, slow
+     - -77.7 (4 endpoints)
+     - -158.6
+     - -42.4
+     - 1,266
+   * - func, fast
+     - +94.4
+     - 0
+     - -28.6
+     - 1,485
+   * - shift, slow
+     - +355.1
+     - 0
+     - -26.3
+     - 40
+   * - shift, fast
+     - +611.5
+     - 0
+     - -21.5
+     - 41

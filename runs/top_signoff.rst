@@ -1,7 +1,7 @@
 Top sign-off, first whole run
 =============================
 
-``signoff run signoff/ctr_top.toml -j 4`` ran whole on the routed top, the database of the run
+``signoff run signoff/ctr_top.toml -j 4`` ran whole (6,173 s) on the routed top, the database of the run
 "top with M7 kept off the spine's edges" in ``runs/top_route.rst``: the floorplan with M8 every
 17.28 um, port buffers where placement left them, detailed routing at 213 violations after 64
 iterations, the ECO passing the database through, fill and the GDS with the partitions' GDS
@@ -46,13 +46,28 @@ already replaced.
    * - lvs
      - fail
      - one short, ``VDD`` to three feed nets, from those M5 shorts
+   * - drc
+     - fail
+     - on 288 of the die's 1,440 windows: 490 M6.W.2 (vertical M6 over 0.64 um, the landings of
+       the grid's stacked vias from M5 to M8), 62 M5.AUX.3 and 22 M5.S.1 at the strips' edges,
+       52 V7.M7.EN.1 where M8 straps crossed the partitions' edges at y 147 um, and 18 M5.S.2
+       at the notch edge of SE (y 103.44 um)
+   * - levels
+     - fail
+     - the partition's own run failed
+   * - record
+     - error
+     - ``runs/signoff.csv`` has no row for ``ctr_top``, as the run was not recorded
    * - ir
      - pass
      - 0.56% on ``VDD``, 1.11% on ``VSS`` (limit 2.0%)
-   * - lock, size, design, grid, crossings, equiv, parasitics, corners, power, coverage, bench,
-       rtl, gatesim, exceptions, constrained, sdc
+   * - mutants
      - pass
-     -
+     - bars met; survivors 29 (all) and 96, 100, 101, 102 (control)
+   * - lock, size, design, grid, crossings, equiv, parasitics, corners, power, coverage, bench,
+       rtl, gatesim, exceptions, constrained, sdc, goals
+     - pass
+     - power 176.0 mW at the workload, the four partitions counted with their own run's 41.4 mW
 
 The worst setup path shows both causes that the next floorplan works on. The port net runs from
 the south edge to the buffer beside the hub, and the clock gate is clocked 176 ps before the
@@ -85,6 +100,11 @@ The project's own checks on the same database:
        and at FF
    * - rebudget (``make rebudget``)
      - the table in ``runs/rebudget_table.rst``, from this flat timing
+
+The verdict was ``SIGNOFF FAIL ctr_top (not signed off): 19 passed``. Since then the grid's stacked
+vias from M5 to M8 take four rows of cuts (``-max_rows 4``), which keeps their M6 landings 0.29 um
+tall; that was checked on the floorplan only (the grid stays connected), and no run has routed
+it yet.
 
 Not run: sign-off on the later floorplans of ``runs/top_route.rst``, and the ECO's repair round,
 which stopped in its first setup repair on this database::

@@ -28,7 +28,9 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 17.28 -offset 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+# Four rows of cuts keep the stack's M6 landing 0.29 um tall: with the strap's full width the
+# landings broke the deck's 0.64 um limit on a vertical M6 shape (M6.W.2).
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # partitions

@@ -25,12 +25,15 @@ whole on (`runs/top_signoff.rst`). The SRAMs are empty cells, as the kit has no 
 (second run, `runs/partition_signoff.rst`) fails on setup (-63.0 ps), hold (-1.2 ps on one
 endpoint), scan-enable slew on 115 pins, the detailed router's four spacing violations and four
 DRC markers; every other check passed, among them LVS, equivalence, parasitics, power, IR drop,
-crossings, clocks, the bench, coverage and mutants. The top (`runs/top_signoff.rst`) was signed
-off on a layout whose strips left 213 routing violations against the supply straps; it fails
-on those, on setup and hold, slew, placement and the macro check, and passes LVS apart from the
-one short that those violations make, IR drop, equivalence, power and the function checks. The
-floorplan and placement that fix the strips and the spine's port nets reached detailed routing
-with no violation, and the grid under them was corrected after that run (`runs/top_route.rst`).
+crossings, clocks, the bench, coverage and mutants. The top's one whole run
+(`runs/top_signoff.rst`, 19 checks passed) was made on a layout whose strips left 213 routing
+violations against the supply straps. It fails on those and the LVS short that they make, on
+DRC (mostly the grid's stacked-via landings on M6), setup (-141.4 ps) and hold (-41.4 ps), slew,
+clock skew at the port registers, placement, the macro check (a fault of the command) and the
+partition's own verdict; it passes IR drop, power, equivalence, crossings, the constraint checks,
+gate-level simulation and the function checks. The floorplan and placement that fix the strips
+and the spine's port nets reached detailed routing with no violation, and the grid under them
+was corrected after that run (`runs/top_route.rst`).
 Flat timing on both levels' extracted parasitics and the rebudget table have run
 (`runs/rebudget_table.rst`). What has run is listed below and in `runs/`.
 
@@ -50,11 +53,11 @@ Flat timing on both levels' extracted parasitics and the rebudget table have run
 | scan chains | 8 per partition, 4 at the top, at most 1,500 flops | partition 8 chains of at most 1,466, shift simulation passes on the routed partition; top 4 chains of at most 1,408 with lockup latches, shift simulation passes all 36 chains of the routed top | runs/partition_signoff.rst, runs/top_route.rst |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 17 of 20; top 29 of 30 and 16 of 20 | signoff run --only mutants |
 | line and branch coverage | 90% | partition 99.6% of lines, 98.3% of branches (sign-off); passed at both levels | signoff run --only coverage |
-| power | none set | partition 41.4 mW at the workload's activity (typical) | runs/partition_signoff.rst |
+| power | none set | partition 41.4 mW, top 176.0 mW with the four partitions, at the workload's activity (typical) | runs/partition_signoff.rst, runs/top_signoff.rst |
 | clock-pin slew | 320 ps in the SDC | partition at most 205.6 ps over 15,125 pins, top at most 162.1 ps over 7,559 pins, every corner and mode | runs/partition_signoff.rst, runs/top_signoff.rst |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.95%, top 0.56% (VDD) and 1.11% (VSS), both sign-off | runs/partition_signoff.rst, runs/top_signoff.rst |
 | setup and hold, extracted, flat | met | func SS setup -69.3 ps (1,143 endpoints), hold -64.8 ps; func FF hold -41.4 ps; shift SS hold -58.1 ps (first top layout) | runs/top_signoff.rst |
-| DRC, LVS, antennas | clean | partition: LVS passes; DRC 4 markers (M5.S.2) and the router's 4 spacing violations. Top (first layout): 213 router violations against VDD at the strips' edges and one LVS short from them; the current floorplan routed with none. Antennas N/A (the kit has none) | runs/partition_signoff.rst, runs/top_signoff.rst |
+| DRC, LVS, antennas | clean | partition: LVS passes; DRC 4 markers (M5.S.2) and the router's 4 spacing violations. Top (first layout): 213 router violations against VDD at the strips' edges and one LVS short from them, DRC 644 markers in 5 rules on a fifth of the die (490 of them the grid's via landings on M6); the current floorplan routed with none. Antennas N/A (the kit has none) | runs/partition_signoff.rst, runs/top_signoff.rst |
 
 Figures from the bench come from `signoff run --only bench,coverage,mutants` on the committed
 RTL and bench. Placement and routing figures rest on the SRAM's abstract and typical-only timing
