@@ -191,3 +191,13 @@ are empty.
      - 0 after 16 iterations
      -
      - top_route.rst
+   * - M8 between the M6 pairs, supplies checked at the floorplan
+     - ctr_top
+     - detailed route
+     - -77.7 (global route, func, slow alone)
+     - -158.6
+     - -42.4 (slow)
+     - 0
+     - 1 after 64 iterations (M6 short at SW's notch edge)
+     -
+     - top_route.rst

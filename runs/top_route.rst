@@ -346,3 +346,18 @@ ended with no overflow. Timed by mode with global-route parasitics:
      - 0
      - -21.5
      - 41
+
+Detailed routing (eight threads, beside the top's sign-off run and a clean-clone CI run) went
+from 10,999 violations after the first pass to 1,152, 701 and 17, held at 6 from about the
+tenth iteration (M6 shorts of two nets at the notches' inner edges, ``net2276`` against SW at
+x 95.04 um and ``net7751`` against NE at x 381.89 um, where an M6 landing reaches 59 to 123 nm
+into the partition), and ended after 64 iterations (80 minutes, 22.5 GB) with one::
+
+   violation type: Short
+      srcs: inst:u_partition_sw net:net2276
+      bbox = (94.9170, 144.0800) - (95.0400, 144.1120) on Layer M6
+
+The strips are clean. The ECO, which reroutes such nets only in its repair round, passes the
+database through. Its session, with both modes and the flow's SDC on extracted parasitics, reads
+setup -185.7 ps and hold -80.9 ps, against -179.6 ps and -91.2 ps on the first layout, where
+sign-off read -141.4 ps and -41.4 ps; sign-off has not run on this layout.

@@ -32,8 +32,9 @@ DRC (mostly the grid's stacked-via landings on M6), setup (-141.4 ps) and hold (
 clock skew at the port registers, placement, the macro check (a fault of the command) and the
 partition's own verdict; it passes IR drop, power, equivalence, crossings, the constraint checks,
 gate-level simulation and the function checks. The floorplan and placement that fix the strips
-and the spine's port nets reached detailed routing with no violation, and the grid under them
-was corrected after that run (`runs/top_route.rst`).
+and the spine's port nets reached detailed routing with no violation, but their grid left the
+rows without vias to M8; with the grid corrected, the top routed again to one violation, an M6
+short at SW's notch edge (`runs/top_route.rst`). Sign-off has not run on that layout.
 Flat timing on both levels' extracted parasitics and the rebudget table have run
 (`runs/rebudget_table.rst`). What has run is listed below and in `runs/`.
 
@@ -57,7 +58,7 @@ Flat timing on both levels' extracted parasitics and the rebudget table have run
 | clock-pin slew | 320 ps in the SDC | partition at most 205.6 ps over 15,125 pins, top at most 162.1 ps over 7,559 pins, every corner and mode | runs/partition_signoff.rst, runs/top_signoff.rst |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.95%, top 0.56% (VDD) and 1.11% (VSS), both sign-off | runs/partition_signoff.rst, runs/top_signoff.rst |
 | setup and hold, extracted, flat | met | func SS setup -69.3 ps (1,143 endpoints), hold -64.8 ps; func FF hold -41.4 ps; shift SS hold -58.1 ps (first top layout) | runs/top_signoff.rst |
-| DRC, LVS, antennas | clean | partition: LVS passes; DRC 4 markers (M5.S.2) and the router's 4 spacing violations. Top (first layout): 213 router violations against VDD at the strips' edges and one LVS short from them, DRC 644 markers in 5 rules on a fifth of the die (490 of them the grid's via landings on M6); the current floorplan routed with none. Antennas N/A (the kit has none) | runs/partition_signoff.rst, runs/top_signoff.rst |
+| DRC, LVS, antennas | clean | partition: LVS passes; DRC 4 markers (M5.S.2) and the router's 4 spacing violations. Top (first layout): 213 router violations against VDD at the strips' edges and one LVS short from them, DRC 644 markers in 5 rules on a fifth of the die (490 of them the grid's via landings on M6); the current floorplan routed to one violation. Antennas N/A (the kit has none) | runs/partition_signoff.rst, runs/top_signoff.rst |
 
 Figures from the bench come from `signoff run --only bench,coverage,mutants` on the committed
 RTL and bench. Placement and routing figures rest on the SRAM's abstract and typical-only timing
