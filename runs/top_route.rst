@@ -360,4 +360,6 @@ into the partition), and ended after 64 iterations (80 minutes, 22.5 GB) with on
 The strips are clean. The ECO, which reroutes such nets only in its repair round, passes the
 database through. Its session, with both modes and the flow's SDC on extracted parasitics, reads
 setup -185.7 ps and hold -80.9 ps, against -179.6 ps and -91.2 ps on the first layout, where
-sign-off read -141.4 ps and -41.4 ps; sign-off has not run on this layout.
+sign-off read -141.4 ps and -41.4 ps. The flow's final report found both supplies connected,
+with a static drop of 1.20% on ``VDD`` and 1.06% on ``VSS``, and the GDS was written with the
+partitions merged. Sign-off has not run on this layout.
