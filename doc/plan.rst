@@ -415,30 +415,35 @@ Partition
 The master is the north-west partition in R0. The plan's first estimate was a bounding box of
 155.52 x 146.88 um with a 95.04 x 60.48 um notch. The first synthesis gave about 60,800 cells and
 11,400 flip-flops, 8,200 um2 of cells, which would fill 71% of that L's free area against the 52%
-target. The box was therefore regrown to 233.28 x 138.24 um (27 x 16 steps of 8.64 um), with a
-notch cut at its south-east corner, which faces block center. The notch was first 138.24 x
-51.84 um and is now 138.24 x 43.2 um (16 x 5 steps), 18.5% of the box, for the reason given below.
-The figures below are for the regrown box.
+target. The box was then regrown to 233.28 x 138.24 um with a 138.24 x 43.2 um notch, which
+placed at 45.5% (9,404 um2 of cells), 14% more area than the target asks. The outline is now
+216.0 x 138.24 um (25 x 16 steps of 8.64 um) with the same notch at its south-east corner, which
+faces block center. The specification bounds the outline at 30,000 um2, and the box takes
+29,859.8 um2. The notch is 16 x 5 steps, 20% of the box.
 
 The four SRAMs (16.72 x 84.0 um) stand upright in an 86.4 um band along the north edge, flush
 with the west and east edges, as two facing pairs with the inner two back to back. The band's
 lower edge is 8.64 um and the SRAMs' lower edges 11 um above the notch. The width left between
-the SRAMs is 233.28 - 4 x 16.72 = 166.4 um. The inner pair stands with its common edge at x = 101.088 um, which
-leaves a west channel of 67.65 um over the full height and an east channel of 98.75 um above the
-notch, so that the two channels offer about the same area (9,352 and 9,385 um2). Each channel faces
-the pins of its pair and holds those two venues' feed registers, window logic and head queues.
-Feed pins are on the north edge above each channel, so each venue's data flows straight down its
-channel. Level-1 nodes sit at the south end of each channel, and level 2 and the winner register
-at the L's inner corner.
+the SRAMs is 216.0 - 4 x 16.72 = 149.12 um. The west channel runs the full height and the east
+channel stops at the notch, so the inner pair's common edge is set where the two channels offer
+the same area. With a west channel of width w and an east one of 149.12 - w, that is
+138.24 w = 95.04 (149.12 - w), or w = 60.74 um. On the site grid the common edge stands at
+x = 94.176 um, which gives channels of 60.736 and 88.384 um and 8,396 and 8,400 um2. Each channel
+faces the pins of its pair and holds those two venues' feed registers, window logic and head
+queues. Feed pins are on the north edge above each channel, so each venue's data flows straight
+down its channel. Level-1 nodes sit at the south end of each channel, and level 2 and the winner
+register at the L's inner corner.
 
 The inner pair is a wall that signals cross on M6 over the SRAMs or through the corridor between
-the SRAMs' lower edge and the notch. Two floorplans before this one failed global routing
+the SRAMs' lower edge and the notch. Two floorplans before the regrown box failed global routing
 (runs/partition_route.rst). With two channels of 83.2 um, the east channel was too small for its
 two venues, the placer moved half of venue 2 to the west, 1,594 nets crossed the wall and about
 48,000 edges overflowed. With the wall moved west, 516 nets crossed, but the notch then left a
 corridor of only 2.4 um under the wall, and about 700 edges stayed overflowed at the L's inner
-corner, where both level-1 nodes meet level 2. The notch was therefore lowered by one step of 8.64 um,
-which opens an 11 um corridor with every layer at the inner corner.
+corner, where both level-1 nodes meet level 2. The notch was therefore lowered by one step of
+8.64 um, which opens an 11 um corridor with every layer at the inner corner. In the present
+outline the notch's west edge (77.76 um) lies 0.3 um east of the wall's west face (77.456 um), so
+the corridor spans the whole wall and joins the east channel to the L's lower leg.
 
 .. list-table:: Partition area
    :header-rows: 1
@@ -446,34 +451,33 @@ which opens an 11 um corridor with every layer at the inner corner.
 
    * - item
      - um2
-   * - bounding box, 233.28 x 138.24
-     - 32,248.6
+   * - bounding box, 216.0 x 138.24
+     - 29,859.8
    * - notch, 138.24 x 43.2
      - 5,972.0
    * - L
-     - 26,276.6
+     - 23,887.8
    * - four SRAMs, 4 x 16.72 x 84.0
      - 5,617.9
-   * - free area of the L (the floorplan script counts 20,659 after halos and taps)
-     - 20,658.7
+   * - free area of the L
+     - 18,269.9
    * - cell area at the 52% utilization target
-     - 10,743
-   * - east channel, 98.75 x 95.04
-     - 9,385.4
+     - 9,500
+   * - east channel, 88.384 x 95.04
+     - 8,400.0
    * - cell area of the east channel at its 65% limit
-     - 6,100
+     - 5,460
 
 The scan flop ``SDFHx1`` is 0.36 um2, so the 11,727 scan flops of the placed partition take
-about 4,300 um2, close to half of its 9,404 um2 of placed cells (45.5% of the free area). The clock
-tree and its hold repair add about 5% to the cell area (runs/partition_route.rst), so the partition
-stays under the 52% target, which the lowered notch moved further off.
+about 4,300 um2, close to half of its 9,404 um2 of placed cells, which fill 51.5% of the new
+L's free area. The placement check holds utilization to the 52% target within two points. The
+clock tree and its hold repair add to the cell area after placement and are not counted there.
 
 The east channel is the far channel. It is closed by SRAMs on both sides and by the notch below,
 and opens into the rest of the L only through the corridor under the wall, so its cells cannot
-spread. Its two venues and their level-1 node take about 3,900 um2 after synthesis, 42% of the
-channel. Its
-density is checked at placement against 65%, beside the 52% over the L (R9). The west channel opens into the L's lower
-leg.
+spread. Its two venues and their level-1 node take about 3,900 um2 after synthesis, 46% of the
+channel. Its density is checked at placement against 65%, beside the 52% over the L (R9). The
+west channel opens into the L's lower leg.
 
 .. list-table:: Partition pins by side (master in R0)
    :header-rows: 1
@@ -506,7 +510,7 @@ The top places NW and SW on the west of the spine and NE and SE on the east, one
 orientations. The west partitions meet along the block's horizontal center line, as do the east
 ones. The hub fills the four notches around block center, so the four winner flights and the
 four clock flights are equal by symmetry. The four notches and the spine between them give the
-hub 285.12 x 86.4 um, about 24,600 um2. The hub's cells take about 3,700 um2 after
+hub 286.848 x 86.4 um, about 24,800 um2. The hub's cells take about 3,700 um2 after
 synthesis, so the hub is not bound by area. Its size follows from the partition's SRAM band and channels.
 
 Each level-3 node stands between the winner pins of its two partitions, about 60 um from each.
@@ -517,7 +521,8 @@ Plain strips along the north and south die edges hold the port buffers. Each str
 high. The north strip holds the 1,056 feed buffers of NW and NE, and the south strip those of SW
 and SE and the 453 ports of the spine's south end (``out_*``, ``late_*``, ``recovery_*``,
 ``ring_*``, scan, clocks and resets). At 0.073 um2 a buffer (``BUFx2``), neither strip is 5% full.
-The die is 2 x 233.28 + 10.368 = 476.928 um wide and 2 x 138.24 + 2 x 8.64 = 293.76 um high.
+The die is 2 x 216.0 + 10.368 = 442.368 um wide and 2 x 138.24 + 2 x 8.64 = 293.76 um high,
+129,950 um2 against the specification's bound of 131,200 um2.
 The top's pins are all on the north and south edges. The feeds of NW and NE enter from the north
 edge above their channels, those of SW and SE from the south edge, and every other port is on the
 south edge at the foot of the spine.

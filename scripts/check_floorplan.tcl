@@ -230,8 +230,8 @@ foreach inst [$block getInsts] {
 }
 set free_area [expr {double($die_width) * $die_height - double($notch_x1 - $notch_x0) * ($notch_y1 - $notch_y0) - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
-check "utilization" [expr {$utilization <= $::env(UTILIZATION_TARGET) && $utilization >= $::env(UTILIZATION_FLOOR)}] \
-  [format "%.1f%% of the L's free area, for %s%% to %s%%" $utilization $::env(UTILIZATION_FLOOR) $::env(UTILIZATION_TARGET)]
+check "utilization" [expr {abs($utilization - $::env(UTILIZATION_TARGET)) <= $::env(UTILIZATION_TOLERANCE)}] \
+  [format "%.1f%% of the L's free area, for %s%% within %s points" $utilization $::env(UTILIZATION_TARGET) $::env(UTILIZATION_TOLERANCE)]
 
 # scan chains
 # Each chain is traced from its scan_in port through buffers and inverters, flop by flop, to its

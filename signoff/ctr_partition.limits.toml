@@ -23,3 +23,8 @@ top_supply_layer = "M7"
 
 [power]
 macro_mw = { fakeram_256x128 = 3.0 }
+
+# outline at 52% utilization of the L's free area
+[[goal]]
+figure = "die_area_um2"
+max = 30000

@@ -72,3 +72,8 @@ min = 1000
 [[goal]]
 figure = "bench_idle_latency_cycles"
 max = 13
+
+# four partition outlines, a spine of at most 12 um and the edge strips
+[[goal]]
+figure = "die_area_um2"
+max = 131200

@@ -56,3 +56,11 @@ set_input_delay {*}$outside -max [expr {0.5 * $clk_period}] [get_ports {scan_in*
 set_input_delay {*}$outside -min 10 [get_ports {scan_in* scan_enable test_mode}]
 set_output_delay {*}$outside -max [expr {0.5 * $clk_period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# While the flow leaves it free, scan_enable changes only between tester patterns, with the shift
+# clock, so its own transitions get the shift period of 10 cycles, as at the top. Sign-off holds
+# it by case analysis and never sees these paths. test_mode is read by nothing in the partition.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_multicycle_path 10 -setup -from [get_ports scan_enable]
+  set_multicycle_path 9 -hold -from [get_ports scan_enable]
+}

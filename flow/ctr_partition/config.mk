@@ -11,11 +11,11 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 
 # floorplan
-export DIE_AREA = 0 0 233.28 138.24
-export CORE_AREA = 0.54 0.54 232.74 137.70
-export NOTCH_AREA = 95.04 0 233.28 43.20
+export DIE_AREA = 0 0 216.00 138.24
+export CORE_AREA = 0.54 0.54 215.46 137.70
+export NOTCH_AREA = 77.76 0 216.00 43.20
 export SRAM_BAND = 86.4
-export SRAM_WALL_X = 101.088
+export SRAM_WALL_X = 94.176
 export VENUE_PATTERN = u_leaf_([0-9]+)
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan_swap.tcl
@@ -34,8 +34,11 @@ export PLACE_REPAIR_SETUP = 1
 export SCAN_CHAINS = 8
 export SCAN_CHAIN_LIMIT = 1500
 export PORT_BUFFER = BUFx4_ASAP7_75t_L
+# Slew is repaired to 80% of the limit on estimated wires, which extraction of the routed
+# scan-enable tree exceeded by up to 23%.
+export SLEW_MARGIN = 20
 export UTILIZATION_TARGET = 52
-export UTILIZATION_FLOOR = 44
+export UTILIZATION_TOLERANCE = 2
 export CHANNEL_DENSITY_LIMIT = 65
 export SLVT_LIMIT = 25
 
@@ -50,6 +53,7 @@ export HOLD_SLACK_MARGIN = 10
 
 # routing
 export ROUTING_LAYER_ADJUSTMENT = 0.30
+export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_report_start.tcl
 
 # eco
 # Hold, slew and setup repair on the routed block is switched off: the first round with
