@@ -123,7 +123,11 @@ gaps are released without waiting. When the venue has no record pending, the hea
 record's number minus 255 in one step, and one gap marker reports the whole skipped range. The
 record is then taken. While a record waits, its line can complete no further record. A record
 that completes on that line while the holding register is occupied is dropped and counted, and
-its number later appears as an ordinary gap.
+its number later appears as an ordinary gap. This holds also when the held record is found beyond
+the window in the same cycle in which the next record completes: the held record stays and waits,
+and the new one is dropped. The held record was classified first and has already made the venue
+release its gaps, so it is kept, as a full register elsewhere in the block keeps its record and
+drops the one arriving.
 
 Delivery and gaps
 -----------------
@@ -160,12 +164,47 @@ A record whose key is below the floor when it reaches the head of its venue leav
 stream instead of the merged stream, because the merged stream never goes back in time. So does
 every record for a released number. The late stream carries each record in two beats with its
 venue (first beat record bits 127:64, second beat bits 63:0), and the beats of one record are
-never interleaved with another.
+never interleaved with another. The partition and the hub keep the order of one venue's late
+records, and the late records of different venues may leave in any order.
 
-Each venue holds one late record. A late record that finds its venue's late register still
-occupied is dropped and counted, and its number keeps its release mark, so a retransmission
-can still deliver it. The late path of a partition carries one record every four cycles, and
-``late_*`` carries one beat a cycle for the whole block.
+Each venue holds one late record in its late register, which accepts the next late record in the
+cycle in which the partition takes the present one. The partition takes one record a cycle from
+its four late registers, round robin, and sends it whole to the hub's late queue, which holds 48
+records for the whole block and drains onto ``late_*`` at one beat a cycle, one record every two
+cycles. The queue never overflows, because every record sent to it is backed by a free entry (see
+Partition ports). A late record is lost only at its venue's late register: one that finds the
+register still occupied, and not taken in that cycle, is dropped and counted, and its number
+keeps its release mark, so a retransmission can still deliver it.
+
+.. list-table:: Late records taken without loss
+   :header-rows: 1
+   :widths: 36 12 52
+
+   * - case
+     - size
+     - derivation
+   * - burst from one partition at one record a cycle, ``late_ready`` low throughout
+     - 36 records
+     - the 32 entries that are free after reset and the partition's own four credits, which is
+       48 less the twelve credits that the other partitions hold
+   * - burst from one partition at one record a cycle, ``late_ready`` high
+     - 68 records
+     - the free count falls by one for each record and rises by one for each record drained, one
+       every two cycles, so it lasts for about 64 records, and the partition's four credits add
+       four more. The records after these are taken at the rate of ``late_*``.
+   * - ``late_ready`` low during one venue's stream of one late record every two cycles
+     - 64 cycles
+     - one record is queued for every two stalled cycles, 32 records, which leaves four entries
+       for the stream's records between the venue and the queue when the stall begins. Stalls
+       add up, since such a stream leaves no spare rate to drain the queue.
+   * - late records of several venues of one partition
+     - one a cycle
+     - each occupied late register is taken within four cycles, so a venue whose late records
+       are at least four cycles apart loses none while the partition holds credits
+
+When several partitions burst at once, they share the queue's entries and ``late_*``. Once the
+free count reaches zero, each record drained returns one credit, to the partitions in turn, and
+the late records that their venues cannot hold are dropped and counted.
 
 Output
 ------
@@ -309,11 +348,10 @@ rcv_last            in    1       second beat
 rcv_venue           in    2       local venue
 rcv_data            in    64      beat data
 rcv_credit          out   1       one beat credit returned
-lat_valid           out   1       late beat
-lat_last            out   1       second beat
+lat_valid           out   1       a late record is sent this cycle
 lat_venue           out   2       local venue
-lat_data            out   64      beat data
-lat_credit          in    1       one beat credit returned
+lat_data            out   128     whole late record
+lat_credit          in    1       one record credit returned
 time_valid          in    1       the time base has been written
 time_now            in    48      time in ns
 ring_in_valid       in    1       ring packet in, on clk
@@ -329,5 +367,19 @@ event_drop          out   4       one-cycle pulse per dropped record
 Records and gap markers on ``win_*`` need a credit. The partition starts with four after reset and
 the hub returns one for each entry that it pops from its input queue. A watermark needs no credit,
 and is sent in every cycle that no record is sent. The recovery channel uses four beat credits held
-by the hub, and the late channel two beat credits held by the partition. A ring packet that is not
-for the stop passes with its stop field decremented, and responses pass unchanged.
+by the hub. A ring packet that is not for the stop passes with its stop field decremented, and
+responses pass unchanged.
+
+Each late record on ``lat_*`` needs a credit. The partition starts with four after reset and can
+send one record a cycle. A record sent at edge n is captured by the hub at n+1 and written into
+the late queue at n+2, where its credit can be returned on ``lat_credit``. The partition samples
+the credit at n+3 and can send with it at n+4, so a credit is away for four cycles and four
+credits sustain one record a cycle. Every record written into the late queue owes its partition
+one credit. The hub keeps a free count, the 48 entries less the occupied ones, the
+credits that the partitions hold or have in flight and the records on their way to the queue. It
+is 32 after reset, falls by one for each credit returned and rises by one for each record drained
+from the queue. In every cycle each partition that is owed a credit gets one while the count is
+above zero. When the count is smaller than the number of partitions owed, the partitions are served
+in turn, starting with the first one left without a credit in the previous such cycle. The count
+never falls below zero, so the queue never overflows, and a partition never holds more than four
+credits.

@@ -110,9 +110,10 @@ interface specification states. With nothing pending the watermark is ``now - BO
 zero and never below the venue's floor. While any record of the venue is pending, in flight or
 queued, the leaf holds the watermark at the time last offered. That is lower than the pending
 records' keys, which is safe, and it also holds the floor while a gap is open. Each
-leaf has a one-record late register. The partition serves the four late registers round robin
-onto ``lat_*``, two beats a record. With ``VENUES`` at 3 the absent leaf offers a constant
-watermark at the top key.
+leaf has a one-record late register, which loads the next late record in the cycle in which the
+partition takes the present one. The partition takes one occupied late register a cycle, round
+robin, and sends the whole record on ``lat_*``. With ``VENUES`` at 3 the absent leaf offers a
+constant watermark at the top key.
 
 Merge tree
 ----------
@@ -188,12 +189,50 @@ A credit is away for four cycles, so four credits let one partition send one ent
 partition never has more entries in the hub than it holds credits, so a four-entry input queue
 cannot overflow, and four is also the fewest entries that sustain one entry a cycle.
 
-The recovery and late channels use the same loop with 64-bit beats. The hub holds four recovery
-credits for each partition, enough for one beat a cycle. The late channel has two credits
-because its rate is low. Two beats every four cycles is one record every four cycles per
-partition. The four partitions can then offer two beats a cycle against the one that ``late_*``
-carries, so a burst of late records is limited by ``late_*`` and by the one-record late register
-of each venue (design review, S3).
+The recovery channel uses the same loop with 64-bit beats. The hub holds four recovery credits
+for each partition, enough for one beat a cycle.
+
+The late channel ``lat_*`` carries one whole record a transfer (valid, local venue and 128 bits)
+and uses the same four-cycle loop with four record credits held by the partition, so each
+partition can send one late record a cycle (design review, L1). The hub captures each
+partition's transfer in its own register and writes the captured records, up to four a cycle,
+into one late queue shared by the four partitions. The queue holds 48 entries of 132 bits
+(record, partition and local venue) in four banks of 12, interleaved by entry index. The
+captured records take consecutive entries from the tail, in partition order, so each bank takes
+at most one write a cycle. ``late_*`` drains the head entry as two 64-bit beats.
+
+.. list-table:: Credit loop of ``lat_*``
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - event
+   * - n
+     - the partition's late register sends a record and spends a credit
+   * - n+1
+     - the hub's capture register takes the record
+   * - n+2
+     - the record is written into the late queue, and the hub's credit register returns the
+       credit while the free count is above zero
+   * - n+3
+     - the partition's credit input register captures the pulse
+   * - n+4
+     - the returned credit sends the next record
+
+Every credit is backed by a free entry. The hub's free count is 48 less the occupied entries,
+the credits that the partitions hold or have in flight and the records on their way to the
+queue. It starts at 32 (four credits for each partition), falls by one for each credit returned
+and rises by one for each record drained. A write into the queue owes its partition a credit, and
+each owed partition gets one in every cycle while the count is above zero, in turn when the count
+is short, so the queue cannot overflow. The sizes that this absorbs are derived in the interface
+specification (Watermarks and the late stream). The head pointer, occupancy and free count take a
+drained record one cycle after its second beat is loaded, through one register, so that
+``late_ready`` drives only the beat register's gate enable and three flops.
+
+The write from the capture registers into the queue crosses the hub in one cycle, from the
+capture registers at the four partitions' ``lat_*`` rows to the array. Should it not close there,
+a second register lengthens the loop to five cycles, and the credits become five and the queue
+36 + 3 x 5 = 51 entries, 52 in four banks of 13 (design review, Late bursts).
 
 Hub
 ---
@@ -219,7 +258,8 @@ Hub
      - ``recovery_*`` captured at the spine's south end and steered by ``recovery_venue[3:2]`` to
        the partition's ``rcv_*`` channel
    * - late merge
-     - a two-beat buffer for each partition, merged round robin by whole records onto ``late_*``
+     - a capture register for each partition, the 48-record late queue with its free count and
+       credits, and the beat register that drives ``late_*``
    * - counters
      - 64 event counters of 12 bits (16 venues, four kinds) fed by the partitions' ``event_*``
        pulses
@@ -356,7 +396,8 @@ figures below are estimates, to be recounted at the first synthesis.
      - about 8,000 to 10,000
 
 Eight chains of 1,500 hold 12,000 flops, so the partition's chains are 1,000 to 1,250 long with
-2,000 flops of headroom.
+2,000 flops of headroom. A Yosys synthesis of the RTL gives 11,788 flops with the whole-record ``lat_*`` register and
+the four-credit count, 61 more than with the two-beat late path, which leaves 212.
 
 .. list-table:: Top
    :header-rows: 1
@@ -374,8 +415,9 @@ Eight chains of 1,500 hold 12,000 flops, so the partition's chains are 1,000 to 
      - about 290
    * - recovery capture and channel registers
      - about 340
-   * - late buffers, 4 x 2 beats x 67 bits, and the output register
-     - about 610
+   * - late capture registers, 4 x 131 bits, late queue pointers, free count, owed credits and
+       the output register
+     - about 640
    * - event capture, ring stop and master, credits, reset pipeline
      - about 360
    * - hub outside the counters
@@ -385,10 +427,11 @@ Eight chains of 1,500 hold 12,000 flops, so the partition's chains are 1,000 to 
    * - top total
      - about 5,500
 
-The top is held within 5,600 scan flops, four chains of 1,400, which keeps 100 flops of each
-chain under the limit for the recount. With 4,700 flops outside the counters, 900 are left for 64
-counters, so at most 14 bits each. The counters are 12 bits, which leaves about 130 flops of
-margin.
+The top is held within its four chains of 1,500, 6,000 scan flops. A Yosys synthesis of the hub
+gives 5,656 scan flops, which leaves 344 for the recount, 86 for each chain. The counters are 12 bits.
+
+The late queue's array, 48 entries of 132 bits (6,336 flops), is not counted here, since it is
+not on the chains (see Scan).
 
 Floorplan
 ---------
@@ -497,7 +540,7 @@ west channel opens into the L's lower leg.
        ``event_*``, scan and test ports (317)
      - M4, M6
    * - notch, south-facing edge under the east channel
-     - ``rcv_*``, ``lat_*`` (138)
+     - ``rcv_*``, ``lat_*`` (201)
      - M5
    * - west, south, outer east
      - none
@@ -510,8 +553,10 @@ The top places NW and SW on the west of the spine and NE and SE on the east, one
 orientations. The west partitions meet along the block's horizontal center line, as do the east
 ones. The hub fills the four notches around block center, so the four winner flights and the
 four clock flights are equal by symmetry. The four notches and the spine between them give the
-hub 286.848 x 86.4 um, about 24,800 um2. The hub's cells take about 3,700 um2 after
-synthesis, so the hub is not bound by area. Its size follows from the partition's SRAM band and channels.
+hub 286.848 x 86.4 um, about 24,800 um2. The hub's cells took about 3,700 um2 after
+synthesis before the late queue, which adds about 1,850 um2 of array flops and 500 um2 of write
+and read selection, so about 6,100 um2. The hub is not bound by area. Its size follows from the
+partition's SRAM band and channels.
 
 Each level-3 node stands between the winner pins of its two partitions, about 60 um from each.
 The root at block center is about 100 um from each level-3 node, so the root's node loop carries
@@ -636,6 +681,16 @@ stitched by placement after the plain flops are swapped for ``SDFHx1``, which ha
 output, so a chain may invert its data. A chain that changes clock domain gets a lockup latch
 (``DLLx1``). No chain ends on a synchronizer's first stage. Scan ports are declared in the RTL.
 
+The hub's late queue array is left off the chains and keeps plain flops, like a register file.
+Its 6,336 flops would bring the top to about 12,000 scan flops against the 6,000 that four chains
+of 1,500 hold, while an SRAM would need a write every cycle and a read every two cycles, more than
+one port serves. The array has no reset and is written only from the scanned capture registers
+and read only into the scanned beat register of ``late_*``, so its logic on both sides stays on
+the chains. Its flops are the only ones named
+``u_hub.u_late_merge.queue_bank[b].queue_row[r].queue_data[i]`` after synthesis (bank 0 to 3,
+row 0 to 11, bit 0 to 131), and the scan swap leaves the flops of that name alone. Their 48 clock
+gates stay in place, and ``scan_enable`` opens them during shift.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 80
@@ -679,8 +734,7 @@ gives each port group the delay outside the partition as a share of the cycle.
      - 51%
      - 25 ps
    * - ``win_valid``, ``win_kind``, ``win_venue``, ``win_record``, ``rcv_credit``, ``lat_valid``,
-       ``lat_last``, ``lat_venue``, ``lat_data``, ``ring_out_valid``, ``ring_out_data``,
-       ``event_*``
+       ``lat_venue``, ``lat_data``, ``ring_out_valid``, ``ring_out_data``, ``event_*``
      - out
      - 490 ps
      - 49%

@@ -44,9 +44,8 @@ module ctr_hub (
   input [3:0] rcv_credit,
 
   input [3:0] lat_valid,
-  input [3:0] lat_last,
   input [7:0] lat_venue,
-  input [255:0] lat_data,
+  input [511:0] lat_data,
   output [3:0] lat_credit,
 
   output [3:0] time_valid,
@@ -247,7 +246,6 @@ module ctr_hub (
     .rst_n(hub_rst_n),
     .scan_enable(scan_enable),
     .lat_valid(lat_valid),
-    .lat_last(lat_last),
     .lat_venue(lat_venue),
     .lat_data(lat_data),
     .lat_credit(lat_credit),

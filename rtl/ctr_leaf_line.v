@@ -6,7 +6,6 @@ module ctr_leaf_line (
   input          beat_last,
   input  [63:0]  beat_data,
   input          selected,
-  input          stall,
   input          consumed,
   input          deferred,
   output         load,
@@ -71,14 +70,14 @@ module ctr_leaf_line (
   end
 
   // holding register
-  // a record in f2 that is not waiting is taken as leaving, so the next record can load in the
-  // same edge. if f2 defers it instead, the older record is the one overwritten and counted.
-  wire leaving = selected & ~stall & ~hold_waiting_q;
+  // a record that f2 consumes on its first try leaves at this edge, so the next record can load
+  // in its place. one that f2 defers stays and waits, and the record completing behind it is the
+  // one dropped and counted.
+  wire leaving = selected & consumed & ~hold_waiting_q;
   wire free = ~hold_valid_q | leaving;
   assign load = complete & free;
   wire overflow = complete & ~free;
-  wire lost = load & hold_valid_q & selected & deferred;
-  assign drop = orphan | overflow | lost;
+  assign drop = orphan | overflow;
 
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -7,16 +7,13 @@ module ctr_part_late (
   output [3:0] late_take,
 
   output reg lat_valid,
-  output reg lat_last,
   output reg [1:0] lat_venue,
-  output reg [63:0] lat_data,
+  output reg [127:0] lat_data,
   input lat_credit
 );
 
   reg credit_return;
-  reg [1:0] credits;
-  reg second_pending;
-  reg [1:0] held_venue;
+  reg [2:0] credits;
   reg [1:0] last_served;
 
   // round robin after the last venue served
@@ -37,52 +34,41 @@ module ctr_part_late (
     end
   end
 
-  // beat selection
-  wire credit_available = (credits != 2'd0) || credit_return;
-  wire start = !second_pending && (late_valid != 4'd0) && credit_available;
-  wire finish = second_pending && credit_available;
-  wire send = start || finish;
-  wire [1:0] beat_venue = second_pending ? held_venue : pick;
-  wire [127:0] beat_record = late_record[beat_venue*128 +: 128];
-  wire [63:0] beat_data = second_pending ? beat_record[63:0] : beat_record[127:64];
+  // one whole record for each credit
+  // The take reaches the venue's late register in the same cycle, so that the register can load
+  // the next late record at the edge at which this one leaves.
+  wire credit_available = (credits != 3'd0) || credit_return;
+  wire send = (late_valid != 4'd0) && credit_available;
 
-  assign late_take = {3'd0, finish} << held_venue;
+  assign late_take = {3'd0, send} << pick;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       credit_return <= 1'b0;
-      credits <= 2'd2;
-      second_pending <= 1'b0;
-      held_venue <= 2'd0;
+      credits <= 3'd4;
       last_served <= 2'd3;
     end else begin
       credit_return <= lat_credit;
-      credits <= credits + {1'b0, credit_return} - {1'b0, send};
-      if (start) begin
-        second_pending <= 1'b1;
-        held_venue <= pick;
+      credits <= credits + {2'd0, credit_return} - {2'd0, send};
+      if (send) begin
         last_served <= pick;
-      end else if (finish) begin
-        second_pending <= 1'b0;
       end
     end
   end
 
-  // late beat register
+  // late record register
   always @(posedge clk) begin
     if (!rst_n) begin
       lat_valid <= 1'b0;
-      lat_last <= 1'b0;
       lat_venue <= 2'd0;
     end else begin
       lat_valid <= send;
-      lat_last <= finish;
-      lat_venue <= beat_venue;
+      lat_venue <= pick;
     end
   end
 
   always @(posedge clk) begin
-    lat_data <= beat_data;
+    lat_data <= late_record[pick*128 +: 128];
   end
 
 endmodule

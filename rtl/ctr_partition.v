@@ -28,9 +28,8 @@ module ctr_partition #(
   output rcv_credit,
 
   output lat_valid,
-  output lat_last,
   output [1:0] lat_venue,
-  output [63:0] lat_data,
+  output [127:0] lat_data,
   input lat_credit,
 
   input time_valid,
@@ -362,7 +361,6 @@ module ctr_partition #(
     .late_record(late_record),
     .late_take(late_take),
     .lat_valid(lat_valid),
-    .lat_last(lat_last),
     .lat_venue(lat_venue),
     .lat_data(lat_data),
     .lat_credit(lat_credit)

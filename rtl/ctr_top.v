@@ -52,9 +52,8 @@ module ctr_top (
   wire [255:0] rcv_data;
   wire [3:0] rcv_credit;
   wire [3:0] lat_valid;
-  wire [3:0] lat_last;
   wire [7:0] lat_venue;
-  wire [255:0] lat_data;
+  wire [511:0] lat_data;
   wire [3:0] lat_credit;
   wire [3:0] time_valid;
   wire [191:0] time_now;
@@ -95,9 +94,8 @@ module ctr_top (
     .rcv_data(rcv_data[63:0]),
     .rcv_credit(rcv_credit[0]),
     .lat_valid(lat_valid[0]),
-    .lat_last(lat_last[0]),
     .lat_venue(lat_venue[1:0]),
-    .lat_data(lat_data[63:0]),
+    .lat_data(lat_data[127:0]),
     .lat_credit(lat_credit[0]),
     .time_valid(time_valid[0]),
     .time_now(time_now[47:0]),
@@ -135,9 +133,8 @@ module ctr_top (
     .rcv_data(rcv_data[127:64]),
     .rcv_credit(rcv_credit[1]),
     .lat_valid(lat_valid[1]),
-    .lat_last(lat_last[1]),
     .lat_venue(lat_venue[3:2]),
-    .lat_data(lat_data[127:64]),
+    .lat_data(lat_data[255:128]),
     .lat_credit(lat_credit[1]),
     .time_valid(time_valid[1]),
     .time_now(time_now[95:48]),
@@ -175,9 +172,8 @@ module ctr_top (
     .rcv_data(rcv_data[191:128]),
     .rcv_credit(rcv_credit[2]),
     .lat_valid(lat_valid[2]),
-    .lat_last(lat_last[2]),
     .lat_venue(lat_venue[5:4]),
-    .lat_data(lat_data[191:128]),
+    .lat_data(lat_data[383:256]),
     .lat_credit(lat_credit[2]),
     .time_valid(time_valid[2]),
     .time_now(time_now[143:96]),
@@ -215,9 +211,8 @@ module ctr_top (
     .rcv_data(rcv_data[255:192]),
     .rcv_credit(rcv_credit[3]),
     .lat_valid(lat_valid[3]),
-    .lat_last(lat_last[3]),
     .lat_venue(lat_venue[7:6]),
-    .lat_data(lat_data[255:192]),
+    .lat_data(lat_data[511:384]),
     .lat_credit(lat_credit[3]),
     .time_valid(time_valid[3]),
     .time_now(time_now[191:144]),
@@ -276,7 +271,6 @@ module ctr_top (
     .rcv_data(rcv_data),
     .rcv_credit(rcv_credit),
     .lat_valid(lat_valid),
-    .lat_last(lat_last),
     .lat_venue(lat_venue),
     .lat_data(lat_data),
     .lat_credit(lat_credit),

@@ -123,6 +123,7 @@ module ctr_venue_leaf (
 
   wire         f2_consume;
   wire         f2_defer;
+  wire         late_from_stage;
 
   // f3 actions that load the head stall f2 for one cycle, since f2 would classify against the
   // old head.
@@ -137,7 +138,6 @@ module ctr_venue_leaf (
     .beat_last(a_last),
     .beat_data(a_data),
     .selected(select_a),
-    .stall(stall),
     .consumed(f2_consume),
     .deferred(f2_defer),
     .load(a_load),
@@ -156,7 +156,6 @@ module ctr_venue_leaf (
     .beat_last(b_last),
     .beat_data(b_data),
     .selected(select_b),
-    .stall(stall),
     .consumed(f2_consume),
     .deferred(f2_defer),
     .load(b_load),
@@ -260,7 +259,7 @@ module ctr_venue_leaf (
   wire head_taken = head_valid | (f3_write & (f3_slot == head[7:0]));
 
   wire mark_forward = mark_request & (mark_number == f2_sequence[8:0]);
-  wire mark_cleared = f3_late & ~late_valid_q & (f3_slot == f2_sequence[7:0]);
+  wire mark_cleared = late_from_stage & (f3_slot == f2_sequence[7:0]);
   wire mark_passed = head_passed & (previous_head == f2_sequence[8:0]);
   wire mark_held = lookup_mark & (lookup_tag == f2_sequence[8]) & ~mark_cleared & ~mark_passed;
   // a mark names its number only by slot and bit 8, so a copy more than 512 behind the head
@@ -347,9 +346,10 @@ module ctr_venue_leaf (
 
   // late register claims
   // a late record from f3 has the register before one diverted at the head of the queue. the one
-  // that finds it occupied is dropped, and a diverted one keeps its number marked.
-  wire late_free = ~late_valid_q;
-  wire late_from_stage = f3_late & late_free;
+  // that finds it occupied is dropped, and a diverted one keeps its number marked. the register
+  // is free again in the cycle that the partition takes its record.
+  wire late_free = ~late_valid_q | late_take;
+  assign late_from_stage = f3_late & late_free;
   wire late_from_queue = divert & late_free & ~f3_late;
   wire drop_from_stage = f3_late & ~late_free;
   wire drop_from_queue = divert & ~late_from_queue;

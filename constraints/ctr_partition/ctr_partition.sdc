@@ -44,7 +44,7 @@ set_input_delay {*}$outside -max 510 $from_hub
 set_input_delay {*}$outside -min 25 $from_hub
 
 # partition to hub registers
-set to_hub [get_ports {win_valid win_kind* win_venue* win_record* rcv_credit lat_valid lat_last \
+set to_hub [get_ports {win_valid win_kind* win_venue* win_record* rcv_credit lat_valid \
   lat_venue* lat_data* ring_out_valid ring_out_data* event_*}]
 set_output_delay {*}$outside -max 490 $to_hub
 set_output_delay {*}$outside -min 0 $to_hub

@@ -51,7 +51,7 @@ place_pin_row $corner_pins {M4 M6} east [expr {$notch_x0 / double($dbu)}] \
   [expr {$notch_y1 / double($dbu) - 0.5}] [expr {$notch_y0 / double($dbu) + 0.5}]
 
 set stream_pins [list rcv_valid rcv_last {*}[bus rcv_venue*] {*}[bus rcv_data*] rcv_credit \
-  lat_valid lat_last {*}[bus lat_venue*] {*}[bus lat_data*] lat_credit]
+  lat_valid {*}[bus lat_venue*] {*}[bus lat_data*] lat_credit]
 place_pin_row $stream_pins M5 south [expr {$notch_y1 / double($dbu)}] \
   [expr {([lindex $channels 2] + $margin) / double($dbu)}] \
   [expr {([lindex $channels 3] - $margin) / double($dbu)}]
