@@ -39,6 +39,8 @@ export ROUTING_LAYER_ADJUSTMENT = 0.30
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan_swap.tcl
+# The late queue's array is a register file off the chains (the plan, section Scan).
+export SCAN_EXCLUDE = *u_late_merge.queue_bank*queue_data*
 
 # placement
 export PLACE_DENSITY = 0.40

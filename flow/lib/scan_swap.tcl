@@ -10,11 +10,18 @@ if {$scan_enable eq "NULL"} {
   set scan_enable [odb::dbNet_create $block scan_enable]
   $port connect $scan_enable
 }
+# Register files named in SCAN_EXCLUDE stay plain flops, off the chains.
+set exclude [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : {}}]
 set swapped 0
+set excluded 0
 foreach inst [$block getInsts] {
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} continue
-  set scan_master [[ord::get_db] findMaster "SDFHx${drive}_ASAP7_75t_$vt"]
   set name [$inst getName]
+  if {[llength [lmap pattern $exclude { if {![string match $pattern $name]} continue; set pattern }]]} {
+    incr excluded
+    continue
+  }
+  set scan_master [[ord::get_db] findMaster "SDFHx${drive}_ASAP7_75t_$vt"]
   set nets {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL"} {
@@ -33,4 +40,4 @@ foreach inst [$block getInsts] {
   [$inst findITerm SE] connect $scan_enable
   incr swapped
 }
-utl::info FLW 910 "Replaced $swapped flops with scan flops."
+utl::info FLW 910 "Replaced $swapped flops with scan flops, left $excluded off the chains."
