@@ -833,13 +833,11 @@ runs and their results are in the run records.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 7795216 (the hub's output and late stages rebuilt so that each ready
-input reaches one gate enable and three flops), the last commit that changed ``rtl/``. The
-routed runs since then asked for no RTL change: the partition's remaining setup misses lie on
-the level-1 node's loop, where a ``BUFx2`` left by placement drives its load in 191.8 ps at the slow corner, and the
-top's on port nets that run unbuffered up the spine; both are physical. After the freeze, an RTL
-change needs a reason from a report, a review or a failing test, and is to be made as a patch in
-``eco/`` that the flow applies to a copy of the frozen RTL, with its own sign-off configuration;
-that mechanism does not exist yet. The choice of the
-record dropped on a line whose holding register is full (the interface specification, Feed
-lines) is open and would be settled that way or in the specification.
+The RTL is frozen at commit cf04e63. The earlier freeze at 7795216 was lifted for two changes,
+each with a failing case from review: the late path, which lost about half of one line's late
+records after a gap release (design review, Late bursts), and the record dropped on a line whose
+holding register is full, which the RTL and the interface specification stated differently
+(interface specification, Feed lines). After the freeze, an RTL change needs a reason from a
+report, a review or a failing test, and is to be made as a patch in ``eco/`` that the flow
+applies to a copy of the frozen RTL, with its own sign-off configuration. That mechanism does
+not exist yet.
