@@ -48,10 +48,11 @@ proc polygon_set {corners} {
 }
 
 # Abstract LEF of a hardened block whose outline is not its bounding box. Every layer up to
-# solid_layer is obstructed over the outline alone, and higher layers keep their own shapes
-# inside it. write_abstract_lef obstructs the whole bounding box, or with a polygon die the
-# notch itself, so neither leaves the top any room in the notch. The symmetry (X, Y or both)
-# says how the top may mirror the block, and the note opens the file as a comment.
+# solid_layer is obstructed over the outline alone, higher layers keep their own shapes inside
+# it, and the outline itself is stated on the OVERLAP layer. write_abstract_lef obstructs the
+# whole bounding box, or with a polygon die the notch itself, so neither leaves the top any room
+# in the notch. The symmetry (X, Y or both) says how the top may mirror the block, and the note
+# opens the file as a comment.
 proc write_outline_abstract {file_name solid_layer symmetry note} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -101,6 +102,7 @@ proc write_outline_abstract {file_name solid_layer symmetry note} {
   set obstruction [list "  OBS"]
   foreach layer [$tech getLayers] {
     set name [$layer getName]
+    if {[$layer getType] eq "OVERLAP"} continue
     if {$name in $solid} {
       set boxes $outline
     } elseif {[dict exists $shapes $name]} {
@@ -124,6 +126,14 @@ proc write_outline_abstract {file_name solid_layer symmetry note} {
     foreach box $boxes {
       lappend obstruction "      RECT [join [lmap value $box { format %.3f [expr {$value / double($dbu)}] }]] ;"
     }
+  }
+
+  # outline for the placers
+  # The kit's technology LEF defines no OVERLAP layer, so OpenDB drops these rectangles, and
+  # everything after them in the section, with ODB-0176. They therefore come last.
+  lappend obstruction "    LAYER OVERLAP ;"
+  foreach box $outline {
+    lappend obstruction "      RECT [join [lmap value $box { format %.3f [expr {$value / double($dbu)}] }]] ;"
   }
 
   set stream [open $file_name w]
@@ -216,11 +226,12 @@ proc cut_rows_under {boxes halo_x halo_y} {
   }
 }
 
-# Sets the LEF class of the hardened blocks' masters. The placer, the legalizer and
-# check_placement take a block's bounding box as solid, notch and all, but they leave a cover
-# alone, and the rows that stay under no L keep cells out of each block. Routing reads the
-# obstructions either way, and each stage that sets COVER restores BLOCK before it writes its
-# database.
+# Sets the LEF class of the hardened blocks' masters. tapcell, the global placer and
+# improve_placement take a block's bounding box as solid, notch and all, even where its master
+# has an OVERLAP outline, but they leave a cover alone, and the rows that stay under no L keep
+# cells out of each block. The legalizer and the overlap check of check_placement read the
+# OVERLAP outline. Routing reads the obstructions either way, and each stage that sets COVER
+# restores BLOCK before it writes its database.
 proc set_hard_block_class {class} {
   foreach name $::env(HARD_BLOCKS) {
     set master [[ord::get_db] findMaster $name]
