@@ -99,21 +99,47 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-gds
 
 # hand-off views
-# Each Liberty view is written in a session that holds one corner alone.
+# The views are written from the final database as it stands: a rule on it would rerun every
+# stage whose inputs changed since, so `make final views` builds it first. Each Liberty view is
+# written in a session that holds its corner alone, each mode's SDC in a session of its own, and
+# all of them into a new folder that replaces the last one only once every view is in it. The
+# kit has one set of extraction rules, so every corner's SPEF is the final extraction.
 VIEWS := $(WORK)/views
-views: $(VIEWS)/$(BLOCK).lef
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl VIEW_DB=$(RESULTS)/6_final.odb \
+	VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_SDC=$(BLOCK_SDC_FILE) VIEW_DIR=$(VIEWS).new \
+	$(if $(filter ctr_top,$(BLOCK)),VIEW_LIB_DIR=$(ABSTRACT))
+VIEW_FILES = $(BLOCK).gds $(BLOCK).lef $(BLOCK).v $(foreach mode,$(VIEW_MODES),$(BLOCK)_$(mode).sdc) \
+	$(foreach corner,$(VIEW_CORNERS),$(BLOCK)_$(corner).lib $(BLOCK)_$(corner).spef)
+# The top's netlist instantiates the partition, so the partition's netlist and SPEF come along.
+VIEW_PARTITION_FILES = $(if $(filter ctr_top,$(BLOCK)),ctr_partition.v \
+	$(foreach corner,$(VIEW_CORNERS),ctr_partition_$(corner).spef))
 
-$(VIEWS)/$(BLOCK).lef: $(RESULTS)/6_final.odb flow/lib/views.tcl $(BLOCK_SDC_FILE)
-	@mkdir -p $(VIEWS)
-	for corner in fast typical slow; do \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			VIEW_CORNER=$$corner VIEW_DB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef \
-			VIEW_SDC=$(BLOCK_SDC_FILE) VIEW_DIR=$(VIEWS) || exit 1; \
+views:
+	@for file in $(addprefix $(RESULTS)/6_final.,odb spef v gds); do \
+		test -s $$file || { echo "FAIL views: $$file is missing (make final)"; exit 1; }; done
+	rm -rf $(VIEWS).new
+	mkdir -p $(VIEWS).new $(WORK)/cases
+	for corner in $(VIEW_CORNERS); do \
+		$(VIEW_RUN) VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+		cp $(RESULTS)/6_final.spef $(VIEWS).new/$(BLOCK)_$$corner.spef || exit 1; \
 	done
-	cp $(RESULTS)/6_final.v $(VIEWS)/$(BLOCK).v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/$(BLOCK).spef
-	cp $(RESULTS)/6_final.gds $(VIEWS)/$(BLOCK).gds
-	cp $(RESULTS)/6_final.sdc $(VIEWS)/$(BLOCK).sdc
+	for mode in $(VIEW_MODES); do \
+		$(VIEW_RUN) VIEW_MODE=$$mode RUN_LOG_NAME_STEM=views_$$mode || exit 1; \
+	done
+	cp $(RESULTS)/6_final.v $(VIEWS).new/$(BLOCK).v
+	cp $(RESULTS)/6_final.gds $(VIEWS).new/$(BLOCK).gds
+	$(if $(VIEW_PARTITION_FILES),cp $(addprefix $(PARTITION_VIEWS)/,$(VIEW_PARTITION_FILES)) $(VIEWS).new/)
+	! tclsh flow/lib/check_view_corners.tcl $(addprefix tests/cases/view_corners/,slow.lib typical.lib fast.lib) \
+		> $(WORK)/cases/view_corners.log
+	grep -q '^FAIL corners: out_valid' $(WORK)/cases/view_corners.log
+	tclsh flow/lib/check_view_corners.tcl $(foreach corner,$(VIEW_CORNERS),$(VIEWS).new/$(BLOCK)_$(corner).lib)
+	@for file in $(VIEW_FILES) $(VIEW_PARTITION_FILES); do \
+		test -s $(VIEWS).new/$$file || { echo "FAIL views: $$file was not written"; exit 1; }; done
+	rm -rf $(VIEWS)
+	mv $(VIEWS).new $(VIEWS)
+	ls -l $(addprefix $(VIEWS)/,$(VIEW_FILES) $(VIEW_PARTITION_FILES))
 
 # fault cases
 # Each case must fail its check with the finding named beside it.

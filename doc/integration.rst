@@ -4,91 +4,156 @@ Integration notes
 ``ctr_top`` is a hardened block that merges the sixteen exchange feeds of the market-data
 appliance into one record stream ordered by exchange timestamp. It takes lines A and B of each
 venue from the MAC blocks at the die's north and south edges and a recovery stream, and it gives
-the merged stream on ``out_*`` and records that missed the merge on ``late_*``. It is configured
-through a 48-bit register ring on its own clock. The block is planned at 476.928 x 293.76 um,
-with 16 SRAMs. Its ports, packets and registers are specified in the interface specification, and
-its construction in the plan.
+the merged stream on ``out_*`` and the records that missed the merge on ``late_*``. It is
+configured through a 48-bit register ring on its own clock. Inside, four copies of the partition
+``ctr_partition`` stand around a vertical spine, and the hub fills the partitions' notches around
+block center. Ports, packets and registers are specified in the interface specification, and the
+construction in the plan.
+
+The block is not signed off. What is open is listed under Estimates and open items.
 
 Hand-off views
 --------------
 
+``make views BLOCK=ctr_top`` writes the views from the top's final database into the build
+folder's ``views``, after ``make views BLOCK=ctr_partition`` has written the partition's.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 30 70
 
-   * - view
+   * - file
      - content
-   * - GDS
-     - the full layout of ``ctr_top`` with the four partitions and their SRAMs merged
-   * - LEF
-     - abstract of ``ctr_top``: outline, signal pins on the north and south edges, supply pins,
-       obstructions
-   * - Liberty
-     - one view for each corner (SS 0.63 V 100 C, FF), each written in a session with only that
-       corner loaded and from constraints without a driving cell, so the fast view carries the
-       fast clock-to-output
-   * - netlist
-     - Verilog of ``ctr_top`` and of ``ctr_partition``
-   * - SPEF
-     - one for each corner and level, the partition's to be read once for each instance
-   * - SDC
-     - the top's constraints in the modes ``func`` and ``shift``, and the partition's set
+   * - ``ctr_top.gds``
+     - the full layout, with the four partitions merged. The SRAMs are empty cells, as the kit
+       has no layout for them.
+   * - ``ctr_top.lef``
+     - abstract: outline, signal pins, the supply pins on M9, M1 to M7 obstructed over the whole
+       die, M8 and M9 obstructed along the block's supply straps
+   * - ``ctr_top_slow.lib``, ``ctr_top_typical.lib``, ``ctr_top_fast.lib``
+     - timing views at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C
+   * - ``ctr_top.v``, ``ctr_partition.v``
+     - netlists of the top and of the partition, which the top instantiates four times
+   * - ``ctr_top_CORNER.spef``, ``ctr_partition_CORNER.spef``
+     - parasitics at each corner. The partition's file is read once for each instance.
+   * - ``ctr_top_func.sdc``, ``ctr_top_shift.sdc``
+     - the block's constraints in each mode, as sign-off reads them
 
-The views are written by make from the routed databases of both levels. That make target does not
-exist yet, and no view has been built.
+Each Liberty view is written in a session that holds its corner alone, since with several corners
+loaded the fast view gets the slow clock-to-output. The views are written from the block's
+constraints without their port driver, which the chip's own drivers replace, and with
+``scan_enable`` and ``test_mode`` free, so the scan ports carry arcs. The target fails unless
+every clock-to-output arc is faster at typical than at slow and faster at fast than at typical.
+The kit has one set of extraction rules, so the SPEF files of the three corners carry the same
+parasitics. The LEF ends with the outline on the OVERLAP layer, which the kit's technology LEF
+does not define, so a reader may drop it with a warning (ODB-0176).
 
-Port budgets
-------------
+The views have been written from the database of the top's last routed run (the run record of
+the top's route, runs/top_route.rst, section Port buffers at their ports), on the partitions of
+the partition's second sign-off run (runs/partition_signoff.rst). That layout has the previous
+partition outline. The views of the present outline come from its first routed run.
 
-The budgets are the specification's limits. They count from the mean arrival of the clock at the
-block's registers, not from the clock port, and the block's clock insertion delay is given in its
-Liberty views. Every port is timed with a ``BUFx2_ASAP7_75t_R`` driving it and 5 fF of load. A
-weaker driver or a heavier load needs a buffer outside the block.
+Outline and pins
+----------------
+
+The partition outline is 216.0 x 138.24 um with a 138.24 x 43.2 um notch at its south-east
+corner (the plan, section Floorplan). The top's die is planned at 2 x 216.0 + 10.368 = 442.368 um
+wide and 2 x 138.24 + 2 x 8.64 = 293.76 um high, 129,950 um2. The run behind the present views
+has partitions 233.28 um wide and a die of 476.928 x 293.76 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 12 22 22
+   :widths: 20 60 20
 
-   * - ports
-     - clock
-     - input delay
-     - output delay
-   * - ``feed_a_*``, ``feed_b_*``
-     - ``clk``
-     - 0 to 0.40 ns
+   * - edge
+     - ports
+     - layer
+   * - north
+     - ``feed_a_*`` and ``feed_b_*`` of venues 0 to 7, 132 pins a venue
+     - M5
+   * - south, outer parts
+     - ``feed_a_*`` and ``feed_b_*`` of venues 8 to 15
+     - M5
+   * - south, center
+     - from west to east: ``scan_in``, ``test_mode``, ``scan_enable``, ``recovery_*``,
+       ``out_*``, ``rst_n``, ``clk``, ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,
+       ``ring_out_*``, ``late_*``, ``scan_out`` (453 pins)
+     - M5, M7
+   * - west, east
+     - none
      -
-   * - ``recovery_valid``, ``recovery_last``, ``recovery_venue``, ``recovery_data``
-     - ``clk``
-     - 0 to 0.50 ns
-     -
-   * - ``recovery_ready``
-     - ``clk``
-     -
-     - 0 to 0.50 ns
-   * - ``out_ready``, ``late_ready``
-     - ``clk``
-     - 0 to 0.55 ns
-     -
-   * - ``out_valid``, ``out_gap``, ``out_venue``, ``out_record``, ``late_valid``,
-       ``late_last``, ``late_venue``, ``late_data``
-     - ``clk``
-     -
-     - 0 to 0.55 ns
-   * - ``ring_in_valid``, ``ring_in_data``
-     - ``ring_clk``
-     - 0 to 4.5 ns
-     -
-   * - ``ring_out_valid``, ``ring_out_data``
-     - ``ring_clk``
-     -
-     - 0 to 4.5 ns
 
-An input delay of 0 to 0.40 ns means that the data may change at the clock edge and must be
-stable 0.40 ns after it. An output delay of 0.55 ns leaves 0.55 ns of the cycle for the path
-beyond the port, since the consumer of ``out_*`` and ``late_*`` sits across the die. ``rst_n``
-and ``ring_rst_n`` are asynchronous to both clocks, except in ``test_mode``, where they act
-directly and are timed with the scan ports by the hand-off SDC. ``scan_enable`` and ``test_mode``
-are held low in ``func``.
+Each feed port sits on the die edge over the partition pin that it feeds, so a venue's MAC block
+stands above or below that venue's pins. The run's LEF places them as follows, in um from the
+die's west edge. On the planned die the east half moves 17.28 um west, and the spans inside each
+partition follow its new channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - venue (span)
+   * - north
+     - 0 (18.8 to 50.4), 1 (50.7 to 82.2), 2 (120.0 to 167.0), 3 (167.4 to 214.4),
+       7 (262.5 to 309.6), 6 (309.9 to 357.0), 5 (394.7 to 426.3), 4 (426.5 to 458.1)
+   * - south
+     - 8 to 11 as 0 to 3, and 15, 14, 13, 12 as 7, 6, 5, 4
+
+The 453 ports of the south center span 215.5 to 261.5 um in the run, centered on the die's
+vertical center line, with ``clk`` at 238.44 um. The planned die's center line is at 221.184 um.
+The consumer of the output streams, the recovery source, the source of ring requests and the
+tester connect there. The block buffers every port inside its 8.64 um strips along the north and
+south edges.
+
+Placement rules
+---------------
+
+- The block is built and routed in R0. MX keeps every row, site and track, because the height is
+  a whole number of 8.64 um steps, and the LEF allows it (``SYMMETRY X``). MY and R180 are not
+  allowed, because the width is no whole number of M9 pitches (0.080 um).
+- The origin lies on the 8.64 um grid, the common multiple of the 0.054 um site, the 0.270 um row
+  and every routing pitch. The block lays its M4 to M7 tracks at half-pitch offsets, and the
+  chip's tracks must do the same, so that every pin lands on a chip track.
+- No chip cell or wire may lie over the block on M1 to M7, which the LEF obstructs over the whole
+  die. M8 and M9 over the block carry the block's supply straps.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``. Its M8 straps run east to west in pairs every
+8.64 um, 1.2 um wide, ``VDD`` 2.3 to 3.5 um and ``VSS`` 4.3 to 5.5 um above each multiple of
+8.64 um. They belong to the block and end short of its west and east edges. The M9 straps run
+north to south in ``VSS`` and ``VDD`` pairs every 17.28 um, 1.6 um wide and 1.6 um apart, over
+the full height less 0.53 um at each end. They are the block's supply pins. The chip's grid joins
+them from above through V9, or lays its own M9 straps over them at the same positions.
+
+The specification allows a static IR drop of 3% on each rail inside the block, counted from its
+M9 pins, and splits it into 1.0% for the partitions and 2.0% for the top. The drop from the chip's
+supply to those pins is the chip's own and comes on top of the 3%. The block's figures hold every
+M9 strap at the supply along its length, so a chip grid that feeds the straps at fewer points
+adds the drop along them to its own. The drops of the two levels add, to at most
+0.95% + 1.20% = 2.15% in the runs below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - level
+     - static drop
+     - run
+   * - partition
+     - 0.95%
+     - sign-off, runs/partition_signoff.rst (second run)
+   * - top, first layout
+     - 0.56% ``VDD``, 1.11% ``VSS``
+     - sign-off, runs/top_signoff.rst
+   * - top, corrected grid
+     - 1.20% ``VDD``, 1.06% ``VSS``
+     - the flow's final report, runs/top_route.rst
+
+Sign-off put the block's power at 176.0 mW at the testbench workload's activity, at typical
+(runs/top_signoff.rst). The drop figures assume 3 mW for each of the 16 SRAMs.
 
 Clocks
 ------
@@ -106,40 +171,195 @@ Clocks
      - 100 MHz
      - 100 MHz
 
-The two clocks are asynchronous in ``func``. ``ring_clk`` may have any phase and a small
-frequency offset against ``clk``, and its only crossing is inside the hub. The block is timed with
-30 ps of setup and 8 ps of hold uncertainty on both clocks. Both clock pins are at the south end of
-the spine. The clock is carried up the spine to block center, from where its four flights to the
-partitions are equal.
+The two clocks are asynchronous in ``func``, and the only crossing is the ring master's handshake
+in the hub. The block is timed with 30 ps of setup and 8 ps of hold uncertainty on both clocks,
+and 5% on-chip variation. Both clock pins are at the middle of the south edge. ``clk`` runs up
+the spine to the hub, the partitions' clock pins are driven from the port through their own
+buffers, and the hub's tree is delayed to meet the partitions' registers.
 
-Reset sequence
---------------
+The Liberty views give the clock's earliest and latest arrival at a register, from the clock pin,
+as its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. For the rising edge:
+
+.. list-table:: Insertion delay in ps (views of runs/top_route.rst, section Port buffers at their ports)
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` earliest
+     - ``clk`` latest
+     - ``ring_clk`` earliest
+     - ``ring_clk`` latest
+   * - slow
+     - 154.6
+     - 592.2
+     - 66.8
+     - 78.2
+   * - typical
+     - 128.0
+     - 457.7
+     - 52.2
+     - 62.0
+   * - fast
+     - 113.6
+     - 380.8
+     - 44.0
+     - 53.2
+
+Resets
+------
 
 Every register behind the reset synchronizers resets synchronously, so both clocks must run while
-the resets are asserted. At power-up:
+the resets are asserted. Both resets assert at once and are released through a synchronizer of
+their own clock in the hub.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 20 50
+
+   * - reset
+     - clock
+     - minimum length
+     - scope
+   * - ``rst_n``
+     - ``clk``
+     - 64 cycles
+     - every ``clk`` register of the hub and the partitions
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 4 cycles
+     - the ring master's ``ring_clk`` side
+
+At power-up:
 
 1. Start ``clk`` and ``ring_clk`` with ``rst_n`` and ``ring_rst_n`` low.
-2. Once both clocks are stable, hold ``rst_n`` low for at least 64 ``clk`` cycles and
-   ``ring_rst_n`` for at least four ``ring_clk`` cycles.
-3. Release the two resets in either order. Feed beats are taken from the eighth rising edge of
-   ``clk`` after ``rst_n`` is released, and ``recovery_ready`` stays low until then.
-4. Write the time base through the ring (``TIME_LO``, then ``TIME_HI``). Until it is written,
-   every venue offers a watermark of zero and nothing leaves on ``out_*``.
+2. Once both clocks are stable, hold the resets low for at least their minimum lengths.
+3. Release them in either order. Feed beats are taken from the eighth rising edge of ``clk``
+   after ``rst_n`` is released, and ``recovery_ready`` stays low until then.
+4. Write the time base through the ring (``TIME_LO``, then ``TIME_HI``). Until then every venue
+   offers a watermark of zero and nothing leaves on ``out_*``.
 5. Write ``BOUND`` and ``GAP_WAIT`` of each venue if the reset values (1000 ns, 1000 cycles) do not
    suit the feeds.
 
-Feeds may start before the time base is written, but each venue's window holds only 256
-sequence numbers, so the time base is best written first. What a reset of one domain alone does
-is given in the interface specification. In ``test_mode`` the synchronizers are bypassed and both
-resets act directly.
+What a reset of one domain alone does is given in the interface specification, section Resets.
+In ``test_mode`` the synchronizers are bypassed and both resets act directly.
+
+Port budgets
+------------
+
+The budgets count from the mean arrival of the clock at the block's registers. The Liberty views
+carry them from the clock pins, with the insertion delay above. Every port is timed with a
+``BUFx2_ASAP7_75t_R`` driving it and 5 fF of load, and a weaker driver or a heavier load needs a
+buffer outside the block. Delays are the external delay in ns, least to most, on the clock named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 8 23 23
+
+   * - ports
+     - clock
+     - dir
+     - ``func``
+     - ``shift``
+   * - ``feed_a_*``, ``feed_b_*``
+     - ``clk``
+     - in
+     - 0 to 0.40
+     - 0 to 0.40
+   * - ``recovery_valid``, ``recovery_last``, ``recovery_venue``, ``recovery_data``
+     - ``clk``
+     - in
+     - 0 to 0.50
+     - 0 to 0.50
+   * - ``recovery_ready``
+     - ``clk``
+     - out
+     - 0 to 0.50
+     - 0 to 0.50
+   * - ``out_ready``, ``late_ready``
+     - ``clk``
+     - in
+     - 0 to 0.55
+     - 0 to 0.55
+   * - ``out_valid``, ``out_gap``, ``out_venue``, ``out_record``, ``late_valid``,
+       ``late_last``, ``late_venue``, ``late_data``
+     - ``clk``
+     - out
+     - 0 to 0.55
+     - 0 to 0.55
+   * - ``ring_in_valid``, ``ring_in_data``
+     - ``ring_clk``
+     - in
+     - 0 to 4.5
+     - 0 to 4.5
+   * - ``ring_out_valid``, ``ring_out_data``
+     - ``ring_clk``
+     - out
+     - 0 to 4.5
+     - 0 to 4.5
+   * - ``scan_in``, ``scan_enable``
+     - ``clk``
+     - in
+     - 0 to 0.20
+     - 0 to 5.0
+   * - ``scan_out``
+     - ``clk``
+     - out
+     - 0 to 0.20
+     - 0 to 5.0
+   * - ``test_mode``, ``rst_n``
+     - ``clk``
+     - in
+     - 0 to 0.50
+     - 0 to 5.0
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - in
+     - 0 to 5.0
+     - 0 to 5.0
+
+An input delay of 0 to 0.40 ns means that the data may change at the clock edge and must be
+stable 0.40 ns after it. An output delay of 0.55 ns leaves 0.55 ns of the cycle to the path
+beyond the port, since the consumer of ``out_*`` and ``late_*`` sits across the die. Outside
+``test_mode`` the resets are asynchronous, and their paths to the synchronizers are bounded at
+1 ns past the input delay, with no hold check.
+
+Scan and test controls
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - port
+     - use
+   * - ``scan_in[35:0]``, ``scan_out[35:0]``
+     - 36 chains. Bits 3:0 are the top's own four, bits 4 to 35 eight for each partition in the
+       order nw, ne, sw, se.
+   * - ``scan_enable``
+     - high to shift. It also opens every clock gate during shift.
+   * - ``test_mode``
+     - high in test. It bypasses the reset synchronizers.
+
+Scan shifts at 100 MHz with ``scan_enable`` and ``test_mode`` high, and in ``func`` both are held
+low. ``scan_enable`` and ``test_mode`` must change only between patterns, at an edge of the shift
+clock. The flow times their paths with a multicycle of 10 ``clk`` cycles (9 for hold), and toward
+``ring_clk`` with a bound of 10 ns, which holds only for a control that changes at that rate.
+Sign-off holds both at their mode's values.
+
+In the run behind the views, the top's chains hold at most 1,408 flops with two lockup latches
+(runs/top_route.rst) and the partition's at most 1,466 (runs/partition_signoff.rst). The project's
+shift simulation passed all 36 chains of the first routed top (runs/top_signoff.rst). The scan
+flops have only an inverted output, so a chain may invert its data between input and output. A
+chain that passes from one clock domain to the other does so through a lockup latch, which
+assumes that the tester drives ``clk`` and ``ring_clk`` from one source, in phase, during shift.
 
 Register ring
 -------------
 
-The ring carries one request at a time. A request is a one-cycle ``ring_in_valid`` pulse with
-its packet on ``ring_in_data``. The response is a one-cycle ``ring_out_valid`` pulse at most 16
-``ring_clk`` cycles later. The next request must wait for that response, since a request that
-arrives earlier is ignored and gets no response. Requests are executed in the order they are sent.
+The ring carries one request at a time on ``ring_clk``. Its packet, the hub's registers at stop 0
+and each partition's at stops 1 to 4, with their addresses, access and reset values, are given in
+the interface specification, section Register ring. A response comes at most 16 ``ring_clk``
+cycles after its request, and a request sent before it is ignored. Any request while the core is
+in reset gets an error response.
 
 .. list-table:: Setting the time base
    :header-rows: 1
@@ -150,83 +370,33 @@ arrives earlier is ignored and gets no response. Requests are executed in the or
      - request
    * - 1
      - ``16'h4000``
-     - write ``TIME_LO`` of the hub (stop 0), data bits 31:0 of the new time
+     - write ``TIME_LO`` of the hub, data bits 31:0 of the new time
    * - 2
      - ``16'h4001``
      - write ``TIME_HI``, data bits 15:0 the time's bits 47:32, which loads all 48 bits at once
    * - 3
      - ``16'h2002``
-     - read ``STATUS``, bit 0 of the read response is 1
+     - read ``STATUS``, bit 0 of the response is 1
 
-A request with an unknown op, stop or address, a write to a read-only register, and any request
-while the core is in reset are answered with an error response (op 7). A register write takes
-effect when the packet reaches its stop.
+Estimates and open items
+------------------------
 
-Power
------
-
-The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the straps of the M8 and M9
-mesh that covers the die, and the chip's grid joins them from above. The specification allows a
-static IR drop of 3% on each rail inside the block, 1.0% in the partitions and 2.0% in the top,
-measured from the block's supply pins. The chip's own drop to those pins comes on top. The
-figures assume 3 mW for each SRAM (48 mW for the sixteen). The logic's power comes from the
-sustained workload of the testbench and has not been measured yet.
-
-Placement at the die edge
--------------------------
-
-Feeds enter the partitions' outer edges straight from the die edge, so the MAC blocks stand at
-the north and south edges, each above or below its venues' pins. The table gives the venues from
-west to east, with the approximate span of each venue's 132 feed pins. The LEF gives the exact
-pin positions.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 22 66
-
-   * - edge
-     - partitions
-     - venues from west to east (span in um from the die's west edge)
-   * - north
-     - nw, ne
-     - 0 (19 to 39), 1 (39 to 59), 2 (96 to 117), 3 (117 to 137), 7 (185 to 205),
-       6 (205 to 225), 5 (262 to 283), 4 (283 to 303)
-   * - south
-     - sw, se
-     - 8 (19 to 39), 9 (39 to 59), 10 (96 to 117), 11 (117 to 137), 15 (185 to 205),
-       14 (205 to 225), 13 (262 to 283), 12 (283 to 303)
-
-All other ports (``out_*``, ``late_*``, ``recovery_*``, ``ring_*``, scan, clocks and resets) are
-on the south edge at the foot of the spine, around the die's vertical center line. The consumer
-of the output streams and the recovery source connect there.
-
-Scan
-----
-
-The block has 36 scan chains on ``scan_in[35:0]`` and ``scan_out[35:0]``. Bits 3:0 are the top's
-own chains, and bits 4 to 35 are eight chains for each partition in the order nw, ne, sw, se. No
-chain is longer than 1,500 flops. Scan shifts at 100 MHz with ``scan_enable`` and ``test_mode``
-high, and in ``func`` both are held low. ``test_mode`` bypasses the reset synchronizers.
-
-The scan flops have only an inverted output, so a chain may invert its data between input and
-output. A chain that passes from one clock domain to the other does so through a lockup latch,
-which assumes that the tester drives ``clk`` and ``ring_clk`` from one source in phase during
-shift.
-
-Known limits
-------------
-
-- Sign-off has not been run at any level yet, and the hand-off views are not built yet. The block
-  is not signed off.
-- The die size, the floorplan, the flop counts and the spine width are the plan's estimates. They
-  are recounted from the first synthesis and the first top floorplan run.
-- The SRAM has only a typical timing view, derated by 10% at every corner, so timing through the
-  SRAMs is an estimate. IR-drop figures rest on the assumed 3 mW for each SRAM.
-- The partition's port budgets are the initial ones. The single rebudget from flat timing has not
-  been made.
-- The late stream loses records in a burst that outruns a venue's one-record late register. They
-  are counted as drops and keep their release marks, so a retransmission still delivers them.
-- A number whose release mark is overwritten by a second release of its slot, 256 numbers later,
-  is lost. Its late copy is discarded as a duplicate.
-- The partition is planned with four venues, and every run uses that size. A build with
-  ``VENUES`` at 3 is not tested.
+- The SRAM ``fakeram_256x128`` has only a typical timing view, derated by 10% at every corner, and
+  a generated abstract. Every timing figure through an SRAM is an estimate, the GDS holds the
+  SRAMs as empty cells, and the IR figures rest on the assumed 3 mW for each SRAM.
+- The present outline (216.0 x 138.24 um partitions, 442.368 x 293.76 um die) has not been run.
+  The die, the pin positions and the figures above from runs belong to the previous outline.
+- The late channel between the partitions and the hub is being reworked (the design review,
+  section Late bursts). The ports ``late_*`` and their budgets do not change. The runs behind the
+  views have the earlier channel.
+- Sign-off has not run on the layout behind the views. On the first routed top it failed on
+  setup (-141.4 ps), hold (-41.4 ps at fast), slew, the routing violations and the LVS short
+  that they made, and DRC (runs/top_signoff.rst). The layout behind the views routed to one
+  violation, an M6 short at SW's notch edge (runs/top_route.rst). The partition fails on setup
+  (-63.0 ps), hold (-1.2 ps on one scan input), scan-enable slew and four DRC markers
+  (runs/partition_signoff.rst, second run).
+- The Liberty views model each partition by its own view. Flat timing of both levels on the
+  first routed top found hold 64.8 ps short at slow and 41.4 ps short at fast in ``func``
+  (runs/top_signoff.rst), so hold at the chip is best checked flat, with the netlists and SPEF.
+- The kit has no antenna rules, and the abstract carries no antenna values.
+- MX placement has not been built or checked.

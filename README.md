@@ -67,7 +67,7 @@ view and are estimates.
 ## What is closed and what is open
 
 Closed: the interface specification and plan, the review table with its covering runs, the full
-RTL of both levels, frozen at commit 7795216 (see the plan, RTL freeze), the self-checking
+RTL of both levels, frozen at commit cf04e63 (see the plan, RTL freeze), the self-checking
 testbench (twelve runs, all passing at both levels, the partition tested where it stands in the
 top) with both mutant bars and coverage met, two Murphi models of the venue protocol and the leaf
 pipeline (`make model`) whose counterexamples are bench cases, the four-state reset check, and
@@ -96,7 +96,7 @@ the protocol models (installed by `make model`). The repository builds from its 
 |---|---|
 | `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants) at both levels, the four-state reset check, the partition through placement with its own checks, the floorplan and scan target check, and the early constraint checks of both levels, side by side |
 | `make place`, `cts`, `grt`, `route`, `final BLOCK=...` | the flow of a level through each stage into `build/BLOCK`; `route` ends with the scripted ECO stage and `final` writes the GDS |
-| `make views BLOCK=ctr_partition` | the hand-off views: LEF, Liberty at each corner (one corner a session, without the port driver), netlist, SPEF, SDC and GDS |
+| `make views BLOCK=ctr_partition`, `make views BLOCK=ctr_top` | the hand-off views from the final database into `BUILD/views`: GDS, LEF (the partition's with its L), Liberty at the slow, typical and fast corners (one corner a session, without the port driver, checked to be in corner order), netlist, SPEF at each corner and SDC of each mode (`func`, `shift`); the top's also carry the partition's netlist and SPEF from the views of `PARTITION_BUILD` |
 | `make signoff` | both levels to GDS, `signoff run` whole at each level, the project's own checks, and `runs/signoff.csv` (written by sign-off) and `runs/checks.csv` |
 | `make check-floorplan BLOCK=ctr_partition`, `make check-cases` | the floorplan and scan target check, and the place check's fault cases |
 | `make flat-timing`, `make rebudget` | flat setup and hold over both levels with the partition's SPEF by instance, and the table of port budgets before and after |
