@@ -297,7 +297,9 @@ acknowledged. The crossing is bounded by a maximum delay without clock latency a
 check.
 
 SRAMs, clock gates and synchronizers sit behind the wrappers ``ctr_sram_256x128``,
-``ctr_clock_gate`` and ``ctr_sync``. The clock gate is ``ICGx1_ASAP7_75t_R``. It serves wide
+``ctr_clock_gate`` and ``ctr_sync``. The clock gate is synthesized as ``ICGx1_ASAP7_75t_R``,
+and the partition's clock tree replaces it by copies of ``ICGx5_ASAP7_75t_L``, one beside each
+cluster of at most 24 of its registers (runs/partition_clock.rst). It serves wide
 registers that load seldom: holding registers, head-queue entries, hub input queues and counters.
 The local reset forces every gate's enable, so synchronous resets reach gated registers (R7), and
 ``scan_enable`` drives the gate's test enable. Valid bits and counts are never gated.

@@ -1,4 +1,12 @@
-source $::env(FLOW_LIB)/clock_sram.tcl
+# leaf drivers onto the tree
+# Each leaf driver takes the net that the tree built for its stand-in, which is then removed.
+foreach entry $::leaf_drivers {
+  lassign $entry driver input stand_in
+  set net [[$stand_in findITerm CLK] getNet]
+  odb::dbInst_destroy $stand_in
+  [$driver findITerm $input] connect $net
+}
+detailed_placement
 
 # port budgets on the built tree
 # The budgets count from the registers' mean clock arrival, which exists only once the tree is

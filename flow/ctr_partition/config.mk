@@ -33,6 +33,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/post_place.tcl
 export PLACE_REPAIR_SETUP = 1
 export SCAN_CHAINS = 8
 export SCAN_CHAIN_LIMIT = 1500
+# The scan stitch also cuts the clock tree's leaf clusters.
+export CLOCK_LEAF_SIZE = 24
 export PORT_BUFFER = BUFx4_ASAP7_75t_L
 # Slew is repaired to 80% of the limit on estimated wires, which extraction of the routed
 # scan-enable tree exceeded by up to 23%.
@@ -46,13 +48,19 @@ export SLVT_LIMIT = 25
 export LAYER_PARASITICS_FILE = $(FLOW_LIB)/parasitics.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_LIB)/clock_start.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_L
+export CLOCK_LEAF_BUFFER = BUFx6f_ASAP7_75t_L
+export CLOCK_STAND_IN = DFFHQNx1_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 
 
 # routing
 export ROUTING_LAYER_ADJUSTMENT = 0.30
+# On the 216.0 um outline the overflowed gcells, all of them in the corridor under the SRAM wall,
+# fell from 18 to 2 over the stock 30 extra iterations and were still falling.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_report_start.tcl
 
 # eco

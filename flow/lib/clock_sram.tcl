@@ -1,30 +1,18 @@
-# SRAMs on the register tree
-# Each SRAM's clock pin joins the leaf net of the nearest flop that the tree has clocked.
-set clock_sinks {}
+# SRAM clock pins
+# Each SRAM's clock pin takes a stand-in of its own and no leaf driver, so the SRAM is clocked one
+# stage ahead of the registers. Its inputs need 50 ps of hold, which that stage covers without
+# delay buffers, and its write paths have several hundred picoseconds of setup slack to give.
+set sram_count 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {![$master isSequential] || [$master isBlock]} continue
-  set pin [$inst findITerm CLK]
-  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
-  lappend clock_sinks [list {*}[$inst getLocation] [$pin getNet]]
-}
-foreach entry $::sram_clock_pins {
-  lassign $entry pin root
+  if {![$master isBlock] || ![string match fakeram* [$master getName]]} continue
+  set pin [$inst findITerm clk]
+  if {[$pin getNet] eq "NULL"} {
+    utl::error FLW 925 "SRAM [$inst getName] has no clock."
+  }
+  $pin disconnect
   lassign [$pin getAvgXY] found x y
-  set best ""
-  set best_distance 0
-  foreach sink $clock_sinks {
-    lassign $sink sink_x sink_y net
-    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 927 "No clocked flop found for [[$pin getInst] getName]."
-  }
-  $pin connect $best
-  utl::info FLW 928 "[[$pin getInst] getName] clocked from [$best getName],\
-    [format %.1f [expr {$best_distance / 1000.0}]] um from its pin."
+  add_stand_in $inst clk $x $y
+  incr sram_count
 }
+utl::info FLW 926 "Took $sram_count SRAM clock pins off the clock net for the tree."

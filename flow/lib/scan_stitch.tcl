@@ -1,23 +1,79 @@
 # scan chains
-# The scan flops are ordered along a snake of horizontal bands over the placed design and cut into
-# SCAN_CHAINS chains of equal length, so that each chain stays in one part of the floorplan. SDFH
-# has only QN, so each flop passes its inverted state on, and a chain of odd length inverts.
+# The scan flops of each clock gate, and the ungated ones, are cut into clusters of at most
+# CLOCK_LEAF_SIZE flops by halving along the longer side. Each cluster gets a leaf driver of its
+# own when the tree is built, which finds the cluster by the flop's clock_leaf property, so that a
+# shift hop joins two flops of one leaf except where the order passes from one cluster to the
+# next. The clusters are ordered along a snake of horizontal bands over the placed design, and
+# the flops within a cluster along the same snake. The order is cut into SCAN_CHAINS chains of
+# equal length, so that each chain stays in one part of the floorplan. SDFH has only QN, so each
+# flop passes its inverted state on, and a chain of odd length inverts.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set band [expr {round(8.64 * $dbu)}]
 set chain_count $::env(SCAN_CHAINS)
 set buffer_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
 
-set flops {}
+# Cuts a list of {x y item} into parts of at most size items, halving along the longer side.
+proc split_cluster {points size} {
+  set count [llength $points]
+  set parts [expr {($count + $size - 1) / $size}]
+  if {$parts <= 1} {
+    return [list $points]
+  }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set points [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set cut [expr {round(double($count) * ($parts / 2) / $parts)}]
+  concat [split_cluster [lrange $points 0 $cut-1] $size] [split_cluster [lrange $points $cut end] $size]
+}
+
+proc snake_key {x y band} {
+  set row [expr {$y / $band}]
+  list $row [expr {$row % 2 ? -$x : $x}]
+}
+
+set groups [dict create]
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL"} continue
-  lassign [$inst getLocation] x y
-  set row [expr {$y / $band}]
-  lappend flops [list $row [expr {$row % 2 ? -$x : $x}] [$inst getName] $inst]
+  set gate ""
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [[$iterm getInst] getName]
+    }
+  }
+  dict lappend groups $gate [list {*}[$inst getLocation] $inst]
 }
-set flops [lsort -index 2 $flops]
-set flops [lsort -integer -index 1 $flops]
-set flops [lmap entry [lsort -integer -index 0 $flops] { lindex $entry 3 }]
+
+set clusters {}
+dict for {gate points} $groups {
+  foreach cluster [split_cluster $points $::env(CLOCK_LEAF_SIZE)] {
+    set x [expr {[tcl::mathop::+ {*}[lmap point $cluster { lindex $point 0 }]] / [llength $cluster]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $cluster { lindex $point 1 }]] / [llength $cluster]}]
+    set flops {}
+    foreach point $cluster {
+      lassign $point flop_x flop_y inst
+      lappend flops [list {*}[snake_key $flop_x $flop_y $band] [$inst getName] $inst]
+    }
+    set flops [lsort -index 2 $flops]
+    set flops [lsort -integer -index 1 $flops]
+    set flops [lmap entry [lsort -integer -index 0 $flops] { lindex $entry 3 }]
+    lappend clusters [list {*}[snake_key $x $y $band] $flops]
+  }
+}
+set clusters [lsort -integer -index 1 $clusters]
+set clusters [lsort -integer -index 0 $clusters]
+
+set flops {}
+set number 0
+foreach cluster $clusters {
+  foreach inst [lindex $cluster 2] {
+    odb::dbIntProperty_create $inst clock_leaf $number
+    lappend flops $inst
+  }
+  incr number
+}
 set length [expr {([llength $flops] + $chain_count - 1) / $chain_count}]
 if {$length > $::env(SCAN_CHAIN_LIMIT)} {
   utl::error FLW 920 "$chain_count chains of $length flops exceed the limit of $::env(SCAN_CHAIN_LIMIT)."

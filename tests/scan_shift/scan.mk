@@ -22,7 +22,15 @@ CLOCK_WORK ?= $(WORK)/clock_checks
 CLOCK_CORNERS := slow fast typical
 CLOCK_MODES := func shift
 
-.PHONY: scan-shift clock-checks check-scan-cases
+# register skew at the slow corner, after the tree
+SKEW_DB ?= $(RESULTS)/4_cts.odb
+SKEW_SDC ?= constraints/$(BLOCK)/$(BLOCK).sdc
+SKEW_SPEF ?=
+SKEW_CORNER ?= slow
+SKEW_LIMIT ?= 50
+SKEW_WORK ?= $(WORK)/skew
+
+.PHONY: scan-shift clock-checks register-skew check-scan-cases check-skew-case
 
 scan-shift:
 	tests/scan_shift/run.sh $(SCAN_WORK) $(BLOCK) $(SCAN_DB) $(SCAN_BLOCK_DBS)
@@ -42,12 +50,23 @@ clock-checks:
 	done; done > $(CLOCK_WORK)/clock_checks.rpt; \
 	grep -E '^(clock slew|clock arrival|FAIL|CLOCK_CHECKS)' $(CLOCK_WORK)/clock_checks.rpt; test $$failed -eq 0
 
+register_skew = SKEW_DB=$(1) SKEW_SDC=$(SKEW_SDC) SKEW_SPEF=$(SKEW_SPEF) SKEW_CORNER=$(SKEW_CORNER) \
+	SKEW_LIMIT=$(SKEW_LIMIT) SKEW_EDIT=$(2) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	openroad -no_splash -exit -threads $(NUM_CORES) scripts/register_skew.tcl > $(3) 2>&1
+
+register-skew:
+	@mkdir -p $(SKEW_WORK)
+	@$(call register_skew,$(SKEW_DB),,$(SKEW_WORK)/register_skew.log); \
+	grep -E '^(group|register skew|worst group|group means|macro|hold buffers|FAIL|REGISTER_SKEW)' \
+		$(SKEW_WORK)/register_skew.log || echo "FAIL no result in $(SKEW_WORK)/register_skew.log"; \
+	grep -q '^REGISTER_SKEW PASS' $(SKEW_WORK)/register_skew.log
+
 # fault cases
 # Each case must fail with the finding named beside it.
 scan_case = mkdir -p $(SCAN_WORK)/cases && ! SCAN_EDIT=$(2) tests/scan_shift/run.sh $(SCAN_WORK)/cases/$(1) \
 	$(BLOCK) $(3) $(SCAN_BLOCK_DBS) > $(SCAN_WORK)/cases/$(1).log 2>&1 && grep -q '$(4)' $(SCAN_WORK)/cases/$(1).log
 
-check-scan-cases:
+check-scan-cases: check-skew-case
 	$(call scan_case,open_si,tests/cases/scan_open_si.tcl,$(SCAN_CASE_DB),^FAIL chain 3 is broken)
 	$(call scan_case,loop,tests/cases/scan_loop.tcl,$(SCAN_CASE_DB),^FAIL 800 scan flops are on no chain)
 	$(call scan_case,long_chain,tests/cases/scan_long_chain.tcl,$(SCAN_CASE_DB),^FAIL chain 1 holds [0-9]* flops)
@@ -55,3 +74,7 @@ check-scan-cases:
 	$(call scan_case,no_chains,,$(SCAN_FLOORPLAN_DB),^FAIL no scan chains)
 	mkdir -p $(CLOCK_WORK)/cases && ! { $(call clock_check,typical,func,$(CLOCK_CASE_DB),tests/cases/clock_slew_1ps.sdc,$(CLOCK_WORK)/cases/clock_slew_1ps.log); } \
 		&& grep -q '^FAIL typical func: [0-9]* clock pins over their slew limit' $(CLOCK_WORK)/cases/clock_slew_1ps.log
+
+check-skew-case:
+	mkdir -p $(SKEW_WORK)/cases && ! { $(call register_skew,$(SKEW_DB),$(CURDIR)/tests/cases/skew_late_gate.tcl,$(SKEW_WORK)/cases/skew_late_gate.log); } \
+		&& grep -q '^FAIL $(SKEW_CORNER): skew [0-9.]* ps over the limit' $(SKEW_WORK)/cases/skew_late_gate.log

@@ -1,0 +1,82 @@
+Partition outline
+=================
+
+The partition had been placed at 45.5% of its L's free area (9,404 of 20,659 um2), 14% more area
+than the specification's 52% asks. The outline is now 216.0 x 138.24 um, two steps of 8.64 um
+narrower, with the same notch of 138.24 x 43.2 um and the SRAM wall moved from x = 101.088 to
+94.176 um so that the two channels keep equal areas (the plan, section Partition). The floorplan
+check now holds utilization to 52% within two points at placement.
+
+Check on the old outline
+------------------------
+
+``make check-floorplan`` with the new tolerance, on the placement of the old outline
+(build of commit 1d9ecf3, its outline passed on the command line), fails on utilization alone::
+
+   pass  channels: 67.648 and 98.752 um wide, east to west area 1.00
+   FAIL  utilization: 45.5% of the L's free area, for 52% within 2 points
+   [ERROR FLW-0940] 1 floorplan checks failed.
+
+Placement
+---------
+
+The RTL and flow of commit a7918ba (the new outline, and the flow's SDC giving ``scan_enable``
+the shift period) were placed with four threads::
+
+   utilization of the free area: 51.4% (9391 of 18270 um2)
+   channel 16.72 to 77.46 um: density 52.3%
+   channel 110.90 to 199.28 um: density 51.0%
+   setup at slow corner: WNS -3.0 ps, TNS -4.2 ps
+   hold at fast corner: WNS 1.2 ps
+
+The worst path is the level-1 loop from ``u_level1_1.head_venue[1]`` in the far channel to
+``u_level1_0.head_record[9]`` in the west channel, as on the old outline (-1.5 ps there).
+
+Global route
+------------
+
+With the old clock tree (10,375 hold buffers after the tree), global routing of the new outline
+ended with 3 overflowed gcells after the stock 30 extra iterations, and the stage stopped with
+GRT-0116. Every one of them lies in the corridor under the SRAM wall (x 92 to 110 um, y 44 to
+48 um), where the east channel's traffic to the L's lower leg runs horizontally::
+
+   M2              432989        266192           61.48%             1 /  0 /  1
+   M4              485234        241970           49.87%             1 /  0 /  2
+   Total          2462692       1123103           45.60%             2 /  0 /  3
+
+The count fell at each report (18, 10, 7, 5, 4 and 2 gcells at iterations 5 to 30), so the
+partition now takes 60 extra iterations, as the top does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - utilization at placement
+     - channel densities
+     - setup WNS at placement
+     - routing use at global route
+     - overflowed gcells
+   * - 233.28 x 138.24 (commit 1d9ecf3)
+     - 45.5%
+     - 50.2%, 48.8%
+     - -1.5 ps
+     - 40.1%
+     - 0
+   * - 216.0 x 138.24 (commit a7918ba)
+     - 51.4%
+     - 52.3%, 51.0%
+     - -3.0 ps
+     - 45.6%
+     - 3 after 30 iterations
+
+Shapes in the notch
+-------------------
+
+The routed partition's picture showed shapes in the notch, from its west edge about 25 um east
+over its full height, with a ragged east edge. The GDS of that run holds no wire, via or cell
+shape in the notch. The shapes are the text labels of the 317 pins on the notch's east-facing
+edge, which KLayout draws beside each pin at their text size, so their lengths follow the port
+names. The GDS does hold one shape over the whole notch, on layer 31/0, which is no layer of the
+kit: the DEF's placement blockage over the notch, which KLayout's DEF reader streams onto a layer
+of its own. The final database now drops the blockage before the DEF is written, so the notch of
+the GDS is empty apart from the pin labels. That has not been run to GDS yet.
