@@ -201,3 +201,23 @@ are empty.
      - 1 after 64 iterations (M6 short at SW's notch edge)
      -
      - top_route.rst
+   * - leaf drivers for every clock-gate group (old outline)
+     - ctr_partition
+     - global route
+     - -10.9 (global route)
+     - -54.8
+     - +9.7
+     - 0
+     -
+     -
+     - partition_clock.rst
+   * - outline 216.0 x 138.24 um, old clock tree
+     - ctr_partition
+     - global route, stopped (GRT-0116)
+     - -3.0 (placement)
+     - -4.2
+     - +1.2 (placement)
+     - 3 gcells after 30 iterations
+     -
+     - 9,391 (placed)
+     - partition_outline.rst
