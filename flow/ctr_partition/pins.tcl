@@ -1,6 +1,5 @@
 source $::env(FLOW_LIB)/place_pins.tcl
 
-# Pins are placed once the grid is built, so that they keep clear of its straps.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die_height [[$block getDieArea] yMax]
@@ -12,6 +11,54 @@ foreach inst [$block getInsts] {
   }
 }
 set srams [lmap entry [lsort -integer -index 0 $srams] { lindex $entry 1 }]
+
+# corridor straps
+# Every horizontal route between the east channel and the L's lower leg passes the corridor
+# under the SRAM wall, and each M5 strap there drops a via stack from M2 at every rail, which
+# takes M4 tracks out of it. Where a VDD and VSS pair fell into one global-route cell, that
+# column overflowed. Every other pair in the corridor is removed with its vias, so the rails there
+# keep a strap pair every 10.8 um.
+set corridor_x0 [[[lindex $srams 1] getBBox] xMin]
+set corridor_x1 [[[lindex $srams 2] getBBox] xMax]
+set corridor_y1 [[[lindex $srams 1] getBBox] yMin]
+set straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M5"} continue
+      if {[$shape xMin] >= $corridor_x0 && [$shape xMax] <= $corridor_x1
+          && [$shape yMin] >= $notch_y1 && [$shape yMax] <= $corridor_y1} {
+        lappend straps [list [$shape xMin] $shape]
+      }
+    }
+  }
+}
+set straps [lsort -integer -index 0 $straps]
+# The stacks' vias and landing pads lie within a tenth of a micron of their strap.
+set margin [expr {round(0.1 * $dbu)}]
+set removed 0
+for {set index 0} {$index < [llength $straps]} {incr index 4} {
+  foreach entry [lrange $straps $index [expr {$index + 1}]] {
+    set strap [lindex $entry 1]
+    set x0 [$strap xMin]
+    set x1 [$strap xMax]
+    foreach swire [[[$strap getSWire] getNet] getSWires] {
+      foreach shape [$swire getWires] {
+        if {$shape eq $strap} continue
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        if {[$shape xMin] >= $x0 - $margin && [$shape xMax] <= $x1 + $margin
+            && $y >= $notch_y1 && $y <= $corridor_y1} {
+          odb::dbSBox_destroy $shape
+        }
+      }
+    }
+    odb::dbSBox_destroy $strap
+    incr removed
+  }
+}
+utl::info FLW 912 "Removed $removed of [llength $straps] M5 straps in the corridor under the SRAM wall."
+
+# Pins are placed once the grid is built, so that they keep clear of its straps.
 
 # feed pins
 # Each venue's feed pins sit on the north edge over its half of the channel that its SRAM faces.
