@@ -47,6 +47,23 @@ GRT-0116. Every one of them lies in the corridor under the SRAM wall (x 92 to 11
 The count fell at each report (18, 10, 7, 5, 4 and 2 gcells at iterations 5 to 30), so the
 partition now takes 60 extra iterations, as the top does.
 
+With the new RTL and the new clock tree (commit b84856d, 1,234 hold buffers after the tree), the
+count did not settle: 122, 25, 5 and 12 overflowed gcells at iterations 10 to 40, all of them in
+one column of gcells at x = 103.17 to 103.74 um, from y = 42.75 to 55.29 um, across the
+corridor. The partition's M5 straps stand in VDD and VSS pairs every 5.4 um, and each strap
+drops a via stack from the M2 rail at every row, with landing pads on M3 and M4. The pair at
+x = 103.38 to 103.69 um lies whole inside that gcell column, as does the pair at 92.58 um, which
+overflowed in the first run. Their stacks take M4 tracks at every row of the one column through
+which every horizontal route of the corridor must pass. The run was stopped at iteration 47.
+
+The corridor now keeps every other pair of its six (pins.tcl, after the grid is built), so its
+rails have a strap pair every 10.8 um. ``check_power_grid`` finds both supplies connected on the
+floorplan with the pairs removed::
+
+   [INFO FLW-0912] Removed 6 of 12 M5 straps in the corridor under the SRAM wall.
+   [INFO PSM-0040] All shapes on net VDD are connected.
+   [INFO PSM-0040] All shapes on net VSS are connected.
+
 .. list-table::
    :header-rows: 1
 

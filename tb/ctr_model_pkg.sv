@@ -18,9 +18,17 @@ package ctr_model_pkg;
   localparam int WATERMARK_LAG = 24;
   localparam int IDLE_LAG = 8;
 
+  // a venue's late record is lost only at its late register, which stays occupied only while another
+  // venue of its partition competes for lat_* or the late queue holds credits back. credits are held
+  // back once about 30 records are queued, and the queue can grow by a few records between the
+  // classification and the load, so the model allows a loss from 16 outstanding late records on.
+  localparam int LATE_CROWD = 16;
+  localparam int LATE_CONTENTION = 24;
+
   localparam byte LATE_MAY_DROP = 8'h01;
   localparam byte LATE_IF_RESOLVED = 8'h02;
   localparam byte LATE_AT_HEAD = 8'h04;
+  localparam byte LATE_FOLLOWS = 8'h08;
 
   typedef enum int {
     ITEM_RECORD,
@@ -125,6 +133,46 @@ package ctr_model_pkg;
     endfunction
   endclass
 
+  typedef class venue_model;
+
+  // late records of all venues, for the losses that the late path allows
+  class late_path_model;
+    venue_model venues [int];
+
+    function void add(venue_model venue);
+      venues[venue.venue] = venue;
+    endfunction
+
+    // a new late record of the venue may hold back the late records of the other venues of its
+    // partition that were classified a few cycles before, since the order of classification across
+    // venues is not the order of the loads
+    function bit crowded(int venue, longint cycle);
+      int outstanding;
+      bit unknown;
+      bit contended;
+      outstanding = 0;
+      unknown = 0;
+      contended = 0;
+      foreach (venues[other]) begin
+        unknown |= venues[other].lost;
+        outstanding += venues[other].late_expect.size();
+        if (other != venue && other / 4 == venue / 4 && venues[other].late_recent(cycle))
+          contended = 1;
+      end
+      if (unknown || outstanding >= LATE_CROWD) begin
+        foreach (venues[other])
+          venues[other].loosen_recent(cycle);
+        return 1;
+      end
+      foreach (venues[other])
+        if (other != venue && other / 4 == venue / 4)
+          venues[other].loosen_recent(cycle);
+      return contended;
+    endfunction
+  endclass
+
+  late_path_model late_path;
+
   class venue_model;
     int venue;
     time_model times;
@@ -159,6 +207,7 @@ package ctr_model_pkg;
     int unsigned next_id;
     byte late_expect [bit [31:0]];
     int unsigned late_order [bit [31:0]];
+    longint late_cycle [bit [31:0]];
     int unsigned late_sequence;
     int late_inflight;
 
@@ -182,6 +231,9 @@ package ctr_model_pkg;
     function new(int venue_index, time_model time_base);
       venue = venue_index;
       times = time_base;
+      if (late_path == null)
+        late_path = new();
+      late_path.add(this);
       reset();
     endfunction
 
@@ -208,6 +260,7 @@ package ctr_model_pkg;
       next_id = 1;
       late_expect.delete();
       late_order.delete();
+      late_cycle.delete();
       late_sequence = 0;
       late_inflight = 0;
       floor_low = 0;
@@ -307,13 +360,46 @@ package ctr_model_pkg;
       return 0;
     endfunction
 
+    // a late record whose time the ports do not show, at the head or near a release, in flight now
+    // or classified within LATE_CONTENTION cycles
+    function bit late_recent(longint cycle);
+      foreach (late_expect[seq])
+        if ((late_expect[seq] & (LATE_AT_HEAD | LATE_IF_RESOLVED)) || late_cycle[seq] + LATE_CONTENTION >= cycle)
+          return 1;
+      return 0;
+    endfunction
+
+    // a recent late record that followed another of the venue may still find the register occupied,
+    // and a dropped one keeps its release mark
+    function void loosen_recent(longint cycle);
+      foreach (late_expect[seq])
+        if ((late_expect[seq] & LATE_FOLLOWS) && !(late_expect[seq] & LATE_MAY_DROP)
+            && late_cycle[seq] + LATE_CONTENTION >= cycle) begin
+          late_expect[seq] |= LATE_MAY_DROP;
+          if (!(late_expect[seq] & LATE_AT_HEAD) && !mark_unsure[seq[7:0]]) begin
+            mark[seq[7:0]] = 1;
+            mark_bit8[seq[7:0]] = seq[8];
+            mark_unsure[seq[7:0]] = 1;
+          end
+        end
+    endfunction
+
     // a record that goes late at the head does so when the head reaches it, which the ports do
     // not show, so it may meet any other late record of the venue in the late register
     function void expect_late(bit [31:0] seq, bit conditional, bit at_head);
       byte flags;
+      bit unsure_other;
+      bit crowd;
       flags = 0;
+      crowd = late_path.crowded(venue, current_cycle);
       if (late_inflight > 0) begin
-        flags |= LATE_MAY_DROP;
+        flags |= LATE_FOLLOWS;
+        unsure_other = 0;
+        foreach (late_expect[other])
+          if (late_expect[other] & (LATE_AT_HEAD | LATE_IF_RESOLVED))
+            unsure_other = 1;
+        if (conditional || at_head || unsure_other || crowd)
+          flags |= LATE_MAY_DROP;
         foreach (late_expect[other])
           if (late_expect[other] & LATE_AT_HEAD)
             late_expect[other] |= LATE_MAY_DROP;
@@ -324,6 +410,7 @@ package ctr_model_pkg;
         flags |= LATE_AT_HEAD;
       late_expect[seq] = flags;
       late_order[seq] = late_sequence++;
+      late_cycle[seq] = current_cycle;
       late_inflight++;
     endfunction
 

@@ -1344,6 +1344,7 @@ module ctr_top_tb;
     gap_sweep(LINE_B, sweep_offsets, 4);
     recovery_starvation();
     beyond_waits();
+    line_b_waits();
 
     // a record stamped below its venue's floor goes late, the next one merges
     start = cycle_count + 10;
@@ -1732,6 +1733,7 @@ module ctr_top_tb;
     next_seq[5] = head + 603;
     wait_cycles(300);
     drain(1000, "overflow dropped number");
+    line_drop_choice();
     check_accounts("overflow", 1);
   endtask
 
@@ -1784,6 +1786,38 @@ module ctr_top_tb;
     wait_cycles(600);
     drain(3000, "waits beyond the window");
   endtask
+
+  // waits on line B
+  // a number 300 ahead waits on line B behind a one-number gap and the record after it. it releases
+  // the gap at once, and the window drains a few cycles later. meanwhile line A completes copies of
+  // a delivered number every other cycle, duplicates that move no head, and the second round shifts
+  // them by one cycle. in both rounds the waiting record must skip once the window has drained,
+  // although the last head move may come in a cycle that line A claims.
+  task automatic line_b_waits();
+    for (int round = 0; round < 2; round++) begin
+      longint start;
+      start = cycle_count + 10;
+      for (int v = 0; v < NUM_VENUES; v++) begin
+        bit [31:0] head;
+        longint stamp;
+        bit [127:0] copy;
+        head = next_seq[v];
+        stamp = fresh_time(v, start + 10);
+        copy = score[v].injected.exists(head - 1) ? score[v].injected[head - 1] : numbered_record(v, head - 1, 0);
+        send_record(v, LINE_A, numbered_record(v, head + 1, stamp), start);
+        send_record(v, LINE_B, numbered_record(v, head + 301, stamp), start + 4);
+        for (int k = -4; k <= 4; k++)
+          send_record(v, LINE_A, copy, start + 13 + round + 2 * k);
+        expect_delivery(v, head + 1, WHERE_OUT);
+        expect_delivery(v, head + 301, WHERE_OUT);
+        next_seq[v] = head + 302;
+        last_time[v] = stamp;
+      end
+      wait_cycles(300);
+      drain(3000, "waits on line B");
+    end
+  endtask
+
 
   // consecutive out transfers for the records of a burst
   task automatic check_back_to_back(input string label, input int venue, input int expected);
@@ -2073,6 +2107,8 @@ module ctr_top_tb;
     check_accounts("random", 1);
   endtask
 
+  `include "ctr_late_cases.svh"
+
   task automatic test_review();
     longint start;
     longint stamp;
@@ -2148,7 +2184,10 @@ module ctr_top_tb;
         held.push_back(numbered_record(11, k, 0));
       else if (where_delivered(11, k) != WHERE_LATE)
         fail($sformatf("review c: venue 11 number %0d delivered on out", k));
-    note($sformatf("review c: %0d of 20 late records delivered, %0d dropped", 20 - held.size(), held.size()));
+    if (held.size() != 0)
+      fail($sformatf("review c: %0d of 20 late records delivered, %0d dropped", 20 - held.size(), held.size()));
+    else
+      check_late_order("review c", 11, 100, 20);
     start = cycle_count + 10;
     foreach (held[i]) begin
       recover(11, held[i], start + 30 * i);
@@ -2208,6 +2247,7 @@ module ctr_top_tb;
     wait_cycles(100);
     set_time(times.now_high(cycle_count) + 5000);
     drain(3000, "review d");
+    late_bursts();
     check_accounts("review", 1);
   endtask
 
