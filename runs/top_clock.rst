@@ -1,0 +1,216 @@
+Top clock from the floorplan
+============================
+
+The top's clock now follows the floorplan. A trunk runs from the clock port at the spine's south
+end up the spine to block centre, four equal flights run from there to the partitions' clock
+pins, and the hub's tree, built by the tree builder, is held back until its registers meet the
+partitions' registers. The partition's insertion delay is read from the abstract's Liberty
+views in each run, so the balance follows the partition's own tree when that changes.
+
+Structure
+---------
+
+The die is 476.928 x 293.76 um and block centre lies at (238.464, 146.88) um, on the spine. The
+clock port is at x = 238.44 um on the south edge. The four clock pins lie at x = 94.92 and
+382.008 um and y = 104.232 and 189.528 um, 143.544 um across and 42.648 um up or down from
+block centre, so each flight is 186.19 um long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+     - where
+   * - port buffer
+     - ``BUFx24`` (``clk_port_buffer[0]``)
+     - 2 um above the clock port
+   * - trunk
+     - ``BUFx24`` at mid-spine and at block centre (``clk_trunk_buffer[0..1]``)
+     - 72.3 um apart, up the spine
+   * - flights
+     - for each partition a ``BUFx12f`` at block centre and two repeaters
+       (``u_partition_*_clock_buffer[0..2]``)
+     - 62.06 um apart, up or down the spine to the pin's height and across the notch
+   * - hub feed
+     - ``BUFx12f`` beside the port buffer (``clk_hub_buffer[0]``) behind a chain of ``BUFx4``
+       (``clk_hub_delay[*]``)
+     - drives the tree builder's root buffers
+   * - hub tree
+     - the tree builder's, with the deep gated trees rebuilt (see below)
+     - the notches and the spine
+
+The hub's feed branches off at the port buffer rather than at block centre. The tree builder
+rooted the hub's tree at the port, and its root buffers stand 2 and 125 um up the spine. Fed
+from block centre, the wire to the far root moved from one branch to the other, the gated and
+free branches came apart by about 40 ps, and hold repair inserted 6,742 buffers instead of
+4,391 (an earlier pass of this run).
+
+The flow (``flow/ctr_top/clock.tcl``, procedures in ``flow/lib/block_clock.tcl``) builds the
+trunk and the flights after the tree builder has run, and then adds ``BUFx4`` at the head of the
+hub's feed until the partitions' registers (clock pin plus the partition's insertion delay) meet
+the hub's mean at the slow corner within half a stage. Where the partitions are the earlier side,
+each flight is held back instead.
+
+Clock gates clocked early
+-------------------------
+
+An enable is timed at the clock gate's own clock pin, and the input budget of ``out_ready`` counts
+from the registers' mean arrival. The output's gate ``u_hub.u_output.u_head_gate`` clocks the
+132 head registers, which stand 116 um along the spine between the port rows and block centre.
+The tree builder gave them three levels of ``BUFx24`` behind the gate and clocked the gate 141 ps
+ahead of them at the slow corner (``build/ctr_top_v3``), which the 5% derates widen to 221 ps at
+global route. The enable path lost further time to its drive. The ``BUFx2`` at the port drove
+27 fF of wire up the spine (154 ps slew), and the enable's last cell, an ``AO21x2``, drove 14 fF
+to the gate at its registers' centre, so that the gate's setup took 84 ps.
+
+The tree step now does the following for every gate whose tree the builder made deeper than two
+buffers (five of the twelve input-queue gates and the output's gate):
+
+- the gate is moved beside the cell that drives its enable,
+- its tree is rebuilt as one ``BUFx24`` beside the gate and one ``BUFx24`` leaf for each group of
+  at most 20 registers, the groups cut at the median across their longer side,
+- leaves more than 12 ps ahead of the latest are held back by a ``BUFx4``,
+- the gate's clock is held back by ``BUFx4`` until its registers meet the tree's mean.
+
+The wire between the gate and its registers is then driven by a ``BUFx24`` and is paid for in the
+gate's clock, while the enable's driver sees a short net. The buffer at each port whose paths
+reach a gate's enable is set to ``BUFx12f`` (five ports, among them ``out_ready``,
+``recovery_valid`` and ``late_ready``), and where its loads lie more than 40 um away, a second
+``BUFx12f`` stands halfway to them (four ports).
+
+Tool lines
+----------
+
+From ``build/h_tclk/logs/asap7/ctr_top/base/4_1_cts.log``::
+
+   [INFO FLW-1012] Partition clock insertion delay: 342.6 ps slow, 281.7 ps typical, 246.1 ps fast.
+   [INFO FLW-1024] u_hub.u_output.u_head_gate.u_cell: leaves from 407.9 to 412.6 ps.
+   [INFO FLW-1022] u_hub.u_output.u_head_gate.u_cell: clock at 302.4 ps after 1 BUFx4, registers 132.9 ps after it and +1.0 ps from the mean of 434.2 ps.
+   [INFO FLW-1023] 5 port buffers ahead of clock-gate enables set to BUFx12f, 4 with a repeater halfway to loads over 40 um away.
+   [INFO FLW-1018] Partitions' registers +182.2 ps from the hub's before balancing.
+   [INFO FLW-1019] Hub tree held back by 7 BUFx4, partitions' registers now +9.6 ps from the hub's.
+   [INFO FLW-1013] u_partition_ne/clk: clock pin at 242.4 ps, its registers at 585.0 ps, +8.4 ps from the hub's mean of 576.6 ps.
+   [INFO FLW-1013] u_partition_nw/clk: clock pin at 244.3 ps, its registers at 586.9 ps, +10.3 ps from the hub's mean of 576.6 ps.
+   [INFO RSZ-0032] Inserted 4391 hold buffers.
+
+The four clock pins are reached within 1.9 ps of one another, against 43.6 ps on the corrected
+grid's run, where the flights ran from the port and the north pins were 85 um further away.
+
+Results
+-------
+
+``build/h_tclk`` took the corrected grid's placed database (``build/ctr_top_v3``, its abstract and
+port views) and ran the clock tree and global routing with three threads. The stages were run as
+``make orfs-do-cts`` and ``make orfs-do-5_1_grt``: the working tree's RTL and floorplan hooks had
+changed since that placement, so ``make cts`` would have run synthesis again. Global routing ended
+with no overflow. Timing by mode comes from ``make timing-modes``, clock figures from
+``make clock-checks`` (estimated parasitics on the tree's database, partitions by their views),
+and the clock-pin slew of the hub's registers at the typical corner from the same timer. The
+clock checks passed at every corner in both modes. The corrected grid's databases were timed the
+same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - first layout, sign-off
+     - corrected grid (``ctr_top_v3``)
+     - this run (``h_tclk``)
+   * - port-register skew, SS / TT / FF (ps)
+     - 90.8 / 84.3 / 80.2
+     - 39.8 / 34.0 / 31.3
+     - 37.5 / 33.5 / 31.7
+   * - ``out_record`` registers from the mean, SS (ps)
+     - 90.8
+     - 22.3
+     - 25.7
+   * - hub insertion delay (mean), SS / TT / FF (ps)
+     - 581.8 / 436.9 / 354.3
+     - 553.5 / 415.3 / 336.2
+     - 566.5 / 433.5 / 356.5
+   * - partitions' registers from the hub's mean, SS / TT / FF (ps)
+     -
+     - -13 to +30 / +24 to +59 / +45 to +76
+     - +19 to +21 / +45 to +47 / +60 to +62
+   * - clock-pin slew at TT, clock tree / global route (ps)
+     - 150.2 (7 pins over 60)
+     - 69.6 (1) / 93.0 (12)
+     - 62.0 (4) / 78.3 (4)
+   * - setup WNS, func SS, clock tree / global route (ps)
+     - -141.4
+     - -43.0 / -77.7
+     - -18.0 / -37.5
+   * - setup WNS, func FF, clock tree / global route (ps)
+     - +80.5
+     - +108.4 / +94.4
+     - +157.5 / +141.8
+   * - hold WNS, func SS, clock tree / global route (ps)
+     - -26.7
+     - +8.5 / -42.4 (1,266 endpoints)
+     - +5.9 / -22.1 (494)
+   * - hold WNS, func FF, clock tree / global route (ps)
+     - -41.4
+     - +9.7 / -28.6 (1,485)
+     - +5.0 / -18.8 (698)
+   * - hold buffers at the clock tree
+     -
+     - 3,691
+     - 4,391
+
+At global route the three gates behind input ports still miss, each by less than on the corrected
+grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path at global route, func, SS
+     - ``ctr_top_v3`` (ps)
+     - ``h_tclk`` (ps)
+   * - ``out_ready`` to ``u_hub.u_output.u_head_gate``
+     - -77.7
+     - -37.5
+   * - ``recovery_valid`` to ``u_hub.u_recovery.u_held_gate``
+     - -60.1
+     - -24.2
+   * - ``late_ready`` to ``u_hub.u_late_merge.u_beat_gate``
+     - -17.7
+     - -13.3
+
+The output's gate is now clocked 133 ps ahead of its registers, against 141 ps, and its setup
+takes 50 ps instead of 84. The same run without the repeaters on the port nets read -8.2 ps after
+the tree and -55.6 ps at global route on this path: with global-route parasitics the port's
+``BUFx12f`` alone left 115 ps in the wire up the spine. What is left now is the gate's lead and a
+``BUFx2`` that hold repair put between the port and its buffer::
+
+   657.8  657.8   clock network delay (propagated), registers' mean
+   550.0 1207.8 v input external delay
+    35.1 1245.8 v hold10252/Y (BUFx2_ASAP7_75t_R)
+    24.9 1270.8 v input2124/Y (BUFx12f_ASAP7_75t_L)
+    51.5 1322.2 v input2124_repeater_buffer[0]/Y (BUFx12f_ASAP7_75t_L)
+    47.5 1369.7 v _45688_/Y (AO21x1_ASAP7_75t_SL)
+    20.5 1390.3 v _46095_/Y (AO21x1_ASAP7_75t_SL)
+   433.1 1433.1   clock network delay (propagated), at the gate's CLK
+   -50.3 1352.8   library setup time
+               -37.5   slack (VIOLATED)
+
+The held gate of the recovery channel keeps its own tree, whose depth is two, and its enable's
+``OAI21x1`` still drives 8 fF to the gate (141 ps slew, 85 ps setup).
+
+Open points
+-----------
+
+- Four head registers (``u_hub.u_output.head_record[82,85,90,92]``) read 62 ps of clock slew at
+  the typical corner after the tree and 78 ps at global route, against 60 ps. They share one
+  leaf of the rebuilt tree.
+- Hold repair puts a ``BUFx2`` ahead of the buffers of ``out_ready`` and ``late_ready``, 35 ps
+  on each setup path into a gate. The inputs' hold budget of 0 ps from the mean reaches registers
+  clocked after the mean.
+- The balance is set at the slow corner. The partition's tree shrinks less from slow to fast than
+  the hub's (246.1 against 342.6 ps, 0.72 of it, where the hub's mean falls to 0.63), so the
+  partitions' registers come 45 ps after the hub's at the typical corner and 60 ps at the fast
+  one, which sign-off will count against hold from the hub into the partitions.
+- The flow's own session, with both corners loaded, reads ``late_valid`` at -188 ps, which no
+  single-corner timing shows. Its setup repair stops there, as on the corrected grid.
+- Not run: detailed routing, the ECO, sign-off, and the clock checks at global route. The
+  moved gates and the rebuilt trees were not seen by the equivalence check.
