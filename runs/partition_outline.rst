@@ -86,6 +86,56 @@ floorplan with the pairs removed::
      - 45.6%
      - 3 after 30 iterations
 
+With the RTL of the freeze (commit cf04e63), the new clock tree and the thinned corridor
+(commit bdc86ea, six threads), the partition reached global route with no overflow after 20
+extra iterations::
+
+   Total          2462699       1089011           44.22%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 771776 um
+   [INFO RSZ-0032] Inserted 152 hold buffers.
+   wns max -18.38
+   tns max -94.53
+
+The worst path is again the level-1 loop, from ``u_level1_1.head_record[83]`` in the far
+channel to ``u_level1_0.head_record[46]``, through the level-2 compare and three nets of 40 to
+61 ps across the corridor, with the capture clock 25.7 ps ahead of the launch. The flow's repair
+at global route read +0.2 ps on its own estimate before the incremental route, and the report
+after it reads -18.4 ps. The placement check passes at 51.4% utilization with channel densities
+of 51.7% and 52.1%, and the floorplan check passes with all 11,788 scan flops on eight chains.
+
+``make register-skew`` on that run's clock tree fails::
+
+   group means slow: 265.7 to 284.6 ps over 54 groups
+   worst group spread slow: 46.3 ps in u_leaf_0.u_late_gate.u_cell
+   hold buffers: 1233 of 65803 cells (1.87%)
+   register skew slow: 11788 registers, 255 clock gates in 53 groups, insertion delay 252.0 to 312.4 ps (mean 270.8), skew 60.4 ps
+   FAIL slow: skew 60.4 ps over the limit of 50.0 ps
+
+The same structure measured 40.7 ps on the old outline and RTL (runs/partition_clock.rst). The
+widest group is venue 0's late register, whose 128 flops the new late path loads from the
+venue's head and reads into the partition's one late record register, and one of its clusters
+arrives at 312.4 ps, 32.7 ps after the group's mean. Its cause has not been read. Detailed
+routing has not run on this outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (commit)
+     - overflowed gcells
+     - setup WNS at global route
+     - hold buffers (tree, global route)
+     - register skew at SS
+   * - old outline, old clock tree (1d9ecf3)
+     - 0
+     - -63.9 ps
+     - 10,562, 353
+     - 59.2 ps
+   * - new outline and RTL, new clock tree, thinned corridor (bdc86ea)
+     - 0 after 20 iterations
+     - -18.4 ps
+     - 1,233, 152
+     - 60.4 ps
+
 Shapes in the notch
 -------------------
 

@@ -221,3 +221,13 @@ are empty.
      -
      - 9,391 (placed)
      - partition_outline.rst
+   * - closing pass, first run: RTL of the freeze, new outline, clock tree and corridor straps
+     - ctr_partition
+     - global route
+     - -18.4 (global route)
+     - -94.5
+     - +10.0
+     - 0
+     -
+     - 9,397 (placed)
+     - partition_outline.rst
