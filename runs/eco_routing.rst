@@ -39,9 +39,8 @@ found only the load in the driver's gcell (``hold9725/A`` there, ``place6753/A``
 spine). The partition showed the same as 195 warnings ``RSZ-0075 makeBufferedNet failed``.
 ``grt::have_routes`` loads the guides from the database, after which the segment file holds
 the net's whole route, and the stage now calls it first and stops if the database has no
-guides. The top's repair then passed setup and hold. The partition still gives RSZ-0075
-warnings (361), on drivers whose trees the resizer builds on nets it has just changed, and its
-repair reached the same slack as before.
+guides. The top's repair then passed its setup repair. The partition still gives 361 RSZ-0075
+warnings, which were not read, and its repair reached the same slack as before.
 
 Top: hold repair
 ----------------
@@ -51,9 +50,10 @@ at the fast corner (RSZ-0064), and a second call gained nothing on the worst end
 call with ``-allow_setup_violations`` (setup -246.5 ps, hold -52.2 ps). The worst endpoint,
 ``u_hub.u_late_merge.buffer[2].count[1]$_SDFF_PN0_/D``, has 582 ps of setup slack and no hold
 buffer on its path, although the repair's debug output shows four inserted for it. The repair
-backs out a buffer when its driver's slew rises by a fifth, and a net that the repair changes
-goes from extracted to estimated parasitics, so on nets with a few picoseconds of slew most
-buffers are backed out. The stage therefore puts ``BUFx2_ASAP7_75t_R`` in front of each endpoint
+backs out a buffer when the design's worst setup slack drops below the margin or when its
+driver's slew rises by a fifth. ``-allow_setup_violations`` lifts only the first, so the slew
+rule is the likely one, on nets that go from extracted to estimated parasitics once changed.
+The stage therefore puts ``BUFx2_ASAP7_75t_R`` in front of each endpoint
 left below the margin, one at a time, while the endpoint keeps 30 ps of setup slack::
 
    [INFO FLW-0983] Inserted 1463 hold buffers at 1306 endpoints, 47 left below the margin.
@@ -65,19 +65,66 @@ parasitics also put the partitions' clock pins 77 ps earlier than global-route p
 (``u_partition_sw/clk`` at 54.1 ps against 131.5 ps at the fast corner), which is most of the
 hold that the top needs here.
 
-The run then stopped after legalizing 3,235 cells::
+The first run with these buffers stopped after legalizing 3,235 cells, at the search for wires
+over changed cells::
 
    Error: eco.tcl, 207 invalid command name "_shape"
 
-Line 207 was the first line of the search for wires over changed cells, which two earlier top
-runs passed, and which passed again in a separate session after 587 inserted hold buffers. The
-cause has not been found, so the top has no repaired database from this version and was not
-routed.
+The stage's script had been edited (comments only) while that run read it. The same code
+passed that step in a separate session after 587 inserted buffers and in the next whole run,
+which legalized the cells and wrote the database for routing::
+
+   [INFO FLW-0996] 883 nets have wires over new or moved cells.
+   [INFO FLW-0987] Routing 884 nets again, 1 of them for the detailed router's violations.
+   [INFO FLW-0993] 9469 nets to route.
+
+The top's detailed route of that database had not started when this record was written.
 
 Partition: detailed routing
 ---------------------------
 
-PLACEHOLDER
+The first detailed route of the repaired partition (six threads) stopped 23 minutes in, at 70%
+of its first pass::
+
+   [ERROR DRT-1231] Pin u_leaf_2.u_slots.mark_q\[181\]$_DFF_P_/SE does not have access point
+
+Neither that flop nor any cell within 1.5 um of it was changed, and ``pin_access`` alone on the
+same database found an access point for every pin (``#stdCellPinNoAp = 0``). The stage destroyed
+the wires of the flop's four nets and routed again, and the second attempt started from the
+first one's 7,051 markers. It went from 19,632 violations after the first pass to 8,307, 7,922
+and 7,085, and stood at 7,077 during the fifth, so it was stopped after 2 h 8 min.
+
+For the second run the flop's four nets were left unrouted in the database ahead of routing, and
+every iteration's report was written (``-drc_report_iter_step 1``). That run met no DRT-1231 and
+went from 12,586 violations after the first pass to 1,256 after the second. In that report 465
+markers name a clock net and 351 of them are clock root nets (``clknet_0_*``, 129 nets) too close
+to ``VDD`` or ``VSS`` on M1 and M2. None of those nets was routed again by the ECO, and only 12
+of the 465 lie within 0.5 um of a new or changed cell (75 of the 791 other markers)::
+
+   violation type: Metal Spacing
+      srcs: net:VDD net:clknet_0_u_leaf_0.u_head_queue.data0_clk
+      bbox = (23.7820, 71.5590) - (23.8190, 71.5860) on Layer M2
+
+The marker lies between the rail and the M2 landing of the net's stacked via at a sink, 25 nm
+apart, which meets M2's own spacing but not the double spacing of the tree's rule
+``CTS_NDR_41`` that the net carries. The original route made the same vias, and its reports at
+the 5th and 10th iterations name no clock net at all. Read back from the database, the existing
+wires are apparently held to the rule in full, so the ECO's router keeps reporting them and
+ripping up their neighbours. The routing session now takes the non-default
+rules off its nets (113 on the partition) and puts them back once the router has finished.
+
+Routed again from the same database with the rules off, the partition went from 12,182
+violations after the first pass to 724, 383, 27, 9 and 9. Its first pass took 15 minutes against
+24 to 33 before. The nine left at the fifth iteration all lie at the notch's inner corner and
+its top edge (x 95.04 um, y 43.2 um), M2 and M5 spacing to the notch's obstruction and the wires
+next to it, the same kind as the four that the original route ended with::
+
+   violation type: Metal Spacing
+      srcs: obstruction: ... net:net20068
+      bbox = (151.4040, 43.2000) - (151.4280, 43.2590) on Layer M5
+
+That run was still going when this record was written, so its end, its timing after routing
+and the number of violations it leaves are not in this record.
 
 .. list-table::
    :header-rows: 1
@@ -122,4 +169,9 @@ PLACEHOLDER
 Not run
 -------
 
-PLACEHOLDER
+Neither level has a finished routed database from this version of the stage yet, so there is
+no timing after routing, no fill, final report or sign-off run on a repaired layout, and the
+partition's and the top's configurations keep ``ECO_REPAIR = 0``. The top's detailed route waits
+for the partition's, since one detailed route runs at a time. The change
+in setup TNS at the top's hold buffers has not been read, nor has the rule that backs out the
+resizer's own hold buffers been confirmed.

@@ -81,6 +81,12 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+# A database read from disk leaves the global router without routes, and the incremental router
+# does not load them. The resizer then found a route to only the loads in the driver's gcell
+# (RSZ-0074 at the top, RSZ-0075 on the partition), so the guides are loaded first.
+if {![grt::have_routes]} {
+  utl::error FLW 984 "The routed database has no routing guides."
+}
 # The routed block is full enough that the incremental router reports congestion where the
 # detailed routes already stand (GRT-0116); the detailed router clears what little remains.
 global_route -start_incremental -allow_congestion
@@ -90,10 +96,56 @@ if {![env_var_equals ECO_REPAIR_DESIGN 0]} {
 }
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -skip_pin_swap \
   {*}[expr {[info exists ::env(ECO_SETUP_ARGS)] ? $::env(ECO_SETUP_ARGS) : ""}]
+
 repair_timing -hold -hold_margin $hold_margin
+
+# hold endpoints left over
+# On the routed top the hold repair left 1,306 endpoints below the margin (RSZ-0064), and a
+# second call gained nothing on the worst of them, nor did -allow_setup_violations. It backs out
+# a buffer that raises its driver's slew by a fifth, most likely the rule that binds where a
+# changed net goes from extracted to estimated parasitics. Each endpoint left gets buffers in
+# front of its pin, one at a time, while its setup slack keeps room for another. The cell is the
+# one the hold repair chose, and the names are given because insert_buffer crashed (signal 11)
+# when it made its own.
+set hold_limit [expr {$hold_margin - 0.05}]
+if {[sta::worst_slack -min] < $hold_limit} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set failing {}
+  foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $hold_limit} {
+      lappend failing $pin
+    }
+  }
+  set added 0
+  set left 0
+  foreach pin $failing {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    for {set count 0} {$count < 8} {incr count} {
+      if {[get_property $pin slack_min] >= $hold_limit
+          || [get_property $pin slack_max] < $setup_margin + 30.0} {
+        break
+      }
+      incr added
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+    }
+    if {[get_property $pin slack_min] < $hold_limit} {
+      incr left
+    }
+  }
+  utl::info FLW 983 "Inserted $added hold buffers at [llength $failing] endpoints, $left left below the margin."
+}
 report_slack "repaired, before routing"
+
+# legalization
+# A resized cell must stay free as well as a new one. Locked where it stood, a wider master
+# overlapped its neighbours, which no router can mend (30 overlaps on the partition).
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
   }
 }
