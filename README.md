@@ -21,39 +21,36 @@ The routed top's GDS with the four partitions merged, without the supply straps 
 (`scripts/gds_picture.py GDS PNG 1400 80,85,88,90,98,100,235`), from the run that sign-off ran
 whole on (`runs/top_signoff.rst`). The SRAMs are empty cells, as the kit has no layout for them.
 
-**The design is not signed off.** `signoff run` has run whole at both levels. The partition
-(second run, `runs/partition_signoff.rst`) fails on setup (-63.0 ps), hold (-1.2 ps on one
-endpoint), scan-enable slew on 115 pins, the detailed router's four spacing violations and four
-DRC markers; every other check passed, among them LVS, equivalence, parasitics, power, IR drop,
-crossings, clocks, the bench, coverage and mutants. The top's one whole run
-(`runs/top_signoff.rst`, 19 checks passed) was made on a layout whose strips left 213 routing
-violations against the supply straps. It fails on those and the LVS short that they make, on
-DRC (mostly the grid's stacked-via landings on M6), setup (-141.4 ps) and hold (-41.4 ps), slew,
-clock skew at the port registers, placement, the macro check (a fault of the command) and the
-partition's own verdict; it passes IR drop, power, equivalence, crossings, the constraint checks,
-gate-level simulation and the function checks. The floorplan and placement that fix the strips
-and the spine's port nets reached detailed routing with no violation, but their grid left the
-rows without vias to M8; with the grid corrected, the top routed again to one violation, an M6
-short at SW's notch edge (`runs/top_route.rst`). Sign-off has not run on that layout.
-Flat timing on both levels' extracted parasitics and the rebudget table have run
-(`runs/rebudget_table.rst`). What has run is listed below and in `runs/`.
+**The design is not signed off.** The last whole sign-off runs, on the partition's second run
+(`runs/partition_signoff.rst`) and the top's first layout (`runs/top_signoff.rst`), failed as
+recorded there. Since then the RTL has changed and is frozen again at commit cf04e63 (the late
+path carries one venue at its line rate and absorbs the stated bursts, and a feed line keeps its
+waiting record), the partition's outline has shrunk to 216.0 x 138.24 um to meet the 52%
+utilization and the specification's 30,000 um2 bound, both levels have a new clock structure,
+and the partition's abstract states its L on the OVERLAP layer. On these the partition has run
+through global routing with no overflow, setup -18.4 ps and 1,385 hold buffers
+(`runs/partition_outline.rst`), and its register skew check fails at 60.4 ps. Neither level has
+been routed in detail or signed off on the frozen RTL and the new outline, so the routed figures
+in the table below are of the old outline and RTL. Flat timing on the old layouts' extracted
+parasitics and the rebudget table have run (`runs/rebudget_table.rst`). What has run is listed
+below and in `runs/`.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | sign-off, routed: setup -63.0 ps (276 endpoints), hold -1.2 ps (one scan input), both modes; placed: WNS -1.5 ps | runs/partition_signoff.rst (second run, commit 1d9ecf3) |
+| core clock, partition | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | sign-off, routed (old outline and RTL): setup -63.0 ps (276 endpoints), hold -1.2 ps (one scan input), both modes; new outline and frozen RTL at global route: setup -18.4 ps | runs/partition_signoff.rst (commit 1d9ecf3), runs/partition_outline.rst (commit bdc86ea) |
 | core clock, top | same | sign-off, routed (first top layout): setup -141.4 ps (20 endpoints, `out_ready` into a clock-gate enable), hold -41.4 ps at FF (593 endpoints); current floorplan at global route, func, slow alone: setup -88.7 ps, hold -48.7 ps | runs/top_signoff.rst, runs/top_route.rst |
 | output rate | 1000 records per kilocycle | 1000 | bench, run workload |
 | latency | at most 13 cycles | 10 | bench, run idle_latency |
-| partition cells | 25,000 estimated, 50,000 planned in the limits | 61,285 placed, 11,727 of them scan flops; 10,562 hold buffers after the clock tree | runs/partition_route.rst |
+| partition cells | 25,000 estimated, 50,000 planned in the limits | 61,139 placed, 11,788 of them scan flops; 1,233 hold buffers after the clock tree and 152 at global route (10,562 and 353 on the old tree) | runs/partition_outline.rst, runs/partition_clock.rst |
 | top cells (hub) | 14,000 estimated, 28,000 planned in the limits | 28,783 synthesized, 5,631 flops | runs/top_floorplan.rst |
-| partition utilization | 52% of the L's free area | 45.5% at placement (9,404 of 20,659 um2) | runs/partition_route.rst |
-| channel density | at most 65% | 50.2% and 48.8% | runs/partition_route.rst |
+| partition utilization | 52% of the L's free area | 51.4% at placement (9,397 of 18,270 um2), outline 29,860 um2 | runs/partition_outline.rst |
+| channel density | at most 65% | 51.7% and 52.1% | runs/partition_outline.rst |
 | SLVT share | at most 25% of cells | 7.9% (partition, placed) | runs/partition_route.rst |
 | scan chains | 8 per partition, 4 at the top, at most 1,500 flops | partition 8 chains of at most 1,466, shift simulation passes on the routed partition; top 4 chains of at most 1,408 with lockup latches, shift simulation passes all 36 chains of the routed top | runs/partition_signoff.rst, runs/top_route.rst |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 17 of 20; top 29 of 30 and 16 of 20 | signoff run --only mutants |
-| line and branch coverage | 90% | partition 99.6% of lines, 98.3% of branches (sign-off); passed at both levels | signoff run --only coverage |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 19 of 20; top 28 of 30 and 17 of 20 (RTL of commit cf04e63) | signoff run --only mutants |
+| line and branch coverage | 90% | top 99.32% of lines, 98.58% of branches on the frozen RTL; partition 99.6% and 98.3% before it | signoff run --only coverage |
 | power | none set | partition 41.4 mW, top 176.0 mW with the four partitions, at the workload's activity (typical) | runs/partition_signoff.rst, runs/top_signoff.rst |
 | clock-pin slew | 320 ps in the SDC | partition at most 205.6 ps over 15,125 pins, top at most 162.1 ps over 7,559 pins, every corner and mode | runs/partition_signoff.rst, runs/top_signoff.rst |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.95%, top 0.56% (VDD) and 1.11% (VSS), both sign-off | runs/partition_signoff.rst, runs/top_signoff.rst |
