@@ -231,3 +231,13 @@ are empty.
      -
      - 9,397 (placed)
      - partition_outline.rst
+   * - top on the frozen RTL, partition abstract from its clock tree
+     - ctr_top
+     - clock tree, stopped (RSZ-0060)
+     -
+     -
+     - -56.2 after 9,591 buffers (-103.3 before)
+     -
+     -
+     - 6,998 (placed hub)
+     - top_clock.rst

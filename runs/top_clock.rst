@@ -214,3 +214,24 @@ Open points
   single-corner timing shows. Its setup repair stops there, as on the corrected grid.
 - Not run: detailed routing, the ECO, sign-off, and the clock checks at global route. The
   moved gates and the rebuilt trees were not seen by the equivalence check.
+
+On the frozen RTL
+-----------------
+
+The top was taken again from synthesis with the RTL of the freeze (commit cf04e63, the hub's
+48-record late queue among it) and the partition's abstract written from the closing pass's
+first clock tree (``PARTITION_STAGE=4_cts``, the 216.0 um outline), with this clock structure
+(commit 11024c6, four threads). The top's placement put 6,998 um2 of cells in the hub. The tree
+rebuilt 6 input-queue gates and the 48 gates of the late queue's rows, each of depth 3 with 8
+leaves, at about a minute each, and balanced the hub against the partitions::
+
+   [INFO FLW-1012] Partition clock insertion delay: 348.7 ps slow, 279.8 ps typical, 241.8 ps fast.
+   [INFO FLW-1018] Partitions' registers +129.5 ps from the hub's before balancing.
+   [INFO FLW-1019] Hub tree held back by 5 BUFx4, partitions' registers now +5.1 ps from the hub's.
+   [INFO RSZ-0046] Found 10686 endpoints with hold violations.
+          0 |       0 |       0 |            0 |    +0.0% | -103.308 | -226524.172 | u_hub.u_recovery.held_data[40]$_DFF_P_/D
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Hold repair stopped at -56.2 ps after 9,591 buffers, and the stage failed. The worst endpoints
+are the recovery unit's held record, whose gate keeps its own two-level tree. The cause of the
+10,686 misses has not been read, and the top has not reached global route on the frozen RTL.
