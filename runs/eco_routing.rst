@@ -123,8 +123,9 @@ next to it, the same kind as the four that the original route ended with::
       srcs: obstruction: ... net:net20068
       bbox = (151.4040, 43.2000) - (151.4280, 43.2590) on Layer M5
 
-That run was still going when this record was written, so its end, its timing after routing
-and the number of violations it leaves are not in this record.
+That run ended without a result: it still held nine violations in the router's sixth
+stubborn-tiles iteration when its process was stopped, so its timing after routing was never
+extracted.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +172,7 @@ Not run
 
 Neither level has a finished routed database from this version of the stage yet, so there is
 no timing after routing, no fill, final report or sign-off run on a repaired layout, and the
-partition's and the top's configurations keep ``ECO_REPAIR = 0``. The top's detailed route waits
-for the partition's, since one detailed route runs at a time. The change
+partition's and the top's configurations keep ``ECO_REPAIR = 0``. The top's detailed route was
+not started. The change
 in setup TNS at the top's hold buffers has not been read, nor has the rule that backs out the
 resizer's own hold buffers been confirmed.
