@@ -233,8 +233,10 @@ records at one a cycle from the four venues of a partition loses 20 of them, and
      - Whole records on ``lat_*`` at one a cycle with four record credits, and a shared
        48-record late queue in the hub whose free entries back every credit (below). This
        replaces the partial fix of S3.
-     - not yet written: bench run ``review``, case c to expect all twenty, and the burst and
-       stall cases of the budget table
+     - bench run ``review``: case c (all twenty late records), ``late_partition_burst`` (the
+       burst and stall sizes of the budget table), ``late_burst_beyond`` (one record past the
+       burst, dropped, counted and recovered) and ``late_shared_burst`` (four partitions at
+       once with the free count at zero)
 
 Corrected late path
 ~~~~~~~~~~~~~~~~~~~

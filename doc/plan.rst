@@ -793,9 +793,12 @@ unknown after reset.
      - A/B skew of 0, 1 and 2 beats both ways, one line missing (R1)
    * - ``gaps``
      - release after ``GAP_WAIT``, recoveries before, in and after the release cycle, several gaps,
-       repeated recoveries, the late stream (R2, R3)
+       repeated recoveries, the late stream (R2, R3), a record beyond the window on line B
+       that skips once line A's duplicates have drained (``line_b_waits``)
    * - ``overflow``
-     - a record beyond the window, a start far from the reset head, a full window (R4)
+     - a record beyond the window, a start far from the reset head, a full window (R4), a record
+       that completes behind a waiting record on its line, dropped and reported as a gap
+       (``line_drop_choice``)
    * - ``bursts``
      - same-timestamp bursts from one venue at full rate, equal timestamps across venues (R5)
    * - ``backpressure``
@@ -810,7 +813,10 @@ unknown after reset.
      - ``ring_rst_n`` alone in mid-transfer and at its minimum length, both resets together, the
        assertion swept over each cycle of a ring transfer
    * - ``review``
-     - the second review's cases S1 to S4
+     - the second review's cases S1 to S4, case c with all twenty late records, the late bursts
+       of one partition within and one record beyond the stated sizes (``late_partition_burst``,
+       ``late_burst_beyond``), and four partitions bursting at once with ``late_ready`` low
+       (``late_shared_burst``)
    * - ``random``
      - a randomized mix of losses, recoveries, skews, bursts and backpressure
 

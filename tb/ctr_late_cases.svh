@@ -6,15 +6,18 @@
   bit [31:0] late_sent [NUM_VENUES][$];
   int late_seen [NUM_VENUES];
 
-  // line A of each venue from first_venue to first_venue + 3 loses count numbers after its head
-  task automatic release_late_numbers(input int first_venue, input int count);
+  // line A of the given venues, from first_venue on, loses count numbers after each head
+  task automatic release_late_numbers(input int first_venue, input int count, input int venues = 4);
     longint start;
+    longint gap_wait;
     start = cycle_count + 10;
-    for (int v = first_venue; v < first_venue + 4; v++) begin
+    gap_wait = 0;
+    for (int v = first_venue; v < first_venue + venues; v++) begin
       bit [31:0] head;
       longint stamp;
       longint t;
       t = start + 2 * (v - first_venue);
+      gap_wait = max2(gap_wait, model[v].gap_wait);
       head = next_seq[v];
       stamp = fresh_time(v, t + 8);
       send_record(v, LINE_A, numbered_record(v, head, stamp), t);
@@ -25,7 +28,7 @@
       next_seq[v] = head + count + 2;
       last_time[v] = stamp;
     end
-    wait_until_cycle(start + model[first_venue].gap_wait + 100);
+    wait_until_cycle(start + gap_wait + 100);
     drain(2000, "late numbers released");
   endtask
 
@@ -146,12 +149,50 @@
     drain(1000, "late burst of 41, recovered copy");
   endtask
 
+  // four partitions at once
+  // with late_ready low, each partition sends twelve records at one a cycle. the free count runs
+  // out after about eight credits to each, so all four are owed credits at once. a partition that
+  // got fewer than four of them would drop records at its late registers. late_ready then rises
+  // while each partition sends one record every eight cycles, its share of late_*, which is
+  // carried without a drop only if the credits go to the partitions in turn.
+  task automatic late_shared_burst();
+    longint start;
+    bit [31:0] head;
+    set_gap_wait(9, 150);
+    set_gap_wait(10, 150);
+
+    // venues 8 to 11 took numbered records in the cases above
+    for (int v = 8; v < 12; v++) begin
+      read_venue(v, REG_HEAD, head);
+      next_seq[v] = head;
+    end
+    release_late_numbers(0, 6, NUM_VENUES);
+
+    for (int p = 0; p < 4; p++)
+      start_late_case(4 * p);
+    late_ready_forced_low = 1;
+    start = cycle_count + 10;
+    for (int i = 0; i < 12; i++)
+      for (int p = 0; p < 4; p++)
+        send_late(4 * p + i % 4, start + i);
+    for (int j = 0; j < 12; j++)
+      for (int p = 0; p < 4; p++)
+        send_late(4 * p + j % 4, start + 60 + 8 * j + 2 * p);
+    wait_until_cycle(start + 60);
+    late_ready_forced_low = 0;
+    wait_until_cycle(start + 160);
+    drain(1000, "late bursts of four partitions");
+    for (int p = 0; p < 4; p++)
+      check_late_sent("late bursts of four partitions", 4 * p);
+  endtask
+
   task automatic late_bursts();
     for (int v = 4; v < 8; v++)
       set_gap_wait(v, 150);
     release_late_numbers(4, 100);
     late_partition_burst();
     late_burst_beyond();
+    late_shared_burst();
   endtask
 
   // waiting record kept
