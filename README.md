@@ -49,8 +49,8 @@ below and in `runs/`.
 | channel density | at most 65% | 51.7% and 52.1% | runs/partition_outline.rst |
 | SLVT share | at most 25% of cells | 7.9% (partition, placed) | runs/partition_route.rst |
 | scan chains | 8 per partition, 4 at the top, at most 1,500 flops | partition 8 chains of at most 1,466, shift simulation passes on the routed partition; top 4 chains of at most 1,408 with lockup latches, shift simulation passes all 36 chains of the routed top | runs/partition_signoff.rst, runs/top_route.rst |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 19 of 20; top 28 of 30 and 17 of 20 (RTL of commit cf04e63) | signoff run --only mutants |
-| line and branch coverage | 90% | top 99.32% of lines, 98.58% of branches on the frozen RTL; partition 99.6% and 98.3% before it | signoff run --only coverage |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 19 of 20; top 29 of 30 and 17 of 20 (RTL of commit cf04e63) | signoff run --only mutants |
+| line and branch coverage | 90% | top 99.32% of lines, 98.82% of branches on the frozen RTL; partition 99.6% and 98.3% before it | signoff run --only coverage |
 | power | none set | partition 41.4 mW, top 176.0 mW with the four partitions, at the workload's activity (typical) | runs/partition_signoff.rst, runs/top_signoff.rst |
 | clock-pin slew | 320 ps in the SDC | partition at most 205.6 ps over 15,125 pins, top at most 162.1 ps over 7,559 pins, every corner and mode | runs/partition_signoff.rst, runs/top_signoff.rst |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.95%, top 0.56% (VDD) and 1.11% (VSS), both sign-off | runs/partition_signoff.rst, runs/top_signoff.rst |
@@ -63,25 +63,29 @@ view and are estimates.
 
 ## What is closed and what is open
 
-Closed: the interface specification and plan, the review table with its covering runs, the full
-RTL of both levels, frozen at commit cf04e63 (see the plan, RTL freeze), the self-checking
-testbench (twelve runs, all passing at both levels, the partition tested where it stands in the
-top) with both mutant bars and coverage met, two Murphi models of the venue protocol and the leaf
-pipeline (`make model`) whose counterexamples are bench cases, the four-state reset check, and
-the partition's flow to GDS and hand-off views (`make final views BLOCK=ctr_partition`), with
-sign-off's LVS, equivalence, parasitics, power, IR drop, crossings, clocks and gate-level checks
-passing on it, and the top's flow to GDS with the partitions merged, on whose first layout
-sign-off's equivalence, parasitics, power, IR drop, crossings, constraint and gate-level checks
-pass, as do the project's scan shift through all 36 chains and its clock checks.
+Closed: the interface specification and plan, the review table with its covering runs (the
+late-burst finding among them), the full RTL of both levels, frozen at commit cf04e63 (see the
+plan, RTL freeze), the self-checking testbench (twelve runs, all passing at both levels, the
+partition tested where it stands in the top) with both mutant bars and coverage met, two Murphi
+models of the venue protocol and the leaf pipeline (`make model`) whose counterexamples are bench
+cases, the four-state reset check, the hand-off views of both levels (`make views`), and the
+partition's outline at the specification's utilization, which the floorplan and placement
+checks hold. On the old outline and RTL, the partition's flow reached GDS with sign-off's LVS,
+equivalence, parasitics, power, IR drop, crossings, clocks and gate-level checks passing, and the
+top's flow reached GDS with the partitions merged, where sign-off's equivalence, parasitics,
+power, IR drop, crossings, constraint and gate-level checks passed, as did the project's scan
+shift through all 36 chains and its clock checks.
 
-Open items stand in `signoff/pending`, each with its figure. The main ones are the partition's
-setup on the level-1 node's loop, its ECO round (which could not be routed), the scan enable's
-slew and the router's four spacing violations; at the top, setup into the clock gates that are
-clocked ahead of the registers, hold (the top's ECO repair stops in its first setup repair),
-the routing violations and LVS short of the first layout, the placement check's 30 notch cells
-and the macro check, which reads each partition's bounding box (a fault of the command: the
-project's `make check-outlines` stands in for it); the rebudget, whose table is written but not
-yet taken into the partition's constraints; and one control mutant that no port can see.
+Open items stand in `signoff/pending`, each with its figure. The main ones are the first closing
+pass at both levels on the frozen RTL and the new outline: the partition's level-1 loop (-18.4 ps
+at global route), its register skew (60.4 ps) and its detailed routing, and the top's clock tree,
+whose hold repair stops on the frozen RTL; the ECO stage's repair round, which now routes the
+partition down to nine violations but is not yet switched on; at the top, setup into the clock
+gates, hold, clock slew on four registers and sign-off on the corrected grid; the placement
+check's padding and sign-off's macro check, which read each partition's bounding box even with
+its L on the OVERLAP layer (faults of the tools: the project's `make check-outlines` stands in);
+the rebudget, which waits for the closing pass; and the top's four surviving mutants, which no
+port can see or whose outcome the specification leaves open.
 
 ## Building
 
@@ -97,7 +101,7 @@ the protocol models (installed by `make model`). The repository builds from its 
 | `make signoff` | both levels to GDS, `signoff run` whole at each level, the project's own checks, and `runs/signoff.csv` (written by sign-off) and `runs/checks.csv` |
 | `make check-floorplan BLOCK=ctr_partition`, `make check-cases` | the floorplan and scan target check, and the place check's fault cases |
 | `make flat-timing`, `make rebudget` | flat setup and hold over both levels with the partition's SPEF by instance, and the table of port budgets before and after |
-| `make scan-shift`, `make clock-checks BLOCK=...` | shifts a pattern through every traced scan chain; clock-pin slew and register arrival at the port groups |
+| `make scan-shift`, `make clock-checks BLOCK=...`, `make register-skew BLOCK=ctr_partition` | shifts a pattern through every traced scan chain; clock-pin slew and register arrival at the port groups; the spread of clock arrival over every register and within each clock-gate group at the slow corner, against 50 ps |
 | `make timing-modes BLOCK=ctr_top TIMING_STAGE=...` | each mode and corner in a session of its own |
 | `make check-outlines BLOCK=ctr_top`, `make check-outline-case BLOCK=ctr_top` | the top's cells against the partitions' outlines on M1, standing in for sign-off's macro overlap item, and its one-cell case |
 | `make model` | runs both Murphi models (outside CI, about eight minutes) |
