@@ -177,3 +177,155 @@ met with 0.7 ps to spare. In the BUFx6f run such a path was also the worst at gl
 
 Not run on this structure: detailed routing, extraction, sign-off, and the clock checks and
 scan-shift simulation on a routed database.
+
+Wide clusters on the 216.0 um outline
+-------------------------------------
+
+On the outline of 216.0 x 138.24 um with the frozen RTL (``build/ctr_partition``, commit
+bdc86ea), the same structure gave 60.4 ps of skew. The latest registers were those of
+``u_leaf_0.u_late_gate``, whose 128 flops (``late_record_q``) the new late path spreads over the
+west channel and the corridor under the wall. Cut by count alone, one of its six clusters held
+22 flops over 48.3 x 34.0 um (x 65.6 to 113.9, y 43.9 to 77.9 um) on 21.8 fF of estimated wire,
+against 5.3 to 14.7 fF for the other five copies. Its copy ``u_leaf_0.u_late_gate.u_cell_1``
+stood at the cluster's centre (84.0, 51.6 um) and took its clock from ``clkbuf_leaf_49_clk`` in
+the corridor at 241.5 ps, about 20 ps after the copies in the east channel. The copy then needed
+60.9 ps to its output, against 44 to 51 ps for the others, and its registers were clocked at
+303.8 to 312.4 ps. The stand-in that the tree builder balances is a single flop, so the builder
+sees neither the copy's load nor its wire.
+
+Over the whole tree the leaf delay (from a driver's clock input to its last register) follows
+the cluster's span. For the gate copies it averaged 45.9 ps at a half perimeter of 10 to 20 um,
+51.6 ps at 30 to 40 um, 54.7 ps at 40 to 60 um and 65.3 ps above. The tree itself reached the
+drivers' inputs between 216.7 and 244.8 ps.
+
+Fix
+~~~
+
+The tree step now halves every cluster whose registers span more than ``CLOCK_LEAF_SPAN`` (40 um
+of half perimeter) along its longer side, and each part gets a driver of its own. The scan order
+stays as the stitch made it, so a few more shift hops pass between two copies of one gate.
+Halved down to any size, parts of 3 to 6 flops were clocked early (``clock_leaf_buffer_198_2``,
+3 flops, at 240.6 ps), and the skew only fell to 54.6 ps. Parts under half of
+``CLOCK_LEAF_SIZE`` are therefore not cut again. After the tree, every leaf whose first register
+is clocked more than ``CLOCK_LEAF_LEAD`` (15 ps) ahead of the registers' mean gets a BUFx2 ahead
+of its driver, in two rounds. The buffer adds about 20 ps at SS.
+
+In its first form that step also delayed four leaves of ``u_level1_1``'s head registers
+(``clock_leaf_buffer_142`` to ``145``), which the tree clocks early at the end of a short branch
+in the far channel. Those registers launch the level-1 loop, so an early leaf now keeps its clock
+when its registers launch a path with less than ``CLOCK_LEAF_SLACK`` (30 ps) of setup slack at
+that point, before repair. Two of the four then keep their clock, and the other two launched no
+path under 30 ps. On the committed form ``make register-skew`` passes::
+
+   worst group spread slow: 33.5 ps in ungated
+   hold buffers: 1350 of 65951 cells (2.05%)
+   register skew slow: 11788 registers, 271 clock gates in 53 groups, insertion delay 253.3 to 299.2 ps (mean 272.2), skew 45.9 ps
+   REGISTER_SKEW PASS slow
+
+The late gate's spread fell from 46.3 to 19.8 ps, and its widest part now spans 32.0 x 16.2 um.
+The latest registers are now those of ``u_leaf_0.u_head_queue`` at the west edge (up to
+299.2 ps). Their clusters span less than 40 um, but their branch of the tree arrives at 244 ps.
+The earliest are the far node's head registers that keep their early clock (253.3 ps).
+
+Level-1 loop
+~~~~~~~~~~~~
+
+At global route of ``build/ctr_partition`` the loop's worst path (-18.4 ps) is launched by
+``clock_leaf_buffer_155`` at 268.9 ps (late) and captured by ``clock_leaf_buffer_207`` at
+243.2 ps (early), which is about 268.8 ps late. The 25.7 ps are thus the derate of 5% on each
+side's own part of the tree. On the tree's placement parasitics the same leaves clock their
+registers at 256.0 to 256.8 and 272.1 to 272.9 ps (late), so the capture was 16 ps later there.
+Global route takes that margin away, since the launch leaf in the far channel comes out 12.5 ps
+slower on global-route parasitics than on the M5 estimate of the clock wires, and the capture
+leaf 3.7 ps faster.
+
+Holding back the 18 leaves that clock ``u_level1_0``'s head registers by one BUFx2 each was tried
+on the tree of ``v2`` below. Those leaves also clock tail records, time limits and head-queue
+registers, and every register on them launched paths with at least 67 ps of setup slack at the
+tree. The head registers then moved from 265.2 to 275.3 ps to 285.1 to 296.7 ps. The worst path
+into them rose from +1.6 to +9.9 ps and the worst path out of them fell from 67.6 to 47.0 ps,
+with the skew at 41.5 ps. Global route of that tree (``make orfs-do-5_1_grt``) cleared its
+overflow only after 37 extra iterations (24 in ``build/ctr_partition``), all of it in and beside
+the corridor (x = 89 to 111 um, y = 43 to 64 um). Its repair began from 754 violating endpoints
+(729 before), spent most of its moves on ``u_level2.head_record`` and
+``leaf_3.u_leaf_3.time_limit``, and met its own estimate (+0.1 ps) with 82 buffers, 398 resized
+cells and 292 hold buffers (69, 293 and 152 before). The incremental route after it then stopped
+with GRT-0116, so that run has no timing at global route, and the held leaves are not part of
+the flow.
+
+Results
+~~~~~~~
+
+All runs are in ``build/h_skew2`` and start from the placement of ``build/ctr_partition``. Each
+tree is saved in its own folder there (``v1`` to ``v4``). Skew and hold buffers are from
+``make register-skew``, setup WNS is the tree step's last repair line, and the level-1 column is
+the worst setup slack into ``u_level1_0``'s head registers on the tree's placement parasitics at
+SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - skew (ps)
+     - worst group (ps)
+     - insertion delay (ps)
+     - gate copies, leaf buffers, delay buffers
+     - hold buffers
+     - setup WNS at tree (ps)
+     - level-1 at tree (ps)
+   * - cut by count (``build/ctr_partition``)
+     - 60.4
+     - 46.3
+     - 252.0 to 312.4, mean 270.8
+     - 255, 262, 0
+     - 1,233 (1.87%)
+     - +0.1
+     - +3.9
+   * - span of 40 um, parts of any size (``v1``)
+     - 54.6
+     - 48.8
+     - 240.6 to 295.3, mean 271.6
+     - 280, 272, 0
+     - 1,336 (2.03%)
+     - +1.3
+     -
+   * - no cut under 12 flops, early leaves held back (``v2``)
+     - 41.9
+     - 32.4
+     - 257.3 to 299.2, mean 272.3
+     - 271, 268, 12
+     - 1,336 (2.03%)
+     - +1.3
+     - +1.6
+   * - ``v2`` with the west node's head leaves held back (``v3``)
+     - 41.5
+     - 39.9
+     - 257.7 to 299.2, mean 273.5
+     - 271, 268, 42
+     - 1,374 (2.08%)
+     - +1.7
+     - +9.9
+   * - ``v2`` with early leaves kept for setup, as committed (``v4``)
+     - 45.9
+     - 33.5
+     - 253.3 to 299.2, mean 272.2
+     - 271, 268, 9
+     - 1,350 (2.05%)
+     - +1.3
+     - +3.4
+
+``make clock-checks`` passes on ``v2`` and ``v4`` at every corner and in both modes, with at most
+56.6 ps of clock slew at TT.
+
+Global route of ``v4`` (``make orfs-do-5_1_grt``, four threads) cleared its overflow after 27
+extra iterations (24 before) with 772,511 um of wire (771,776 before). Its repair added 75
+buffers and 236 hold buffers (69 and 152 before), and the flow's report then read::
+
+   tns max -6.69
+   wns max -2.19
+   Startpoint: u_level1_1.head_record[98]$_SDFFE_PN0P_
+   Endpoint: u_level1_0.head_record[38]$_SDFFE_PN0P_
+
+The worst path is still the level-1 loop, with its launch at 276.4 ps (late) and its capture at
+255.9 ps (early). Not run on these trees: detailed routing, extraction, sign-off and
+``make scan-shift``.

@@ -52,6 +52,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_L
 export CLOCK_LEAF_BUFFER = BUFx6f_ASAP7_75t_L
+export CLOCK_LEAF_SPAN = 40
+export CLOCK_LEAF_DELAY = BUFx2_ASAP7_75t_L
+export CLOCK_LEAF_LEAD = 15
+export CLOCK_LEAF_SLACK = 30
 export CLOCK_STAND_IN = DFFHQNx1_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 

@@ -4,6 +4,9 @@
 # ungated ones, into clusters of at most CLOCK_LEAF_SIZE and marked each register with its
 # cluster (clock_leaf), so that a shift hop stays on one leaf. A driver is placed at the centre of
 # its cluster, and gated and ungated registers sit the same number of stages from the root.
+# A cluster whose registers spread over more than CLOCK_LEAF_SPAN (half perimeter of their
+# locations) is halved along its longer side, since its driver and wire would otherwise be slower
+# than the tree can see from a stand-in. Parts under half of CLOCK_LEAF_SIZE are not cut again.
 #
 # The tree builder would put clock gates and SRAMs on a macro tree of their own and balance it
 # against the registers only coarsely. While the tree is built, each driver's clock input is
@@ -29,6 +32,31 @@ proc leaf_of {iterm} {
     utl::error FLW 933 "Register [$inst getName] has no clock_leaf cluster from the scan stitch."
   }
   return [$property getValue]
+}
+
+# Cuts a cluster's clock pins into parts that span at most CLOCK_LEAF_SPAN or are too small to cut.
+proc split_wide {pins} {
+  set span [expr {round($::env(CLOCK_LEAF_SPAN) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set xs {}
+  set ys {}
+  foreach iterm $pins {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] < $::env(CLOCK_LEAF_SIZE) / 2 || $width + $height <= $span} {
+    return [list $pins]
+  }
+  set points {}
+  foreach iterm $pins x $xs y $ys {
+    lappend points [list $x $y $iterm]
+  }
+  set points [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set cut [expr {[llength $points] / 2}]
+  set halves [list [lrange $points 0 $cut-1] [lrange $points $cut end]]
+  concat {*}[lmap half $halves { split_wide [lmap point $half { lindex $point 2 }] }]
 }
 
 set ::leaf_drivers {}
@@ -91,23 +119,25 @@ foreach gate $gates {
     }
   }
   set number 0
-  dict for {leaf pins} $clusters {
+  dict for {leaf leaf_pins} $clusters {
     dict lappend owners $leaf [$gate getName]
-    if {$number == 0} {
-      $gate swapMaster $gate_master
-      set driver $gate
-      set output $gated
-    } else {
-      set driver [odb::dbInst_create $block $gate_master "[$gate getName]_$number"]
-      foreach pin {ENA SE} {
-        [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    foreach pins [split_wide $leaf_pins] {
+      if {$number == 0} {
+        $gate swapMaster $gate_master
+        set driver $gate
+        set output $gated
+      } else {
+        set driver [odb::dbInst_create $block $gate_master "[$gate getName]_$number"]
+        foreach pin {ENA SE} {
+          [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set output [odb::dbNet_create $block "[$gated getName]_$number"]
+        [$driver findITerm GCLK] connect $output
       }
-      set output [odb::dbNet_create $block "[$gated getName]_$number"]
-      [$driver findITerm GCLK] connect $output
+      add_driver $driver CLK $output $pins
+      incr number
+      incr gate_count
     }
-    add_driver $driver CLK $output $pins
-    incr number
-    incr gate_count
   }
 }
 
@@ -116,12 +146,19 @@ set clusters [dict create]
 foreach iterm $ungated {
   dict lappend clusters [leaf_of $iterm] $iterm
 }
-dict for {leaf pins} $clusters {
+set buffer_count 0
+dict for {leaf leaf_pins} $clusters {
   dict lappend owners $leaf ungated
-  set driver [odb::dbInst_create $block $buffer_master "clock_leaf_buffer_$leaf"]
-  set output [odb::dbNet_create $block "clock_leaf_$leaf"]
-  [$driver findITerm Y] connect $output
-  add_driver $driver A $output $pins
+  set part 0
+  foreach pins [split_wide $leaf_pins] {
+    set name [expr {$part == 0 ? $leaf : "${leaf}_$part"}]
+    set driver [odb::dbInst_create $block $buffer_master "clock_leaf_buffer_$name"]
+    set output [odb::dbNet_create $block "clock_leaf_$name"]
+    [$driver findITerm Y] connect $output
+    add_driver $driver A $output $pins
+    incr part
+    incr buffer_count
+  }
 }
 dict for {leaf names} $owners {
   if {[llength $names] > 1} {
@@ -129,4 +166,4 @@ dict for {leaf names} $owners {
   }
 }
 utl::info FLW 932 "Clocked the registers from $gate_count copies of [llength $gates] clock gates\
-  and [dict size $clusters] leaf buffers."
+  and $buffer_count leaf buffers."
