@@ -241,3 +241,13 @@ are empty.
      -
      - 6,998 (placed hub)
      - top_clock.rst
+   * - closing pass: wide leaf clusters split, early leaves held back
+     - ctr_partition
+     - global route
+     - -2.2 (global route)
+     - -6.7
+     -
+     - 0
+     -
+     -
+     - partition_clock.rst

@@ -28,8 +28,8 @@ path carries one venue at its line rate and absorbs the stated bursts, and a fee
 waiting record), the partition's outline has shrunk to 216.0 x 138.24 um to meet the 52%
 utilization and the specification's 30,000 um2 bound, both levels have a new clock structure,
 and the partition's abstract states its L on the OVERLAP layer. On these the partition has run
-through global routing with no overflow, setup -18.4 ps and 1,385 hold buffers
-(`runs/partition_outline.rst`), and its register skew check fails at 60.4 ps. Neither level has
+through global routing with no overflow and setup -2.2 ps, with a register skew of 45.9 ps
+(`runs/partition_outline.rst`, `runs/partition_clock.rst`). Neither level has
 been routed in detail or signed off on the frozen RTL and the new outline, so the routed figures
 in the table below are of the old outline and RTL. Flat timing on the old layouts' extracted
 parasitics and the rebudget table have run (`runs/rebudget_table.rst`). What has run is listed
@@ -39,7 +39,7 @@ below and in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | sign-off, routed (old outline and RTL): setup -63.0 ps (276 endpoints), hold -1.2 ps (one scan input), both modes; new outline and frozen RTL at global route: setup -18.4 ps | runs/partition_signoff.rst (commit 1d9ecf3), runs/partition_outline.rst (commit bdc86ea) |
+| core clock, partition | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | sign-off, routed (old outline and RTL): setup -63.0 ps (276 endpoints), hold -1.2 ps (one scan input), both modes; new outline and frozen RTL at global route: setup -2.2 ps | runs/partition_signoff.rst (commit 1d9ecf3), runs/partition_clock.rst (commit e524c21) |
 | core clock, top | same | sign-off, routed (first top layout): setup -141.4 ps (20 endpoints, `out_ready` into a clock-gate enable), hold -41.4 ps at FF (593 endpoints); current floorplan at global route, func, slow alone: setup -88.7 ps, hold -48.7 ps | runs/top_signoff.rst, runs/top_route.rst |
 | output rate | 1000 records per kilocycle | 1000 | bench, run workload |
 | latency | at most 13 cycles | 10 | bench, run idle_latency |
@@ -77,8 +77,8 @@ power, IR drop, crossings, constraint and gate-level checks passed, as did the p
 shift through all 36 chains and its clock checks.
 
 Open items stand in `signoff/pending`, each with its figure. The main ones are the first closing
-pass at both levels on the frozen RTL and the new outline: the partition's level-1 loop (-18.4 ps
-at global route), its register skew (60.4 ps) and its detailed routing, and the top's clock tree,
+pass at both levels on the frozen RTL and the new outline: the partition's level-1 loop (-2.2 ps
+at global route) and its detailed routing, and the top's clock tree,
 whose hold repair stops on the frozen RTL; the ECO stage's repair round, which now routes the
 partition down to nine violations but is not yet switched on; at the top, setup into the clock
 gates, hold, clock slew on four registers and sign-off on the corrected grid; the placement
