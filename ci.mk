@@ -2,6 +2,15 @@
 
 SIGNOFF_CORES ?= 4
 CHECKS := build/checks
+
+# flow builds
+# Each build runs serially, outside the groups' job slots. ORFS gives the synthesized netlist and
+# its SDC as two targets of one rule, and a parallel make runs that rule once for each of them. The
+# thread count is pinned, since global placement may place differently on another count. The
+# stages' timing reports are skipped, because nothing in CI reads them and they take one to two
+# minutes of each placement stage. The databases are the same either way.
+FLOW_CORES := 4
+FLOW_MAKE = $(MAKE) --no-print-directory -j1 NUM_CORES=$(FLOW_CORES) SKIP_REPORT_METRICS=1
 PARTITION_PLACED := build/ctr_partition/results/asap7/ctr_partition/base/3_place.odb
 TOP_SYNTH := build/ctr_top/results/asap7/ctr_top/base/1_2_yosys.v
 PARTITION_FUNCTION := lock,design,bench,coverage,mutants
@@ -21,8 +30,9 @@ check-reset-x:
 step = { echo "== $(1)"; if $(2); then echo "$(1): passed" >> $(CHECKS)/results; \
 	else echo "$(1): failed" >> $(CHECKS)/results; fi; }
 
-# The groups below share no files and run side by side. The flow group keeps its own order,
-# since the early checks read the databases that its builds write.
+# The groups below share no files and run side by side. The flow groups keep their own order,
+# since the early checks read the databases that their builds write. The partition's flow, the
+# longest build, is started first.
 ci:
 	rm -rf $(CHECKS) && mkdir -p $(CHECKS)
 	@$(MAKE) --no-print-directory -j 4 ci-steps
@@ -30,7 +40,7 @@ ci:
 	@passed=$$(grep -c ': passed$$' $(CHECKS)/results); failed=$$(grep -c ': failed$$' $(CHECKS)/results); \
 		echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-ci-steps: ci-partition-function ci-top-function ci-partition-flow ci-top-flow ci-reset-x
+ci-steps: ci-partition-flow ci-top-function ci-partition-function ci-top-flow ci-reset-x
 
 ci-partition-function:
 	@$(call step,function ctr_partition,signoff run signoff/ctr_partition.toml --only $(PARTITION_FUNCTION) -j $(SIGNOFF_CORES) --out $(CHECKS)/partition_function > $(CHECKS)/partition_function.log 2>&1)
@@ -41,13 +51,17 @@ ci-top-function:
 ci-reset-x:
 	@$(call step,reset four-state,tests/reset_x/run.sh $(CHECKS)/reset_x > $(CHECKS)/reset_x.log 2>&1)
 
+# The placed database is built first. The place-stage checks, the floorplan targets and the early
+# sign-off only read it, so the three then run side by side. A failed build fails the place step.
 ci-partition-flow:
-	@$(call step,place ctr_partition,$(MAKE) --no-print-directory place BLOCK=ctr_partition > $(CHECKS)/partition_place.log 2>&1)
-	@$(call step,floorplan targets ctr_partition,$(MAKE) --no-print-directory check-floorplan BLOCK=ctr_partition > $(CHECKS)/partition_floorplan.log 2>&1)
-	@$(call step,early ctr_partition,signoff run signoff/ctr_partition.toml --early $(PARTITION_PLACED) -j $(SIGNOFF_CORES) --out $(CHECKS)/partition_early > $(CHECKS)/partition_early.log 2>&1)
+	@$(FLOW_MAKE) $(abspath $(PARTITION_PLACED)) BLOCK=ctr_partition > $(CHECKS)/partition_place.log 2>&1; built=$$?; \
+	$(call step,place ctr_partition,test $$built -eq 0 && $(FLOW_MAKE) place BLOCK=ctr_partition >> $(CHECKS)/partition_place.log 2>&1) & \
+	$(call step,floorplan targets ctr_partition,$(FLOW_MAKE) check-floorplan BLOCK=ctr_partition > $(CHECKS)/partition_floorplan.log 2>&1) & \
+	$(call step,early ctr_partition,signoff run signoff/ctr_partition.toml --early $(PARTITION_PLACED) -j $(SIGNOFF_CORES) --out $(CHECKS)/partition_early > $(CHECKS)/partition_early.log 2>&1) & \
+	wait
 
 ci-top-flow:
-	@$(call step,synth ctr_top,$(MAKE) --no-print-directory synth BLOCK=ctr_top > $(CHECKS)/top_synth.log 2>&1)
+	@$(call step,synth ctr_top,$(FLOW_MAKE) synth BLOCK=ctr_top > $(CHECKS)/top_synth.log 2>&1)
 	@$(call step,early ctr_top,signoff run signoff/ctr_top.toml --early $(TOP_SYNTH) -j $(SIGNOFF_CORES) --out $(CHECKS)/top_early > $(CHECKS)/top_early.log 2>&1)
 
 # full sign-off

@@ -23,10 +23,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(wildcard $(ABSTRACT_DIR)/ctr_part
 export SPINE_WIDTH = 10.368
 export STRIP_HEIGHT = 8.64
 export EDGE_MARGIN = 0.54
-export DIE_AREA = $(shell awk -v spine=$(SPINE_WIDTH) -v strip=$(STRIP_HEIGHT) \
+export DIE_AREA := $(shell awk -v spine=$(SPINE_WIDTH) -v strip=$(STRIP_HEIGHT) \
   '$$1 == "SIZE" { printf "0 0 %.3f %.3f", 2 * $$2 + spine, 2 * $$4 + 2 * strip; exit }' \
   $(ABSTRACT_DIR)/ctr_partition.lef 2>/dev/null)
-export CORE_AREA = $(shell echo $(DIE_AREA) | awk -v margin=$(EDGE_MARGIN) \
+export CORE_AREA := $(shell echo $(DIE_AREA) | awk -v margin=$(EDGE_MARGIN) \
   'NF == 4 { printf "%.3f %.3f %.3f %.3f", margin, margin, $$3 - margin, $$4 - margin }')
 export MAKE_TRACKS = $(FLOW_LIB)/make_tracks.tcl
 export FOOTPRINT_TCL = $(BLOCK_DIR)/floorplan.tcl

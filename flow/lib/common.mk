@@ -7,8 +7,9 @@ DESIGN_FILES := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.
   $(PROJECT_HOME)/designs/$(DESIGN_NAME).json)
 
 # tools
-export OPENROAD_EXE ?= $(shell command -v openroad)
-export YOSYS_EXE ?= $(shell command -v yosys)
+# Simply expanded, since an exported variable is expanded again for every recipe line.
+export OPENROAD_EXE := $(or $(OPENROAD_EXE),$(shell command -v openroad))
+export YOSYS_EXE := $(or $(YOSYS_EXE),$(shell command -v yosys))
 
 # corners
 # Synthesis maps at the slow corner, and placement repairs both.

@@ -34,16 +34,23 @@ proc snake_key {x y band} {
   list $row [expr {$row % 2 ? -$x : $x}]
 }
 
+# The gate of each clock net is looked up once. The ungated net reaches some 6,000 flops, and
+# scanning its pins again for each of them takes most of a minute.
 set groups [dict create]
+set gates [dict create]
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] eq "NULL"} continue
-  set gate ""
-  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      set gate [[$iterm getInst] getName]
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {![dict exists $gates $clock_net]} {
+    set gate ""
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [[$iterm getInst] getName]
+      }
     }
+    dict set gates $clock_net $gate
   }
-  dict lappend groups $gate [list {*}[$inst getLocation] $inst]
+  dict lappend groups [dict get $gates $clock_net] [list {*}[$inst getLocation] $inst]
 }
 
 set clusters {}
