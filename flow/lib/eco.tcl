@@ -41,6 +41,15 @@ foreach net [$block getNets] {
     incr renamed
   }
 }
+# A cell named like a net (the partition's clock_leaf_delay_N) makes the reader take the net's
+# internal nodes, NAME:N, for pins of that cell, and the net's parasitics are lost. Such a cell
+# takes a suffix.
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    $inst rename "[$inst getName]_cell"
+    incr renamed
+  }
+}
 utl::info FLW 991 "Renamed $renamed cells and nets made by the flow."
 
 # The repaired database goes to the detailed router in a session of its own, which holds no
