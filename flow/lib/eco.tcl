@@ -86,9 +86,25 @@ if {![env_var_equals ECO_REPAIR 1]} {
 # repair
 # Cells that exist now stay where they are, so that only new and resized cells move and only
 # their nets are routed again.
-set before {}
+set ::before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set ::before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# A cell that stays where it stood, with its master or another threshold voltage of it, keeps
+# its footprint and pins, so its neighbours and its routes stay as they are. On the partition 132
+# of 168 resized cells were such swaps, and routing them again took the detailed router from the
+# routed block's one violation to 6,100 after 30 iterations.
+proc footprint {master_name} {
+  regsub {_ASAP7_75t_[A-Z]+$} $master_name {}
+}
+proc kept {inst} {
+  set name [$inst getName]
+  if {![dict exists $::before $name]} {
+    return 0
+  }
+  lassign [dict get $::before $name] master location
+  expr {$location eq [$inst getLocation] && [footprint $master] eq [footprint [[$inst getMaster] getName]]}
 }
 # A database read from disk leaves the global router without routes, and the incremental router
 # does not load them. The resizer then found a route to only the loads in the driver's gcell
@@ -152,9 +168,7 @@ report_slack "repaired, before routing"
 # A resized cell must stay free as well as a new one. Locked where it stood, a wider master
 # overlapped its neighbours, which no router can mend (30 overlaps on the partition).
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {[kept $inst] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
@@ -179,8 +193,7 @@ foreach inst [$block getInsts] {
 set changed 0
 set nets $drc_nets
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {[kept $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -194,9 +207,7 @@ foreach inst [$block getInsts] {
 set bucket [expr {round(5.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 set boxes {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+  if {[kept $inst]} {
     continue
   }
   set box [$inst getBBox]
