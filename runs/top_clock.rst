@@ -210,8 +210,9 @@ Open points
   the hub's (246.1 against 342.6 ps, 0.72 of it, where the hub's mean falls to 0.63), so the
   partitions' registers come 45 ps after the hub's at the typical corner and 60 ps at the fast
   one, which sign-off will count against hold from the hub into the partitions.
-- The flow's own session, with both corners loaded, reads ``late_valid`` at -188 ps, which no
-  single-corner timing shows. Its setup repair stops there, as on the corrected grid.
+- The flow's own session reads ``late_valid`` at -188 ps, which sign-off's timing does not
+  show. Its setup repair stops there, as on the corrected grid. (Read later: the path runs from
+  ``rst_n`` through the reset synchronizer's test-mode bypass; see Reset bypass below.)
 - Not run: detailed routing, the ECO, sign-off, and the clock checks at global route. The
   moved gates and the rebuilt trees were not seen by the equivalence check.
 
@@ -235,3 +236,93 @@ leaves, at about a minute each, and balanced the hub against the partitions::
 Hold repair stopped at -56.2 ps after 9,591 buffers, and the stage failed. The worst endpoints
 are the recovery unit's held record, whose gate keeps its own two-level tree. The cause of the
 10,686 misses has not been read, and the top has not reached global route on the frozen RTL.
+
+Late queue rows
+---------------
+
+The 10,686 hold misses of the frozen RTL came from the late queue's 48 row gates. Each row's
+132 registers spread over the hub, so its rebuilt tree put them 185 to 210 ps behind the gate,
+and the gate itself hung at the foot of the builder's macro tree (300 to 340 ps). The rows'
+registers were clocked 48 to 99 ps after the mean of 450.5 ps, and every write into the queue
+from the capture registers missed hold::
+
+   [INFO FLW-1022] u_hub.u_late_merge.queue_bank\[1\].queue_row\[4\].u_gate.u_cell: clock at 340.0 ps after 0 BUFx4, registers 209.6 ps after it and +99.1 ps from the mean of 450.5 ps.
+
+The tree step could only hold a gate back. It also read each rebuilt tree's arrivals after every
+single change, and each new cell made the timer levelize the whole top again, about a minute per
+gate. Arrivals are now read for every tree first and the changes made afterwards, a round at a
+time, which took the tree step from about an hour to 25 minutes. Four structures were tried,
+each from the same placement, four threads:
+
+1. Rows moved up the builder's tree, one buffer at a time, until their registers met the mean at
+   the slow corner (frozen RTL's placement, abstract from the partition's tree at
+   ``PARTITION_STAGE=4_cts``). Hold misses fell to 4,024 and the repair met with 5,976 buffers.
+   At global route the rows' enables then missed setup by 38.2 ps (``capture_valid[0]`` to a
+   row gate, TNS -619 ps), since a gate moved up is clocked early, and hold read -59.3 ps.
+2. The same, balanced at the fast corner against the mean of all registers (the placement from
+   the partition's global-route abstract). The rows hold half the hub's registers, so they set
+   the mean themselves, and the misses stayed at 10,952 (-131.2 ps, TNS -348 ns). At the fast
+   corner the rows were clocked 150 ps after the capture registers that write them: a rebuilt
+   tree spread over the hub is mostly wire, and keeps more of its delay from slow to fast than
+   the builder's buffers. Stopped in the hold repair at 5,231 buffers.
+3. Each gate copied beside every cluster of at most 20 of its registers (``ICGx5``), each copy
+   clocked from a net of the builder's register tree, the gate's own subtree and the macro
+   tree's idle buffers removed. Taken one level above the leaf buffers, the clusters landed from
+   -188 to +136 ps of the ungated registers' mean (6,857 misses). Taken at the input net of the
+   nearest leaf buffer, leaves of the macro tree included, -100 to +98 ps (2,766 misses).
+4. As 3, with the register tree's leaf buffers only (``clkbuf_leaf_*_regs``), and clusters
+   more than 25 ps late moved up at most twice, those more than 12 ps early held back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure
+     - Clusters from the ungated mean, fast (ps)
+     - Hold misses before repair
+     - Worst hold (ps)
+     - Hold buffers
+   * - commit 11024c6
+     - rows +48 to +99 (slow)
+     - 10,686
+     - -103.3
+     - 9,591, stopped (RSZ-0060)
+   * - 1, rows moved up
+     - -15 to +15 (slow)
+     - 4,024
+     - -97.9
+     - 5,976 (+5.7% area)
+   * - 2, fast, mean of all
+     - rows +150 against their writers
+     - 10,952
+     - -131.2
+     - stopped at 5,231
+   * - 4, gate copies
+     - -27.1 to +68.6
+     - 2,154 (3,834 within the 10 ps margin)
+     - see below
+     - 5,991 (+5.9% area)
+
+With structure 4 the builder's register tree and the copies put the partitions 92.5 ps after the
+hub before balancing, and four ``BUFx4`` on the hub's root brought them to -7.7 ps. After the
+tree's repair one setup endpoint was left at -1.3 ps (a copy of the late merge's beat gate). Of
+the misses before repair, 609 are writes from the capture registers into the queue rows, 436
+hops inside the input queues, 283 records from the NE partition into its input queue, and 278
+captures of the partitions' late records. The count of misses fell by four fifths, but the
+buffers did not, since a register-to-register path with no logic between, such as a write into
+the queue, misses the 10 ps margin and the 8 ps uncertainty with any skew above a few
+picoseconds, and each needs one or two buffers. The top's chains still follow placement bands
+across clusters. Structure 4 is in the flow; its global route is in the next section.
+
+Reset bypass
+------------
+
+The worst setup paths of the same run all start at ``rst_n``: ``late_valid`` and ``out_valid``
+at -188 ps, ``recovery_ready`` at -180 ps, the output's head gate at -113 ps and the reset
+stages toward the partitions at -71 ps. Each runs through the reset synchronizer's test-mode
+bypass (an ``OAI21x1`` after the input buffer), which the flow times in one functional cycle
+because it leaves ``test_mode`` free. In func mode that path does not exist, and in shift mode it
+has the 10 ns period. The flow's SDC now gives paths from ``rst_n`` the shift period, as it
+already did for ``scan_enable`` and ``test_mode``, while the synchronizer's own bound and
+sign-off's modes stay as they were. Hold repair had put four ``BUFx2`` into the bypass's output
+net, which the functional reset shares (130 ps), since the hold check of the bypass is a real one
+in shift mode.

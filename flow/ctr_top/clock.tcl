@@ -8,17 +8,28 @@ set ::clock_tree_built 1
 read_sdc $::env(BLOCK_SDC)
 estimate_parasitics -placement
 
-proc slow_arrival {pin} {
+proc clock_arrival {pin {corner slow}} {
   sta::worst_slack_cmd max
-  expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk slow] * 1e12}
+  expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk $corner] * 1e12}
 }
 
-proc mean_slow_arrival {iterms} {
+proc slow_arrival {pin} {
+  clock_arrival $pin slow
+}
+
+# Registers of ring_clk are left out.
+proc mean_arrival {iterms {corner slow}} {
+  sta::worst_slack_cmd max
   set total 0.0
+  set count 0
   foreach iterm $iterms {
-    set total [expr {$total + [slow_arrival [dict get $::clock_pins $iterm]]}]
+    set arrivals [::clock_arrival::at_vertex [lindex [[dict get $::clock_pins $iterm] vertices] 0] rise 1]
+    if {[dict exists $arrivals clk $corner]} {
+      set total [expr {$total + [dict get $arrivals clk $corner] * 1e12}]
+      incr count
+    }
   }
-  expr {$total / [llength $iterms]}
+  expr {$count ? $total / $count : 0.0}
 }
 
 set block [ord::get_db_block]
@@ -30,75 +41,175 @@ set root_port [$block findBTerm clk]
 set root [$root_port getNet]
 set root_box [[lindex [$root_port getBPins] 0] getBBox]
 set root_point [list [expr {([$root_box xMin] + [$root_box xMax]) / 2}] [expr {[$root_box yMax] + round(2 * $dbu)}]]
-set hub_roots [lmap iterm [$root getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
 
 # gated trees
-# A clock gate is clocked ahead of its registers by its own delay and by the tree behind it, and
-# its enable is timed against that early edge. Every gated tree deeper than two buffers is
-# rebuilt as one buffer beside the gate and one leaf buffer for each group of registers. The gate
-# is moved beside the cell that drives its enable, so that the wire to the registers is driven
-# by a BUFx24 instead of the enable's driver. Leaves near the gate are held back to the latest
-# one, and the gate's clock is then delayed until its registers meet the tree's mean as built.
+# A gate at the foot of the builder's macro tree clocked its registers up to 150 ps away from
+# the ungated ones, and by different amounts at each corner, since a gated tree spread over the
+# hub is mostly wire. Each gate is therefore copied beside every cluster of at most
+# CLOCK_GATE_CLUSTER of its registers, and each copy is clocked from the input net of the
+# builder's leaf buffer nearest to the cluster. A gated register then sits the same number of
+# stages from the root as an ungated one, with a gate copy in place of a leaf buffer. The
+# builder's buffers left without loads are removed.
 set gates [lmap inst [$block getInsts] {
   expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
 }]
 set ::clock_pins [dict create]
-foreach pin [concat [all_registers -clock_pins] [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "direction == input"]] {
+foreach pin [all_registers -clock_pins] {
   dict set ::clock_pins [sta::sta_to_db_pin $pin] $pin
 }
-set tree_mean [mean_clock_arrival clk slow]
-set gated_leaves [dict create]
-set gated_sinks [dict create]
-foreach gate $gates {
-  lassign [gated_tree $gate] sinks buffers depth
-  if {$depth > 2} {
-    foreach iterm [[[$gate findITerm ENA] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        $gate setLocation {*}[[$iterm getInst] getLocation]
-      }
-    }
-    set leaves [flatten_gated_tree $gate BUFx24_ASAP7_75t_L 20]
-    utl::info FLW 1021 "[$gate getName]: gated tree of depth $depth rebuilt with [llength $leaves] leaves for [llength $sinks] registers."
-    dict set gated_leaves $gate $leaves
-    dict set gated_sinks $gate $sinks
+
+set ::taps {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_*_regs [$inst getName]]} {
+    lappend ::taps [list [[$inst findITerm A] getNet] {*}[$inst getLocation]]
   }
 }
+if {[llength $::taps] == 0} {
+  utl::error FLW 1025 "No leaf buffers of the register tree to clock the gates from."
+}
+
+# The input net of the leaf buffer nearest to a point.
+proc nearest_tap {x y} {
+  set best ""
+  set distance 0
+  foreach tap $::taps {
+    lassign $tap net tap_x tap_y
+    set here [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$best eq "" || $here < $distance} {
+      set best $net
+      set distance $here
+    }
+  }
+  return $best
+}
+
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+set ::copies [dict create]
+set copy_count 0
+foreach gate $gates {
+  lassign [gated_tree $gate] sinks buffers
+  foreach buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+  foreach sink $sinks {
+    $sink disconnect
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  set index 0
+  foreach group [pin_clusters $sinks $::env(CLOCK_GATE_CLUSTER)] {
+    if {$index == 0} {
+      set driver $gate
+      set output $gated
+    } else {
+      set driver [odb::dbInst_create $block $gate_master "[$gate getName]_copy_$index"]
+      foreach pin {ENA SE} {
+        [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set output [odb::dbNet_create $block "[$gated getName]_copy_$index"]
+      $output setSigType CLOCK
+      [$driver findITerm GCLK] connect $output
+    }
+    $driver swapMaster $gate_master
+    set x 0
+    set y 0
+    foreach sink $group {
+      $sink connect $output
+      lassign [$sink getAvgXY] found sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    [$driver findITerm CLK] disconnect
+    [$driver findITerm CLK] connect [nearest_tap $x $y]
+    dict set ::copies $driver $group
+    incr index
+    incr copy_count
+  }
+  utl::info FLW 1021 "[$gate getName]: $index copies for [llength $sinks] registers."
+}
+
+set removed 0
+for {set found 1} {$found} {} {
+  set found 0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || ![[$inst getMaster] isCore] || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} continue
+    if {[llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set found 1
+    }
+  }
+}
+utl::info FLW 1026 "[llength $gates] gates clocked through $copy_count copies at the register tree's leaf level, $removed idle tree buffers removed."
 estimate_parasitics -placement
 
-dict for {gate leaves} $gated_leaves {
-  for {set round 0} {$round < 3} {incr round} {
-    set arrivals [lmap entry $leaves { mean_slow_arrival [lindex $entry 1] }]
-    set latest [tcl::mathfunc::max {*}$arrivals]
-    set held 0
-    foreach entry $leaves arrival $arrivals {
-      if {$latest - $arrival > 12} {
-        set leaf [lindex $entry 0]
-        delay_ahead [$leaf findITerm A] BUFx4_ASAP7_75t_L "[$leaf getName]_delay\[$round\]"
-        incr held
-      }
-    }
-    if {$held == 0} break
-    estimate_parasitics -placement
+# gate copies against the ungated registers
+# A cluster more than 25 ps after the ungated registers' mean at the fast corner, where hold
+# binds, has its copy moved up the tree by a buffer, at most twice, and one more than 12 ps early
+# is held back by BUFx4 stages. The clock port's own net is never taken.
+set gated_pins [dict create]
+dict for {driver group} $::copies {
+  foreach sink $group {
+    dict set gated_pins $sink 1
   }
-  set arrivals [lmap entry $leaves { mean_slow_arrival [lindex $entry 1] }]
-  utl::info FLW 1024 [format "%s: leaves from %.1f to %.1f ps." [$gate getName] \
-    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
-
-dict for {gate sinks} $gated_sinks {
-  set clock_pin [$gate findITerm CLK]
-  set early [expr {$tree_mean - [mean_slow_arrival $sinks]}]
-  set stages 0
-  while {$early > 12 && $stages < 8} {
-    delay_ahead $clock_pin BUFx4_ASAP7_75t_L "[$gate getName]_clock_delay\[$stages\]"
+set ::ungated [lmap iterm [dict keys $::clock_pins] { expr {[dict exists $gated_pins $iterm] ? [continue] : $iterm} }]
+proc report_copies {label} {
+  foreach corner {fast slow} {
+    set target [mean_arrival $::ungated $corner]
+    set offsets [lmap group [dict values $::copies] { expr {[mean_arrival $group $corner] - $target} }]
+    utl::info FLW 1022 [format "Gated clusters %s, %s corner: %+.1f to %+.1f ps from the ungated registers' mean of %.1f ps." \
+      $label $corner [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $target]
+  }
+}
+report_copies "as built"
+set moves 0
+for {set round 0} {$round < 2} {incr round} {
+  set target [mean_arrival $::ungated fast]
+  set offsets [dict map {driver group} $::copies { expr {[mean_arrival $group fast] - $target} }]
+  set changed 0
+  dict for {driver group} $::copies {
+    if {[dict get $offsets $driver] <= 25} continue
+    set clock_pin [$driver findITerm CLK]
+    set source [lindex [lmap iterm [[$clock_pin getNet] getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+    if {$source eq "" || [$source findITerm A] eq "NULL"} continue
+    set upper [[$source findITerm A] getNet]
+    if {$upper eq "NULL" || [llength [$upper getBTerms]] > 0} continue
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    incr moves
+    incr changed
+  }
+  if {$changed == 0} break
+  estimate_parasitics -placement
+}
+set stages 0
+for {set round 0} {$round < 3} {incr round} {
+  set target [mean_arrival $::ungated fast]
+  set offsets [dict map {driver group} $::copies { expr {[mean_arrival $group fast] - $target} }]
+  set changed 0
+  dict for {driver group} $::copies {
+    if {[dict get $offsets $driver] >= -12} continue
+    delay_ahead [$driver findITerm CLK] BUFx4_ASAP7_75t_L "[$driver getName]_clock_delay\[$round\]"
     incr stages
-    estimate_parasitics -placement
-    set early [expr {$tree_mean - [mean_slow_arrival $sinks]}]
+    incr changed
   }
-  set gate_arrival [slow_arrival [dict get $::clock_pins $clock_pin]]
-  utl::info FLW 1022 [format "%s: clock at %.1f ps after %d BUFx4, registers %.1f ps after it and %+.1f ps from the mean of %.1f ps." \
-    [$gate getName] $gate_arrival $stages [expr {$tree_mean - $early - $gate_arrival}] [expr {-$early}] $tree_mean]
+  if {$changed == 0} break
+  estimate_parasitics -placement
 }
+report_copies "after $moves moves up and $stages BUFx4"
+set hub_roots [lmap iterm [$root getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
 
 # enables from input ports
 # An input's budget counts from the registers' mean, and a gate's clock comes ahead of it, so

@@ -58,6 +58,8 @@ export LAYER_PARASITICS_FILE = $(FLOW_LIB)/parasitics.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock_start.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_L
+export CLOCK_GATE_CLUSTER = 20
 export HOLD_SLACK_MARGIN = 10
 
 # routing

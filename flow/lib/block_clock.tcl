@@ -132,50 +132,6 @@ proc pin_clusters {iterms limit} {
   return [concat [pin_clusters [lrange $sorted 0 [expr {$half - 1}]] $limit] [pin_clusters [lrange $sorted $half end] $limit]]
 }
 
-# A gated tree rebuilt as one buffer beside the gate that drives one leaf buffer for each group of
-# registers. Returns each leaf buffer with the clock pins it drives.
-proc flatten_gated_tree {gate master limit} {
-  set block [ord::get_db_block]
-  lassign [gated_tree $gate] sinks buffers
-  set root [[$gate findITerm GCLK] getNet]
-  foreach buffer $buffers {
-    set net [[$buffer findITerm Y] getNet]
-    odb::dbInst_destroy $buffer
-    if {$net ne "NULL"} {
-      odb::dbNet_destroy $net
-    }
-  }
-  foreach sink $sinks {
-    $sink disconnect
-  }
-
-  set name [$root getName]
-  set groups [pin_clusters $sinks $limit]
-  if {[llength $groups] > 1} {
-    set root [clock_repeaters $root $master ${name}_spread [list [$gate getLocation]]]
-  }
-  set leaves {}
-  set index 0
-  foreach group $groups {
-    set x 0
-    set y 0
-    foreach sink $group {
-      lassign [$sink getAvgXY] found sink_x sink_y
-      set x [expr {$x + $sink_x}]
-      set y [expr {$y + $sink_y}]
-    }
-    set count [llength $group]
-    set leaf [clock_repeaters $root $master ${name}_leaf_$index \
-      [list [list [expr {round($x / $count)}] [expr {round($y / $count)}]]]]
-    foreach sink $group {
-      $sink connect $leaf
-    }
-    lappend leaves [list [$block findInst ${name}_leaf_${index}_buffer\[0\]] $group]
-    incr index
-  }
-  return $leaves
-}
-
 # Input ports whose paths reach a pin through logic alone, with the cells next to each port.
 proc input_ports_of {iterm} {
   set ports [dict create]
