@@ -36,8 +36,42 @@ if {$nets > 0} {
   utl::info FLW 979 "Non-default rules taken off [expr {[llength $rules] / 2}] nets for routing."
 
   # The router can stop on a pin without an access point (DRT-1231), often on a net that the
-  # repair did not touch but whose cell's neighbours changed. The wires of that cell's signal
-  # nets are then destroyed and routing starts again, up to four times.
+  # repair did not touch. On the partition it stopped on a flop whose neighbours had not moved,
+  # again after its own nets had been routed afresh, so the kept wires that pass over the cell on
+  # the two lowest routing layers are taken as the cause. The wires of the cell's signal nets and
+  # of those passing over it are destroyed and routing starts again, up to four times.
+  proc nets_over {box} {
+    set margin [expr {round(0.5 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    set found {}
+    set path_itr [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    foreach net [[ord::get_db_block] getNets] {
+      set wire [$net getWire]
+      if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+      set hit 0
+      $path_itr begin $wire
+      while {!$hit && [$path_itr getNextPath $path]} {
+        while {[$path_itr getNextShape $path_shape]} {
+          set layer [$path_shape cget -layer]
+          if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > 2} continue
+          set shape [$path_shape cget -shape]
+          if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
+            set hit 1
+            break
+          }
+        }
+      }
+      if {$hit} {
+        lappend found $net
+      }
+    }
+    return $found
+  }
   set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
   set attempt 0
   while {[catch {detailed_route {*}$arguments} message]} {
@@ -61,16 +95,20 @@ if {$nets > 0} {
     if {$iterm eq "NULL"} {
       utl::error FLW 994 "The router's pin $pin is not in the database."
     }
-    set destroyed 0
+    set doomed {}
     foreach other [[$iterm getInst] getITerms] {
-      set net [$other getNet]
+      lappend doomed [$other getNet]
+    }
+    lappend doomed {*}[nets_over [[$iterm getInst] getBBox]]
+    set destroyed 0
+    foreach net [lsort -unique $doomed] {
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr destroyed
       }
     }
-    utl::warn FLW 995 "No access point on $pin: $destroyed nets of its cell routed again (attempt $attempt)."
+    utl::warn FLW 995 "No access point on $pin: $destroyed nets of its cell and over it routed again (attempt $attempt)."
   }
   foreach {net rule} $rules {
     $net setNonDefaultRule $rule
