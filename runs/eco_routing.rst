@@ -176,3 +176,50 @@ partition's and the top's configurations keep ``ECO_REPAIR = 0``. The top's deta
 not started. The change
 in setup TNS at the top's hold buffers has not been read, nor has the rule that backs out the
 resizer's own hold buffers been confirmed.
+
+On the new outline
+------------------
+
+The partition of commit e524c21 (216.0 um outline, frozen RTL, clock leaves split) was routed in
+detail at eight threads in 87 minutes, down to one violation: M5 spacing between ``net11445``
+and the notch's obstruction at x 94.52 um, y 43.20 um, the corner where the SRAM wall meets the
+notch's top edge. The ECO stage then read the routed block with extracted parasitics::
+
+   [INFO FLW-0985] routed, slow: setup WNS -51.1 ps, hold WNS -17.4 ps
+   [INFO FLW-0985] routed, fast: setup WNS 202.2 ps, hold WNS -10.5 ps
+   [INFO FLW-0989] routed: setup TNS -3819.9 ps, 4 slew violations
+
+Setup is the level-1 loop again (``u_level1_1.head_record[98]`` to ``u_level1_0.head_record[38]``),
+where the compare result is buffered to the two nodes' 128 record multiplexers and its last
+``AND2x2`` waits 121 ps on the wire. Global route had read -2.2 ps on the same tree. The repair
+round met before routing, with 168 resized cells, 7 buffers and 73 hold buffers::
+
+   [INFO FLW-0985] repaired, before routing, slow: setup WNS 0.2 ps, hold WNS 17.0 ps
+   [INFO FLW-0985] repaired, before routing, fast: setup WNS 202.2 ps, hold WNS 10.0 ps
+
+Its route did not converge twice, and was stopped each time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO routing
+     - Nets routed again
+     - Violations after iteration 0
+     - Last iteration read
+   * - every resized cell's nets
+     - 906 (835 over changed cells)
+     - 13,927
+     - 6,100 at the 30th
+   * - threshold-voltage swaps kept in place (132 of the 168)
+     - 362 (287 over changed cells)
+     - 10,881
+     - 4,774 at the 5th
+
+Both attempts also stopped once on ``u_leaf_2.u_slots.valid_q[208]/SE`` with DRT-1231, although
+the flop and its neighbours stood where the routed block had them, and routing the flop's own
+four nets again did not help the first time. The wires passing over such a cell on M1 and M2
+are now routed again as well (commit 88779a5). A third attempt with that change was started at
+the end of the session and is not recorded. Why a few hundred nets routed again leave thousands
+of violations has not been read; the router's reports of the first iterations were not
+examined. The partition went on to its final stages with the ECO's repair switched off (see
+runs/partition_signoff.rst).

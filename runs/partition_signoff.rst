@@ -101,3 +101,79 @@ On the same routed database, the project's scan shift simulation passes all eigh
 and 1,466 flops), and the clock checks pass at every corner and mode: clock-pin slew at most
 205.6 ps against 320 ps over 15,125 pins, mean register arrival 287.8 ps (slow), 221.3 ps
 (typical) and 184.1 ps (fast).
+
+New outline, frozen RTL
+-----------------------
+
+``signoff run signoff/ctr_partition.toml --record -j 8`` (signoff 1.6d) ran whole on the
+partition of commit e524c21: the 216.0 x 138.24 um outline, the frozen RTL and the clock tree
+with split leaves, routed in detail at eight threads (87 minutes, one violation left), then
+passed through the ECO stage with its repair switched off, since the repair's route did not
+converge (runs/eco_routing.rst). The ECO stage's renaming of cells that share a net's name
+(commit 18b5994) was in it. It took 28 minutes::
+
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 4 pins over; worst _078878_/B 0.4553 ns (at most 0.32)
+   FAIL  slack        35 of 37 items passed
+         fail pending/hold/*/SS: nothing fails under the pending row ctr_partition:slack:hold/*/SS
+         fail setup/func/SS: -0.051059 ns (at least 0), u_level1_1.head_record[98]$_SDFFE_PN0P_/QN
+              to u_level1_0.head_record[38]$_SDFFE_PN0P_/D; 245 of 24399 endpoints miss, by 3.819 ns in all
+   FAIL  clocks       8 of 10 items passed
+         fail slew/func/TT: 107.89 ps (at most 60), u_leaf_0.rcv_ready_q$_SDFF_PN0_/CLK; 5 of 11788 pins over
+   FAIL  drc          3 of 4 items passed
+         fail pending/rule/M5.S.2: nothing fails under the pending row ctr_partition:drc:rule/M5.S.2
+   OPEN  routing      5 of 6 items passed
+         fail rules/Metal_Spacing/M5: 1 ... net11445 and obstruction ... at 94.536 43.234 um
+   SIGNOFF FAIL ctr_partition (not signed off): 23 passed; failed: drc, slack, clocks; open: routing, electrical
+
+The grid, design, crossings, equivalence, LVS, macros, parasitics, corners, bench, coverage, RTL,
+exceptions, constraints, SDC, power, IR drop, gate-level simulation and mutants checks passed,
+and the goals check passed the outline of 29,860 um2 against 30,000. The deck ran on 62 of the
+die's 308 windows with no marker that it judges, so the notch edge's M5.S.2 markers of the old
+outline are gone, as is hold (+4.5 ps). Two of the failures are pending rows that nothing fails
+under any more, and both rows are removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Old outline, commit 64e17cc
+     - New outline, commit e524c21
+   * - setup WNS, func SS (ps)
+     - -63.0 (276 endpoints)
+     - -51.1 (245 endpoints)
+   * - hold WNS (ps)
+     - -1.2
+     - +4.5
+   * - slew over 320 ps, SS
+     - 115 pins
+     - 4 pins
+   * - clock slew over 60 ps, TT
+     - none
+     - 5 pins, 107.9 ps
+   * - port-register skew, SS (ps)
+     - not read
+     - 20.9
+   * - router violations
+     - 4
+     - 1
+   * - DRC markers judged
+     - 4 (M5.S.2)
+     - 0
+   * - cell area (um2)
+     - 11,010.6
+     - 9,648.1
+   * - die area (um2)
+     - 32,248.6
+     - 29,859.8
+   * - power (mW)
+     - 41.4
+     - 37.3
+
+The setup miss is the level-1 loop, which global route read at -2.2 ps on the same tree: the
+compare result is buffered to both level-1 nodes' 128 record multiplexers, and after detailed
+routing its last ``AND2x2`` waits 121 ps on the wire. The clock slew is one leaf cluster,
+``clock_leaf_198``, of six registers of which ``u_leaf_0.rcv_ready_q`` stands 40 um from the rest
+(x 73.3 um against 113 to 116 um), so its ``BUFx6f`` drives a long wire. The cluster split cut
+only parts of 12 registers or more; it now cuts any part wider than ``CLOCK_LEAF_SPAN``, which
+has not yet been routed. The driver of the pin with 455 ps of slew was not read.

@@ -251,3 +251,43 @@ are empty.
      -
      -
      - partition_clock.rst
+   * - closing pass routed, ECO repair off (commit e524c21)
+     - ctr_partition
+     - sign-off
+     - -51.1
+     - -3,819
+     - 4.5
+     - 0
+     - 0 judged, 1 router violation
+     - 9,648
+     - partition_signoff.rst
+   * - ECO repair round on that layout, route stopped twice
+     - ctr_partition
+     - ECO, before routing
+     - 0.2
+     - 0
+     - 10.0
+     -
+     - 4,774 after 5 iterations
+     -
+     - eco_routing.rst
+   * - top clock: late queue rows moved up the tree
+     - ctr_top
+     - global route
+     - -38.2
+     - -619
+     - -59.3
+     - 0
+     -
+     -
+     - top_clock.rst
+   * - top clock: every gate copied at the register tree's leaves
+     - ctr_top
+     - global route
+     - -41.5
+     - -1,048
+     - -57.8
+     - 0
+     -
+     -
+     - top_clock.rst

@@ -311,7 +311,25 @@ captures of the partitions' late records. The count of misses fell by four fifth
 buffers did not, since a register-to-register path with no logic between, such as a write into
 the queue, misses the 10 ps margin and the 8 ps uncertainty with any skew above a few
 picoseconds, and each needs one or two buffers. The top's chains still follow placement bands
-across clusters. Structure 4 is in the flow; its global route is in the next section.
+across clusters. Structure 4 is in the flow (commit b9fbef7); its global route follows.
+
+Global route of structure 4, with no overflow::
+
+   tns max -1048.40
+   wns max -41.51
+   Startpoint: late_ready (input port clocked by clk)
+   Endpoint: u_hub.u_late_merge.u_beat_gate.u_cell_copy_3
+   Startpoint: u_partition_ne (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_hub.input_queue[1].u_queue.entry_3[119]$_DFFE_PP_
+                                -57.79   slack (VIOLATED)
+
+The moves up are the fault. Every copy more than 25 ps late was hung on the net above its leaf
+buffer, and 58 loads ended on ``clknet_3_2_0_clk_regs`` (140 fF), whose far pins then saw a
+slew of 215 ps at the slow corner. The worst setup path's input delay counts from the clock of
+a register behind one of those copies (``u_hub.input_queue[0].u_queue.u_gate_1.u_cell_copy_3``,
+which the SDC's reference register happens to sit under).
+The late clusters need another cure, a tap of their own or a smaller cluster, and have not had
+one. The layout was not routed further.
 
 Reset bypass
 ------------

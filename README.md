@@ -39,23 +39,23 @@ below and in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | sign-off, routed (old outline and RTL): setup -63.0 ps (276 endpoints), hold -1.2 ps (one scan input), both modes; new outline and frozen RTL at global route: setup -2.2 ps | runs/partition_signoff.rst (commit 1d9ecf3), runs/partition_clock.rst (commit e524c21) |
-| core clock, top | same | sign-off, routed (first top layout): setup -141.4 ps (20 endpoints, `out_ready` into a clock-gate enable), hold -41.4 ps at FF (593 endpoints); current floorplan at global route, func, slow alone: setup -88.7 ps, hold -48.7 ps | runs/top_signoff.rst, runs/top_route.rst |
+| core clock, partition | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | sign-off, routed (new outline, frozen RTL, ECO repair off): setup -51.1 ps (245 endpoints, the level-1 loop), hold +4.5 ps, both modes; -2.2 ps at global route on the same tree | runs/partition_signoff.rst (commit e524c21) |
+| core clock, top | same | sign-off, routed (first top layout): setup -141.4 ps (20 endpoints, `out_ready` into a clock-gate enable), hold -41.4 ps at FF (593 endpoints); frozen RTL with gate copies at global route (flow, both corners): setup -41.5 ps, hold -57.8 ps | runs/top_signoff.rst, runs/top_clock.rst (commit b9fbef7) |
 | output rate | 1000 records per kilocycle | 1000 | bench, run workload |
 | latency | at most 13 cycles | 10 | bench, run idle_latency |
-| partition cells | 25,000 estimated, 50,000 planned in the limits | 61,139 placed, 11,788 of them scan flops; 1,233 hold buffers after the clock tree and 152 at global route (10,562 and 353 on the old tree) | runs/partition_outline.rst, runs/partition_clock.rst |
+| partition cells | 25,000 estimated, 50,000 planned in the limits | 63,735 placed at sign-off, 11,788 of them scan flops; 1,350 hold buffers after the clock tree and 236 at global route (10,562 and 353 on the old tree) | runs/partition_signoff.rst, runs/partition_clock.rst |
 | top cells (hub) | 14,000 estimated, 28,000 planned in the limits | 28,783 synthesized, 5,631 flops | runs/top_floorplan.rst |
-| partition utilization | 52% of the L's free area | 51.4% at placement (9,397 of 18,270 um2), outline 29,860 um2 | runs/partition_outline.rst |
+| partition utilization | 52% of the L's free area | 51.4% at placement (9,397 of 18,270 um2), 52.1% at sign-off, outline 29,860 um2 against the 30,000 um2 goal | runs/partition_outline.rst, runs/partition_signoff.rst |
 | channel density | at most 65% | 51.7% and 52.1% | runs/partition_outline.rst |
 | SLVT share | at most 25% of cells | 7.9% (partition, placed) | runs/partition_route.rst |
 | scan chains | 8 per partition, 4 at the top, at most 1,500 flops | partition 8 chains of at most 1,466, shift simulation passes on the routed partition; top 4 chains of at most 1,408 with lockup latches, shift simulation passes all 36 chains of the routed top | runs/partition_signoff.rst, runs/top_route.rst |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 19 of 20; top 29 of 30 and 17 of 20 (RTL of commit cf04e63) | signoff run --only mutants |
 | line and branch coverage | 90% | top 99.32% of lines, 98.82% of branches on the frozen RTL; partition 99.6% and 98.3% before it | signoff run --only coverage |
-| power | none set | partition 41.4 mW, top 176.0 mW with the four partitions, at the workload's activity (typical) | runs/partition_signoff.rst, runs/top_signoff.rst |
-| clock-pin slew | 320 ps in the SDC | partition at most 205.6 ps over 15,125 pins, top at most 162.1 ps over 7,559 pins, every corner and mode | runs/partition_signoff.rst, runs/top_signoff.rst |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.95%, top 0.56% (VDD) and 1.11% (VSS), both sign-off | runs/partition_signoff.rst, runs/top_signoff.rst |
+| power | none set | partition 37.3 mW (new outline), top 176.0 mW with the four partitions (first top layout), at the workload's activity (typical) | runs/partition_signoff.rst, runs/top_signoff.rst |
+| clock-pin slew | 320 ps in the SDC | partition (new outline): 4 pins over 320 ps at SS (worst 455 ps), and 5 of 11,788 clock pins at 107.9 ps at TT against sign-off's 60 ps (one leaf cluster with a far register); top (first layout): at most 162.1 ps over 7,559 pins, 7 clock pins at 150 ps at TT | runs/partition_signoff.rst, runs/top_signoff.rst |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.40% (new outline), top 0.56% (VDD) and 1.11% (VSS) (first layout), both sign-off | runs/partition_signoff.rst, runs/top_signoff.rst |
 | setup and hold, extracted, flat | met | func SS setup -69.3 ps (1,143 endpoints), hold -64.8 ps; func FF hold -41.4 ps; shift SS hold -58.1 ps (first top layout) | runs/top_signoff.rst |
-| DRC, LVS, antennas | clean | partition: LVS passes; DRC 4 markers (M5.S.2) and the router's 4 spacing violations. Top (first layout): 213 router violations against VDD at the strips' edges and one LVS short from them, DRC 644 markers in 5 rules on a fifth of the die (490 of them the grid's via landings on M6); the current floorplan routed to one violation. Antennas N/A (the kit has none) | runs/partition_signoff.rst, runs/top_signoff.rst |
+| DRC, LVS, antennas | clean | partition (new outline): LVS passes, DRC no judged marker on 62 of 308 windows, the router's one M5 spacing violation at the notch corner. Top (first layout): 213 router violations against VDD at the strips' edges and one LVS short from them, DRC 644 markers in 5 rules on a fifth of the die (490 of them the grid's via landings on M6); the current floorplan routed to one violation. Antennas N/A (the kit has none) | runs/partition_signoff.rst, runs/top_signoff.rst |
 
 Figures from the bench come from `signoff run --only bench,coverage,mutants` on the committed
 RTL and bench. Placement and routing figures rest on the SRAM's abstract and typical-only timing
@@ -70,22 +70,25 @@ partition tested where it stands in the top) with both mutant bars and coverage 
 models of the venue protocol and the leaf pipeline (`make model`) whose counterexamples are bench
 cases, the four-state reset check, the hand-off views of both levels (`make views`), and the
 partition's outline at the specification's utilization, which the floorplan and placement
-checks hold. On the old outline and RTL, the partition's flow reached GDS with sign-off's LVS,
-equivalence, parasitics, power, IR drop, crossings, clocks and gate-level checks passing, and the
-top's flow reached GDS with the partitions merged, where sign-off's equivalence, parasitics,
-power, IR drop, crossings, constraint and gate-level checks passed, as did the project's scan
-shift through all 36 chains and its clock checks.
+checks hold. On the new outline and the frozen RTL, the partition's flow reaches GDS, and
+sign-off's grid, design, crossings, equivalence, LVS, macros, parasitics, IR drop, power,
+constraint, DRC (on the windows it ran), gate-level, bench, coverage and mutant checks pass there,
+as does hold. On the old layout the top's flow reached GDS with the partitions merged, where
+sign-off's equivalence, parasitics, power, IR drop, crossings, constraint and gate-level checks
+passed, as did the project's scan shift through all 36 chains and its clock checks.
 
-Open items stand in `signoff/pending`, each with its figure. The main ones are the first closing
-pass at both levels on the frozen RTL and the new outline: the partition's level-1 loop (-2.2 ps
-at global route) and its detailed routing, and the top's clock tree,
-whose hold repair stops on the frozen RTL; the ECO stage's repair round, which now routes the
-partition down to nine violations but is not yet switched on; at the top, setup into the clock
-gates, hold, clock slew on four registers and sign-off on the corrected grid; the placement
-check's padding and sign-off's macro check, which read each partition's bounding box even with
-its L on the OVERLAP layer (faults of the tools: the project's `make check-outlines` stands in);
-the rebudget, which waits for the closing pass; and the top's four surviving mutants, which no
-port can see or whose outcome the specification leaves open.
+Open items stand in `signoff/pending`, each with its figure. The partition misses setup by
+51.1 ps on its level-1 loop once routed, has one leaf cluster over the clock-slew limit and four
+data pins over 320 ps, and keeps one router violation at the notch corner; the ECO stage's repair
+round meets timing before routing but its route does not converge, so it stays off. The top on
+the frozen RTL now clocks its gates through copies at the register tree's leaves, which lets the
+tree's hold repair finish, but it has not been routed: at global route setup misses by 41.5 ps
+and hold by 57.8 ps, the copies moved up the tree overload one net, and hold buffers are 5.9% of
+its area. Also open: sign-off on the corrected grid; the placement check's padding and sign-off's
+macro check, which read each partition's bounding box even with its L on the OVERLAP layer
+(faults of the tools: the project's `make check-outlines` stands in); the rebudget, which waits
+for both levels routed; and the top's four surviving mutants, which no port can see or whose
+outcome the specification leaves open.
 
 ## Building
 
