@@ -329,3 +329,18 @@ buffers and 236 hold buffers (69 and 152 before), and the flow's report then rea
 The worst path is still the level-1 loop, with its launch at 276.4 ps (late) and its capture at
 255.9 ps (early). Not run on these trees: detailed routing, extraction, sign-off and
 ``make scan-shift``.
+
+Small wide clusters
+-------------------
+
+The routed partition of commit e524c21 failed sign-off's clock slew at the typical corner on five
+pins (107.9 ps against 60 ps), all on ``clock_leaf_198``: six ungated registers of which
+``u_leaf_0.rcv_ready_q`` stands 40 um from the rest, left whole because the split cut only
+parts of 12 registers or more. The split now cuts any part of two or more registers wider than
+``CLOCK_LEAF_SPAN``. On the same placement (four threads) the tree step made 280 gate copies
+and 272 leaf buffers (271 and 268 before) and::
+
+   register skew slow: 11788 registers, 280 clock gates in 53 groups, insertion delay 250.5 to 295.3 ps (mean 272.5), skew 44.8 ps
+   hold buffers: 1364 of 66009 cells (2.07%)
+
+against 45.9 ps and 1,350 buffers before. The slew after routing has not been measured.

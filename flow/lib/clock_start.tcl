@@ -6,7 +6,8 @@
 # its cluster, and gated and ungated registers sit the same number of stages from the root.
 # A cluster whose registers spread over more than CLOCK_LEAF_SPAN (half perimeter of their
 # locations) is halved along its longer side, since its driver and wire would otherwise be slower
-# than the tree can see from a stand-in. Parts under half of CLOCK_LEAF_SIZE are not cut again.
+# than the tree can see from a stand-in. Small parts are cut too: a cluster of six, one of them
+# 40 um from the rest, gave its BUFx6f a clock slew of 108 ps at the typical corner.
 #
 # The tree builder would put clock gates and SRAMs on a macro tree of their own and balance it
 # against the registers only coarsely. While the tree is built, each driver's clock input is
@@ -46,7 +47,7 @@ proc split_wide {pins} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $pins] < $::env(CLOCK_LEAF_SIZE) / 2 || $width + $height <= $span} {
+  if {[llength $pins] < 2 || $width + $height <= $span} {
     return [list $pins]
   }
   set points {}
