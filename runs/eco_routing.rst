@@ -218,8 +218,9 @@ Its route did not converge twice, and was stopped each time:
 Both attempts also stopped once on ``u_leaf_2.u_slots.valid_q[208]/SE`` with DRT-1231, although
 the flop and its neighbours stood where the routed block had them, and routing the flop's own
 four nets again did not help the first time. The wires passing over such a cell on M1 and M2
-are now routed again as well (commit 88779a5). A third attempt with that change was started at
-the end of the session and is not recorded. Why a few hundred nets routed again leave thousands
+are now routed again as well (commit 88779a5). A third attempt with that change stopped on the
+same pin, routed 32 nets again, and then passed pin access, so the wires over the cell were the
+cause. Its first iteration again read 9,709 violations at 90%, and it was stopped there. Why a few hundred nets routed again leave thousands
 of violations has not been read; the router's reports of the first iterations were not
 examined. The partition went on to its final stages with the ECO's repair switched off (see
 runs/partition_signoff.rst).
