@@ -328,8 +328,15 @@ buffer, and 58 loads ended on ``clknet_3_2_0_clk_regs`` (140 fF), whose far pins
 slew of 215 ps at the slow corner. The worst setup path's input delay counts from the clock of
 a register behind one of those copies (``u_hub.input_queue[0].u_queue.u_gate_1.u_cell_copy_3``,
 which the SDC's reference register happens to sit under).
-The late clusters need another cure, a tap of their own or a smaller cluster, and have not had
-one. The layout was not routed further.
+The late clusters need another cure. Without the moves up, the same placement listed its latest
+copies, all from the late queue's rows, at +94 to +96 ps at the fast corner: each clusters 16 or
+17 registers spread over 53 to 62 um (half perimeter), and all of them hung on one net,
+``clknet_4_12__leaf_clk_regs``, which then held 154 loads, since the rows lie near the same few
+leaf buffers. Halving clusters wider than 40 um and allowing at most six copies on a leaf
+buffer's input net stopped the tree step (FLW-1027): the register tree has too few such nets for
+the 600 or so copies. The copies need stand-ins while the builder runs, as the partition's leaf
+drivers have, so that the builder gives them taps of their own. That is not written yet, and
+the layout was not routed further.
 
 Reset bypass
 ------------
