@@ -335,8 +335,49 @@ copies, all from the late queue's rows, at +94 to +96 ps at the fast corner: eac
 leaf buffers. Halving clusters wider than 40 um and allowing at most six copies on a leaf
 buffer's input net stopped the tree step (FLW-1027): the register tree has too few such nets for
 the 600 or so copies. The copies need stand-ins while the builder runs, as the partition's leaf
-drivers have, so that the builder gives them taps of their own. That is not written yet, and
-the layout was not routed further.
+drivers have, so that the builder gives them taps of their own.
+
+Gate copies with stand-ins
+--------------------------
+
+The copies are now made ahead of the tree (``flow/ctr_top/clock_start.tcl``): each gate's
+registers are cut into clusters of at most 20 that span at most 40 um (half perimeter), each
+cluster gets a copy at its centre, and while the builder runs a flop (``DFFHQNx1``) stands in at
+the copy's place on the clock net. The tree script hands each stand-in's net to its copy and
+removes the stand-in, and no copy is moved up the tree. Same placement, six threads::
+
+   [INFO FLW-1028] 83 clock gates stand in for 1156 copies while the tree is built.
+   [INFO FLW-1022] Gated clusters as built, fast corner: +7.7 to +57.5 ps from the ungated registers' mean of 211.0 ps.
+   [INFO FLW-1022] Gated clusters as built, slow corner: +16.4 to +74.7 ps from the ungated registers' mean of 347.0 ps.
+   [INFO FLW-1018] Partitions' registers +197.8 ps from the hub's before balancing.
+   [INFO FLW-1019] Hub tree held back by 8 BUFx4, partitions' registers now +1.0 ps from the hub's.
+   [INFO RSZ-0046] Found 2554 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 3437 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure
+     - Clusters from the ungated mean, fast (ps)
+     - Hold misses before repair (0 ps margin)
+     - Setup after the tree's repair (ps)
+     - Hold buffers
+   * - 4, copies tapped after the tree
+     - -27.1 to +68.6
+     - 2,154
+     - -1.3
+     - 5,991 (+5.9% area)
+   * - 5, copies with stand-ins
+     - +7.7 to +57.5
+     - 760
+     - +4.2
+     - 3,437 (+3.3% area)
+
+The register tree is shallower (ungated mean 347 ps at the slow corner against 470 ps), so the
+hub is held back by eight ``BUFx4`` to meet the partitions. Every cluster now comes after the
+ungated registers, by the copy's own delay, which no hold-back can cure; of the 760 misses, 238
+are hops inside the input queues and 64 the recovery unit's captures from its ports. Structure 5
+is in the flow; its global route follows.
 
 Reset bypass
 ------------

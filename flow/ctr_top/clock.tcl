@@ -42,122 +42,33 @@ set root [$root_port getNet]
 set root_box [[lindex [$root_port getBPins] 0] getBBox]
 set root_point [list [expr {([$root_box xMin] + [$root_box xMax]) / 2}] [expr {[$root_box yMax] + round(2 * $dbu)}]]
 
-# gated trees
+# gate copies onto the tree
 # A gate at the foot of the builder's macro tree clocked its registers up to 150 ps away from
 # the ungated ones, and by different amounts at each corner, since a gated tree spread over the
-# hub is mostly wire. Each gate is therefore copied beside every cluster of at most
-# CLOCK_GATE_CLUSTER of its registers, and each copy is clocked from the input net of the
-# builder's leaf buffer nearest to the cluster. A gated register then sits the same number of
-# stages from the root as an ungated one, with a gate copy in place of a leaf buffer. The
-# builder's buffers left without loads are removed.
-set gates [lmap inst [$block getInsts] {
-  expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
-}]
+# hub is mostly wire. The copies that stood in as flops while the tree was built now take the
+# nets that the tree made for their stand-ins, which are removed.
 set ::clock_pins [dict create]
 foreach pin [all_registers -clock_pins] {
   dict set ::clock_pins [sta::sta_to_db_pin $pin] $pin
 }
-
-set ::taps {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf_*_regs [$inst getName]]} {
-    lappend ::taps [list [[$inst findITerm A] getNet] {*}[$inst getLocation]]
-  }
-}
-if {[llength $::taps] == 0} {
-  utl::error FLW 1025 "No leaf buffers of the register tree to clock the gates from."
-}
-
-# The input net of the leaf buffer nearest to a point.
-proc nearest_tap {x y} {
-  set best ""
-  set distance 0
-  foreach tap $::taps {
-    lassign $tap net tap_x tap_y
-    set here [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    if {$best eq "" || $here < $distance} {
-      set best $net
-      set distance $here
-    }
-  }
-  return $best
-}
-
-set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
 set ::copies [dict create]
-set copy_count 0
-foreach gate $gates {
-  lassign [gated_tree $gate] sinks buffers
-  foreach buffer $buffers {
-    set net [[$buffer findITerm Y] getNet]
-    odb::dbInst_destroy $buffer
-    if {$net ne "NULL"} {
-      odb::dbNet_destroy $net
-    }
-  }
-  foreach sink $sinks {
-    $sink disconnect
-  }
-  set gated [[$gate findITerm GCLK] getNet]
-  set index 0
-  foreach group [pin_clusters $sinks $::env(CLOCK_GATE_CLUSTER)] {
-    if {$index == 0} {
-      set driver $gate
-      set output $gated
-    } else {
-      set driver [odb::dbInst_create $block $gate_master "[$gate getName]_copy_$index"]
-      foreach pin {ENA SE} {
-        [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
-      set output [odb::dbNet_create $block "[$gated getName]_copy_$index"]
-      $output setSigType CLOCK
-      [$driver findITerm GCLK] connect $output
-    }
-    $driver swapMaster $gate_master
-    set x 0
-    set y 0
-    foreach sink $group {
-      $sink connect $output
-      lassign [$sink getAvgXY] found sink_x sink_y
-      incr x $sink_x
-      incr y $sink_y
-    }
-    set x [expr {$x / [llength $group]}]
-    set y [expr {$y / [llength $group]}]
-    $driver setLocation $x $y
-    $driver setPlacementStatus PLACED
-    [$driver findITerm CLK] disconnect
-    [$driver findITerm CLK] connect [nearest_tap $x $y]
-    dict set ::copies $driver $group
-    incr index
-    incr copy_count
-  }
-  utl::info FLW 1021 "[$gate getName]: $index copies for [llength $sinks] registers."
+foreach entry $::gate_stand_ins {
+  lassign $entry driver stand_in group
+  set net [[$stand_in findITerm CLK] getNet]
+  dict unset ::clock_pins [$stand_in findITerm CLK]
+  odb::dbInst_destroy $stand_in
+  [$driver findITerm CLK] connect $net
+  dict set ::copies $driver $group
 }
-
-set removed 0
-for {set found 1} {$found} {} {
-  set found 0
-  foreach inst [$block getInsts] {
-    set output [$inst findITerm Y]
-    if {$output eq "NULL" || ![[$inst getMaster] isCore] || [$output getNet] eq "NULL"} continue
-    set net [$output getNet]
-    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} continue
-    if {[llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]] == 0} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-      incr removed
-      set found 1
-    }
-  }
-}
-utl::info FLW 1026 "[llength $gates] gates clocked through $copy_count copies at the register tree's leaf level, $removed idle tree buffers removed."
+set gates [lmap inst [$block getInsts] {
+  expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+utl::info FLW 1026 "$::gate_count gates clocked through [dict size $::copies] copies on the register tree."
 estimate_parasitics -placement
 
 # gate copies against the ungated registers
-# A cluster more than 25 ps after the ungated registers' mean at the fast corner, where hold
-# binds, has its copy moved up the tree by a buffer, at most twice, and one more than 12 ps early
-# is held back by BUFx4 stages. The clock port's own net is never taken.
+# A cluster more than 12 ps ahead of the ungated registers' mean at the fast corner, where hold
+# binds, is held back by BUFx4 stages.
 set gated_pins [dict create]
 dict for {driver group} $::copies {
   foreach sink $group {
@@ -174,26 +85,6 @@ proc report_copies {label} {
   }
 }
 report_copies "as built"
-set moves 0
-for {set round 0} {$round < 2} {incr round} {
-  set target [mean_arrival $::ungated fast]
-  set offsets [dict map {driver group} $::copies { expr {[mean_arrival $group fast] - $target} }]
-  set changed 0
-  dict for {driver group} $::copies {
-    if {[dict get $offsets $driver] <= 25} continue
-    set clock_pin [$driver findITerm CLK]
-    set source [lindex [lmap iterm [[$clock_pin getNet] getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
-    if {$source eq "" || [$source findITerm A] eq "NULL"} continue
-    set upper [[$source findITerm A] getNet]
-    if {$upper eq "NULL" || [llength [$upper getBTerms]] > 0} continue
-    $clock_pin disconnect
-    $clock_pin connect $upper
-    incr moves
-    incr changed
-  }
-  if {$changed == 0} break
-  estimate_parasitics -placement
-}
 set stages 0
 for {set round 0} {$round < 3} {incr round} {
   set target [mean_arrival $::ungated fast]
@@ -208,7 +99,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {$changed == 0} break
   estimate_parasitics -placement
 }
-report_copies "after $moves moves up and $stages BUFx4"
+report_copies "after $stages BUFx4"
 set hub_roots [lmap iterm [$root getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
 
 # enables from input ports

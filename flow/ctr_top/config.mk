@@ -60,6 +60,8 @@ export PRE_CTS_TCL = $(BLOCK_DIR)/clock_start.tcl
 export POST_CTS_TCL = $(BLOCK_DIR)/clock.tcl
 export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_L
 export CLOCK_GATE_CLUSTER = 20
+export CLOCK_GATE_SPAN = 40
+export CLOCK_STAND_IN = DFFHQNx1_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 
 # routing
