@@ -291,3 +291,13 @@ are empty.
      -
      -
      - top_clock.rst
+   * - top clock: gate copies standing in during the tree build
+     - ctr_top
+     - global route
+     - -55.9
+     - -985
+     - -36.8
+     - 0
+     -
+     -
+     - top_clock.rst

@@ -377,7 +377,22 @@ The register tree is shallower (ungated mean 347 ps at the slow corner against 4
 hub is held back by eight ``BUFx4`` to meet the partitions. Every cluster now comes after the
 ungated registers, by the copy's own delay, which no hold-back can cure; of the 760 misses, 238
 are hops inside the input queues and 64 the recovery unit's captures from its ports. Structure 5
-is in the flow; its global route follows.
+is in the flow (commit fe00847). Its global route, six threads, has no overflow::
+
+   tns max -985.23
+   wns max -55.89
+   Startpoint: u_hub.u_late_merge.tail_bank[1]$_SDFF_PN0_
+   Endpoint: u_hub.u_late_merge.queue_bank[0].queue_row[5].u_gate.u_cell_copy_18
+    23   75.79  436.04  128.87 1353.11 ^ _65645_/Y (AND3x2_ASAP7_75t_SL)
+   Startpoint: u_partition_sw (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: u_hub.input_queue[2].u_queue.entry_3[49]$_DFFE_PP_
+                                -36.82   slack (VIOLATED)
+
+The price of the copies is the enable: a queue row's write enable now reaches 23 copies spread
+over the hub, and its ``AND3x2`` drives 75.8 fF with a slew of 436 ps at global route, against
+the SDC's 320 ps, which the tree's repair had met with placement parasitics. The enables need a
+buffer tree of their own after the copies are placed. Hold reads -36.8 ps on a partition's
+records into its input queue. The layout was not routed further.
 
 Reset bypass
 ------------

@@ -40,7 +40,7 @@ below and in `runs/`.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | sign-off, routed (new outline, frozen RTL, ECO repair off): setup -51.1 ps (245 endpoints, the level-1 loop), hold +4.5 ps, both modes; -2.2 ps at global route on the same tree | runs/partition_signoff.rst (commit e524c21) |
-| core clock, top | same | sign-off, routed (first top layout): setup -141.4 ps (20 endpoints, `out_ready` into a clock-gate enable), hold -41.4 ps at FF (593 endpoints); frozen RTL with gate copies at global route (flow, both corners): setup -41.5 ps, hold -57.8 ps | runs/top_signoff.rst, runs/top_clock.rst (commit b9fbef7) |
+| core clock, top | same | sign-off, routed (first top layout): setup -141.4 ps (20 endpoints, `out_ready` into a clock-gate enable), hold -41.4 ps at FF (593 endpoints); frozen RTL with gate copies standing in during the tree build, at global route (flow, both corners): setup -55.9 ps, hold -36.8 ps | runs/top_signoff.rst, runs/top_clock.rst (commit fe00847) |
 | output rate | 1000 records per kilocycle | 1000 | bench, run workload |
 | latency | at most 13 cycles | 10 | bench, run idle_latency |
 | partition cells | 25,000 estimated, 50,000 planned in the limits | 63,735 placed at sign-off, 11,788 of them scan flops; 1,350 hold buffers after the clock tree and 236 at global route (10,562 and 353 on the old tree) | runs/partition_signoff.rst, runs/partition_clock.rst |
@@ -81,10 +81,10 @@ Open items stand in `signoff/pending`, each with its figure. The partition misse
 51.1 ps on its level-1 loop once routed, has one leaf cluster over the clock-slew limit and four
 data pins over 320 ps, and keeps one router violation at the notch corner; the ECO stage's repair
 round meets timing before routing but its route does not converge, so it stays off. The top on
-the frozen RTL now clocks its gates through copies at the register tree's leaves, which lets the
-tree's hold repair finish, but it has not been routed: at global route setup misses by 41.5 ps
-and hold by 57.8 ps, the copies moved up the tree overload one net, and hold buffers are 5.9% of
-its area. Also open: sign-off on the corrected grid; the placement check's padding and sign-off's
+the frozen RTL now clocks its gates through copies that stand in as flops while the tree is
+built, which lets the tree's repair meet setup and hold with hold buffers at 3.3% of its area,
+but it has not been routed: at global route setup misses by 55.9 ps, where a queue row's write
+enable drives 23 copies, and hold by 36.8 ps. Also open: sign-off on the corrected grid; the placement check's padding and sign-off's
 macro check, which read each partition's bounding box even with its L on the OVERLAP layer
 (faults of the tools: the project's `make check-outlines` stands in); the rebudget, which waits
 for both levels routed; and the top's four surviving mutants, which no port can see or whose
