@@ -392,7 +392,17 @@ The price of the copies is the enable: a queue row's write enable now reaches 23
 over the hub, and its ``AND3x2`` drives 75.8 fF with a slew of 436 ps at global route, against
 the SDC's 320 ps, which the tree's repair had met with placement parasitics. The enables need a
 buffer tree of their own after the copies are placed. Hold reads -36.8 ps on a partition's
-records into its input queue. The layout was not routed further.
+records into its input queue.
+
+A trial on the same placement drove the enables of every gate with more than eight copies in
+groups of eight, each from a ``BUFx4f`` at the group's centre (194 buffers). At global route the
+worst setup then moved to ``recovery_valid`` into a copy of the recovery unit's held gate,
+-96.8 ps (TNS -1.38 ns), where an ``OAI21x1`` drives six copies' enables over 32.7 fF with a
+slew of 538 ps, and the tree's hold repair took 7,079 buffers, since the register that the SDC
+picks as the port budgets' reference came out elsewhere. The trial was not kept. The enables are
+wires across the hub that only a repair with global-route parasitics sees, and the top's global
+route stage skips its repair (``SKIP_INCREMENTAL_REPAIR = 1``), leaving it to the ECO stage.
+The layout was not routed further.
 
 Reset bypass
 ------------
