@@ -10,6 +10,13 @@ proc block_outline {block} {
   }
   set outline [polygon_set $corners]
 
+  # The final report takes the notch's blockage off for the GDS, so on the final database the
+  # partition's NOTCH_AREA stands for it; the abstract of the routed partition had lost its L.
+  if {[info exists ::env(NOTCH_AREA)] && $::env(NOTCH_AREA) ne ""} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set notch [lmap value $::env(NOTCH_AREA) { expr {round($value * $dbu)} }]
+    set outline [odb::subtractSet $outline [odb::newSetFromRect {*}$notch]]
+  }
   set die [$block getDieArea]
   foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} continue

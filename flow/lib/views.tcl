@@ -93,6 +93,9 @@ write_timing_model -library_name ${name}_$corner -cell_name $name $::env(VIEW_DI
 # pitches, so only mirroring about the x axis keeps the M9 tracks.
 if {$corner eq "slow"} {
   lassign [dict get {ctr_partition {M6 {X Y}} ctr_top {M7 X}} $name] solid_layer symmetry
+  if {$name eq "ctr_partition" && [llength [block_outline [ord::get_db_block]]] < 2} {
+    utl::error FLW 1033 "The partition's outline is a rectangle; its abstract would lose the L."
+  }
   write_outline_abstract $::env(VIEW_DIR)/$name.lef $solid_layer $symmetry \
     "abstract of $name from [file tail $::env(VIEW_DB)]"
 }
