@@ -64,11 +64,38 @@ ci-top-flow:
 	@$(call step,synth ctr_top,$(FLOW_MAKE) synth BLOCK=ctr_top > $(CHECKS)/top_synth.log 2>&1)
 	@$(call step,early ctr_top,signoff run signoff/ctr_top.toml --early $(TOP_SYNTH) -j $(SIGNOFF_CORES) --out $(CHECKS)/top_early > $(CHECKS)/top_early.log 2>&1)
 
+# partition constraint freeze
+# The partition is handed over with the SDC set whose sums `make freeze-sdc` wrote to
+# frozen.sha256. A rebudget that changes the SDC writes them again in the same commit.
+FROZEN_SDC_DIR := constraints/ctr_partition
+FROZEN_SDC := $(FROZEN_SDC_DIR)/frozen.sha256
+SDC_FREEZE_CASES := $(CHECKS)/sdc_freeze_cases
+
+.PHONY: freeze-sdc check-sdc-freeze check-sdc-freeze-case
+freeze-sdc:
+	cd $(FROZEN_SDC_DIR) && LC_ALL=C sha256sum *.sdc | LC_ALL=C sort -k 2 > frozen.sha256.new
+	mv $(FROZEN_SDC).new $(FROZEN_SDC)
+	cat $(FROZEN_SDC)
+
+check-sdc-freeze:
+	python3 scripts/check_sdc_freeze.py $(FROZEN_SDC) $(FROZEN_SDC_DIR)
+
+# cases: a budget edited by 10 ps, no reference, a sum listed with its path
+sdc_freeze_case = ! python3 scripts/check_sdc_freeze.py $(2) $(3) > $(SDC_FREEZE_CASES)/$(1).log 2>&1 \
+	&& grep -q '^FAIL sdc-freeze: $(4)' $(SDC_FREEZE_CASES)/$(1).log && echo "$(1): failed as expected"
+
+check-sdc-freeze-case:
+	@mkdir -p $(SDC_FREEZE_CASES)
+	@$(call sdc_freeze_case,changed,$(FROZEN_SDC),tests/cases/sdc_freeze_changed,.*ctr_partition.sdc changed)
+	@$(call sdc_freeze_case,no_reference,$(SDC_FREEZE_CASES)/missing.sha256,$(FROZEN_SDC_DIR),cannot read)
+	@$(call sdc_freeze_case,unparsed,tests/cases/sdc_freeze_unparsed.sha256,$(FROZEN_SDC_DIR),unparsed line 1)
+
 # full sign-off
-# Rebuilds both levels to GDS, runs sign-off whole at each level and then the project's own
-# checks. Sign-off records its own figures in runs/signoff.csv (--record), and every verdict of
-# both levels and of the project's own checks goes to runs/checks.csv. A step that fails is
-# counted, and the later steps still run on what was built.
+# Checks the partition's SDC against its frozen sums, rebuilds both levels to GDS, runs sign-off
+# whole at each level and then the project's own checks. Sign-off records its own figures in
+# runs/signoff.csv (--record), and every verdict of both levels and of the project's own checks
+# goes to runs/checks.csv. A step that fails is counted, and the later steps still run on what
+# was built.
 SIGNOFF_CHECKS := build/signoff_checks
 PARTITION_FINAL := build/ctr_partition/results/asap7/ctr_partition/base
 
@@ -82,6 +109,7 @@ signoff:
 
 .PHONY: signoff-steps
 signoff-steps:
+	@$(call step,sdc freeze ctr_partition,$(MAKE) --no-print-directory check-sdc-freeze-case check-sdc-freeze > $(CHECKS)/sdc_freeze.log 2>&1)
 	@$(call step,flow ctr_partition,$(MAKE) --no-print-directory final views BLOCK=ctr_partition > $(CHECKS)/partition_flow.log 2>&1)
 	@$(call step,signoff ctr_partition,signoff run signoff/ctr_partition.toml --record -j $(SIGNOFF_CORES) > $(CHECKS)/partition_signoff.log 2>&1)
 	@$(call step,flow ctr_top,$(MAKE) --no-print-directory final BLOCK=ctr_top PARTITION_STAGE=6_final > $(CHECKS)/top_flow.log 2>&1)
