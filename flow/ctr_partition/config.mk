@@ -65,6 +65,9 @@ export ROUTING_LAYER_ADJUSTMENT = 0.30
 # On the 216.0 um outline the overflowed gcells, all of them in the corridor under the SRAM wall,
 # fell from 18 to 2 over the stock 30 extra iterations and were still falling.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route_start.tcl
+# The routed level-1 loop lost 49 ps against the global route's estimate (runs/partition_route.rst).
+export GRT_SETUP_MARGIN = 50
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_report_start.tcl
 
 # eco
