@@ -54,7 +54,7 @@ INPUTS_placement = $(wildcard $(addprefix flow/$(BLOCK)/,anchor.tcl place_start.
 	flow/lib/global_place_end.tcl flow/lib/scan_stitch.tcl flow/lib/post_place.tcl
 INPUTS_clock_tree = $(wildcard flow/$(BLOCK)/clock.tcl) flow/lib/clock_start.tcl flow/lib/clock_sram.tcl \
 	flow/lib/parasitics.tcl
-INPUTS_routing =
+INPUTS_routing = $(wildcard flow/$(BLOCK)/route_*.tcl)
 INPUTS_eco = $(addprefix flow/lib/,eco.tcl eco_route.tcl eco_report.tcl extract.tcl)
 
 $(STAGE)/%.mk: FORCE
@@ -212,7 +212,7 @@ $(RESULTS)/2_floorplan.odb: $(ABSTRACT)/ctr_partition.lef
 
 INPUTS_placement += flow/lib/scan_stitch_domains.tcl
 INPUTS_clock_tree += flow/ctr_top/clock_start.tcl flow/lib/block_clock.tcl
-INPUTS_routing += $(wildcard flow/ctr_top/route_*.tcl) flow/ctr_top/spine.tcl
+INPUTS_routing += flow/ctr_top/spine.tcl
 INPUTS_eco += flow/ctr_top/fill_start.tcl
 
 # Cells against the partitions' outlines, on the database of OUTLINE_STAGE; the case must fail.

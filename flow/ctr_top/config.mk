@@ -72,7 +72,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_ste
 # The stage's own repair after global routing inserted 71 buffers for slew, and the detailed
 # placement that legalizes them was still in its diamond search 45 minutes later, most likely
 # because the legalizer, like the placement check, reads each partition's bounding box as solid.
-# Timing is repaired by the ECO stage on the routed top instead.
+# The route hooks repair instead: slew before global routing and timing after it, each time
+# with the partitions set as covers while the new cells are legalized.
 export SKIP_INCREMENTAL_REPAIR = 1
 # The kit has no antenna rules, and the placement check that follows antenna repair reads each
 # partition's bounding box as solid, so it fails on the hub's cells in the notches.

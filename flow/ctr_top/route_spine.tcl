@@ -1,5 +1,19 @@
 source $::env(FLOW_LIB)/hier.tcl
 
+# repair on global-route parasitics
+# The stage's own repair is off at the top (see the flow settings), so setup and hold are
+# repaired here, with the partitions set as covers while the new cells are legalized.
+estimate_parasitics -global_routing
+repair_timing_helper
+global_route -start_incremental
+set_hard_block_class COVER
+detailed_placement
+set_hard_block_class BLOCK
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 # spine at global route
 # Every net that runs from the south strip to the hub crosses the spine between the SRAM bands
 # of SW and SE. The nets whose guides cross the middle of that band are counted on each

@@ -1,3 +1,18 @@
+source $::env(FLOW_LIB)/hier.tcl
+
+# gate copies' enables
+# Each copy's enable comes from its gate's enable logic, so one enable runs to up to 23 copies
+# spread over the hub. At global route such a wire had 436 ps of slew and set the worst setup
+# path (-55.9 ps). The enables and other long wires are buffered here, on the freshly loaded
+# tree database, since repair_design in the tree step stopped with ORD-2018 on a pin that the
+# handover of the stand-ins had removed.
+# As in the partition, slew is repaired to 80% of the limit on estimated wires.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -verbose
+set_hard_block_class COVER
+detailed_placement
+set_hard_block_class BLOCK
+
 # M7 over the partitions
 # The global router blocks a macro on the top routing layer wherever the macro obstructs the
 # layer below, so with M7 on top, the partitions' solid M6 takes all of M7 over them, not only
@@ -12,7 +27,6 @@ set_global_routing_layer_adjustment M8 1.0
 # with an M6 segment across the edge, and kept 4 to 5 gcells overflowed there after 30 and 60
 # extra iterations. While it runs, M7 is obstructed along each partition's spine edge, and the
 # route hook takes the obstructions off again before detailed routing.
-source $::env(FLOW_LIB)/hier.tcl
 set block [ord::get_db_block]
 set m7 [[ord::get_db_tech] findLayer M7]
 set depth [expr {round(2.28 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
