@@ -126,3 +126,54 @@ report reads ``Design area 16711 um^2 52% utilization`` and, with both corners l
 read once and the test controls free, ``worst slack max -63.49`` and ``tns max -13835.09``. That
 disagrees with the ECO stage's +91.4 ps on the same routing, and the paths behind it were not
 read in this session. Sign-off was not run on the GDS, and the hand-off views were not written.
+
+Global route against extraction
+-------------------------------
+
+On the routed partition of commit e524c21 the level-1 loop read -2.2 ps at global route and
+-51.1 ps once extracted. The same path was timed at the slow corner on the global route's
+estimate (``5_1_grt.odb``) and on the routed database with its extracted SPEF. The clock
+arrived about 18 ps earlier at both ends on the routed wires, so the loss is in the data path,
+on its three long nets and the compare result's first buffer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wire
+     - Loads
+     - Global route (ps)
+     - Extracted (ps)
+     - Load (fF), global route / extracted
+   * - ``place11390`` to ``_075996_/A``
+     - 2
+     - 45.9
+     - 63.5
+     - 26.2 / 33.3
+   * - ``place8531`` to ``_076129_/B``
+     - 53
+     - 41.8
+     - 54.2
+     - 60.4 / 59.5
+   * - ``place8480`` to ``load_slew13976/A``
+     - 31
+     - 10.5
+     - 13.6
+     - 27.6 / 27.3
+   * - ``load_slew13976`` to ``_076725_/A``
+     - 76
+     - 46.3
+     - 63.2
+     - 57.9 / 57.0
+
+Two of the nets carry the same load on both, so the extra delay is the routed wires'
+resistance rather than their length, and the wires take 30 to 38% longer than estimated. The
+pin with 455 ps of slew (``_078878_/B``) is the far end of a 72 um wire from an ``AND2x6``
+(``_033609_``, 46 fF of wire, one load), the same kind of error.
+
+The repair after global routing was first given a setup margin of 50 ps. It resized 1,437
+cells (343 up, 1,092 to a faster Vt), inserted 251 buffers and cloned 15 gates, and ended 13.1
+ps short of the margin on 32 endpoints, but the incremental route that legalizes those changes
+stopped with congestion (``[ERROR GRT-0116] Global routing finished with congestion``), since
+it runs none of the 60 extra iterations that the first route needed in the corridor under the
+SRAM wall. The margin therefore moved: 50 ps to the repair after the tree, whose changes global
+routing then routes afresh, and 25 ps to the repair after global routing.

@@ -58,6 +58,11 @@ export CLOCK_LEAF_LEAD = 15
 export CLOCK_LEAF_SLACK = 30
 export CLOCK_STAND_IN = DFFHQNx1_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
+# The routed level-1 loop lost 49 ps against the global route's estimate (runs/partition_route.rst).
+# A margin of 50 ps at global route alone grew the cells there until the incremental route that
+# legalizes them overflowed, so the repair after the tree takes most of it, and global routing,
+# which routes the whole block afresh, then meets it.
+export SETUP_SLACK_MARGIN = 50
 
 
 # routing
@@ -66,8 +71,7 @@ export ROUTING_LAYER_ADJUSTMENT = 0.30
 # fell from 18 to 2 over the stock 30 extra iterations and were still falling.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route_start.tcl
-# The routed level-1 loop lost 49 ps against the global route's estimate (runs/partition_route.rst).
-export GRT_SETUP_MARGIN = 50
+export GRT_SETUP_MARGIN = 25
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_report_start.tcl
 
 # eco
