@@ -417,3 +417,41 @@ already did for ``scan_enable`` and ``test_mode``, while the synchronizer's own 
 sign-off's modes stay as they were. Hold repair had put four ``BUFx2`` into the bypass's output
 net, which the functional reset shares (130 ps), since the hold check of the bypass is a real one
 in shift mode.
+
+Repair at global route
+----------------------
+
+The tree step's own ``repair_design`` stopped with ``[ERROR ORD-2018] Pin is not ITerm or BTerm
+or modITerm`` once the stand-ins had been handed over, while the same command on the saved tree
+database ran clean. The enables are therefore buffered at the start of the routing stage, on the
+freshly loaded database with placement parasitics, and setup and hold are repaired after global
+routing with its parasitics. The legalizer runs in both with the partitions set as covers, as in
+the tree step, and the 45-minute diamond search of the stock repair did not recur.
+
+The run started from the placement of the structure above, with the tree built again on the
+timing views of the routed partition (commit e524c21's tree, insertion delay 319.4 ps slow,
+225.1 ps fast). The tree's hold repair took 4,036 buffers for 2,975 endpoints, against 3,437 for
+760 on the views of the partition's global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Changes
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - ``repair_design`` before global routing
+     - 238 buffers in 66 nets, 45 cells resized
+     - +1.2 (placement)
+     - 
+   * - global route, six threads, 62 s, no overflow
+     - 
+     - -16.6 (9 endpoints)
+     - 2,301 endpoints under 10 ps
+   * - repair with global-route parasitics
+     - 2 cells resized, 975 hold buffers
+     - +8.4
+     - +9.3
+
+The incremental route after the repair also ended without overflow. The 380 nets that cross the
+spine between the SRAM bands take 60% of its 637 free vertical tracks.

@@ -4,8 +4,8 @@ source $::env(FLOW_LIB)/hier.tcl
 # Each copy's enable comes from its gate's enable logic, so one enable runs to up to 23 copies
 # spread over the hub. At global route such a wire had 436 ps of slew and set the worst setup
 # path (-55.9 ps). The enables and other long wires are buffered here, on the freshly loaded
-# tree database, since repair_design in the tree step stopped with ORD-2018 on a pin that the
-# handover of the stand-ins had removed.
+# tree database: in the tree step, after the stand-ins' handover, repair_design stopped with
+# ORD-2018 (a pin of no known kind), while on the saved database it runs clean.
 # As in the partition, slew is repaired to 80% of the limit on estimated wires.
 estimate_parasitics -placement
 repair_design -slew_margin 20 -verbose
