@@ -81,4 +81,5 @@ export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_report_start.tcl
 # passes the routed block through, renamed, with its timing on record in the log.
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 10
+export ECO_ROUTE_ALL = 1
 export ECO_REPAIR = 0

@@ -87,6 +87,7 @@ export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_report_start.tcl
 # parasitics, with a hold margin for the picoseconds that flat timing finds beyond the views.
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 10
+export ECO_ROUTE_ALL = 0
 # This pass takes the top to GDS without the repair round, since its detailed routing took
 # over an hour; hold (-50.3 ps at global route) and setup stay open.
 export ECO_REPAIR = 0

@@ -263,6 +263,13 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 996 "$covering nets have wires over new or moved cells."
+# Routed again in part, the partition's repaired block did not converge in three attempts (6,100
+# violations after 30 iterations), while the router's first iteration covered the whole block
+# anyway. With ECO_ROUTE_ALL every wire is routed again along the kept guides, as the first
+# route was.
+if {$::env(ECO_ROUTE_ALL)} {
+  set nets [$block getNets]
+}
 foreach net $nets {
   if {$net eq "NULL" || [$net isSpecial]} continue
   set wire [$net getWire]

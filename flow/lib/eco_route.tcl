@@ -25,10 +25,11 @@ if {$nets > 0} {
   # after the first iteration on the partition, 351 of 1,256 violations were untouched clock
   # root nets against VDD or VSS on M1 and M2, which the original route had not reported. The
   # rules are taken off while the router runs and put back afterwards.
+  # With every wire routed again the rules stay on, as in the first route.
   set rules {}
   foreach net [[ord::get_db_block] getNets] {
     set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
+    if {$rule ne "NULL" && !$::env(ECO_ROUTE_ALL)} {
       lappend rules $net $rule
       $net setNonDefaultRule NULL
     }
