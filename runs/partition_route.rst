@@ -177,3 +177,33 @@ stopped with congestion (``[ERROR GRT-0116] Global routing finished with congest
 it runs none of the 60 extra iterations that the first route needed in the corridor under the
 SRAM wall. The margin therefore moved: 50 ps to the repair after the tree, whose changes global
 routing then routes afresh, and 25 ps to the repair after global routing.
+
+On the same placement (commit e524c21's tree, leaves split by commit cfdbadf), the repair after
+the tree met its 50 ps margin on placement parasitics (399 cells resized, 118 buffers, 5 gates
+cloned, 1,364 hold buffers). Global routing then read 787 endpoints under the 25 ps margin, the
+repair resized 362 cells and inserted 57 buffers to end at +25.3 ps, and the incremental route
+after it had no overflow. The stage's own report after that route read less:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, slow corner
+     - First route, commit e524c21 flow
+     - Margins 50 ps after the tree and 25 ps at global route
+   * - setup WNS after the stage (ps)
+     - -2.2
+     - -10.2
+   * - setup TNS (ps)
+     - not read
+     - -104.5
+   * - hold WNS (ps)
+     - not read
+     - +9.5
+
+The worst path is the level-1 loop again (``u_level1_1.head_record[83]`` to
+``u_level1_0.head_record[40]``): the head reaches the compare logic through a ``BUFx24`` that
+the repair added, whose 31.8 fF wire costs 112.5 ps up to the next gate, and the compare result
+runs through a ``BUFx16f`` to 73 loads whose farthest ``AND2x4`` ends 131.7 ps later. The 35 ps
+between the repair's own figure and the report after the incremental route was not read in
+detail. The layout went on to detailed routing as it stands, and its last violations are left
+to the ECO stage.
