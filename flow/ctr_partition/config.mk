@@ -75,11 +75,13 @@ export GRT_SETUP_MARGIN = 25
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_report_start.tcl
 
 # eco
-# Hold, slew and setup repair on the routed block is switched off: the first round with
-# per-corner parasitics inserted 250 buffers and resized 270 cells, and detailed routing of the
-# 1,000 nets that it touched stopped improving at 3,348 violations (615 shorts on M2). The stage
-# passes the routed block through, renamed, with its timing on record in the log.
-export ECO_SETUP_MARGIN = 0
+# Setup, slew and hold are repaired on the routed block with extracted parasitics, and every wire
+# is routed again along the kept guides: routed again in part, the repaired block did not converge
+# in three attempts (runs/eco_routing.rst). A net that the repair changes is timed on placement
+# parasitics until it is routed. On the level-1 loop such a net read 34 ps less on them than on
+# its global route, which read 30 to 38% less than the extracted wires (runs/partition_route.rst),
+# hence the setup margin.
+export ECO_SETUP_MARGIN = 40
 export ECO_HOLD_MARGIN = 10
 export ECO_ROUTE_ALL = 1
-export ECO_REPAIR = 0
+export ECO_REPAIR = 1
