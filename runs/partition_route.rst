@@ -207,3 +207,11 @@ runs through a ``BUFx16f`` to 73 loads whose farthest ``AND2x4`` ends 131.7 ps l
 between the repair's own figure and the report after the incremental route was not read in
 detail. The layout went on to detailed routing as it stands, and its last violations are left
 to the ECO stage.
+
+The same path on the same database, timed once with placement parasitics and once with the
+global route's, shows where the repair's figure came from. A net that the repair changes is
+timed on placement parasitics until it is routed again, and the compare result's ``BUFx16f``
+net to 73 loads reads 41.7 ps to its farthest load on them against 75.8 ps on its global route
+(slew 130 against 229 ps), with the same 65 to 68 fF of load. The path reads +48.2 ps on
+placement parasitics and -10.2 ps on the global route's. The ECO stage's repair, which times
+the nets it changes the same way before they are routed, therefore aims at a 40 ps setup margin.
