@@ -85,17 +85,13 @@ export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_report_start.tcl
 # eco
 # As in the partition: setup, slew and hold are repaired on the routed top with extracted
 # parasitics, with a hold margin for the picoseconds that flat timing finds beyond the views.
-export ECO_SETUP_MARGIN = 0
+# The legalizer runs with the partitions set as covers, as in the routing stage, where it placed
+# 1,213 new cells without the diamond search that once held the stock repair for 45 minutes.
+# The hub is sparse and the repair's changes few, so only their nets are routed again.
+export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 10
 export ECO_ROUTE_ALL = 0
-# This pass takes the top to GDS without the repair round, since its detailed routing took
-# over an hour; hold (-50.3 ps at global route) and setup stay open.
-export ECO_REPAIR = 0
-# After global routing, the legalizer was still in its diamond search for 71 slew buffers 45
-# minutes later (read with gdb); where they had been put was not read. Until it is, the ECO at the
-# top repairs by sizing and hold buffers only.
-export ECO_REPAIR_DESIGN = 0
-export ECO_SETUP_ARGS = -skip_buffering
+export ECO_REPAIR = 1
 export PRE_FILLCELL_TCL = $(BLOCK_DIR)/fill_start.tcl
 # The partitions' GDS holds the SRAMs as empty cells, as the kit has no layout for them.
 export ADDITIONAL_GDS = $(wildcard $(PARTITION_GDS))

@@ -27,11 +27,13 @@ set drc_nets [lsearch -all -inline -not $drc_nets NULL]
 # names
 # A SPEF reader takes a flat name that ends in [N] for a bus bit, so the cells and nets that the
 # flow made with such names (the scan port buffers) lose their pins' parasitics at sign-off.
-# They are renamed with the index after an underscore. Port nets keep their ports' names.
+# They are renamed with the index after an underscore. Port nets keep their ports' names. A flat
+# cell name with [N] inside (the top's clk_hub_delay[N]_buffer) lost its nets' parasitics too.
 set renamed 0
 foreach inst [$block getInsts] {
-  if {[regexp {^([^./\\]+)\[([0-9]+)\]$} [$inst getName] -> stem index]} {
-    $inst rename ${stem}_$index
+  set name [$inst getName]
+  if {[regexp {^[^./\\]+$} $name] && [regsub -all {\[([0-9]+)\]} $name {_\1} flat]} {
+    $inst rename $flat
     incr renamed
   }
 }
