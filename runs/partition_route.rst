@@ -215,3 +215,14 @@ net to 73 loads reads 41.7 ps to its farthest load on them against 75.8 ps on it
 (slew 130 against 229 ps), with the same 65 to 68 fF of load. The path reads +48.2 ps on
 placement parasitics and -10.2 ps on the global route's. The ECO stage's repair, which times
 the nets it changes the same way before they are routed, therefore aims at a 40 ps setup margin.
+
+Detailed routing of that layout took 85 minutes at eight threads (26.4 GB) and ended with one
+violation, M2 spacing. The ECO stage's extraction then read the routed block::
+
+   [INFO FLW-0985] routed, slow: setup WNS -56.8 ps, hold WNS -22.9 ps
+   [INFO FLW-0985] routed, fast: setup WNS 197.1 ps, hold WNS -13.9 ps
+   [INFO FLW-0989] routed: setup TNS -5302.4 ps, 19 slew violations
+
+The margins therefore gained nothing after routing (-56.8 ps against -51.1 ps without them).
+Why the extra repair did not survive routing was not read beyond the path above, where the nets
+that the repair changes are the ones estimated short.
