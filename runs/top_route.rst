@@ -363,3 +363,48 @@ setup -185.7 ps and hold -80.9 ps, against -179.6 ps and -91.2 ps on the first l
 sign-off read -141.4 ps and -41.4 ps. The flow's final report found both supplies connected,
 with a static drop of 1.20% on ``VDD`` and 1.06% on ``VSS``, and the GDS was written with the
 partitions merged. Sign-off has not run on this layout.
+
+Frozen RTL, gate copies and repair at global route
+--------------------------------------------------
+
+The layout of the top's clock record (section Repair at global route), with the tree built on
+the routed partition's views, was routed in detail at six threads in 63 minutes (17.9 GB) beside
+the partition's own route, and ended with no violation. The ECO stage's extraction of the routed
+top, with the flow's SDC (test controls free), read::
+
+   [INFO FLW-0985] routed, slow: setup WNS 2.3 ps, hold WNS -49.8 ps
+   [INFO FLW-0985] routed, fast: setup WNS 187.2 ps, hold WNS -48.6 ps
+   [INFO FLW-0989] routed: setup TNS 0.0 ps, 57 slew violations
+
+With the repair switched off, the stage passed the block through to fill and GDS. A whole
+sign-off run on that database was killed by the kernel for memory (its own process at 23 GB,
+beside the partition's ECO route) after its timing checks had reported:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First top run
+     - Frozen RTL, routed, no ECO repair
+   * - setup, func SS
+     - -141.4 ps, 20 endpoints
+     - -25.2 ps, 25 endpoints (``late_ready`` into a gate copy's enable)
+   * - hold, FF
+     - -41.4 ps, 593 endpoints
+     - -8.8 ps, 14 endpoints (NW partition's ``lat_data`` into the late queue's capture)
+   * - slew over 320 ps, SS
+     - 62 pins
+     - 36 pins, worst 407.5 ps
+   * - nets without parasitics
+     - not read
+     - 9, the hub's delay chain
+   * - crossings, equivalence, structure, grid, design, bench, corners
+     - not compared
+     - pass
+
+The nine nets lost their parasitics to the names of the hub's delay chain (``clk_hub_delay[N]_buffer``),
+whose bracketed index inside a flat name the SPEF reader does not match; the ECO stage now renames
+such cells. The macro check's LEF item differs because the partition's views had lost the L
+(the views keep it since commit dc21548), and its overlap item is the 'tool:' row, unchanged
+with sign-off 1.6d (140,685 overlaps). DRC, LVS, power and IR drop did not report before the
+run was killed.
