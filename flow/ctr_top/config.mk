@@ -87,10 +87,12 @@ export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_report_start.tcl
 # parasitics, with a hold margin for the picoseconds that flat timing finds beyond the views.
 # The legalizer runs with the partitions set as covers, as in the routing stage, where it placed
 # 1,213 new cells without the diamond search that once held the stock repair for 45 minutes.
-# The hub is sparse and the repair's changes few, so only their nets are routed again.
+# Routed again in part (3,744 hold buffers, 10,604 nets), the repaired top read 19,406 violations
+# after the router's first iteration and 5,444 at 80% of its second, against 20,330 and 2,909 for
+# the whole first route, so every wire is routed again as in the partition.
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 10
-export ECO_ROUTE_ALL = 0
+export ECO_ROUTE_ALL = 1
 export ECO_REPAIR = 1
 export PRE_FILLCELL_TCL = $(BLOCK_DIR)/fill_start.tcl
 # The partitions' GDS holds the SRAMs as empty cells, as the kit has no layout for them.
