@@ -224,3 +224,92 @@ cause. Its first iteration again read 9,709 violations at 90%, and it was stoppe
 of violations has not been read; the router's reports of the first iterations were not
 examined. The partition went on to its final stages with the ECO's repair switched off (see
 runs/partition_signoff.rst).
+
+Every wire routed again
+-----------------------
+
+Each partial route above spent its first iteration on the whole block: the third attempt's
+track assignment covered all 767,671 guides, and its first iteration took 11 minutes and 24 GB,
+about what the first route of the block takes. With ``ECO_ROUTE_ALL`` the stage now destroys
+every signal and clock wire after the repair and routes the block again along the kept guides,
+with the clock tree's non-default rule in place, as the first route did.
+
+On the partition routed with the margins (runs/partition_route.rst), the repair, with a setup
+margin of 40 ps for the nets that it changes, resized 615 cells (461 of them to another Vt),
+inserted 29 buffers to split loads and 36 hold buffers::
+
+   [INFO FLW-0985] routed, slow: setup WNS -56.8 ps, hold WNS -22.9 ps
+   [INFO FLW-0985] repaired, before routing, slow: setup WNS -4.7 ps, hold WNS 10.8 ps
+   [INFO FLW-0985] repaired, before routing, fast: setup WNS 197.1 ps, hold WNS 10.0 ps
+   [INFO FLW-0989] repaired, before routing: setup TNS -5.9 ps, 4 slew violations
+
+The resizer's rebuffering failed on the loop's own drivers (``[WARNING RSZ-0075] makeBufferedNet
+failed for driver u_level1_1.head_record\[83\]$_SDFFE_PN0P_/QN``, more than 1,000 such warnings),
+so the repair stopped 4.7 ps short of met and 44.7 ps short of its margin. The route of all
+65,313 nets followed the first route's course:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - First route
+     - ECO, every wire
+   * - 0
+     - 35,169
+     - 35,488
+   * - 1
+     - 7,168
+     - 7,219
+   * - 2
+     - 6,172
+     - 5,931
+   * - 3
+     - 279
+     - 213
+
+The route ended with no violation after 43 iterations in 74.5 minutes (eight threads, 25.7 GB),
+where the first route had kept one after 64, and the stage's extraction of the result read::
+
+   [INFO FLW-0985] after the ECO, slow: setup WNS -42.0 ps, hold WNS 11.2 ps
+   [INFO FLW-0985] after the ECO, fast: setup WNS 196.1 ps, hold WNS 9.4 ps
+   [INFO FLW-0989] after the ECO: setup TNS -1156.1 ps, 3 slew violations
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition, slow corner
+     - Routed
+     - Repaired, before routing
+     - After the ECO's route
+   * - setup WNS (ps)
+     - -56.8
+     - -4.7
+     - -42.0
+   * - setup TNS (ps)
+     - -5,302.4
+     - -5.9
+     - -1,156.1
+   * - hold WNS, fast (ps)
+     - -13.9
+     - 10.0
+     - 9.4
+   * - slew violations
+     - 19
+     - 4
+     - 3
+   * - router violations
+     - 1
+     - not routed
+     - 0
+
+The stage now closes the routed block's violations other than setup: the router's violation,
+hold, and most of slew. Setup lost 37.3 ps of the repair's gain in routing, as the nets that the
+repair changed took their routed wires, much as the margins before routing did.
+
+At the top, the repair of the routed top (margins 10 ps, flow SDC) inserted 2 buffers for slew,
+resized 7 cells and inserted 3,744 hold buffers for 2,872 endpoints, and read setup +5.9 ps and
+hold +10.0 ps at the fast corner before routing, with 17 slew violations left. Only the changed
+nets and those over new cells were routed again (10,604 nets). The router read 19,406 violations
+after its first iteration and 5,444 at 80% of its second, against 20,330 and 2,909 for the top's
+first route, and it was stopped there to free memory and time for sign-off. The top's stage now
+routes every wire again too; that has not been run.
