@@ -15,6 +15,8 @@ width = int(sys.argv[3]) if len(sys.argv) > 3 else 1200
 hidden = {int(layer) for layer in sys.argv[4].split(",")} if len(sys.argv) > 4 else set()
 view = lay.LayoutView()
 view.load_layout(sys.argv[1])
+# Pin labels on an edge are drawn as glyphs across it, into the partition's notch too.
+view.set_config("text-visible", "false")
 view.max_hier()
 for node in view.each_layer():
     if node.source_layer in hidden:
