@@ -177,3 +177,63 @@ routing its last ``AND2x2`` waits 121 ps on the wire. The clock slew is one leaf
 (x 73.3 um against 113 to 116 um), so its ``BUFx6f`` drives a long wire. The cluster split cut
 only parts of 12 registers or more; it now cuts any part wider than ``CLOCK_LEAF_SPAN``, which
 has not yet been routed. The driver of the pin with 455 ps of slew was not read.
+
+Third run on the new outline: margins and the ECO's route
+----------------------------------------------------------
+
+The same placement (commit e524c21's tree) was taken again from the clock tree with small wide
+leaf clusters split (commit cfdbadf), setup margins of 50 ps after the tree and 25 ps at global
+route (runs/partition_route.rst), and the ECO stage's repair switched on with a 40 ps margin and
+every wire routed again (runs/eco_routing.rst). Detailed routing ended with one violation, and
+the ECO's route with none. ``signoff run signoff/ctr_partition.toml --record -j 8`` on that
+layout (commit f1d6ad3's flow) read::
+
+   SIGNOFF FAIL ctr_partition (not signed off): 24 passed; failed: routing; open: slack, clocks, electrical
+
+Routing failed only because its pending row had nothing left to fail under, and the row is
+removed. The rest passed as before, among them LVS, equivalence, DRC on its 62 windows, IR drop,
+power (37.4 mW), gate-level simulation and mutants, and hold at +9.35 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second run, commit e524c21
+     - Third run
+   * - setup WNS, func SS (ps)
+     - -51.1 (245 endpoints, 3.82 ns)
+     - -42.0 (81 endpoints, 1.16 ns)
+   * - hold WNS (ps)
+     - +4.5
+     - +9.4
+   * - slew over 320 ps, SS
+     - 4 pins, 455 ps
+     - 3 pins, 388.6 ps
+   * - clock slew over 60 ps, TT
+     - 5 pins, 107.9 ps
+     - 3 pins, 61.8 ps
+   * - router violations
+     - 1
+     - 0
+   * - cell area (um2)
+     - 9,648.1
+     - 9,698.2
+   * - power (mW)
+     - 37.3
+     - 37.4
+
+The worst setup path runs from ``u_level1_1.head_record[83]`` to ``u_level2.head_record[65]``,
+the level-1 loop again. The three clock pins at 61.8 ps and the three data pins over 320 ps
+were not read.
+
+Shapes in the notch
+-------------------
+
+The pictures of the routed partition showed shapes in the notch, from its west edge about 25 um
+east over its full height, with a ragged east edge. A query of every layer of the final GDS over
+the notch (x 77.76 to 216.0 um, y 0 to 43.2 um) found no shape except the cell's boundary on
+layer 235, a rectangle over the whole die, and 2,670 text labels anchored on the notch's west
+edge (the pins toward the hub on M2, M4 and their label layers), none anchored inside. The shapes
+were those labels, which KLayout draws as glyphs running east from their anchors.
+``scripts/gds_picture.py`` now leaves texts out, and the pictures in the README show the notch
+empty. The boundary rectangle on layer 235 remains, which neither level's DRC or LVS flagged.
