@@ -233,7 +233,7 @@ The pictures of the routed partition showed shapes in the notch, from its west e
 east over its full height, with a ragged east edge. A query of every layer of the final GDS over
 the notch (x 77.76 to 216.0 um, y 0 to 43.2 um) found no shape except the cell's boundary on
 layer 235, a rectangle over the whole die, and 2,670 text labels anchored on the notch's west
-edge (the pins toward the hub on M2, M4 and their label layers), none anchored inside. The shapes
+edge (the pins toward the hub, on five GDS pin and label layers), none anchored inside. The shapes
 were those labels, which KLayout draws as glyphs running east from their anchors.
 ``scripts/gds_picture.py`` now leaves texts out, and the pictures in the README show the notch
 empty. The boundary rectangle on layer 235 remains, which neither level's DRC or LVS flagged.
