@@ -13,34 +13,32 @@ the time base, recovery steering, the late merge, event counters and the registe
 ![routed partition](doc/images/ctr_partition_routed.png)
 
 The routed partition's GDS (the L with its notch at the south-east), drawn in KLayout's default
-layer colours by `scripts/gds_picture.py` from the run recorded in `runs/partition_signoff.rst`.
+layer colours without text labels by `scripts/gds_picture.py` from the third run on the new
+outline, after the ECO stage's route (`runs/partition_signoff.rst`).
 
 ![routed top](doc/images/ctr_top_routed.png)
 
-The routed top's GDS with the four partitions merged, without the supply straps on M8 and M9
-(`scripts/gds_picture.py GDS PNG 1400 80,85,88,90,98,100,235`), from the run that sign-off ran
-whole on (`runs/top_signoff.rst`). The SRAMs are empty cells, as the kit has no layout for them.
+The routed top's GDS on the frozen RTL with the four partitions merged, without the supply
+straps on M8 and M9 (`scripts/gds_picture.py GDS PNG 1400 80,85,88,90,98,100,235`), before the
+ECO stage's repair (`runs/top_route.rst`). The SRAMs are empty cells, as the kit has no layout
+for them.
 
-**The design is not signed off.** The last whole sign-off runs, on the partition's second run
-(`runs/partition_signoff.rst`) and the top's first layout (`runs/top_signoff.rst`), failed as
-recorded there. Since then the RTL has changed and is frozen again at commit cf04e63 (the late
-path carries one venue at its line rate and absorbs the stated bursts, and a feed line keeps its
-waiting record), the partition's outline has shrunk to 216.0 x 138.24 um to meet the 52%
-utilization and the specification's 30,000 um2 bound, both levels have a new clock structure,
-and the partition's abstract states its L on the OVERLAP layer. On these the partition has run
-through global routing with no overflow and setup -2.2 ps, with a register skew of 45.9 ps
-(`runs/partition_outline.rst`, `runs/partition_clock.rst`). Neither level has
-been routed in detail or signed off on the frozen RTL and the new outline, so the routed figures
-in the table below are of the old outline and RTL. Flat timing on the old layouts' extracted
-parasitics and the rebudget table have run (`runs/rebudget_table.rst`). What has run is listed
-below and in `runs/`.
+**The design is not signed off.** The RTL is frozen at commit cf04e63. On it, the partition's
+last whole sign-off run (the third on the 216.0 x 138.24 um outline, `runs/partition_signoff.rst`)
+passed 24 checks, among them LVS, DRC on its windows, hold, IR drop and power, and missed setup
+by 42.0 ps on its level-1 loop, clock slew at the typical corner by 1.8 ps on three pins and the
+data slew limit on three pins. The top on the frozen RTL is routed with no router violation, and
+sign-off's timing checks read setup -25.2 ps, hold -8.8 ps and port-register skew 77.1 ps on it
+before the ECO stage's repair (`runs/top_route.rst`); its DRC, routing and levels checks have not
+reported on it. Flat timing and the rebudget table (`runs/rebudget_table.rst`) are of the old
+layouts. What has run is listed below and in `runs/`.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | sign-off, routed (new outline, frozen RTL, ECO repair off): setup -51.1 ps (245 endpoints, the level-1 loop), hold +4.5 ps, both modes; -2.2 ps at global route on the same tree | runs/partition_signoff.rst (commit e524c21) |
-| core clock, top | same | sign-off, routed (first top layout): setup -141.4 ps (20 endpoints, `out_ready` into a clock-gate enable), hold -41.4 ps at FF (593 endpoints); frozen RTL with gate copies standing in during the tree build, at global route (flow, both corners): setup -55.9 ps, hold -36.8 ps | runs/top_signoff.rst, runs/top_clock.rst (commit fe00847) |
+| core clock, partition | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | sign-off, routed through the ECO stage (new outline, frozen RTL): setup -42.0 ps (81 endpoints, the level-1 loop), hold +9.4 ps, both modes; -51.1 ps on the second run without the ECO's repair | runs/partition_signoff.rst (third run, commit f1d6ad3's flow), runs/eco_routing.rst |
+| core clock, top | same | sign-off's timing checks, frozen RTL, routed, before the ECO's repair: setup -25.2 ps (25 endpoints, `late_ready` into a gate copy's enable), hold -8.8 ps at FF (14 endpoints); first top layout: -141.4 ps and -41.4 ps | runs/top_route.rst |
 | output rate | 1000 records per kilocycle | 1000 | bench, run workload |
 | latency | at most 13 cycles | 10 | bench, run idle_latency |
 | partition cells | 25,000 estimated, 50,000 planned in the limits | 63,735 placed at sign-off, 11,788 of them scan flops; 1,350 hold buffers after the clock tree and 236 at global route (10,562 and 353 on the old tree) | runs/partition_signoff.rst, runs/partition_clock.rst |
@@ -51,11 +49,11 @@ below and in `runs/`.
 | scan chains | 8 per partition, 4 at the top, at most 1,500 flops | partition 8 chains of at most 1,466, shift simulation passes on the routed partition; top 4 chains of at most 1,408 with lockup latches, shift simulation passes all 36 chains of the routed top | runs/partition_signoff.rst, runs/top_route.rst |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 19 of 20; top 29 of 30 and 17 of 20 (RTL of commit cf04e63) | signoff run --only mutants |
 | line and branch coverage | 90% | top 99.32% of lines, 98.82% of branches on the frozen RTL; partition 99.6% and 98.3% before it | signoff run --only coverage |
-| power | none set | partition 37.3 mW (new outline), top 176.0 mW with the four partitions (first top layout), at the workload's activity (typical) | runs/partition_signoff.rst, runs/top_signoff.rst |
-| clock-pin slew | 320 ps in the SDC | partition (new outline): 4 pins over 320 ps at SS (worst 455 ps), and 5 of 11,788 clock pins at 107.9 ps at TT against sign-off's 60 ps (one leaf cluster with a far register); top (first layout): at most 162.1 ps over 7,559 pins, 7 clock pins at 150 ps at TT | runs/partition_signoff.rst, runs/top_signoff.rst |
+| power | none set | partition 37.4 mW (third run on the new outline), top 176.0 mW with the four partitions (first top layout), at the workload's activity (typical); the frozen RTL's top stopped on its delay chain's names | runs/partition_signoff.rst, runs/top_signoff.rst |
+| clock-pin slew | 320 ps in the SDC | partition (third run): 3 data pins over 320 ps (worst 388.6 ps), and 3 of 11,788 clock pins at 61.8 ps at TT against sign-off's 60 ps; top (frozen RTL, before the ECO's repair): 36 data pins over 320 ps at SS (worst 407.5 ps), clock slew within 60 ps at TT | runs/partition_signoff.rst, runs/top_route.rst |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.40% (new outline), top 0.56% (VDD) and 1.11% (VSS) (first layout), both sign-off | runs/partition_signoff.rst, runs/top_signoff.rst |
 | setup and hold, extracted, flat | met | func SS setup -69.3 ps (1,143 endpoints), hold -64.8 ps; func FF hold -41.4 ps; shift SS hold -58.1 ps (first top layout) | runs/top_signoff.rst |
-| DRC, LVS, antennas | clean | partition (new outline): LVS passes, DRC no judged marker on 62 of 308 windows, the router's one M5 spacing violation at the notch corner. Top (first layout): 213 router violations against VDD at the strips' edges and one LVS short from them, DRC 644 markers in 5 rules on a fifth of the die (490 of them the grid's via landings on M6); the current floorplan routed to one violation. Antennas N/A (the kit has none) | runs/partition_signoff.rst, runs/top_signoff.rst |
+| DRC, LVS, antennas | clean | partition (third run): LVS passes, DRC no judged marker on 62 of 308 windows, no router violation. Top (frozen RTL): no router violation, LVS passes; its DRC has not reported. Top (first layout): 213 router violations and DRC 644 markers in 5 rules on a fifth of the die. Antennas N/A (the kit has none) | runs/partition_signoff.rst, runs/top_route.rst, runs/top_signoff.rst |
 
 Figures from the bench come from `signoff run --only bench,coverage,mutants` on the committed
 RTL and bench. Placement and routing figures rest on the SRAM's abstract and typical-only timing
@@ -68,27 +66,32 @@ late-burst finding among them), the full RTL of both levels, frozen at commit cf
 plan, RTL freeze), the self-checking testbench (twelve runs, all passing at both levels, the
 partition tested where it stands in the top) with both mutant bars and coverage met, two Murphi
 models of the venue protocol and the leaf pipeline (`make model`) whose counterexamples are bench
-cases, the four-state reset check, the hand-off views of both levels (`make views`), and the
-partition's outline at the specification's utilization, which the floorplan and placement
-checks hold. On the new outline and the frozen RTL, the partition's flow reaches GDS, and
-sign-off's grid, design, crossings, equivalence, LVS, macros, parasitics, IR drop, power,
-constraint, DRC (on the windows it ran), gate-level, bench, coverage and mutant checks pass there,
-as does hold. On the old layout the top's flow reached GDS with the partitions merged, where
-sign-off's equivalence, parasitics, power, IR drop, crossings, constraint and gate-level checks
-passed, as did the project's scan shift through all 36 chains and its clock checks.
+cases, the four-state reset check, the hand-off views of both levels (`make views`, the
+partition's from its latest layout, with its L), the check that the partition's SDC matches its
+frozen sums, and the partition's outline at the specification's utilization, which the floorplan
+and placement checks hold. On the new outline and the frozen RTL, the partition's flow reaches
+GDS through an ECO stage that repairs with extracted parasitics and routes every wire again to no
+violation, and sign-off's grid, design, crossings, equivalence, LVS, macros, parasitics, IR drop,
+power, constraint, DRC (on the windows it ran), gate-level, bench, coverage and mutant checks
+pass there, as does hold, and routing failed only on a pending row with nothing left under it,
+which is removed. The top on the frozen RTL routes with no router violation, and
+sign-off's equivalence, LVS, crossings, grid, constraint, exception and SDC checks pass on it.
 
 Open items stand in `signoff/pending`, each with its figure. The partition misses setup by
-51.1 ps on its level-1 loop once routed, has one leaf cluster over the clock-slew limit and four
-data pins over 320 ps, and keeps one router violation at the notch corner; the ECO stage's repair
-round meets timing before routing but its route does not converge, so it stays off. The top on
-the frozen RTL now clocks its gates through copies that stand in as flops while the tree is
-built, which lets the tree's repair meet setup and hold with hold buffers at 3.3% of its area,
-but it has not been routed: at global route setup misses by 55.9 ps, where a queue row's write
-enable drives 23 copies, and hold by 36.8 ps. Also open: sign-off on the corrected grid; the placement check's padding and sign-off's
-macro check, which read each partition's bounding box even with its L on the OVERLAP layer
-(faults of the tools: the project's `make check-outlines` stands in); the rebudget, which waits
-for both levels routed; and the top's four surviving mutants, which no port can see or whose
-outcome the specification leaves open.
+42.0 ps on its level-1 loop, whose compare result and heads cross between the two level-1 nodes
+on long high-fanout wires that every repair's estimates read short; three attempts (repair at
+placement and global route, setup margins before routing, and the ECO's repair with a full
+route) are recorded. It also has three clock pins at 61.8 ps at TT and three data pins over
+320 ps. The top on the frozen RTL misses setup by 25.2 ps at an input budget into a gate copy's
+enable, hold by 8.8 ps, port-register skew by 27 ps and the slew limit on 36 pins before the ECO
+stage's repair, whose route was stopped unfinished; its delay chain's cell names cost nine nets
+their parasitics and stopped sign-off's power and IR runs (the ECO stage now renames them). Also
+open: the top's DRC and routing checks on the frozen RTL's layout; the placement check's padding
+and sign-off's macro check, which read each partition's bounding box even with its L on the
+OVERLAP layer (faults of the tools, tried again with signoff 1.6d: the project's `make
+check-outlines` stands in); flat timing and the rebudget, which wait for both levels routed on
+the frozen RTL; and the top's four surviving mutants, which no port can see or whose outcome the
+specification leaves open.
 
 ## Building
 
