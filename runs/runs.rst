@@ -301,3 +301,63 @@ are empty.
      -
      -
      - top_clock.rst
+   * - partition: 50 ps setup margin at global route only
+     - ctr_partition
+     - global route (stopped, GRT-0116)
+     - +13.1 before the incremental route
+     -
+     -
+     - congestion
+     -
+     -
+     - partition_route.rst
+   * - partition: margins 50 ps after the tree, 25 ps at global route
+     - ctr_partition
+     - detailed route
+     - -10.2 (global route), -56.8 (extracted)
+     - -104.5, -5,302
+     - +9.5, -13.9
+     - 0
+     - 1
+     -
+     - partition_route.rst
+   * - partition: ECO repair, every wire routed again
+     - ctr_partition
+     - sign-off
+     - -42.0
+     - -1,156
+     - +9.4
+     - 0
+     - 0
+     - 9,698.2
+     - partition_signoff.rst, eco_routing.rst
+   * - top: slew repair before and timing repair after global route
+     - ctr_top
+     - global route
+     - +8.4
+     - 0
+     - +9.3
+     - 0
+     -
+     -
+     - top_clock.rst
+   * - top: routed on the frozen RTL, no ECO repair
+     - ctr_top
+     - sign-off (timing checks)
+     - -25.2
+     - -265
+     - -8.8
+     - 0
+     - 0
+     -
+     - top_route.rst
+   * - top: ECO repair, changed nets routed again
+     - ctr_top
+     - detailed route (stopped)
+     - +5.9 before the route
+     -
+     - +10.0 before the route
+     -
+     - 5,444 at 80% of the second iteration
+     -
+     - eco_routing.rst
