@@ -171,8 +171,8 @@ pin with 455 ps of slew (``_078878_/B``) is the far end of a 72 um wire from an 
 (``_033609_``, 46 fF of wire, one load), the same kind of error.
 
 The repair after global routing was first given a setup margin of 50 ps. It resized 1,437
-cells (343 up, 1,092 to a faster Vt), inserted 251 buffers and cloned 15 gates, and ended 13.1
-ps short of the margin on 32 endpoints, but the incremental route that legalizes those changes
+cells (343 up, 1,092 to a faster Vt), inserted 251 buffers and cloned 15 gates, and ended at
++13.1 ps with 32 endpoints under the margin, but the incremental route that legalizes those changes
 stopped with congestion (``[ERROR GRT-0116] Global routing finished with congestion``), since
 it runs none of the 60 extra iterations that the first route needed in the corridor under the
 SRAM wall. The margin therefore moved: 50 ps to the repair after the tree, whose changes global
