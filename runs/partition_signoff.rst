@@ -223,8 +223,13 @@ power (37.4 mW), gate-level simulation and mutants, and hold at +9.35 ps.
      - 37.4
 
 The worst setup path runs from ``u_level1_1.head_record[83]`` to ``u_level2.head_record[65]``,
-the level-1 loop again. The three clock pins at 61.8 ps and the three data pins over 320 ps
-were not read.
+the level-1 loop again. The three data pins over 320 ps are the loads of one net
+(``net14095``), which a ``BUFx16f`` that an earlier slew repair put in (``wire14096``, at x 75,
+y 88 um) drives over about 120 um to three gates at x 173, y 63 um, on 41.7 fF of wire, a wire
+that the estimates read short like the loop's. The clock pins over 60 ps at TT are three of the
+22 registers that one copy of the head queue's clock gate (``u_leaf_0.u_head_queue.u_data0_gate.u_cell_1``)
+drives over a span of about 17 x 21 um, on 11.5 fF of wire; the leaf clusters are held to 24
+registers and 40 um, and this one sits near both bounds.
 
 Shapes in the notch
 -------------------
