@@ -48,18 +48,21 @@ The kit has one set of extraction rules, so the SPEF files of the three corners 
 parasitics. The LEF ends with the outline on the OVERLAP layer, which the kit's technology LEF
 does not define, so a reader may drop it with a warning (ODB-0176).
 
-The views have been written from the database of the top's last routed run (the run record of
-the top's route, runs/top_route.rst, section Port buffers at their ports), on the partitions of
-the partition's second sign-off run (runs/partition_signoff.rst). That layout has the previous
-partition outline. The views of the present outline come from its first routed run.
+The partition's views have been written from its third run on the present outline, after the
+ECO stage's route (runs/partition_signoff.rst, section Third run on the new outline). Their LEF
+keeps the L on every obstruction layer; views of the final database written before that run
+had the bounding box instead, since the final report takes the notch's blockage off, and the
+target now stops on a rectangular outline. The top's views have not been written from the
+frozen RTL's routed top (runs/top_route.rst), whose die is the planned 442.368 x 293.76 um; the
+last top views are of the previous partition outline.
 
 Outline and pins
 ----------------
 
 The partition outline is 216.0 x 138.24 um with a 138.24 x 43.2 um notch at its south-east
-corner (the plan, section Floorplan). The top's die is planned at 2 x 216.0 + 10.368 = 442.368 um
-wide and 2 x 138.24 + 2 x 8.64 = 293.76 um high, 129,950 um2. The run behind the present views
-has partitions 233.28 um wide and a die of 476.928 x 293.76 um.
+corner (the plan, section Floorplan). The top's die is 2 x 216.0 + 10.368 = 442.368 um wide and
+2 x 138.24 + 2 x 8.64 = 293.76 um high, 129,950 um2, as routed on the frozen RTL. The last top
+views were written from a run with partitions 233.28 um wide and a die of 476.928 x 293.76 um.
 
 .. list-table::
    :header-rows: 1
