@@ -30,162 +30,162 @@ both corners and the modes shown.
    * - ``feed_*``
      - in
      - 10, 670
-     - -35, 525
+     - -20, 515
      - ne, nw
-     - 299 / -19
-     - 290 / -12
-     - 278 / -6
-     - 276 / -6
-     - 240 / -39
+     - 285 / -14
+     - 263 / 4
+     - 281 / -10
+     - 279 / -8
+     - 247 / -18
    * - ``win_*``
      - in
      - 25, 510
-     - 25, 255
-     - nw, sw
-     - 550 / 57
-     - 552 / 43
-     - 651 / 34
-     - 648 / 36
-     - 531 / 24
+     - 35, 215
+     - nw, se
+     - 659 / 56
+     - 664 / 59
+     - 679 / 46
+     - 680 / 46
+     - 653 / 41
    * - ``win_*``
      - out
      - 0, 490
-     - -130, 465
-     - ne, se
-     - 335 / -26
-     - 326 / -17
-     - 347 / -8
-     - 336 / -14
-     - 212 / -116
+     - -65, 475
+     - sw, ne
+     - 334 / -2
+     - 384 / -5
+     - 299 / 6
+     - 322 / 5
+     - 284 / -53
    * - ``rcv_*``
      - in
      - 25, 510
-     - 5, 335
-     - sw, nw
-     - 552 / 5
-     - 616 / 12
-     - 522 / 44
-     - 562 / 37
-     - 485 / -13
+     - 40, 305
+     - ne, nw
+     - 553 / 40
+     - 524 / 60
+     - 551 / 42
+     - 534 / 48
+     - 464 / 34
    * - ``rcv_*``
      - out
      - 0, 490
-     - -55, 85
+     - -25, 105
+     - se, nw
+     - 773 / 21
+     - 698 / 57
+     - 771 / 20
+     - 710 / 45
+     - 691 / -8
+   * - ``lat_*``
+     - in
+     - 25, 510
+     - 25, 235
      - ne, sw
-     - 770 / 28
-     - 731 / 58
-     - 825 / 0
-     - 795 / 20
-     - 719 / -45
-   * - ``lat_*``
-     - in
-     - 25, 510
-     - 10, 325
-     - sw, nw
-     - 675 / 17
-     - 584 / 60
-     - 554 / 79
-     - 609 / 53
-     - 552 / 6
+     - 632 / 65
+     - 615 / 78
+     - 668 / 49
+     - 646 / 63
+     - 607 / 42
    * - ``lat_*``
      - out
      - 0, 490
-     - -130, 215
-     - nw, sw
-     - 586 / -16
-     - 628 / -30
-     - 642 / -24
-     - 617 / -6
-     - 531 / -118
+     - -115, 175
+     - se, ne
+     - 642 / -7
+     - 665 / -10
+     - 643 / 11
+     - 648 / 8
+     - 523 / -109
    * - ``time_*``
      - in
      - 25, 510
-     - 10, 290
-     - sw, ne
-     - 513 / 43
-     - 526 / 16
-     - 510 / 35
-     - 551 / 25
-     - 480 / -4
+     - 25, 265
+     - ne, sw
+     - 599 / 40
+     - 556 / 50
+     - 612 / 29
+     - 616 / 35
+     - 546 / 20
    * - ``ring_in_*``
      - in
      - 25, 510
-     - 20, 500
-     - sw, nw
-     - 489 / 35
-     - 479 / 39
-     - 238 / 167
-     - 231 / 140
-     - 201 / 18
+     - 35, 455
+     - se, nw
+     - 566 / 36
+     - 496 / 48
+     - 322 / 149
+     - 309 / 143
+     - 296 / 31
    * - ``ring_out_*``
      - out
      - 0, 490
-     - -35, 560
-     - ne, se
-     - 348 / 90
-     - 238 / 167
-     - 231 / 140
-     - 457 / 37
-     - 161 / -19
+     - -10, 500
+     - sw, se
+     - 471 / 115
+     - 322 / 149
+     - 309 / 143
+     - 465 / 23
+     - 285 / 3
    * - ``event_*``
      - out
      - 0, 490
-     - -75, 135
-     - se, sw
-     - 612 / 28
-     - 568 / 51
-     - 641 / 8
-     - 539 / 54
-     - 476 / -61
+     - -60, 175
+     - ne, nw
+     - 757 / 4
+     - 642 / 44
+     - 728 / 17
+     - 647 / 56
+     - 609 / -49
    * - ``rst_n``
      - in
      - 25, 510
-     - 30, 265
-     - sw, se
-     - 392 / 64
-     - 392 / 58
-     - 405 / 72
-     - 435 / 49
-     - 378 / 37
+     - 35, 260
+     - ne, se
+     - 531 / 52
+     - 498 / 75
+     - 570 / 40
+     - 580 / 36
+     - 490 / 33
    * - ``scan_*`` (func)
      - in
      - 10, 500
-     - 35, 585
-     - ne, nw
-     - 188 / 53
-     - 123 / 73
-     - 155 / 95
-     - 202 / 125
-     - 120 / 43
+     - 35, 570
+     - se, sw
+     - 214 / 91
+     - 72 / 154
+     - 251 / 84
+     - 31 / 174
+     - 7 / 74
    * - ``scan_*`` (shift)
      - in
      - 10, 5000
-     - 35, 5380
-     - ne, nw
-     - 4414 / 70
-     - 4315 / 124
-     - 4347 / 103
-     - 4393 / 132
-     - 4314 / 62
+     - 30, 5340
+     - se, sw
+     - 4435 / 83
+     - 4293 / 146
+     - 4471 / 81
+     - 4252 / 167
+     - 4241 / 75
    * - ``scan_*`` (func)
      - out
      - 0, 500
-     - 95, 520
-     - nw, se
-     - 145 / 209
-     - 178 / 175
-     - 230 / 198
-     - 236 / 180
-     - 96 / 146
+     - 95, 430
+     - sw, ne
+     - 169 / 227
+     - 271 / 176
+     - 181 / 240
+     - 256 / 194
+     - 166 / 170
    * - ``scan_*`` (shift)
      - out
      - 0, 5000
-     - 100, 5320
-     - nw, se
-     - 4354 / 249
-     - 4386 / 176
-     - 4438 / 190
-     - 4444 / 172
-     - 4307 / 143
+     - 100, 5250
+     - sw, ne
+     - 4349 / 241
+     - 4451 / 200
+     - 4361 / 271
+     - 4435 / 202
+     - 4342 / 186
 
-No single budget closes in all four contexts for ``feed_*`` (in), ``win_*`` (out), ``rcv_*`` (in), ``rcv_*`` (out), ``lat_*`` (out), ``time_*`` (in), ``ring_out_*`` (out), ``event_*`` (out).
+No single budget closes in all four contexts for ``feed_*`` (in), ``win_*`` (out), ``rcv_*`` (out), ``lat_*`` (out), ``event_*`` (out).

@@ -408,3 +408,36 @@ such cells. The macro check's LEF item differs because the partition's views had
 (the views keep it since commit dc21548), and its overlap item is the 'tool:' row, unchanged
 with sign-off 1.6d (140,685 overlaps). DRC, LVS, power and IR drop did not report before the
 run was killed.
+
+A partial sign-off run (drc, lvs, power, ir, clocks, sdc, constrained, exceptions, goals, levels)
+on the same database supplied the rest. LVS passes, and its pending short row is removed. DRC ran
+on 270 of the 1,350 windows and judged 10 markers, all ``M5.S.2`` (minimum vertical spacing of
+M5, 40 nm), at y 103.44 um and x 119.83 and 322.54 um among others, places symmetric about the
+die's centre line that were not read. The grid's via landings (``M6.W.2``), the strips' edges
+(``M5.AUX.3``, ``M5.S.1``) and the M8 crossings (``V7.M7.EN.1``) of the first top run gave none.
+Clock slew at TT passes, and its pending row is removed. Port-register skew reads 77.1 ps at SS
+(64 of 286 registers over 50 ps, the worst ``u_hub.u_recovery.held_data[26]``, 77 ps after the
+mean). Power and IR drop stopped on the delay chain's names. The goals check had no figures in a
+partial run, and the levels check reads the partition's failing run.
+
+Flat timing
+-----------
+
+``make flat-timing`` on this top (before its ECO repair) and the partition's third run on the
+new outline (after its ECO), with extracted parasitics and the partition's SPEF read once for
+each instance::
+
+   func slow setup: WNS -42.0 ps, TNS -4700.3 ps, 326 failing endpoints
+   func slow hold: WNS -16.0 ps, TNS -44.8 ps, 7 failing endpoints
+   func fast setup: WNS 178.1 ps, TNS 0.0 ps, 0 failing endpoints
+   func fast hold: WNS -10.1 ps, TNS -451.9 ps, 212 failing endpoints
+   shift slow setup: WNS 372.7 ps, TNS 0.0 ps, 0 failing endpoints
+   shift slow hold: WNS -26.9 ps, TNS -57.8 ps, 6 failing endpoints
+   shift fast setup: WNS 596.0 ps, TNS 0.0 ps, 0 failing endpoints
+   shift fast hold: WNS -14.2 ps, TNS -4610.0 ps, 990 failing endpoints
+
+Setup is the partition's level-1 loop in each of the four instances. The table of port budgets
+(runs/rebudget_table.rst) was written again from this run with ``make rebudget``; the partition's
+SDC has not taken its budgets, since the layouts it rests on are not final (the top's ECO has not
+routed), and no single budget yet closes in all four contexts for ``feed_*`` in, ``win_*``,
+``rcv_*``, ``lat_*`` and ``event_*`` out.
