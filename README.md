@@ -29,9 +29,11 @@ passed 24 checks, among them LVS, DRC on its windows, hold, IR drop and power, a
 by 42.0 ps on its level-1 loop, clock slew at the typical corner by 1.8 ps on three pins and the
 data slew limit on three pins. The top on the frozen RTL is routed with no router violation, and
 sign-off's timing checks read setup -25.2 ps, hold -8.8 ps and port-register skew 77.1 ps on it
-before the ECO stage's repair (`runs/top_route.rst`); its DRC, routing and levels checks have not
-reported on it. Flat timing and the rebudget table (`runs/rebudget_table.rst`) are of the old
-layouts. What has run is listed below and in `runs/`.
+before the ECO stage's repair, DRC 10 markers of one rule on a fifth of the die, and LVS passes
+(`runs/top_route.rst`); its routing check has not reported on it. Flat timing on these layouts
+reads setup -42.0 ps (the partition's loop) and hold down to -26.9 ps, and the table of port
+budgets is written from it (`runs/rebudget_table.rst`), but the partition's constraints have
+not taken those budgets. What has run is listed below and in `runs/`.
 
 ## Targets and measured results
 
@@ -52,8 +54,8 @@ layouts. What has run is listed below and in `runs/`.
 | power | none set | partition 37.4 mW (third run on the new outline), top 176.0 mW with the four partitions (first top layout), at the workload's activity (typical); the frozen RTL's top stopped on its delay chain's names | runs/partition_signoff.rst, runs/top_signoff.rst |
 | clock-pin slew | 320 ps in the SDC | partition (third run): 3 data pins over 320 ps (worst 388.6 ps), and 3 of 11,788 clock pins at 61.8 ps at TT against sign-off's 60 ps; top (frozen RTL, before the ECO's repair): 36 data pins over 320 ps at SS (worst 407.5 ps), clock slew within 60 ps at TT | runs/partition_signoff.rst, runs/top_route.rst |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.40% (new outline), top 0.56% (VDD) and 1.11% (VSS) (first layout), both sign-off | runs/partition_signoff.rst, runs/top_signoff.rst |
-| setup and hold, extracted, flat | met | func SS setup -69.3 ps (1,143 endpoints), hold -64.8 ps; func FF hold -41.4 ps; shift SS hold -58.1 ps (first top layout) | runs/top_signoff.rst |
-| DRC, LVS, antennas | clean | partition (third run): LVS passes, DRC no judged marker on 62 of 308 windows, no router violation. Top (frozen RTL): no router violation, LVS passes; its DRC has not reported. Top (first layout): 213 router violations and DRC 644 markers in 5 rules on a fifth of the die. Antennas N/A (the kit has none) | runs/partition_signoff.rst, runs/top_route.rst, runs/top_signoff.rst |
+| setup and hold, extracted, flat | met | frozen RTL (top before its ECO repair, partition after its ECO): func SS setup -42.0 ps (326 endpoints, the partition's level-1 loop), hold -16.0 ps; func FF hold -10.1 ps (212 endpoints); shift hold -26.9 ps at SS, -14.2 ps at FF (990 endpoints) | runs/top_route.rst, runs/rebudget_table.rst |
+| DRC, LVS, antennas | clean | partition (third run): LVS passes, DRC no judged marker on 62 of 308 windows, no router violation. Top (frozen RTL, before its ECO repair): no router violation, LVS passes, DRC 10 M5.S.2 markers on 270 of 1,350 windows (the first layout had 644 in 5 rules on a fifth of the die). Antennas N/A (the kit has none) | runs/partition_signoff.rst, runs/top_route.rst, runs/top_signoff.rst |
 
 Figures from the bench come from `signoff run --only bench,coverage,mutants` on the committed
 RTL and bench. Placement and routing figures rest on the SRAM's abstract and typical-only timing
@@ -86,11 +88,12 @@ route) are recorded. It also has three clock pins at 61.8 ps at TT and three dat
 enable, hold by 8.8 ps, port-register skew by 27 ps and the slew limit on 36 pins before the ECO
 stage's repair, whose route was stopped unfinished; its delay chain's cell names cost nine nets
 their parasitics and stopped sign-off's power and IR runs (the ECO stage now renames them). Also
-open: the top's DRC and routing checks on the frozen RTL's layout; the placement check's padding
+open: the top's 10 DRC markers and its routing check on the frozen RTL's layout; the placement
+check's padding
 and sign-off's macro check, which read each partition's bounding box even with its L on the
 OVERLAP layer (faults of the tools, tried again with signoff 1.6d: the project's `make
-check-outlines` stands in); flat timing and the rebudget, which wait for both levels routed on
-the frozen RTL; and the top's four surviving mutants, which no port can see or whose outcome the
+check-outlines` stands in); the rebudget, which waits for final layouts of both levels; and the
+top's four surviving mutants, which no port can see or whose outcome the
 specification leaves open.
 
 ## Building
