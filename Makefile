@@ -141,6 +141,15 @@ views:
 	mv $(VIEWS).new $(VIEWS)
 	ls -l $(addprefix $(VIEWS)/,$(VIEW_FILES) $(VIEW_PARTITION_FILES))
 
+# The partition's abstract must keep its L: with the notch left unnamed, the final database
+# gives a rectangle, and the view must stop.
+.PHONY: check-views-case
+check-views-case:
+	mkdir -p $(WORK)/cases
+	! $(VIEW_RUN) VIEW_DIR=$(WORK)/cases/views_case VIEW_CORNER=slow NOTCH_AREA= \
+		RUN_LOG_NAME_STEM=views_case > $(WORK)/cases/views_case.log 2>&1
+	grep -q 'FLW-1033' $(WORK)/cases/views_case.log
+
 # fault cases
 # Each case must fail its check with the finding named beside it.
 expect_failure = mkdir -p $(WORK)/cases && ! $(ORFS) $(1) $(2) > $(WORK)/cases/$(basename $(notdir $(2))).log 2>&1 \

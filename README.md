@@ -104,7 +104,7 @@ the protocol models (installed by `make model`). The repository builds from its 
 |---|---|
 | `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants) at both levels, the four-state reset check, the partition through placement with its own checks, the floorplan and scan target check, and the early constraint checks of both levels, side by side |
 | `make place`, `cts`, `grt`, `route`, `final BLOCK=...` | the flow of a level through each stage into `build/BLOCK`; `route` ends with the scripted ECO stage and `final` writes the GDS |
-| `make views BLOCK=ctr_partition`, `make views BLOCK=ctr_top` | the hand-off views from the final database into `BUILD/views`: GDS, LEF (the partition's with its L), Liberty at the slow, typical and fast corners (one corner a session, without the port driver, checked to be in corner order), netlist, SPEF at each corner and SDC of each mode (`func`, `shift`); the top's also carry the partition's netlist and SPEF from the views of `PARTITION_BUILD` |
+| `make views BLOCK=ctr_partition`, `make views BLOCK=ctr_top`, `make check-views-case` | the hand-off views from the final database into `BUILD/views`: GDS, LEF (the partition's with its L), Liberty at the slow, typical and fast corners (one corner a session, without the port driver, checked to be in corner order), netlist, SPEF at each corner and SDC of each mode (`func`, `shift`); the top's also carry the partition's netlist and SPEF from the views of `PARTITION_BUILD`; the case stops a partition view whose outline has lost its L |
 | `make signoff` | both levels to GDS, `signoff run` whole at each level, the project's own checks, and `runs/signoff.csv` (written by sign-off) and `runs/checks.csv` |
 | `make check-floorplan BLOCK=ctr_partition`, `make check-cases` | the floorplan and scan target check, and the place check's fault cases |
 | `make flat-timing`, `make rebudget` | flat setup and hold over both levels with the partition's SPEF by instance, and the table of port budgets before and after |
