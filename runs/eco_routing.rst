@@ -311,5 +311,16 @@ resized 7 cells and inserted 3,744 hold buffers for 2,872 endpoints, and read se
 hold +10.0 ps at the fast corner before routing, with 17 slew violations left. Only the changed
 nets and those over new cells were routed again (10,604 nets). The router read 19,406 violations
 after its first iteration and 5,444 at 80% of its second, against 20,330 and 2,909 for the top's
-first route, and it was stopped there to free memory and time for sign-off. The top's stage now
-routes every wire again too; that has not been run.
+first route, and it was stopped there to free memory and time for sign-off. The same repair was
+then routed with every wire again (eight threads): the router went from 21,143 violations to 0,
+as the first route had, but the stage's extraction read::
+
+   [INFO FLW-0985] after the ECO, slow: setup WNS -67.2 ps, hold WNS 25.8 ps
+   [INFO FLW-0985] after the ECO, fast: setup WNS 143.5 ps, hold WNS 5.3 ps
+   [INFO FLW-0989] after the ECO: setup TNS -593.4 ps, 17 slew violations
+
+Setup fell from +2.3 ps before the ECO to -67.2 ps (flow's SDC), while sign-off had found hold
+missing on 14 endpoints only. The repair's 3,744 hold buffers answer the flow's SDC, which leaves
+the test controls free, and its 10 ps margin, not sign-off's modes. The worst setup path after
+the ECO was not read, nor was sign-off run on that layout. The top's repair is switched off again
+until its hold targets follow sign-off's modes.

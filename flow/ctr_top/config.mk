@@ -90,10 +90,14 @@ export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_report_start.tcl
 # Routed again in part (3,744 hold buffers, 10,604 nets), the repaired top read 19,406 violations
 # after the router's first iteration and 5,444 at 80% of its second, against 20,330 and 2,909 for
 # the whole first route, so every wire is routed again as in the partition.
+# With the flow's SDC and a 10 ps hold margin the repair inserted 3,744 hold buffers for 2,872
+# endpoints where sign-off found 14 missing hold, and after every wire was routed again setup read
+# -67.2 ps against +2.3 ps before (runs/eco_routing.rst). The repair stays off at the top until
+# its hold targets follow sign-off's modes.
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 10
 export ECO_ROUTE_ALL = 1
-export ECO_REPAIR = 1
+export ECO_REPAIR = 0
 export PRE_FILLCELL_TCL = $(BLOCK_DIR)/fill_start.tcl
 # The partitions' GDS holds the SRAMs as empty cells, as the kit has no layout for them.
 export ADDITIONAL_GDS = $(wildcard $(PARTITION_GDS))
