@@ -361,3 +361,13 @@ are empty.
      - 5,444 at 80% of the second iteration
      -
      - eco_routing.rst
+   * - top: ECO repair, every wire routed again
+     - ctr_top
+     - ECO route (flow's SDC, extracted)
+     - -67.2
+     - -593
+     - +5.3
+     - 0
+     - 0
+     -
+     - eco_routing.rst

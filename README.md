@@ -85,14 +85,15 @@ high-fanout wires that every repair's estimates read short; three attempts (repa
 global route, setup margins before routing, and the ECO's repair with a full route) are recorded.
 It also has three clock pins at 61.8 ps at TT and three data pins over 320 ps. The top on the
 frozen RTL misses setup by 25.2 ps at an input budget into a gate copy's enable, hold by 8.8 ps,
-port-register skew by 27 ps and the slew limit on 36 pins before the ECO stage's repair, whose
-route was stopped unfinished; its delay chain's cell names cost nine nets their parasitics and
-stopped sign-off's power and IR runs (the ECO stage now renames them). Also open: the top's 10 DRC
-markers and its routing check on the frozen RTL's layout; the placement check's padding and
-sign-off's macro check, which read each partition's bounding box even with its L on the OVERLAP
-layer (faults of the tools, tried again with signoff 1.6d: the project's `make check-outlines`
-stands in); the rebudget, which waits for final layouts of both levels; and the top's four
-surviving mutants, which no port can see or whose outcome the specification leaves open.
+port-register skew by 27 ps and the slew limit on 36 pins before the ECO stage's repair, which met
+hold but read setup -67.2 ps in the flow after a full reroute with its 3,744 hold buffers and is
+switched off at the top; its delay chain's cell names cost nine nets their parasitics and stopped
+sign-off's power and IR runs (the ECO stage now renames them). Also open: the top's 10 DRC markers
+and its routing check on the frozen RTL's layout; the placement check's padding and sign-off's
+macro check, which read each partition's bounding box even with its L on the OVERLAP layer (faults
+of the tools, tried again with signoff 1.6d: the project's `make check-outlines` stands in); the
+rebudget, which waits for final layouts of both levels; and the top's four surviving mutants, which
+no port can see or whose outcome the specification leaves open.
 
 ## Building
 
