@@ -756,9 +756,29 @@ Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs carry 10 fF. A feed reach
 400 ps after the clock (the specification's budget), so the 670 ps at the partition pin leave
 270 ps for the strip buffer and the flight down to the partition's north edge. The F1 registers
 stand under the feed pins. These are the initial budgets. They are rebudgeted once from flat
-timing, after which the partition constraint set stays unchanged. The rebudgeted figures and each
-instance's worst slack per port group join this table from the first flat timing run, which has
-not been made.
+timing of both levels on extracted parasitics, after which the partition constraint set stays
+unchanged.
+
+The rebudget gives each port group one budget for all four instances, both corners and both
+modes. For each check, flat timing yields two needs. The top's need is the latest arrival at the
+group's pins, or for an output the longest time from a pin to the capture edge at the hub's
+register less the setup uncertainty. The partition's need is the budget at which its own worst
+path through those pins has no slack left. What lies between them is the slack that the flat
+paths keep, and each side gets its own need plus half of it, rounded to 5 ps with a tie going to
+the top. The minimum budgets are split in the same way between the top's earliest arrival and the
+partition's hold need. An even split gives the largest margin that both sides can keep at once,
+and neither side's need is firmer than the other's, since both layouts are still being repaired.
+The floor of each side is the clock uncertainty of the check rounded up to 5 ps, which is 30 ps
+for setup and 10 ps for hold. A group whose remaining slack is less than twice the floor still
+gets the even split, and it is listed as below the floor.
+
+Where the two needs overlap, no budget leaves both sides a margin. That happens when the flat
+slack is negative in any instance, and also when every instance passes but different pins set the
+two needs. Such a budget stays at its initial value, because that is what both sides were built
+against, and the side that misses it must gain the difference. The run records' table of
+partition port budgets from flat timing gives every group's budgets before and after, the
+deciding instances, each instance's worst flat slack and each side's margin, and it names what
+each side must gain where no budget closes. The partition's SDC still holds the initial budgets.
 
 Verification
 ------------

@@ -1,18 +1,19 @@
 .. Written by scripts/rebudget.py (make rebudget) from build/flat_timing/extracted/flat_timing.csv.
 .. Run it again rather than editing this file.
 
-Every budget counts from the mean clock arrival at the partition's registers. The new maximum
-input delay of a port group is the latest arrival at any of its pins in flat timing, over the
-four instances, both corners and every mode, rounded up to 5 ps. The new maximum output delay
-is the longest time from a pin to the capture edge at the hub's register, less the setup
-uncertainty, rounded up the same way. The minimum delays take the earliest arrival, and the
-shortest time to the hub's hold requirement plus the hold uncertainty, rounded down to 5 ps.
-The net at each pin counts as outside the partition. The deciding instance is the one with
-that latest or earliest figure. The margin is the least slack that the partition's own paths
-keep at the new budget (setup / hold). A negative margin means that no single budget holds
-in all four contexts with the present layout, and the partition or the top must gain it.
-Slacks are the worst of each instance's flat paths through the group's pins, in ps, over
-both corners and the modes shown.
+Every budget counts from the mean clock arrival at the partition's registers, and one budget serves
+all four instances, both corners and the modes shown. The top's need for the maximum is the latest
+arrival at any of the group's pins for an input, and for an output the longest time from a pin to
+the capture edge at the hub's register, less the setup uncertainty. For the minimum it is the
+earliest arrival, or the shortest time to the hub's hold requirement plus the hold uncertainty. The
+partition's need is the figure at which its own worst path through those pins has no slack left. The
+net at each pin counts as outside the partition. The slack that remains between the two needs is
+split in half, and the budget is rounded to the nearest 5 ps, a tie going to the top. The floor of
+each side is 30 ps of setup and 10 ps of hold margin, the clock uncertainty rounded up to 5 ps.
+Where the two needs overlap no budget closes, so the budget stays as before and each side short of
+it must gain the difference. The deciding instances are those of the top's need and of the
+partition's. Slacks are the worst of each instance's flat paths through the group's pins, in ps,
+over both corners and the modes shown.
 
 .. list-table:: Partition port budgets from flat timing (ps)
    :header-rows: 1
@@ -21,171 +22,211 @@ both corners and the modes shown.
      - direction
      - before (min, max)
      - after (min, max)
-     - deciding instance (setup, hold)
+     - deciding instance, top / partition (setup, hold)
      - nw slack (setup / hold)
      - ne slack (setup / hold)
      - sw slack (setup / hold)
      - se slack (setup / hold)
-     - margin (setup / hold)
+     - partition margin (setup / hold)
+     - top margin (setup / hold)
    * - ``feed_*``
      - in
      - 10, 670
-     - -20, 515
-     - ne, nw
+     - 10 kept, 635
+     - ne / nw, nw / nw
      - 285 / -14
      - 263 / 4
      - 281 / -10
      - 279 / -8
-     - 247 / -18
+     - 127 / 12
+     - 123 / -26
    * - ``win_*``
      - in
      - 25, 510
-     - 35, 215
-     - nw, se
+     - 15, 540
+     - nw / nw, se / sw
      - 659 / 56
      - 664 / 59
      - 679 / 46
      - 680 / 46
-     - 653 / 41
+     - 328 / 21
+     - 326 / 22
    * - ``win_*``
      - out
      - 0, 490
-     - -65, 475
-     - sw, ne
+     - 0 kept, 615
+     - sw / sw, ne / sw
      - 334 / -2
      - 384 / -5
      - 299 / 6
      - 322 / 5
-     - 284 / -53
+     - 144 / 12
+     - 141 / -63
    * - ``rcv_*``
      - in
      - 25, 510
-     - 40, 305
-     - ne, nw
+     - 25, 535
+     - ne / nw, nw / nw
      - 553 / 40
      - 524 / 60
      - 551 / 42
      - 534 / 48
-     - 464 / 34
+     - 234 / 19
+     - 231 / 19
    * - ``rcv_*``
      - out
      - 0, 490
-     - -25, 105
-     - se, nw
+     - 0 kept, 450
+     - se / ne, nw / se
      - 773 / 21
      - 698 / 57
      - 771 / 20
      - 710 / 45
-     - 691 / -8
+     - 346 / 17
+     - 346 / -24
    * - ``lat_*``
      - in
      - 25, 510
-     - 25, 235
-     - ne, sw
+     - 5, 535
+     - ne / ne, sw / nw
      - 632 / 65
      - 615 / 78
      - 668 / 49
      - 646 / 63
-     - 607 / 42
+     - 307 / 22
+     - 304 / 25
    * - ``lat_*``
      - out
      - 0, 490
-     - -115, 175
-     - se, ne
+     - 0 kept, 435
+     - se / sw, ne / se
      - 642 / -7
      - 665 / -10
      - 643 / 11
      - 648 / 8
-     - 523 / -109
+     - 263 / 6
+     - 263 / -111
    * - ``time_*``
      - in
      - 25, 510
-     - 25, 265
-     - ne, sw
+     - 15, 535
+     - ne / ne, sw / se
      - 599 / 40
      - 556 / 50
      - 612 / 29
      - 616 / 35
-     - 546 / 20
+     - 276 / 10
+     - 273 / 14
    * - ``ring_in_*``
      - in
      - 25, 510
-     - 35, 455
-     - se, nw
+     - 20, 600
+     - se / sw, nw / nw
      - 566 / 36
      - 496 / 48
      - 322 / 149
      - 309 / 143
-     - 296 / 31
+     - 151 / 16
+     - 150 / 18
    * - ``ring_out_*``
      - out
      - 0, 490
-     - -10, 500
-     - sw, se
+     - -10, 640
+     - sw / ne, se / nw
      - 471 / 115
      - 322 / 149
      - 309 / 143
      - 465 / 23
-     - 285 / 3
+     - 145 / 3
+     - 145 / 1
    * - ``event_*``
      - out
      - 0, 490
-     - -60, 175
-     - ne, nw
+     - 0 kept, 480
+     - ne / se, nw / nw
      - 757 / 4
      - 642 / 44
      - 728 / 17
      - 647 / 56
-     - 609 / -49
+     - 304 / 11
+     - 306 / -57
    * - ``rst_n``
      - in
      - 25, 510
-     - 35, 260
-     - ne, se
+     - 20, 505
+     - ne / nw, se / se
      - 531 / 52
      - 498 / 75
      - 570 / 40
      - 580 / 36
-     - 490 / 33
+     - 245 / 18
+     - 249 / 16
    * - ``scan_*`` (func)
      - in
      - 10, 500
-     - 35, 570
-     - se, sw
+     - 0, 570
+     - se / se, sw / sw
      - 214 / 91
      - 72 / 154
      - 251 / 84
      - 31 / 174
-     - 7 / 74
+     - 7 / 38
+     - 3 / 39
    * - ``scan_*`` (shift)
      - in
      - 10, 5000
-     - 30, 5340
-     - se, sw
+     - -5, 7460
+     - se / se, sw / sw
      - 4435 / 83
      - 4293 / 146
      - 4471 / 81
      - 4252 / 167
-     - 4241 / 75
+     - 2121 / 40
+     - 2123 / 39
    * - ``scan_*`` (func)
      - out
      - 0, 500
-     - 95, 430
-     - sw, ne
+     - 10, 510
+     - sw / nw, ne / se
      - 169 / 227
      - 271 / 176
      - 181 / 240
      - 256 / 194
-     - 166 / 170
+     - 86 / 85
+     - 81 / 86
    * - ``scan_*`` (shift)
      - out
      - 0, 5000
-     - 100, 5250
-     - sw, ne
+     - 10, 7420
+     - sw / nw, ne / se
      - 4349 / 241
      - 4451 / 200
      - 4361 / 271
      - 4435 / 202
-     - 4342 / 186
+     - 2172 / 96
+     - 2175 / 93
 
-No single budget closes in all four contexts for ``feed_*`` (in), ``win_*`` (out), ``rcv_*`` (out), ``lat_*`` (out), ``event_*`` (out).
+No hold budget closes for ``feed_*`` (in): the two sides' needs overlap by 15 ps, and the flat hold
+slack is negative in nw (-14 ps), sw (-10 ps) and se (-8 ps). The minimum stays at 10 ps, where the
+top must gain 26 ps (36 ps with the 10 ps floor) and the partition keeps 12 ps.
+
+No hold budget closes for ``win_*`` (out): the two sides' needs overlap by 51 ps, and the flat hold
+slack is negative in nw (-2 ps) and ne (-5 ps). The minimum stays at 0 ps, where the top must gain
+63 ps (73 ps with the 10 ps floor) and the partition keeps 12 ps.
+
+No hold budget closes for ``rcv_*`` (out): the two sides' needs overlap by 7 ps, although every
+instance's flat paths pass, because different pins set the two needs (the top's in nw, the
+partition's in se). The minimum stays at 0 ps, where the top must gain 24 ps (34 ps with the 10 ps
+floor) and the partition keeps 17 ps.
+
+No hold budget closes for ``lat_*`` (out): the two sides' needs overlap by 105 ps, and the flat hold
+slack is negative in nw (-7 ps) and ne (-10 ps). The minimum stays at 0 ps, where the top must gain
+111 ps (121 ps with the 10 ps floor) and the partition keeps 6 ps.
+
+No hold budget closes for ``event_*`` (out): the two sides' needs overlap by 46 ps, although every
+instance's flat paths pass, because different pins set the two needs (the top's in nw, the
+partition's in nw). The minimum stays at 0 ps, where the top must gain 57 ps (67 ps with the 10 ps
+floor) and the partition keeps 11 ps.
+
+The budget closes below a side's floor for ``ring_out_*`` (out) hold and ``scan_*`` (in, func)
+setup.

@@ -99,3 +99,11 @@ check-flat-cases: $(FLAT_INPUTS)
 	! python3 scripts/rebudget.py tests/cases/rebudget_missing_instance.csv --config signoff/ctr_partition.toml \
 		--sdc constraints/ctr_partition/ctr_partition.sdc > $(FLAT_CASES)/rebudget.log 2>&1
 	grep -q '^FAIL .*u_partition_se' $(FLAT_CASES)/rebudget.log && echo "rebudget_missing_instance: failed as expected"
+	! python3 scripts/rebudget.py tests/cases/rebudget_missing_corner.csv --config signoff/ctr_partition.toml \
+		--sdc constraints/ctr_partition/ctr_partition.sdc > $(FLAT_CASES)/rebudget_missing_corner.log 2>&1
+	grep -q '^FAIL feed_\* (in) has no shift fast hold rows' $(FLAT_CASES)/rebudget_missing_corner.log \
+		&& echo "rebudget_missing_corner: failed as expected"
+	! python3 scripts/rebudget.py tests/cases/rebudget_nan_slack.csv --config signoff/ctr_partition.toml \
+		--sdc constraints/ctr_partition/ctr_partition.sdc > $(FLAT_CASES)/rebudget_nan_slack.log 2>&1
+	grep -q '^FAIL .* line 16: unparsed figure' $(FLAT_CASES)/rebudget_nan_slack.log \
+		&& echo "rebudget_nan_slack: failed as expected"
