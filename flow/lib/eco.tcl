@@ -1,12 +1,38 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_detail.odb 5_1_grt.sdc
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db {*}[hier_options] $::env(RESULTS_DIR)/5_2_detail.odb
 source $::env(FASTROUTE_TCL)
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 source $::env(FLOW_LIB)/eco_report.tcl
+utl::info FLW 991 "Renamed [flat_names $block] cells and nets made by the flow."
 extract_corners $::env(RESULTS_DIR)/5_2_detail.odb 5_2_eco_routed
+
+# constraints on the routed tree
+# Each port budget counts from a reference register that the SDC picks nearest the registers'
+# mean clock arrival. The stage SDC keeps the one picked on the tree's estimates, 41 ps ahead of
+# the routed mean at the top, where that alone read a gate enable's input path 45 ps better than
+# sign-off did. The block's SDC is therefore read again on the extracted tree, and the
+# parasitics after it, since a load set later is timed wrongly until the SPEF is read again.
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC)
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(LAYER_PARASITICS_FILE)
+
+# parasitics of changed nets
+# Read alone, the SPEF leaves the resizer no estimate for a net that it changes (EST-0027), so
+# such nets were timed without wires, and the partition's repair read +40 ps before routing.
+# Placement estimates are set first and the SPEF read over them, so that only the nets that the
+# repair changes are estimated.
+estimate_parasitics -placement
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_routed.spef
+}
+set_propagated_clock [all_clocks]
 report_slack "routed"
 
 # nets that the detailed router left with violations
@@ -23,36 +49,6 @@ if {[file exists $report]} {
 }
 set drc_nets [lmap name [dict keys $drc_nets] { $block findNet $name }]
 set drc_nets [lsearch -all -inline -not $drc_nets NULL]
-
-# names
-# A SPEF reader takes a flat name that ends in [N] for a bus bit, so the cells and nets that the
-# flow made with such names (the scan port buffers) lose their pins' parasitics at sign-off.
-# They are renamed with the index after an underscore. Port nets keep their ports' names. A flat
-# cell name with [N] inside (the top's clk_hub_delay[N]_buffer) lost its nets' parasitics too.
-set renamed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[regexp {^[^./\\]+$} $name] && [regsub -all {\[([0-9]+)\]} $name {_\1} flat]} {
-    $inst rename $flat
-    incr renamed
-  }
-}
-foreach net [$block getNets] {
-  if {[llength [$net getBTerms]] == 0 && [regexp {^([^./\\]+)\[([0-9]+)\]$} [$net getName] -> stem index]} {
-    $net rename ${stem}_$index
-    incr renamed
-  }
-}
-# A cell named like a net (the partition's clock_leaf_delay_N) makes the reader take the net's
-# internal nodes, NAME:N, for pins of that cell, and the net's parasitics are lost. Such a cell
-# takes a suffix.
-foreach inst [$block getInsts] {
-  if {[$block findNet [$inst getName]] ne "NULL"} {
-    $inst rename "[$inst getName]_cell"
-    incr renamed
-  }
-}
-utl::info FLW 991 "Renamed $renamed cells and nets made by the flow."
 
 # The repaired database goes to the detailed router in a session of its own, which holds no
 # timing data, with the count of nets that it has to route.
@@ -71,9 +67,12 @@ proc write_eco {} {
   close $stream
 }
 
+# A routed block that meets timing passes through. A repair is routed again in full, which took
+# 75 minutes on the partition and moved its slack by up to 40 ps, so the margins apply only
+# once there is something to repair.
 set setup_margin [expr {$::env(ECO_SETUP_MARGIN) + 0.0}]
 set hold_margin [expr {$::env(ECO_HOLD_MARGIN) + 0.0}]
-if {[sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= $hold_margin
+if {[sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0
     && [sta::max_slew_violation_count] == 0 && [llength $drc_nets] == 0} {
   utl::info FLW 986 "No ECO needed."
   write_eco
@@ -117,6 +116,76 @@ if {![grt::have_routes]} {
 # The routed block is full enough that the incremental router reports congestion where the
 # detailed routes already stand (GRT-0116); the detailed router clears what little remains.
 global_route -start_incremental -allow_congestion
+
+# buffers off their nets' path
+# The global router's congestion passes sent some nets across the SRAM wall by way of its north
+# end, and the repair after global routing put wire buffers on those routes. On the partition a
+# head bit of the far level-1 node ran from x 166 to x 51 um through a buffer at y 137 um and set
+# 80 of the 81 failing endpoints, while the kept guides carried the detour through every reroute.
+# A buffer standing more than ECO_DETOUR um outside the box of the pins that it joins is taken
+# out, in rounds until none is left, so that the nets are routed again from their own pins and
+# the repair below buffers them anew.
+proc detoured_buffers {limit} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    if {$input eq "NULL" || $output eq "NULL"} continue
+    set nets [list [$input getNet] [$output getNet]]
+    if {"NULL" in $nets || [lsearch -not -exact [lmap net $nets { $net getSigType }] SIGNAL] >= 0} continue
+    set xs {}
+    set ys {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        lassign [$iterm getAvgXY] placed x y
+        lappend xs $x
+        lappend ys $y
+      }
+      foreach bterm [$net getBTerms] {
+        lappend xs [[$bterm getBBox] xMin]
+        lappend ys [[$bterm getBBox] yMin]
+      }
+    }
+    if {[llength $xs] == 0} continue
+    lassign [$inst getLocation] x y
+    set dx [expr {max(0, [tcl::mathfunc::min {*}$xs] - $x, $x - [tcl::mathfunc::max {*}$xs])}]
+    set dy [expr {max(0, [tcl::mathfunc::min {*}$ys] - $y, $y - [tcl::mathfunc::max {*}$ys])}]
+    if {$dx + $dy > $limit} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+set detour_drivers {}
+if {[info exists ::env(ECO_DETOUR)] && $::env(ECO_DETOUR) ne ""} {
+  set limit [expr {round($::env(ECO_DETOUR) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set removed 0
+  for {set round 0} {$round < 6} {incr round} {
+    set buffers [detoured_buffers $limit]
+    if {[llength $buffers] == 0} break
+    foreach buffer $buffers {
+      foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+          lappend detour_drivers [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+      }
+    }
+    # An empty or unmatched list would make remove_buffers take out every buffer.
+    set names [lmap buffer $buffers { $buffer getName }]
+    remove_buffers {*}$names
+    set left [lmap name $names { expr {[$block findInst $name] eq "NULL" ? [continue] : $name} }]
+    incr removed [expr {[llength $names] - [llength $left]}]
+    if {[llength $left] == [llength $names]} break
+  }
+  utl::info FLW 1035 "Removed $removed buffers standing over $::env(ECO_DETOUR) um off their nets' pins in $round rounds."
+  # The incremental router routes the joined nets afresh, so that the repair builds on their
+  # own routes.
+  global_route -end_incremental -allow_congestion
+  global_route -start_incremental -allow_congestion
+}
 # ECO_REPAIR_DESIGN = 0 leaves slew to the setup repair, and ECO_SETUP_ARGS adds to its options.
 if {![env_var_equals ECO_REPAIR_DESIGN 0]} {
   repair_design
@@ -194,6 +263,13 @@ foreach inst [$block getInsts] {
 # Those of new, moved or resized cells, and those that the detailed router left with violations.
 set changed 0
 set nets $drc_nets
+foreach entry $detour_drivers {
+  lassign $entry name pin
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend nets [[$inst findITerm $pin] getNet]
+  }
+}
 foreach inst [$block getInsts] {
   if {[kept $inst]} {
     continue

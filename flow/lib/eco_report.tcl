@@ -27,3 +27,39 @@ proc report_slack {label} {
   utl::info FLW 989 "$label: setup TNS [format %.1f [sta::total_negative_slack -max]] ps,\
     [sta::max_slew_violation_count] slew violations"
 }
+
+# names
+# A SPEF reader takes a flat name that ends in [N] for a bus bit, so the cells and nets that the
+# flow made with such names (the scan port buffers) lose their pins' parasitics at sign-off.
+# They are renamed with the index after an underscore. Port nets keep their ports' names. A flat
+# cell name with [N] inside (the top's clk_hub_delay[N]_buffer) lost its nets' parasitics too.
+# The extraction's session gives the same names before it extracts, and the ECO session before it
+# reads the SPEF: read with the old names, the routed top's clock flights, hub root and enable
+# repeaters had no parasitics, so its partitions read up to 110 ps early and 2,390 endpoints
+# short of hold, against 14 at sign-off.
+proc flat_names {block} {
+  set renamed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^[^./\\]+$} $name] && [regsub -all {\[([0-9]+)\]} $name {_\1} flat]} {
+      $inst rename $flat
+      incr renamed
+    }
+  }
+  foreach net [$block getNets] {
+    if {[llength [$net getBTerms]] == 0 && [regexp {^([^./\\]+)\[([0-9]+)\]$} [$net getName] -> stem index]} {
+      $net rename ${stem}_$index
+      incr renamed
+    }
+  }
+  # A cell named like a net (the partition's clock_leaf_delay_N) makes the reader take the net's
+  # internal nodes, NAME:N, for pins of that cell, and the net's parasitics are lost. Such a cell
+  # takes a suffix.
+  foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+      $inst rename "[$inst getName]_cell"
+      incr renamed
+    }
+  }
+  return $renamed
+}
