@@ -206,6 +206,63 @@ while {abs($offset) > 12 && ($offset > 0) == ($side eq "hub") && $stages < 24} {
 utl::info FLW 1019 [format "%s held back by %d BUFx4, partitions' registers now %+.1f ps from the hub's." \
   [expr {$side eq "hub" ? "Hub tree" : "Each flight"}] $stages $offset]
 
+# late leaves beside the port
+# The tree builder fed the south strip's registers from its root near block centre, about 100 um
+# up the spine and back, so they came up to 77 ps after the registers' mean at the slow corner and
+# failed port skew (50 ps). A leaf driver within 60 um of the hub's feed whose registers are more
+# than 25 ps late is fed from that net instead, through BUFx4 stages until it meets the mean
+# within 12 ps.
+proc leaf_groups {} {
+  set groups [dict create]
+  dict for {iterm pin} $::clock_pins {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach driver [$net getITerms] {
+      if {[[$driver getMTerm] getIoType] eq "OUTPUT"} {
+        dict lappend groups [$driver getInst] $iterm
+      }
+    }
+  }
+  return $groups
+}
+
+lassign [[$block findInst clk_hub_buffer\[0\]] getLocation] feed_x feed_y
+set registers [dict keys $::clock_pins]
+set register_mean [mean_arrival $registers slow]
+set refed [dict create]
+dict for {driver group} [leaf_groups] {
+  set late [expr {[mean_arrival $group slow] - $register_mean}]
+  lassign [$driver getLocation] x y
+  if {$late <= 25 || abs($x - $feed_x) + abs($y - $feed_y) > 60 * $dbu} continue
+  set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+  $input disconnect
+  $input connect $hub
+  dict set refed $driver [list $input $group]
+}
+estimate_parasitics -placement
+set stages 0
+for {set round 0} {$round < 16 && [dict size $refed] > 0} {incr round} {
+  set register_mean [mean_arrival $registers slow]
+  set changed 0
+  dict for {driver entry} $refed {
+    lassign $entry input group
+    if {[mean_arrival $group slow] - $register_mean >= -12} continue
+    delay_ahead $input BUFx4_ASAP7_75t_L "[$driver getName]_port_delay_$round"
+    incr stages
+    incr changed
+  }
+  if {$changed == 0} break
+  estimate_parasitics -placement
+}
+set register_mean [mean_arrival $registers slow]
+set offsets [lmap entry [dict values $refed] { expr {[mean_arrival [lindex $entry 1] slow] - $register_mean} }]
+if {[llength $offsets] > 0} {
+  utl::info FLW 1034 [format "%d late leaves beside the port fed from the hub's net through %d BUFx4, now %+.1f to %+.1f ps from the registers' mean." \
+    [dict size $refed] $stages [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+} else {
+  utl::info FLW 1034 "No late leaves beside the port."
+}
+
 # repair
 repair_timing_helper
 detailed_placement

@@ -1,9 +1,12 @@
 source $::env(FLOW_LIB)/hier.tcl
 
 # repair on global-route parasitics
-# The stage's own repair is off at the top (see the flow settings), so setup and hold are
-# repaired here, with the partitions set as covers while the new cells are legalized.
+# The stage's own repair is off at the top (see the flow settings), so slew, setup and hold are
+# repaired here, with the partitions set as covers while the new cells are legalized. Of the 36
+# pins over the slew limit on the routed top, the placement estimates had caught none and the
+# global route's two.
 estimate_parasitics -global_routing
+repair_design -slew_margin 20
 repair_timing_helper
 global_route -start_incremental
 set_hard_block_class COVER

@@ -6,9 +6,12 @@ source $::env(FLOW_LIB)/hier.tcl
 # path (-55.9 ps). The enables and other long wires are buffered here, on the freshly loaded
 # tree database: in the tree step, after the stand-ins' handover, repair_design stopped with
 # ORD-2018 (a pin of no known kind), while on the saved database it runs clean.
-# As in the partition, slew is repaired to 80% of the limit on estimated wires.
+# As in the partition, slew is repaired to 80% of the limit on estimated wires. Wires over 80 um
+# are buffered whatever their estimate: the routed top had 15 ring crossings, each a BUFx2 on
+# about 216 um of M6, and a scan input on 310 um, at up to 407 ps of slew where the estimates
+# had read them within the limit.
 estimate_parasitics -placement
-repair_design -slew_margin 20 -verbose
+repair_design -slew_margin 20 -max_wire_length 80 -verbose
 set_hard_block_class COVER
 detailed_placement
 set_hard_block_class BLOCK
