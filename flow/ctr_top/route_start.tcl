@@ -6,12 +6,12 @@ source $::env(FLOW_LIB)/hier.tcl
 # path (-55.9 ps). The enables and other long wires are buffered here, on the freshly loaded
 # tree database: in the tree step, after the stand-ins' handover, repair_design stopped with
 # ORD-2018 (a pin of no known kind), while on the saved database it runs clean.
-# As in the partition, slew is repaired to 80% of the limit on estimated wires. Wires over 80 um
-# are buffered whatever their estimate: the routed top had 15 ring crossings, each a BUFx2 on
-# about 216 um of M6, and a scan input on 310 um, at up to 407 ps of slew where the estimates
-# had read them within the limit.
+# As in the partition, slew is repaired to 80% of the limit on estimated wires. Buffering every
+# wire over 80 um as well put 2,029 buffers into 1,635 nets, and global routing then kept 195
+# gcells overflowed in the spine between the south strip and the SRAM bands, so wires that the
+# estimates read short are left to the ECO's repair on extracted parasitics.
 estimate_parasitics -placement
-repair_design -slew_margin 20 -max_wire_length 80 -verbose
+repair_design -slew_margin 20 -verbose
 set_hard_block_class COVER
 detailed_placement
 set_hard_block_class BLOCK
