@@ -222,7 +222,7 @@ $(RESULTS)/2_floorplan.odb: $(ABSTRACT)/ctr_partition.lef
 INPUTS_placement += flow/lib/scan_stitch_domains.tcl
 INPUTS_clock_tree += flow/ctr_top/clock_start.tcl flow/lib/block_clock.tcl
 INPUTS_routing += flow/ctr_top/spine.tcl
-INPUTS_eco += flow/ctr_top/fill_start.tcl
+INPUTS_eco += flow/ctr_top/fill_start.tcl flow/ctr_top/eco_clock.tcl
 
 # Cells against the partitions' outlines, on the database of OUTLINE_STAGE; the case must fail.
 OUTLINE_STAGE ?= 6_final

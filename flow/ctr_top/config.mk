@@ -91,13 +91,15 @@ export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_report_start.tcl
 # after the router's first iteration and 5,444 at 80% of its second, against 20,330 and 2,909 for
 # the whole first route, so every wire is routed again as in the partition.
 # With the flow's SDC and a 10 ps hold margin the repair inserted 3,744 hold buffers for 2,872
-# endpoints where sign-off found 14 missing hold, and after every wire was routed again setup read
-# -67.2 ps against +2.3 ps before (runs/eco_routing.rst). The repair stays off at the top until
-# its hold targets follow sign-off's modes.
+# endpoints where sign-off found 14 missing hold, because the stage read the routed top's clock
+# flights without their parasitics (runs/eco_routing.rst). Read as sign-off reads it, the routed
+# top of the port leaves' tree missed hold on 22 endpoints by up to 10.1 ps, so the hold margin is
+# small. The leaves fed beside the port are first brought to the routed mean (eco_clock.tcl).
 export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN = 10
+export ECO_HOLD_MARGIN = 3
 export ECO_ROUTE_ALL = 1
-export ECO_REPAIR = 0
+export ECO_REPAIR = 1
+export ECO_CLOCK_TCL = $(BLOCK_DIR)/eco_clock.tcl
 export PRE_FILLCELL_TCL = $(BLOCK_DIR)/fill_start.tcl
 # The partitions' GDS holds the SRAMs as empty cells, as the kit has no layout for them.
 export ADDITIONAL_GDS = $(wildcard $(PARTITION_GDS))

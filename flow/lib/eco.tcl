@@ -117,14 +117,27 @@ if {![grt::have_routes]} {
 # detailed routes already stand (GRT-0116); the detailed router clears what little remains.
 global_route -start_incremental -allow_congestion
 
+# A level's own clock edits on the routed tree come ahead of the repair, once the guides are in:
+# ahead of them, the new nets left the router without routes to load (FLW-0984).
+if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
+  source $::env(ECO_CLOCK_TCL)
+  # Nets made outside the resizer stopped its repair (EST-0104, inconsistent parasitics state)
+  # until the estimates and the SPEF over them were read again.
+  estimate_parasitics -placement
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_routed.spef
+  }
+}
+
 # buffers off their nets' path
 # The global router's congestion passes sent some nets across the SRAM wall by way of its north
 # end, and the repair after global routing put wire buffers on those routes. On the partition a
 # head bit of the far level-1 node ran from x 166 to x 51 um through a buffer at y 137 um and set
 # 80 of the 81 failing endpoints, while the kept guides carried the detour through every reroute.
-# A buffer standing more than ECO_DETOUR um outside the box of the pins that it joins is taken
-# out, in rounds until none is left, so that the nets are routed again from their own pins and
-# the repair below buffers them anew.
+# A buffer standing more than ECO_DETOUR um outside the box of the pins that it joins is moved
+# halfway between its driver and its loads' centre, in rounds, so that a chain of them comes to
+# lie on its straight path. Taken out instead, 75 such buffers left their drivers on up to 130 um
+# of wire that the repair did not buffer again (RSZ-0075), and setup fell to -121.1 ps.
 proc detoured_buffers {limit} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -159,32 +172,32 @@ proc detoured_buffers {limit} {
   return $found
 }
 
-set detour_drivers {}
 if {[info exists ::env(ECO_DETOUR)] && $::env(ECO_DETOUR) ne ""} {
   set limit [expr {round($::env(ECO_DETOUR) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-  set removed 0
-  for {set round 0} {$round < 6} {incr round} {
-    set buffers [detoured_buffers $limit]
-    if {[llength $buffers] == 0} break
-    foreach buffer $buffers {
+  set moving {}
+  for {set round 0} {$round < 12} {incr round} {
+    set moving [lsort -unique [concat $moving [detoured_buffers $limit]]]
+    foreach buffer $moving {
+      set driver {}
       foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
-        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-          lappend detour_drivers [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        if {[$iterm getInst] ne $buffer && [[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+          set driver [lrange [$iterm getAvgXY] 1 2]
         }
       }
+      set sinks {}
+      foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+          lappend sinks [lrange [$iterm getAvgXY] 1 2]
+        }
+      }
+      if {$driver eq {} || [llength $sinks] == 0} continue
+      set x [expr {([lindex $driver 0] + [tcl::mathop::+ {*}[lmap point $sinks { lindex $point 0 }]] / [llength $sinks]) / 2}]
+      set y [expr {([lindex $driver 1] + [tcl::mathop::+ {*}[lmap point $sinks { lindex $point 1 }]] / [llength $sinks]) / 2}]
+      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+      $buffer setPlacementStatus PLACED
     }
-    # An empty or unmatched list would make remove_buffers take out every buffer.
-    set names [lmap buffer $buffers { $buffer getName }]
-    remove_buffers {*}$names
-    set left [lmap name $names { expr {[$block findInst $name] eq "NULL" ? [continue] : $name} }]
-    incr removed [expr {[llength $names] - [llength $left]}]
-    if {[llength $left] == [llength $names]} break
   }
-  utl::info FLW 1035 "Removed $removed buffers standing over $::env(ECO_DETOUR) um off their nets' pins in $round rounds."
-  # The incremental router routes the joined nets afresh, so that the repair builds on their
-  # own routes.
-  global_route -end_incremental -allow_congestion
-  global_route -start_incremental -allow_congestion
+  utl::info FLW 1035 "Moved [llength $moving] buffers standing over $::env(ECO_DETOUR) um off their nets' pins halfway between their driver and loads."
 }
 # ECO_REPAIR_DESIGN = 0 leaves slew to the setup repair, and ECO_SETUP_ARGS adds to its options.
 if {![env_var_equals ECO_REPAIR_DESIGN 0]} {
@@ -263,13 +276,6 @@ foreach inst [$block getInsts] {
 # Those of new, moved or resized cells, and those that the detailed router left with violations.
 set changed 0
 set nets $drc_nets
-foreach entry $detour_drivers {
-  lassign $entry name pin
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    lappend nets [[$inst findITerm $pin] getNet]
-  }
-}
 foreach inst [$block getInsts] {
   if {[kept $inst]} {
     continue
