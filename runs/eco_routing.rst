@@ -324,3 +324,54 @@ missing on 14 endpoints only. The repair's 3,744 hold buffers answer the flow's 
 the test controls free, and its 10 ps margin, not sign-off's modes. The worst setup path after
 the ECO was not read, nor was sign-off run on that layout. The top's repair is switched off again
 until its hold targets follow sign-off's modes.
+
+Reading the routed block as sign-off does
+-----------------------------------------
+
+Three faults made the stage's timing of a routed block differ from sign-off's, and each was
+found on the frozen RTL's routed top, where the stage read hold -49.8 ps at the slow corner and
+2,390 failing endpoints at the fast one, against 14 at sign-off, and read the gate enable that
+sign-off fails by 25.2 ps as +91.9 ps.
+
+- The extraction ran in its own session on the database as the router wrote it, and the stage
+  renamed the flow's ``[N]`` cells (``clk_trunk_buffer[*]``, the partitions' clock flights, the
+  hub's delay chain, the enables' repeaters) only after reading the SPEF, which then did not
+  match them (288 STA-1648 and STA-1650 warnings). The clock flights had no wire, so the
+  partitions' clock pins read up to 110 ps early. Both sessions now rename first. On the same
+  database the stage then reads hold -13.5 ps at the slow corner and -12.5 ps at the fast one.
+- The stage SDC keeps each port budget's reference register as picked on the tree's estimates.
+  On the routed top the one for ``late_ready`` (``owed[3]``) stands 41 ps ahead of the routed
+  mean, worth 45 ps on the enable's path. The stage now reads the block's SDC again once the
+  extracted parasitics are in, and then the parasitics once more: the enable reads -26.5 ps,
+  against -25.2 ps at sign-off.
+- With only the SPEF read, the resizer had no estimate for a net that it changed (EST-0027), so
+  it timed its own changes without wires. Placement estimates are now set under the SPEF.
+
+A routed block that meets timing now passes the stage unrepaired, since a repair means routing
+every wire again.
+
+Wire buffers off the route
+--------------------------
+
+On the partition, 80 of the 81 failing endpoints came through two buffers that the repair after
+global routing had put on a detoured global route (runs/partition_route.rst), and every reroute
+along the kept guides carried the detour again. The stage was run on the partition's routed
+database (before its earlier ECO, setup -56.8 ps) with buffers that stand more than 20 um outside
+the box of their pins taken out::
+
+   [INFO FLW-1035] Removed 75 buffers standing over 20 um off their nets' pins in 2 rounds.
+   [INFO FLW-0985] repaired, before routing, slow: setup WNS 40.0 ps, hold WNS 16.3 ps
+   [INFO FLW-0985] after the ECO, slow: setup WNS -121.1 ps, hold WNS 12.4 ps
+   [INFO FLW-0985] after the ECO, fast: setup WNS 169.0 ps, hold WNS 9.1 ps
+   [INFO FLW-0989] after the ECO: setup TNS -27832.8 ps, 30 slew violations
+
+The router converged to no violation in 60 iterations, but the head bit's ``BUFx10`` was left
+driving the compare 115 um away with no buffer: the repair's rebuffering fails on these nets
+(RSZ-0075, 384 warnings), and the placement estimate read the bare wire short. The worst path
+runs on through a ``load_slew`` buffer that the repair placed 30 um from its 73 loads.
+
+The stage now moves those buffers instead, each halfway between its driver and the centre of its
+loads, in twelve rounds, taking in any buffer that the moves leave off its box. The chain of the
+head bit then lies on its straight path: ``wire14266`` at (128.5, 48.9) um and ``rebuffer14411``
+at (91.6, 43.7) um in the corridor under the wall, where they stood at (113.0, 136.6) and (113.0,
+109.6) um. The repair before routing read +40.0 ps with 221 cells resized and 46 buffers added.

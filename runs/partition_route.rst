@@ -226,3 +226,34 @@ violation, M2 spacing. The ECO stage's extraction then read the routed block::
 The margins therefore gained nothing after routing (-56.8 ps against -51.1 ps without them).
 Why the extra repair did not survive routing was not read beyond the path above, where the nets
 that the repair changes are the ones estimated short.
+
+Wire buffers off the route
+--------------------------
+
+The routed third run (after its ECO, sign-off -42.0 ps) was read again path by path. Of its 81
+failing endpoints, 80 start at one register, ``u_level1_1.head_record[83]``, whose bit reaches
+the compare logic at x 51 um by way of the die's north edge::
+
+   place11414     BUFx10_ASAP7_75t_SL   (166.3, 53.3)   the level-1 node's head
+   wire14266      BUFx16f_ASAP7_75t_SL  (113.9, 136.8)  75.8 ps
+   rebuffer14411  BUFx24_ASAP7_75t_SL   (114.2, 109.8)  36.0 ps, then 141.6 ps of wire
+   _075951_       OA211x2_ASAP7_75t_SL  (51.0, 38.7)    the compare
+
+The two buffers were put in by the repair after global routing, along the net's global route,
+which crossed the SRAM wall near its north end. With that register's paths taken out of the
+timing, the worst path of the block is ``u_leaf_2.select_r`` to ``u_leaf_2.event_dup_q`` at
+-3.8 ps. A count over the routed block found 95 buffers more than 5 um outside the box of the pins
+that they join, and all 64 that stand more than 20 um outside are such wire buffers, most of them
+on the wall's east and west faces (x 113 and 75 um) between y 105 and 137 um. The ECO stage now
+takes those buffers out and lets its repair buffer the nets again (runs/eco_routing.rst).
+
+One run tried to keep the loop's nets short in the global route itself: from the same placement,
+the tree again with clock leaves cut at 32 um (for the three clock pins at 61.8 ps) and global
+routing with ``-critical_nets_percentage 10``. It gained nothing, and both settings were taken
+back::
+
+   [INFO FLW-0009] Clock clk slack -14.428     (-10.186 on the third run's global route)
+
+The count after that global route found 97 buffers off their nets' box (95 before), and the
+worst path was the loop again, a head bit on a ``BUFx3`` that drives 102 um straight to the
+compare without a detour.

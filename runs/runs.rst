@@ -371,3 +371,53 @@ are empty.
      - 0
      -
      - eco_routing.rst
+   * - partition: clock leaves cut at 32 um, critical nets first in global routing
+     - ctr_partition
+     - global route
+     - -14.4
+     -
+     -
+     - 0
+     -
+     -
+     - partition_route.rst
+   * - top: late port leaves fed from the hub's net, wires over 80 um buffered
+     - ctr_top
+     - global route (stopped, GRT-0116)
+     -
+     -
+     -
+     - 195 gcells
+     -
+     -
+     - top_clock.rst
+   * - top: late port leaves fed from the hub's net, slew repair at global route
+     - ctr_top
+     - global route
+     - +8.8
+     -
+     - +9.1
+     - 0
+     -
+     -
+     - top_clock.rst
+   * - partition: ECO with detoured buffers taken out
+     - ctr_partition
+     - ECO route (extracted)
+     - -121.1
+     - -27,833
+     - +9.1
+     - 0
+     - 0
+     -
+     - eco_routing.rst
+   * - top: routed tree of the port leaves, before the ECO
+     - ctr_top
+     - detailed route (extracted, read as sign-off reads it)
+     - -69.6
+     - -471
+     - -10.1
+     - 0
+     - 0
+     -
+     - top_clock.rst

@@ -455,3 +455,64 @@ timing views of the routed partition (commit e524c21's tree, insertion delay 319
 
 The incremental route after the repair also ended without overflow. The 380 nets that cross the
 spine between the SRAM bands take 60% of its 637 free vertical tracks.
+
+Registers at the ports
+----------------------
+
+Sign-off's port skew on the frozen RTL's routed top read 77.1 ps at SS (64 of 286 registers on
+port paths more than 50 ps from the registers' mean), nearly all of them ``u_hub.u_recovery.held_data``
+in the south strip. All 69 registers there read +10.6 to +77.3 ps from the mean, because the tree
+builder fed them from its root: ``clk_hub_buffer_0`` at (221.2, 2.4) um climbs 94 um up the spine
+to ``clkbuf_0_clk`` (76 ps), and a 106 ps stage from ``clkbuf_5_5_0`` at (193.1, 104.8) um comes
+back down to ``clkbuf_leaf_250`` at (212.2, 6.2) um, ahead of the gate copies' 37 ps. The gate
+balance only holds back early clusters, so nothing corrected the late ones. Each
+``recovery_data`` input then carried 13 hold buffers, which in turn set the seven ``held_data``
+setup misses (-14.4 ps).
+
+The tree step now feeds every leaf driver within 60 um of the hub's feed whose registers are more
+than 25 ps late straight from the hub's net, through ``BUFx4`` stages added one round at a time
+until the leaf meets the registers' mean within 12 ps. The run took the tree again from the
+placement of the run above, on the routed partition's views of its third run (insertion delay
+302.7 ps slow, 210.7 ps fast, against 319.4 and 225.1 in the abstract the top had used)::
+
+   [INFO FLW-1018] Partitions' registers +172.9 ps from the hub's before balancing.
+   [INFO FLW-1019] Hub tree held back by 7 BUFx4, partitions' registers now +0.2 ps from the hub's.
+   [INFO FLW-1034] 5 late leaves beside the port fed from the hub's net through 55 BUFx4, now -3.4 to +1.2 ps from the registers' mean.
+
+The tree's hold repair took 3,247 buffers for 2,775 endpoints (4,036 for 2,975 before).
+
+A first global route of this tree also buffered every wire over 80 um before routing, for the
+ring crossings and the scan input that the estimates had read within the slew limit: 2,029
+buffers in 1,635 nets, after which global routing ended with 195 gcells overflowed in the spine
+between the south strip and the SRAM bands (GRT-0116). Without that option, and with slew
+repaired once more on global-route parasitics ahead of the timing repair (25 buffers in 108
+nets), global routing ended without overflow in 15 minutes, and the repair after it read::
+
+   worst slack max 8.8
+   worst slack min 9.1
+
+Detailed routing of that tree took 43 minutes at eight threads (19.8 GB) and ended with no
+violation. The ECO stage, reading the routed top as sign-off does (runs/eco_routing.rst), found::
+
+   [INFO FLW-0985] routed, slow: setup WNS -69.6 ps, hold WNS -13.4 ps
+   [INFO FLW-0985] routed, fast: setup WNS 100.1 ps, hold WNS -10.1 ps
+   [INFO FLW-0989] routed: setup TNS -471.2 ps, 16 slew violations
+
+Every setup miss was a gate copy's enable: the five copies of ``u_recovery.u_held_gate`` (-65.3
+to -69.6 ps, from ``recovery_valid``), ten of ``u_late_merge.u_beat_gate`` (-1.5 to -30.5 ps, from
+``late_ready``) and four of ``u_output.u_head_gate`` (-0.4 to -4.7 ps). The held-data gate's
+copies were the leaves fed beside the port: on the routed tree they stood about 20 ps ahead of
+the registers' mean, since the builder's tree came out slower than its estimate while the chain
+of ``BUFx4`` did not, and the input budget counts from the mean. Hold missed on 22 endpoints at
+the fast corner, the late merge's ``capture_data`` from the partitions and two input queues'
+entries. Twelve slew misses remained, all but one on the ring crossings (``place11384/Y`` at
+403.5 ps).
+
+The ECO stage now gives those leaves ``BUFx4`` stages on the extracted tree before its repair::
+
+   [INFO FLW-1037] 5 port leaves given 5 BUFx4 on the routed tree, now -0.1 to +9.0 ps from the registers' mean of 574.2 ps.
+   [INFO FLW-0985] repaired, before routing, slow: setup WNS 19.3 ps, hold WNS 7.7 ps
+   [INFO FLW-0985] repaired, before routing, fast: setup WNS 146.8 ps, hold WNS 3.1 ps
+   [INFO FLW-0989] repaired, before routing: setup TNS 0.0 ps, 9 slew violations
+
+The repair itself added 4 hold buffers and 2 buffers for slew and resized 7 cells.
