@@ -375,3 +375,57 @@ loads, in twelve rounds, taking in any buffer that the moves leave off its box. 
 head bit then lies on its straight path: ``wire14266`` at (128.5, 48.9) um and ``rebuffer14411``
 at (91.6, 43.7) um in the corridor under the wall, where they stood at (113.0, 136.6) and (113.0,
 109.6) um. The repair before routing read +40.0 ps with 221 cells resized and 46 buffers added.
+
+Every wire of that partition was routed again (eight threads, about two hours): the
+router came to 4 violations by its 37th iteration and stayed there to its last. The stage's
+extraction then read::
+
+   [INFO FLW-0985] after the ECO, slow: setup WNS 9.9 ps, hold WNS 12.3 ps
+   [INFO FLW-0985] after the ECO, fast: setup WNS 196.7 ps, hold WNS 6.8 ps
+   [INFO FLW-0989] after the ECO: setup TNS 0.0 ps, 0 slew violations
+
+The four violations are M5 spacing to the notch's obstruction at its upper edge (y 43.2 um, x 92.5
+to 110.7 um), on two nets (``net11436``, ``net11467``) that now run through the corridor under
+the wall. They were not repaired.
+
+.. list-table:: Partition through the ECO stage (flow's extraction, read as sign-off reads it)
+   :header-rows: 1
+
+   * - Figure
+     - Third run (buffers kept on their detours)
+     - Buffers taken out
+     - Buffers moved onto their path
+   * - setup WNS, slow (ps)
+     - -42.0 (sign-off)
+     - -121.1
+     - +9.9
+   * - setup TNS, slow (ps)
+     - -1,156 (sign-off)
+     - -27,833
+     - 0
+   * - hold WNS, fast (ps)
+     - +9.4 (sign-off)
+     - +9.1
+     - +6.8
+   * - slew violations
+     - 3 pins (sign-off)
+     - 30
+     - 0
+   * - router violations
+     - 0
+     - 0
+     - 4
+
+Top
+~~~
+
+The top's repaired database (port leaves brought to the routed mean, 3 ps hold margin) was routed
+again in full at four threads beside the partition's route, in about 1 hour 25 minutes, to
+no violation::
+
+   [INFO FLW-0985] after the ECO, slow: setup WNS 29.3 ps, hold WNS 0.3 ps
+   [INFO FLW-0985] after the ECO, fast: setup WNS 157.6 ps, hold WNS 1.2 ps
+   [INFO FLW-0989] after the ECO: setup TNS 0.0 ps, 9 slew violations
+
+The nine slew violations were not read; before the repair eleven of the twelve pins over the limit
+were ring crossings.

@@ -85,5 +85,6 @@ export ECO_SETUP_MARGIN = 40
 export ECO_HOLD_MARGIN = 10
 export ECO_ROUTE_ALL = 1
 export ECO_REPAIR = 1
-# Buffers more than 20 um off the box of their pins are taken out and the nets buffered anew.
+# Buffers more than 20 um off the box of their pins are moved onto their nets' path
+# (runs/eco_routing.rst).
 export ECO_DETOUR = 20
