@@ -429,3 +429,22 @@ no violation::
 
 The nine slew violations were not read; before the repair eleven of the twelve pins over the limit
 were ring crossings.
+
+Sign-off of both
+~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ctr_partition.toml --record -j 8`` on the partition's fourth layout read::
+
+   SIGNOFF FAIL ctr_partition (not signed off): 24 passed; failed: routing, slack, electrical; open: clocks
+
+Slack and electrical failed only on their pending rows, under which nothing failed any more
+(setup +9.9 ps, hold +6.8 ps, no slew miss), and the rows are removed. Routing failed on the
+router's four M5 spacing violations. Clocks stayed open on the three clock pins of one gate copy
+at 61.3 ps at TT. Power read 37.4 mW, and LVS, DRC on its windows, IR drop, gate-level
+simulation and mutants passed.
+
+At the top, only the timing group ran (``--only timing``, its own output folder), with the
+partition's views of its third run as the top was built and those of the fourth in the views
+folder that sign-off reads. Setup and hold passed in both modes, as did parasitics, so their
+pending rows are removed; nine pins stayed over the slew limit (``place11377/Y`` and
+``place11391/Y`` at 354.3 ps, ring crossings).

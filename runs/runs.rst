@@ -421,3 +421,23 @@ are empty.
      - 0
      -
      - top_clock.rst
+   * - partition: ECO with detoured buffers moved onto their path
+     - ctr_partition
+     - sign-off
+     - +9.9
+     - 0
+     - +6.8
+     - 0
+     - 4
+     - 9,694.3
+     - eco_routing.rst
+   * - top: port leaves brought to the routed mean, ECO repair, every wire routed again
+     - ctr_top
+     - sign-off (timing checks)
+     - +29.3 (flow's extraction), met at sign-off
+     - 0
+     - +0.3 (flow's extraction), met at sign-off
+     - 0
+     - 0
+     -
+     - top_clock.rst, eco_routing.rst

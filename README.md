@@ -13,34 +13,36 @@ the time base, recovery steering, the late merge, event counters and the registe
 ![routed partition](doc/images/ctr_partition_routed.png)
 
 The routed partition's GDS (the L with its notch at the south-east), drawn in KLayout's default
-layer colours without text labels by `scripts/gds_picture.py` from the third run on the new
-outline, after the ECO stage's route (`runs/partition_signoff.rst`).
+layer colours without text labels by `scripts/gds_picture.py` from the fourth layout on the new
+outline, after the ECO stage moved its detoured buffers and routed every wire again
+(`runs/eco_routing.rst`).
 
 ![routed top](doc/images/ctr_top_routed.png)
 
-The routed top's GDS on the frozen RTL with the four partitions merged, without the supply
-straps on M8 and M9 (`scripts/gds_picture.py GDS PNG 1400 80,85,88,90,98,100,235`), before the
-ECO stage's repair (`runs/top_route.rst`). The SRAMs are empty cells, as the kit has no layout
-for them.
+The routed top's GDS with the four partitions merged, without the supply straps on M8 and M9
+(`scripts/gds_picture.py GDS PNG 1400 80,85,88,90,98,100,235`), after the tree that feeds the
+port leaves from the hub's net and the ECO stage's repair (`runs/top_clock.rst`). The SRAMs are
+empty cells, as the kit has no layout for them.
 
 **The design is not signed off.** The RTL is frozen at commit cf04e63. On it, the partition's
-last whole sign-off run (the third on the 216.0 x 138.24 um outline, `runs/partition_signoff.rst`)
-passed 24 checks, among them LVS, DRC on its windows, hold, IR drop and power, and missed setup
-by 42.0 ps on its level-1 loop, clock slew at the typical corner by 1.8 ps on three pins and the
-data slew limit on three pins. The top on the frozen RTL is routed with no router violation, and
-sign-off's timing checks read setup -25.2 ps, hold -8.8 ps and port-register skew 77.1 ps on it
-before the ECO stage's repair, DRC 10 markers of one rule on a fifth of the die, and LVS passes
-(`runs/top_route.rst`); its routing check has not reported on it. Flat timing on these layouts
-reads setup -42.0 ps (the partition's loop) and hold down to -26.9 ps, and the table of port
-budgets is written from it (`runs/rebudget_table.rst`), but the partition's constraints have
-not taken those budgets. What has run is listed below and in `runs/`.
+last whole sign-off run (its fourth layout on the 216.0 x 138.24 um outline, `runs/eco_routing.rst`)
+meets setup (+9.9 ps) and hold (+6.8 ps) in both modes, with no data slew miss, and passes LVS,
+DRC on its windows, IR drop, power and the function checks; it fails routing on 4 M5 spacing
+violations at the notch's edge, and misses clock slew at the typical corner by 1.3 ps on three
+pins. The top, rebuilt on the partition's third run's views with its port leaves fed from the
+hub's net and repaired by the ECO stage, routes with no router violation, and sign-off's timing
+checks meet setup and hold on it, with 9 slew misses on ring crossings left; its clock checks,
+routing, DRC, LVS, power and IR drop were not run on this layout. Flat timing of these two
+layouts meets setup and misses hold by up to 27.8 ps across the levels. The rebudget rule is in
+the plan and its table is written, but the partition's constraints have not taken the budgets.
+What has run is listed below and in `runs/`.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | sign-off, routed through the ECO stage (new outline, frozen RTL): setup -42.0 ps (81 endpoints, the level-1 loop), hold +9.4 ps, both modes; -51.1 ps on the second run without the ECO's repair | runs/partition_signoff.rst (third run, commit f1d6ad3's flow), runs/eco_routing.rst |
-| core clock, top | same | sign-off's timing checks, frozen RTL, routed, before the ECO's repair: setup -25.2 ps (25 endpoints, `late_ready` into a gate copy's enable), hold -8.8 ps at FF (14 endpoints); first top layout: -141.4 ps and -41.4 ps | runs/top_route.rst |
+| core clock, partition | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | sign-off, fourth layout (ECO stage with detoured buffers moved, every wire routed again): setup +9.9 ps, hold +6.8 ps, both modes; third run -42.0 ps (81 endpoints behind one detoured head bit) | runs/eco_routing.rst, runs/partition_route.rst |
+| core clock, top | same | sign-off's timing checks on the top of the port leaves' tree after its ECO: setup and hold met, both modes (flow's extraction +29.3 ps, +0.3 ps); frozen RTL's first routed top -25.2 ps and -8.8 ps | runs/top_clock.rst, runs/eco_routing.rst |
 | output rate | 1000 records per kilocycle | 1000 | bench, run workload |
 | latency | at most 13 cycles | 10 | bench, run idle_latency |
 | partition cells | 25,000 estimated, 50,000 planned in the limits | 63,735 placed at sign-off, 11,788 of them scan flops; 1,350 hold buffers after the clock tree and 236 at global route (10,562 and 353 on the old tree) | runs/partition_signoff.rst, runs/partition_clock.rst |
@@ -51,11 +53,11 @@ not taken those budgets. What has run is listed below and in `runs/`.
 | scan chains | 8 per partition, 4 at the top, at most 1,500 flops | partition 8 chains of at most 1,466, shift simulation passes on the routed partition; top 4 chains of at most 1,408 with lockup latches, shift simulation passes all 36 chains of the routed top | runs/partition_signoff.rst, runs/top_route.rst |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 19 of 20; top 29 of 30 and 17 of 20 (RTL of commit cf04e63) | signoff run --only mutants |
 | line and branch coverage | 90% | top 99.32% of lines, 98.82% of branches on the frozen RTL; partition 99.6% and 98.3% before it | signoff run --only coverage |
-| power | none set | partition 37.4 mW (third run on the new outline), top 176.0 mW with the four partitions (first top layout), at the workload's activity (typical); the frozen RTL's top stopped on its delay chain's names | runs/partition_signoff.rst, runs/top_signoff.rst |
-| clock-pin slew | 320 ps in the SDC | partition (third run): 3 data pins over 320 ps (worst 388.6 ps), and 3 of 11,788 clock pins at 61.8 ps at TT against sign-off's 60 ps; top (frozen RTL, before the ECO's repair): 36 data pins over 320 ps at SS (worst 407.5 ps), clock slew within 60 ps at TT | runs/partition_signoff.rst, runs/top_route.rst |
+| power | none set | partition 37.4 mW (fourth layout), top 176.0 mW with the four partitions (first top layout), at the workload's activity (typical); not run on the later tops | runs/eco_routing.rst, runs/top_signoff.rst |
+| clock-pin slew | 320 ps in the SDC | partition (fourth layout): no data pin over 320 ps, 3 of 11,788 clock pins at 61.3 ps at TT against sign-off's 60 ps; top (port leaves' tree, after its ECO): 9 data pins over 320 ps at SS (worst 354.3 ps, ring crossings); its clock checks not run on that layout | runs/eco_routing.rst, runs/top_clock.rst |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.40% (new outline), top 0.56% (VDD) and 1.11% (VSS) (first layout), both sign-off | runs/partition_signoff.rst, runs/top_signoff.rst |
-| setup and hold, extracted, flat | met | frozen RTL (top before its ECO repair, partition after its ECO): func SS setup -42.0 ps (326 endpoints, the partition's level-1 loop), hold -16.0 ps; func FF hold -10.1 ps (212 endpoints); shift hold -26.9 ps at SS, -14.2 ps at FF (990 endpoints) | runs/top_route.rst, runs/rebudget_table.rst |
-| DRC, LVS, antennas | clean | partition (third run): LVS passes, DRC no judged marker on 62 of 308 windows, no router violation. Top (frozen RTL, before its ECO repair): no router violation, LVS passes, DRC 10 M5.S.2 markers on 270 of 1,350 windows (the first layout had 644 in 5 rules on a fifth of the die). Antennas N/A (the kit has none) | runs/partition_signoff.rst, runs/top_route.rst, runs/top_signoff.rst |
+| setup and hold, extracted, flat | met | fourth partition layout in the top of the port leaves' tree: func SS setup +3.8 ps, hold -27.8 ps (37 endpoints); func FF hold -8.5 ps (83); shift hold -10.1 ps at SS (2), -15.8 ps at FF (587) | `make flat-timing FLAT_BUILD=build/flat_timing_r7`, runs/top_clock.rst |
+| DRC, LVS, antennas | clean | partition (fourth layout): LVS passes, DRC passes on its windows, 4 router violations (M5 spacing at the notch's edge). Top (port leaves' tree, after its ECO): no router violation; DRC and LVS not run on it (frozen RTL's first routed top: LVS passes, 10 M5.S.2 markers on 270 of 1,350 windows). Antennas N/A (the kit has none) | runs/eco_routing.rst, runs/top_route.rst |
 
 Figures from the bench come from `signoff run --only bench,coverage,mutants` on the committed
 RTL and bench. Placement and routing figures rest on the SRAM's abstract and typical-only timing
@@ -72,28 +74,28 @@ cases, the four-state reset check, the hand-off views of both levels (`make view
 partition's from its latest layout, with its L), the check that the partition's SDC matches its
 frozen sums, and the partition's outline at the specification's utilization, which the floorplan
 and placement checks hold. On the new outline and the frozen RTL, the partition's flow reaches
-GDS through an ECO stage that repairs with extracted parasitics and routes every wire again to no
-violation, and sign-off's grid, design, crossings, equivalence, LVS, macros, parasitics, IR drop,
-power, constraint, DRC (on the windows it ran), gate-level, bench, coverage and mutant checks
-pass there, as does hold, and routing failed only on a pending row with nothing left under it,
-which is removed. The top on the frozen RTL routes with no router violation, and
-sign-off's equivalence, LVS, crossings, grid, constraint, exception and SDC checks pass on it.
+GDS through an ECO stage that times the routed block as sign-off does (the flow's cell names made
+flat before extraction, the block's SDC read again on the extracted tree, estimates under the
+SPEF for the nets it changes), moves wire buffers that stand off their nets' path onto it,
+repairs, and routes every wire again. On that layout sign-off's setup, hold, slew, grid, design,
+crossings, equivalence, LVS, macros, parasitics, IR drop, power, constraint, DRC (on its
+windows), gate-level, bench, coverage and mutant checks pass. The top, rebuilt with its port
+leaves fed from the hub's net, routes with no router violation, and sign-off's setup, hold,
+parasitics, constraint, exception and SDC checks pass on it.
 
-Open items stand in `signoff/pending`, each with its figure. The partition misses setup by 42.0 ps
-on its level-1 loop, whose compare result and heads cross between the two level-1 nodes on long
-high-fanout wires that every repair's estimates read short; three attempts (repair at placement and
-global route, setup margins before routing, and the ECO's repair with a full route) are recorded.
-It also has three clock pins at 61.8 ps at TT and three data pins over 320 ps. The top on the
-frozen RTL misses setup by 25.2 ps at an input budget into a gate copy's enable, hold by 8.8 ps,
-port-register skew by 27 ps and the slew limit on 36 pins before the ECO stage's repair, which met
-hold but read setup -67.2 ps in the flow after a full reroute with its 3,744 hold buffers and is
-switched off at the top; its delay chain's cell names cost nine nets their parasitics and stopped
-sign-off's power and IR runs (the ECO stage now renames them). Also open: the top's 10 DRC markers
-and its routing check on the frozen RTL's layout; the placement check's padding and sign-off's
-macro check, which read each partition's bounding box even with its L on the OVERLAP layer (faults
-of the tools, tried again with signoff 1.6d: the project's `make check-outlines` stands in); the
-rebudget, which waits for final layouts of both levels; and the top's four surviving mutants, which
-no port can see or whose outcome the specification leaves open.
+Open items stand in `signoff/pending`, each with its figure. The partition fails sign-off's
+routing check on 4 M5 spacing violations at the notch's edge, which the ECO's reroute left, and
+misses clock slew at TT by 1.3 ps on three pins of one gate copy. The top has 9 pins over the
+slew limit on ring crossings, and its clock checks (port-register skew), routing, DRC, LVS, power
+and IR drop have not run on its present layout. Flat timing of the two present layouts meets
+setup and misses hold across the levels by up to 27.8 ps (func, SS) and on 587 shift endpoints
+at FF by up to 15.8 ps; the rebudget rule (the plan, Partition port budgets) names the side that
+must gain on each port group where no budget closes, and the partition's SDC has not taken the
+budgets. Also open: the placement check's padding and sign-off's macro check, which read each
+partition's bounding box even with its L on the OVERLAP layer (faults of the tools, tried again
+with signoff 1.6d: the project's `make check-outlines` stands in); the top's record in
+`runs/signoff.csv`; and the top's four surviving mutants, which no port can see or whose outcome
+the specification leaves open.
 
 ## Building
 
