@@ -434,9 +434,9 @@ are empty.
    * - top: port leaves brought to the routed mean, ECO repair, every wire routed again
      - ctr_top
      - sign-off (timing checks)
-     - +29.3 (flow's extraction), met at sign-off
+     - +0.3 (+29.3 in the flow's extraction)
      - 0
-     - +0.3 (flow's extraction), met at sign-off
+     - +2.2 (+0.3 in the flow's extraction)
      - 0
      - 0
      -

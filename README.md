@@ -31,8 +31,9 @@ DRC on its windows, IR drop, power and the function checks; it fails routing on 
 violations at the notch's edge, and misses clock slew at the typical corner by 1.3 ps on three
 pins. The top, rebuilt on the partition's third run's views with its port leaves fed from the
 hub's net and repaired by the ECO stage, routes with no router violation, and sign-off's timing
-checks meet setup and hold on it, with 9 slew misses on ring crossings left; its clock checks,
-routing, DRC, LVS, power and IR drop were not run on this layout. Flat timing of these two
+checks pass on it (setup +0.3 ps, hold +2.2 ps, port-register skew and clock slew within their
+limits) but for 9 slew misses on ring crossings; its routing, DRC, LVS, power and IR drop were
+not run on this layout. Flat timing of these two
 layouts meets setup and misses hold by up to 27.8 ps across the levels. The rebudget rule is in
 the plan and its table is written, but the partition's constraints have not taken the budgets.
 What has run is listed below and in `runs/`.
@@ -42,7 +43,7 @@ What has run is listed below and in `runs/`.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | sign-off, fourth layout (ECO stage with detoured buffers moved, every wire routed again): setup +9.9 ps, hold +6.8 ps, both modes; third run -42.0 ps (81 endpoints behind one detoured head bit) | runs/eco_routing.rst, runs/partition_route.rst |
-| core clock, top | same | sign-off's timing checks on the top of the port leaves' tree after its ECO: setup and hold met, both modes (flow's extraction +29.3 ps, +0.3 ps); frozen RTL's first routed top -25.2 ps and -8.8 ps | runs/top_clock.rst, runs/eco_routing.rst |
+| core clock, top | same | sign-off's timing checks on the top of the port leaves' tree after its ECO: setup +0.3 ps, hold +2.2 ps, both modes (flow's extraction +29.3 ps, +0.3 ps); frozen RTL's first routed top -25.2 ps and -8.8 ps | runs/top_clock.rst, runs/eco_routing.rst |
 | output rate | 1000 records per kilocycle | 1000 | bench, run workload |
 | latency | at most 13 cycles | 10 | bench, run idle_latency |
 | partition cells | 25,000 estimated, 50,000 planned in the limits | 63,735 placed at sign-off, 11,788 of them scan flops; 1,350 hold buffers after the clock tree and 236 at global route (10,562 and 353 on the old tree) | runs/partition_signoff.rst, runs/partition_clock.rst |
@@ -54,7 +55,7 @@ What has run is listed below and in `runs/`.
 | mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 19 of 20; top 29 of 30 and 17 of 20 (RTL of commit cf04e63) | signoff run --only mutants |
 | line and branch coverage | 90% | top 99.32% of lines, 98.82% of branches on the frozen RTL; partition 99.6% and 98.3% before it | signoff run --only coverage |
 | power | none set | partition 37.4 mW (fourth layout), top 176.0 mW with the four partitions (first top layout), at the workload's activity (typical); not run on the later tops | runs/eco_routing.rst, runs/top_signoff.rst |
-| clock-pin slew | 320 ps in the SDC | partition (fourth layout): no data pin over 320 ps, 3 of 11,788 clock pins at 61.3 ps at TT against sign-off's 60 ps; top (port leaves' tree, after its ECO): 9 data pins over 320 ps at SS (worst 354.3 ps, ring crossings); its clock checks not run on that layout | runs/eco_routing.rst, runs/top_clock.rst |
+| clock-pin slew | 320 ps in the SDC | partition (fourth layout): no data pin over 320 ps, 3 of 11,788 clock pins at 61.3 ps at TT against sign-off's 60 ps; top (port leaves' tree, after its ECO): 9 data pins over 320 ps at SS (worst 354.3 ps, ring crossings), clock slew within 60 ps at TT | runs/eco_routing.rst, runs/top_clock.rst |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.40% (new outline), top 0.56% (VDD) and 1.11% (VSS) (first layout), both sign-off | runs/partition_signoff.rst, runs/top_signoff.rst |
 | setup and hold, extracted, flat | met | fourth partition layout in the top of the port leaves' tree: func SS setup +3.8 ps, hold -27.8 ps (37 endpoints); func FF hold -8.5 ps (83); shift hold -10.1 ps at SS (2), -15.8 ps at FF (587) | `make flat-timing FLAT_BUILD=build/flat_timing_r7`, runs/top_clock.rst |
 | DRC, LVS, antennas | clean | partition (fourth layout): LVS passes, DRC passes on its windows, 4 router violations (M5 spacing at the notch's edge). Top (port leaves' tree, after its ECO): no router violation; DRC and LVS not run on it (frozen RTL's first routed top: LVS passes, 10 M5.S.2 markers on 270 of 1,350 windows). Antennas N/A (the kit has none) | runs/eco_routing.rst, runs/top_route.rst |
@@ -81,13 +82,14 @@ repairs, and routes every wire again. On that layout sign-off's setup, hold, sle
 crossings, equivalence, LVS, macros, parasitics, IR drop, power, constraint, DRC (on its
 windows), gate-level, bench, coverage and mutant checks pass. The top, rebuilt with its port
 leaves fed from the hub's net, routes with no router violation, and sign-off's setup, hold,
-parasitics, constraint, exception and SDC checks pass on it.
+clock (port-register skew, clock slew), parasitics, constraint, exception and SDC checks pass on
+it.
 
 Open items stand in `signoff/pending`, each with its figure. The partition fails sign-off's
 routing check on 4 M5 spacing violations at the notch's edge, which the ECO's reroute left, and
 misses clock slew at TT by 1.3 ps on three pins of one gate copy. The top has 9 pins over the
-slew limit on ring crossings, and its clock checks (port-register skew), routing, DRC, LVS, power
-and IR drop have not run on its present layout. Flat timing of the two present layouts meets
+slew limit on ring crossings, and its routing, DRC, LVS, power and IR drop checks have not run on
+its present layout. Flat timing of the two present layouts meets
 setup and misses hold across the levels by up to 27.8 ps (func, SS) and on 587 shift endpoints
 at FF by up to 15.8 ps; the rebudget rule (the plan, Partition port budgets) names the side that
 must gain on each port group where no budget closes, and the partition's SDC has not taken the
