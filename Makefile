@@ -111,7 +111,7 @@ VIEW_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl VIEW_DB=$(RESULTS
 	VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_SDC=$(BLOCK_SDC_FILE) VIEW_DIR=$(VIEWS).new \
 	$(if $(filter ctr_top,$(BLOCK)),VIEW_LIB_DIR=$(ABSTRACT))
 VIEW_FILES = $(BLOCK).gds $(BLOCK).lef $(BLOCK).v $(foreach mode,$(VIEW_MODES),$(BLOCK)_$(mode).sdc) \
-	$(foreach corner,$(VIEW_CORNERS),$(BLOCK)_$(corner).lib $(BLOCK)_$(corner).spef)
+	$(foreach corner,$(VIEW_CORNERS),$(BLOCK)_$(corner).lib $(BLOCK)_$(corner).spef $(BLOCK)_$(corner).clock)
 # The top's netlist instantiates the partition, so the partition's netlist and SPEF come along.
 VIEW_PARTITION_FILES = $(if $(filter ctr_top,$(BLOCK)),ctr_partition.v \
 	$(foreach corner,$(VIEW_CORNERS),ctr_partition_$(corner).spef))
@@ -142,10 +142,18 @@ views:
 	ls -l $(addprefix $(VIEWS)/,$(VIEW_FILES) $(VIEW_PARTITION_FILES))
 
 # The partition's abstract must keep its L: with the notch left unnamed, the final database
-# gives a rectangle, and the view must stop.
+# gives a rectangle, and the view must stop. The reader of the mean clock arrival must stop on a
+# file without the clock and on a line it can't parse.
 .PHONY: check-views-case
 check-views-case:
 	mkdir -p $(WORK)/cases
+	for case in no_clock unparsed; do \
+		! FLOW_LIB=$(CURDIR)/flow/lib CLOCK_FILE=$(CURDIR)/tests/cases/mean_arrival/$$case.clock \
+			openroad -no_init -no_splash -exit tests/cases/mean_arrival/read.tcl \
+			> $(WORK)/cases/mean_arrival_$$case.log 2>&1 || exit 1; \
+	done
+	grep -q 'FLW-1040' $(WORK)/cases/mean_arrival_no_clock.log
+	grep -q 'FLW-1041' $(WORK)/cases/mean_arrival_unparsed.log
 	! $(VIEW_RUN) VIEW_DIR=$(WORK)/cases/views_case VIEW_CORNER=slow NOTCH_AREA= \
 		RUN_LOG_NAME_STEM=views_case > $(WORK)/cases/views_case.log 2>&1
 	grep -q 'FLW-1033' $(WORK)/cases/views_case.log
@@ -203,11 +211,12 @@ $(PARTITION_VIEWS)/ctr_partition.lef:
 
 $(ABSTRACT)/ctr_partition.lef: $(PARTITION_VIEWS)/ctr_partition.lef
 	@mkdir -p $(ABSTRACT)
-	cp $(addprefix $(PARTITION_VIEWS)/,ctr_partition_fast.lib ctr_partition_typical.lib ctr_partition_slow.lib) $(ABSTRACT)
+	cp $(foreach corner,fast typical slow,$(addprefix $(PARTITION_VIEWS)/ctr_partition_$(corner).,lib clock)) $(ABSTRACT)
 	cp $< $@
 	if [ -f $(RESULTS)/1_2_yosys.v ]; then $(ORFS) do-1_synth; fi
 else
-$(ABSTRACT)/ctr_partition.lef: $(PARTITION_DB) $(PARTITION_SDC) flow/ctr_top/abstract.tcl flow/lib/hier.tcl
+$(ABSTRACT)/ctr_partition.lef: $(PARTITION_DB) $(PARTITION_SDC) flow/ctr_top/abstract.tcl flow/lib/hier.tcl \
+		flow/lib/block_clock.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ctr_top/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
 		ABSTRACT_CORNER=fast PARTITION_DB=$(PARTITION_DB) PARTITION_SDC=$(PARTITION_SDC)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ctr_top/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical \

@@ -1,4 +1,5 @@
 source $::env(FLOW_LIB)/hier.tcl
+source $::env(FLOW_LIB)/block_clock.tcl
 
 # one corner a session
 # With both corners loaded, write_timing_model gives the fast view the slow clock-to-output.
@@ -33,6 +34,11 @@ set_clock_latency -source 0 [all_clocks]
 file mkdir $::env(ABSTRACT_DIR)
 set view $::env(ABSTRACT_DIR)/ctr_partition_$corner.lib
 write_timing_model -library_name ctr_partition_$corner -cell_name ctr_partition $view
+
+# mean clock arrival
+# Before the tree the clocks are ideal and the mean is written as 0.0. After it, the mean is
+# measured on the placement's estimated parasitics.
+write_mean_arrivals $::env(ABSTRACT_DIR)/ctr_partition_$corner.clock
 
 # clock pins before the tree
 # The top's tree builder clocks the partition ahead of its own registers by the clock pin's

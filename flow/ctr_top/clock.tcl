@@ -174,9 +174,10 @@ set hub_head [[$block findInst clk_hub_buffer\[0\]] findITerm A]
 estimate_parasitics -placement
 
 # balance
-# A partition's registers see the clock its insertion delay after its pin. The hub's tree, or
-# each flight where the partitions are the earlier side, is held back by BUFx4 stages at its
-# head until the partitions' registers meet the hub's mean within half a stage.
+# A partition's registers are clocked, on average, their mean arrival in the partition's view
+# after its clock pin. The hub's tree, or each flight where the partitions are the earlier side,
+# is held back by BUFx4 stages at its head until that mean meets the hub's registers' mean within
+# half a stage.
 proc partition_offset {} {
   set hub_mean [mean_clock_arrival clk slow]
   set total 0.0
@@ -276,8 +277,8 @@ if {[check_block_outlines M1]} {
 global_connect
 
 # partition balance
-# A partition's registers see the clock at the arrival at its clock pin plus its insertion
-# delay, which is held against the mean arrival at the hub's registers.
+# The mean arrival at a partition's registers is the arrival at its clock pin plus the registers'
+# mean in the partition's view, and is held against the mean arrival at the hub's registers.
 set hub_mean [mean_clock_arrival clk slow]
 foreach pin [get_pins u_partition_*/clk] {
   set arrival [slow_arrival $pin]

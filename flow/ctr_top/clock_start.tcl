@@ -6,13 +6,15 @@ source $::env(FLOW_LIB)/block_clock.tcl
 set_hard_block_class COVER
 
 # partition insertion delay
-# The delay is read from the abstract in every run, since the partition's own tree may change. A
-# view written from a placed partition has no max_clock_tree_path arc, since its clocks are
-# ideal, and its insertion delay is then 0.
-set ::partition_insertion [block_insertion_delay $::env(ABSTRACT_DIR)/ctr_partition_slow.lib clk]
-utl::info FLW 1012 [format "Partition clock insertion delay: %.1f ps slow, %.1f ps typical, %.1f ps fast." \
-  $::partition_insertion [block_insertion_delay $::env(ABSTRACT_DIR)/ctr_partition_typical.lib clk] \
-  [block_insertion_delay $::env(ABSTRACT_DIR)/ctr_partition_fast.lib clk]]
+# The delay is the mean clock arrival at the partition's registers, read from the abstract in
+# every run, since the partition's own tree may change. The max_clock_tree_path arc would give
+# the latest register instead. A view written from a placed partition has ideal clocks, and its
+# mean is 0.
+set ::partition_insertion [block_mean_arrival $::env(ABSTRACT_DIR)/ctr_partition_slow.clock clk]
+set ::partition_insertion_fast [block_mean_arrival $::env(ABSTRACT_DIR)/ctr_partition_fast.clock clk]
+utl::info FLW 1012 [format "Partition registers' mean clock arrival: %.1f ps slow, %.1f ps typical, %.1f ps fast." \
+  $::partition_insertion [block_mean_arrival $::env(ABSTRACT_DIR)/ctr_partition_typical.clock clk] \
+  $::partition_insertion_fast]
 
 # partition clock pins
 # The tree builder would put a partition whose view has the arc on the macro tree with the clock

@@ -1,27 +1,49 @@
-# Clock insertion delay of a hardened block's clock pin in one of its timing views: the mean of
-# the rise and fall of the pin's max_clock_tree_path arc, in the view's time unit, or 0 where the
-# view has none. The tree builder reads the same arc, also as that mean.
-proc block_insertion_delay {library pin_name} {
-  set stream [open $library]
-  set text [string map [list \{ " " \} " "] [read $stream]]
-  close $stream
-  if {![regexp -indices "pin\\(\"?$pin_name\"?\\)" $text found]} {
-    utl::error FLW 1010 "Pin $pin_name not found in $library."
-  }
-  set body [string range $text [lindex $found 1] end]
-  set next [string first "pin(" $body]
-  if {$next > 0} {
-    set body [string range $body 0 $next]
-  }
-  set number {"([-+0-9.eE]+)"}
-  set arc "timing_type\\s*:\\s*max_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*values\\($number\\);\\s*cell_fall\\(scalar\\)\\s*values\\($number\\);"
-  if {![regexp $arc $body -> rise fall]} {
-    if {[string first max_clock_tree_path $body] >= 0} {
-      utl::error FLW 1011 "The max_clock_tree_path arc of $pin_name in $library has an unexpected form."
+# mean clock arrival of a block's registers
+# One line per clock that reaches registers gives the clock, the registers' mean arrival in ps as
+# the SDC's port budgets count it, and the register count. An ideal clock is written as 0.0.
+proc write_mean_arrivals {file} {
+  set lines {}
+  foreach clock [sta::all_clocks] {
+    if {[$clock is_virtual]} continue
+    lassign [::clock_arrival::measure $clock] name pins means
+    set mean 0.0
+    if {[dict size $means] > 0} {
+      set mean [expr {[lindex [dict values $means] 0] * 1e12}]
+    } else {
+      set ideal [::clock_arrival::latencies [::clock_arrival::macros]]
+      set pins [expr {[dict exists $ideal $name] ? [dict get $ideal $name] : {}}]
     }
-    return 0.0
+    if {[dict size $pins] == 0} continue
+    lappend lines [format "%s %.1f %d" $name $mean [dict size $pins]]
   }
-  return [expr {($rise + $fall) / 2.0}]
+  if {[llength $lines] == 0} {
+    utl::error FLW 1038 "No clock reaches a register, so [file tail $file] can't be written."
+  }
+  set stream [open $file w]
+  puts $stream [join $lines "\n"]
+  close $stream
+}
+
+proc block_mean_arrival {file clock} {
+  if {![file exists $file]} {
+    utl::error FLW 1039 "No mean clock arrival file $file."
+  }
+  set stream [open $file]
+  set lines [split [string trim [read $stream]] "\n"]
+  close $stream
+  foreach line $lines {
+    if {![regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> name mean count]
+        || ![string is double -strict $mean] || ![string is integer -strict $count]} {
+      utl::error FLW 1041 "Unexpected line in $file: $line"
+    }
+    if {$name eq $clock} {
+      set found $mean
+    }
+  }
+  if {![info exists found]} {
+    utl::error FLW 1040 "$file has no mean clock arrival for $clock."
+  }
+  return $found
 }
 
 # Points, in database units, at equal steps along a Manhattan path of corner points, so that no

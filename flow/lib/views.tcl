@@ -1,4 +1,5 @@
 source $::env(FLOW_LIB)/hier.tcl
+source $::env(FLOW_LIB)/block_clock.tcl
 
 read_db $::env(VIEW_DB)
 set name [[ord::get_db_block] getName]
@@ -83,6 +84,9 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
   estimate_parasitics -placement
   set_clock_latency -source 0 [all_clocks]
 }
+
+# mean clock arrival
+write_mean_arrivals $::env(VIEW_DIR)/${name}_$corner.clock
 
 # timing view
 write_timing_model -library_name ${name}_$corner -cell_name $name $::env(VIEW_DIR)/${name}_$corner.lib
