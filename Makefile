@@ -48,7 +48,7 @@ elapsed:
 # input files changes, and not when a new checkout only gives the files new dates. Lines ahead of
 # the first section label belong to synthesis, so they restart the whole flow.
 INPUTS_synthesis = $(RTL) $(SDC) flow/lib/common.mk flow/lib/platform.mk
-INPUTS_floorplan = $(wildcard $(addprefix flow/$(BLOCK)/,floorplan.tcl pdn.tcl pins.tcl tapcell.tcl)) \
+INPUTS_floorplan = $(wildcard $(addprefix flow/$(BLOCK)/,floorplan.tcl notch_keepout.tcl pdn.tcl pins.tcl tapcell.tcl)) \
 	flow/lib/make_tracks.tcl flow/lib/place_pins.tcl flow/lib/scan_swap.tcl flow/lib/hier.tcl
 INPUTS_placement = $(wildcard $(addprefix flow/$(BLOCK)/,anchor.tcl place_start.tcl global_place_end.tcl place_end.tcl)) \
 	flow/lib/global_place_end.tcl flow/lib/scan_stitch.tcl flow/lib/post_place.tcl
@@ -56,6 +56,7 @@ INPUTS_clock_tree = $(wildcard flow/$(BLOCK)/clock.tcl) flow/lib/clock_start.tcl
 	flow/lib/parasitics.tcl
 INPUTS_routing = $(wildcard flow/$(BLOCK)/route_*.tcl)
 INPUTS_eco = $(addprefix flow/lib/,eco.tcl eco_route.tcl eco_report.tcl extract.tcl)
+INPUTS_eco += $(wildcard $(addprefix flow/$(BLOCK)/,eco_clock.tcl notch_keepout.tcl))
 
 $(STAGE)/%.mk: FORCE
 	@mkdir -p $(STAGE)
@@ -231,7 +232,7 @@ $(RESULTS)/2_floorplan.odb: $(ABSTRACT)/ctr_partition.lef
 INPUTS_placement += flow/lib/scan_stitch_domains.tcl
 INPUTS_clock_tree += flow/ctr_top/clock_start.tcl flow/lib/block_clock.tcl
 INPUTS_routing += flow/ctr_top/spine.tcl
-INPUTS_eco += flow/ctr_top/fill_start.tcl flow/ctr_top/eco_clock.tcl
+INPUTS_eco += flow/ctr_top/fill_start.tcl
 
 # Cells against the partitions' outlines, on the database of OUTLINE_STAGE; the case must fail.
 OUTLINE_STAGE ?= 6_final

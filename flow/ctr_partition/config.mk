@@ -88,3 +88,6 @@ export ECO_REPAIR = 1
 # Buffers more than 20 um off the box of their pins are moved onto their nets' path
 # (runs/eco_routing.rst).
 export ECO_DETOUR = 20
+# Clock gates over the clock slew limit take their SLVT twin, and a layout routed before the
+# notch keep-out gets it (eco_clock.tcl).
+export ECO_CLOCK_TCL = $(BLOCK_DIR)/eco_clock.tcl

@@ -1,11 +1,6 @@
 source $::env(FLOW_LIB)/block_clock.tcl
 
-# port leaves on the routed tree
-# The tree step holds each leaf that it feeds from the hub's net beside the port to the registers'
-# mean on estimated wires. Routed, the builder's tree came about 80 ps later than its estimate
-# while the chains of BUFx4 did not, which left those leaves and their gates early: the enables
-# of the held-data gate's copies read -69.6 ps. On extracted parasitics each chain now gets BUFx4
-# stages until its registers meet the mean within 12 ps.
+# clock arrivals
 proc arrival_mean {pins} {
   sta::worst_slack_cmd max
   set total 0.0
@@ -26,6 +21,112 @@ set register_iterms [dict create]
 foreach pin $registers {
   dict set register_iterms [sta::sta_to_db_pin $pin] $pin
 }
+
+# A stage of a delay chain comes out by moving its loads to its input net. The input net's wires
+# go, so that it is routed again to its new loads.
+proc remove_stage {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  if {[$input getWire] ne "NULL"} {
+    odb::dbWire_destroy [$input getWire]
+  }
+}
+
+proc stage_driving {iterm prefix} {
+  foreach other [[$iterm getNet] getITerms] {
+    set name [[$other getInst] getName]
+    if {[$other isOutputSignal] && [string first $prefix $name] == 0 && [string match *_buffer $name]} {
+      return [$other getInst]
+    }
+  }
+  return NULL
+}
+
+# hub against the partitions
+# The tree step holds the hub's tree back until the partitions' registers meet the hub's mean on
+# estimated wires. Routed, the hub's registers came about 85 ps after the partitions' at the
+# slow corner in flat timing, which read the top's port paths up to 28 ps short of hold. On
+# extracted parasitics the chain's stages are taken out from its end, at the hub's first buffer,
+# or more are added, until the partitions' registers meet the hub's mean within half a stage.
+set partition_mean [block_mean_arrival $::env(ABSTRACT_DIR)/ctr_partition_slow.clock clk]
+set partition_mean_fast [block_mean_arrival $::env(ABSTRACT_DIR)/ctr_partition_fast.clock clk]
+set hub_registers [lmap pin $registers {
+  expr {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] ? [continue] : $pin}
+}]
+set partition_pins [get_pins u_partition_*/clk]
+proc corner_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  expr {[dict exists $arrivals clk $corner] ? [dict get $arrivals clk $corner] : ""}
+}
+proc hub_offset {corner partition_mean} {
+  upvar hub_registers hub_registers partition_pins partition_pins
+  set hub 0.0
+  set count 0
+  foreach pin $hub_registers {
+    set arrival [corner_arrival $pin $corner]
+    if {$arrival eq ""} continue
+    set hub [expr {$hub + $arrival * 1e12}]
+    incr count
+  }
+  set hub [expr {$hub / $count}]
+  set total 0.0
+  foreach pin $partition_pins {
+    set total [expr {$total + [corner_arrival $pin $corner] * 1e12 + $partition_mean}]
+  }
+  expr {$total / [llength $partition_pins] - $hub}
+}
+
+# The ECO's flat names have underscores for the tree step's brackets.
+set hub_buffer [$block findInst clk_hub_buffer_0]
+if {$hub_buffer eq "NULL"} {
+  utl::error FLW 1056 "No clk_hub_buffer_0 at the head of the hub's tree."
+}
+set hub_head [$hub_buffer findITerm A]
+set chain {}
+set inst [stage_driving $hub_head clk_hub_delay_]
+while {$inst ne "NULL"} {
+  lappend chain [list $inst [expr {([corner_arrival [sta::find_pin [$inst getName]/Y] slow]
+    - [corner_arrival [sta::find_pin [$inst getName]/A] slow]) * 1e12}]]
+  set inst [stage_driving [$inst findITerm A] clk_hub_delay_]
+}
+set offset [hub_offset slow $partition_mean]
+set offset_fast [hub_offset fast $partition_mean_fast]
+utl::info FLW 1053 [format "Partitions' registers %+.1f ps slow, %+.1f ps fast from the hub's on the routed tree, with %d stages in the hub's chain." \
+  $offset $offset_fast [llength $chain]]
+
+set removed 0
+foreach entry $chain {
+  lassign $entry inst delay
+  if {$offset >= -0.5 * $delay} break
+  remove_stage $inst
+  set offset [expr {$offset + $delay}]
+  incr removed
+}
+set added 0
+while {$offset > 12 && $added < 8} {
+  set buffer [delay_ahead $hub_head BUFx4_ASAP7_75t_L "clk_hub_delay_eco_$added"]
+  incr added
+  set offset [expr {$offset - 25.0}]
+}
+utl::info FLW 1054 [format "Hub's chain: %d stages taken out, %d added; partitions' registers about %+.1f ps from the hub's at the slow corner." \
+  $removed $added $offset]
+
+
+# port leaves on the routed tree
+# The tree step holds each leaf that it feeds from the hub's net beside the port to the registers'
+# mean on estimated wires. Routed, the builder's tree came about 80 ps later than its estimate
+# while the chains of BUFx4 did not, which left those leaves and their gates early: the enables
+# of the held-data gate's copies read -69.6 ps. On extracted parasitics each chain now gets BUFx4
+# stages until its registers meet the mean within 12 ps, and loses stages where the hub's chain
+# was shortened ahead of it.
 set leaves [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^(.*)_port_delay_[0-9]+_buffer$} [$inst getName] -> leaf_name]} continue
@@ -43,19 +144,81 @@ if {[dict size $leaves] == 0} {
 }
 
 set stages 0
+set removed 0
 for {set round 0} {$round < 8} {incr round} {
   set mean [arrival_mean $registers]
   set changed 0
   dict for {leaf entry} $leaves {
     lassign $entry input group
-    if {[arrival_mean $group] - $mean >= -12} continue
-    delay_ahead $input BUFx4_ASAP7_75t_L "[$leaf getName]_port_delay_eco_$round"
-    incr stages
-    incr changed
+    set offset [expr {[arrival_mean $group] - $mean}]
+    if {$offset < -12} {
+      delay_ahead $input BUFx4_ASAP7_75t_L "[$leaf getName]_port_delay_eco_$round"
+      incr stages
+      incr changed
+    } elseif {$offset > 12} {
+      set stage [stage_driving $input [$leaf getName]_port_delay_]
+      if {$stage eq "NULL"} continue
+      remove_stage $stage
+      incr removed
+      incr changed
+    }
   }
   if {$changed == 0} break
 }
 set mean [arrival_mean $registers]
 set offsets [lmap entry [dict values $leaves] { expr {[arrival_mean [lindex $entry 1]] - $mean} }]
-utl::info FLW 1037 [format "%d port leaves given %d BUFx4 on the routed tree, now %+.1f to %+.1f ps from the registers' mean of %.1f ps." \
-  [dict size $leaves] $stages [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
+utl::info FLW 1037 [format "%d port leaves given %d BUFx4 and relieved of %d on the routed tree, now %+.1f to %+.1f ps from the registers' mean of %.1f ps." \
+  [dict size $leaves] $stages $removed [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
+
+# long nets over the slew limit
+# The repair left 9 ring crossings above the 320 ps limit at the slow corner, each a BUFx2 driving
+# about 216 um of M6 across a notch to the next partition. A net over 100 um long whose pins read
+# over 300 ps gets a BUFx4 halfway along the straight path from its driver to its farthest load.
+# The nets changed above leave the resizer's parasitics inconsistent (EST-0104) until the
+# estimates and the SPEF over them are read again.
+estimate_parasitics -placement
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_routed.spef
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set repeated 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  set box [$net getTermBBox]
+  if {[$box dx] + [$box dy] < 100 * $dbu} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0 || [llength [$net getBTerms]] > 0} continue
+  set worst 0.0
+  foreach iterm [concat [list $driver] $loads] {
+    set worst [expr {max($worst, [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max])}]
+  }
+  if {$worst <= 300.0} continue
+  lassign [$driver getAvgXY] found x0 y0
+  set far 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$distance >= $far} {
+      set far $distance
+      set x1 $x
+      set y1 $y
+    }
+  }
+  incr repeated
+  set load_pins [lmap iterm $loads { sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $load_pins \
+    -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+    -buffer_name eco_repeater_$repeated -net_name eco_repeater_net_$repeated
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 1055 "$repeated long nets over 300 ps given a repeater halfway."

@@ -52,7 +52,7 @@ set drc_nets [lsearch -all -inline -not $drc_nets NULL]
 
 # The repaired database goes to the detailed router in a session of its own, which holds no
 # timing data, with the count of nets that it has to route.
-proc write_eco {} {
+proc unrouted_nets {} {
   set nets 0
   foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL"
@@ -60,6 +60,10 @@ proc write_eco {} {
       incr nets
     }
   }
+  return $nets
+}
+proc write_eco {} {
+  set nets [unrouted_nets]
   utl::info FLW 993 "$nets nets to route."
   orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
   set stream [open $::env(RESULTS_DIR)/5_2_eco.nets w]
@@ -67,24 +71,7 @@ proc write_eco {} {
   close $stream
 }
 
-# A routed block that meets timing passes through. A repair is routed again in full, which took
-# 75 minutes on the partition and moved its slack by up to 40 ps, so the margins apply only
-# once there is something to repair.
-set setup_margin [expr {$::env(ECO_SETUP_MARGIN) + 0.0}]
-set hold_margin [expr {$::env(ECO_HOLD_MARGIN) + 0.0}]
-if {[sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0
-    && [sta::max_slew_violation_count] == 0 && [llength $drc_nets] == 0} {
-  utl::info FLW 986 "No ECO needed."
-  write_eco
-  exit
-}
-if {![env_var_equals ECO_REPAIR 1]} {
-  utl::warn FLW 988 "ECO repair is switched off; the routed database passes through with its violations."
-  write_eco
-  exit
-}
-
-# repair
+# cells as routed
 # Cells that exist now stay where they are, so that only new and resized cells move and only
 # their nets are routed again.
 set ::before {}
@@ -107,6 +94,7 @@ proc kept {inst} {
   lassign [dict get $::before $name] master location
   expr {$location eq [$inst getLocation] && [footprint $master] eq [footprint [[$inst getMaster] getName]]}
 }
+
 # A database read from disk leaves the global router without routes, and the incremental router
 # does not load them. The resizer then found a route to only the loads in the driver's gcell
 # (RSZ-0074 at the top, RSZ-0075 on the partition), so the guides are loaded first.
@@ -119,8 +107,19 @@ global_route -start_incremental -allow_congestion
 
 # A level's own clock edits on the routed tree come ahead of the repair, once the guides are in:
 # ahead of them, the new nets left the router without routes to load (FLW-0984).
+set edited 0
 if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
+  set unrouted [unrouted_nets]
   source $::env(ECO_CLOCK_TCL)
+  foreach inst [$block getInsts] {
+    if {![kept $inst] || [lindex [dict get $::before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+      set edited 1
+      break
+    }
+  }
+  if {[unrouted_nets] != $unrouted} {
+    set edited 1
+  }
   # Nets made outside the resizer stopped its repair (EST-0104, inconsistent parasitics state)
   # until the estimates and the SPEF over them were read again.
   estimate_parasitics -placement
@@ -129,124 +128,144 @@ if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
   }
 }
 
-# buffers off their nets' path
-# The global router's congestion passes sent some nets across the SRAM wall by way of its north
-# end, and the repair after global routing put wire buffers on those routes. On the partition a
-# head bit of the far level-1 node ran from x 166 to x 51 um through a buffer at y 137 um and set
-# 80 of the 81 failing endpoints, while the kept guides carried the detour through every reroute.
-# A buffer standing more than ECO_DETOUR um outside the box of the pins that it joins is moved
-# halfway between its driver and its loads' centre, in rounds, so that a chain of them comes to
-# lie on its straight path. Taken out instead, 75 such buffers left their drivers on up to 130 um
-# of wire that the repair did not buffer again (RSZ-0075), and setup fell to -121.1 ps.
-proc detoured_buffers {limit} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set input [$inst findITerm A]
-    set output [$inst findITerm Y]
-    if {$input eq "NULL" || $output eq "NULL"} continue
-    set nets [list [$input getNet] [$output getNet]]
-    if {"NULL" in $nets || [lsearch -not -exact [lmap net $nets { $net getSigType }] SIGNAL] >= 0} continue
-    set xs {}
-    set ys {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {[$iterm getInst] eq $inst} continue
-        lassign [$iterm getAvgXY] placed x y
-        lappend xs $x
-        lappend ys $y
-      }
-      foreach bterm [$net getBTerms] {
-        lappend xs [[$bterm getBBox] xMin]
-        lappend ys [[$bterm getBBox] yMin]
-      }
-    }
-    if {[llength $xs] == 0} continue
-    lassign [$inst getLocation] x y
-    set dx [expr {max(0, [tcl::mathfunc::min {*}$xs] - $x, $x - [tcl::mathfunc::max {*}$xs])}]
-    set dy [expr {max(0, [tcl::mathfunc::min {*}$ys] - $y, $y - [tcl::mathfunc::max {*}$ys])}]
-    if {$dx + $dy > $limit} {
-      lappend found $inst
-    }
-  }
-  return $found
+# A routed block that meets timing passes through. A repair is routed again in full, which took
+# 75 minutes on the partition and moved its slack by up to 40 ps, so the margins apply only
+# once there is something to repair.
+set setup_margin [expr {$::env(ECO_SETUP_MARGIN) + 0.0}]
+set hold_margin [expr {$::env(ECO_HOLD_MARGIN) + 0.0}]
+set met [expr {[sta::worst_slack -max] >= 0.0 && [sta::worst_slack -min] >= 0.0
+  && [sta::max_slew_violation_count] == 0 && [llength $drc_nets] == 0}]
+if {$met && !$edited} {
+  utl::info FLW 986 "No ECO needed."
+  write_eco
+  exit
+}
+set repair [expr {!$met && [env_var_equals ECO_REPAIR 1]}]
+if {!$met && !$repair} {
+  utl::warn FLW 988 "ECO repair is switched off; the routed database keeps its violations."
 }
 
-if {[info exists ::env(ECO_DETOUR)] && $::env(ECO_DETOUR) ne ""} {
-  set limit [expr {round($::env(ECO_DETOUR) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-  set moving {}
-  for {set round 0} {$round < 12} {incr round} {
-    set moving [lsort -unique [concat $moving [detoured_buffers $limit]]]
-    foreach buffer $moving {
-      set driver {}
-      foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
-        if {[$iterm getInst] ne $buffer && [[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-          set driver [lrange [$iterm getAvgXY] 1 2]
+# repair
+if {$repair} {
+  # buffers off their nets' path
+  # The global router's congestion passes sent some nets across the SRAM wall by way of its north
+  # end, and the repair after global routing put wire buffers on those routes. On the partition a
+  # head bit of the far level-1 node ran from x 166 to x 51 um through a buffer at y 137 um and set
+  # 80 of the 81 failing endpoints, while the kept guides carried the detour through every reroute.
+  # A buffer standing more than ECO_DETOUR um outside the box of the pins that it joins is moved
+  # halfway between its driver and its loads' centre, in rounds, so that a chain of them comes to
+  # lie on its straight path. Taken out instead, 75 such buffers left their drivers on up to 130 um
+  # of wire that the repair did not buffer again (RSZ-0075), and setup fell to -121.1 ps.
+  proc detoured_buffers {limit} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set input [$inst findITerm A]
+      set output [$inst findITerm Y]
+      if {$input eq "NULL" || $output eq "NULL"} continue
+      set nets [list [$input getNet] [$output getNet]]
+      if {"NULL" in $nets || [lsearch -not -exact [lmap net $nets { $net getSigType }] SIGNAL] >= 0} continue
+      set xs {}
+      set ys {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {[$iterm getInst] eq $inst} continue
+          lassign [$iterm getAvgXY] placed x y
+          lappend xs $x
+          lappend ys $y
+        }
+        foreach bterm [$net getBTerms] {
+          lappend xs [[$bterm getBBox] xMin]
+          lappend ys [[$bterm getBBox] yMin]
         }
       }
-      set sinks {}
-      foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-        if {[$iterm getInst] ne $buffer} {
-          lappend sinks [lrange [$iterm getAvgXY] 1 2]
+      if {[llength $xs] == 0} continue
+      lassign [$inst getLocation] x y
+      set dx [expr {max(0, [tcl::mathfunc::min {*}$xs] - $x, $x - [tcl::mathfunc::max {*}$xs])}]
+      set dy [expr {max(0, [tcl::mathfunc::min {*}$ys] - $y, $y - [tcl::mathfunc::max {*}$ys])}]
+      if {$dx + $dy > $limit} {
+        lappend found $inst
+      }
+    }
+    return $found
+  }
+
+  if {[info exists ::env(ECO_DETOUR)] && $::env(ECO_DETOUR) ne ""} {
+    set limit [expr {round($::env(ECO_DETOUR) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set moving {}
+    for {set round 0} {$round < 12} {incr round} {
+      set moving [lsort -unique [concat $moving [detoured_buffers $limit]]]
+      foreach buffer $moving {
+        set driver {}
+        foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+          if {[$iterm getInst] ne $buffer && [[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+            set driver [lrange [$iterm getAvgXY] 1 2]
+          }
         }
+        set sinks {}
+        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+          if {[$iterm getInst] ne $buffer} {
+            lappend sinks [lrange [$iterm getAvgXY] 1 2]
+          }
+        }
+        if {$driver eq {} || [llength $sinks] == 0} continue
+        set x [expr {([lindex $driver 0] + [tcl::mathop::+ {*}[lmap point $sinks { lindex $point 0 }]] / [llength $sinks]) / 2}]
+        set y [expr {([lindex $driver 1] + [tcl::mathop::+ {*}[lmap point $sinks { lindex $point 1 }]] / [llength $sinks]) / 2}]
+        $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+        $buffer setPlacementStatus PLACED
       }
-      if {$driver eq {} || [llength $sinks] == 0} continue
-      set x [expr {([lindex $driver 0] + [tcl::mathop::+ {*}[lmap point $sinks { lindex $point 0 }]] / [llength $sinks]) / 2}]
-      set y [expr {([lindex $driver 1] + [tcl::mathop::+ {*}[lmap point $sinks { lindex $point 1 }]] / [llength $sinks]) / 2}]
-      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-      $buffer setPlacementStatus PLACED
     }
+    utl::info FLW 1035 "Moved [llength $moving] buffers standing over $::env(ECO_DETOUR) um off their nets' pins halfway between their driver and loads."
   }
-  utl::info FLW 1035 "Moved [llength $moving] buffers standing over $::env(ECO_DETOUR) um off their nets' pins halfway between their driver and loads."
-}
-# ECO_REPAIR_DESIGN = 0 leaves slew to the setup repair, and ECO_SETUP_ARGS adds to its options.
-if {![env_var_equals ECO_REPAIR_DESIGN 0]} {
-  repair_design
-}
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -skip_pin_swap \
-  {*}[expr {[info exists ::env(ECO_SETUP_ARGS)] ? $::env(ECO_SETUP_ARGS) : ""}]
-
-repair_timing -hold -hold_margin $hold_margin
-
-# hold endpoints left over
-# On the routed top the hold repair left 1,306 endpoints below the margin (RSZ-0064), and a
-# second call gained nothing on the worst of them, nor did -allow_setup_violations. It backs out
-# a buffer that raises its driver's slew by a fifth, most likely the rule that binds where a
-# changed net goes from extracted to estimated parasitics. Each endpoint left gets buffers in
-# front of its pin, one at a time, while its setup slack keeps room for another. The cell is the
-# one the hold repair chose, and the names are given because insert_buffer crashed (signal 11)
-# when it made its own.
-set hold_limit [expr {$hold_margin - 0.05}]
-if {[sta::worst_slack -min] < $hold_limit} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set failing {}
-  foreach pin [all_registers -data_pins] {
-    set slack [get_property $pin slack_min]
-    if {[string is double -strict $slack] && $slack < $hold_limit} {
-      lappend failing $pin
-    }
+  # ECO_REPAIR_DESIGN = 0 leaves slew to the setup repair, and ECO_SETUP_ARGS adds to its options.
+  if {![env_var_equals ECO_REPAIR_DESIGN 0]} {
+    repair_design
   }
-  set added 0
-  set left 0
-  foreach pin $failing {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    for {set count 0} {$count < 8} {incr count} {
-      if {[get_property $pin slack_min] >= $hold_limit
-          || [get_property $pin slack_max] < $setup_margin + 30.0} {
-        break
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -skip_pin_swap \
+    {*}[expr {[info exists ::env(ECO_SETUP_ARGS)] ? $::env(ECO_SETUP_ARGS) : ""}]
+
+  repair_timing -hold -hold_margin $hold_margin
+
+  # hold endpoints left over
+  # On the routed top the hold repair left 1,306 endpoints below the margin (RSZ-0064), and a
+  # second call gained nothing on the worst of them, nor did -allow_setup_violations. It backs out
+  # a buffer that raises its driver's slew by a fifth, most likely the rule that binds where a
+  # changed net goes from extracted to estimated parasitics. Each endpoint left gets buffers in
+  # front of its pin, one at a time, while its setup slack keeps room for another. The cell is the
+  # one the hold repair chose, and the names are given because insert_buffer crashed (signal 11)
+  # when it made its own.
+  set hold_limit [expr {$hold_margin - 0.05}]
+  if {[sta::worst_slack -min] < $hold_limit} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set failing {}
+    foreach pin [all_registers -data_pins] {
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack] && $slack < $hold_limit} {
+        lappend failing $pin
       }
-      incr added
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name eco_hold_$added -net_name eco_hold_net_$added
     }
-    if {[get_property $pin slack_min] < $hold_limit} {
-      incr left
+    set added 0
+    set left 0
+    foreach pin $failing {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      for {set count 0} {$count < 8} {incr count} {
+        if {[get_property $pin slack_min] >= $hold_limit
+            || [get_property $pin slack_max] < $setup_margin + 30.0} {
+          break
+        }
+        incr added
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+      }
+      if {[get_property $pin slack_min] < $hold_limit} {
+        incr left
+      }
     }
+    utl::info FLW 983 "Inserted $added hold buffers at [llength $failing] endpoints, $left left below the margin."
   }
-  utl::info FLW 983 "Inserted $added hold buffers at [llength $failing] endpoints, $left left below the margin."
+  report_slack "repaired, before routing"
 }
-report_slack "repaired, before routing"
 
 # legalization
 # A resized cell must stay free as well as a new one. Locked where it stood, a wider master
@@ -349,9 +368,9 @@ foreach net [$block getNets] {
 utl::info FLW 996 "$covering nets have wires over new or moved cells."
 # Routed again in part, the partition's repaired block did not converge in three attempts (6,100
 # violations after 30 iterations), while the router's first iteration covered the whole block
-# anyway. With ECO_ROUTE_ALL every wire is routed again along the kept guides, as the first
-# route was.
-if {$::env(ECO_ROUTE_ALL)} {
+# anyway. With ECO_ROUTE_ALL every wire of a repaired block is routed again along the kept
+# guides, as the first route was. A level's own edits alone are routed in part.
+if {$::env(ECO_ROUTE_ALL) && $repair} {
   set nets [$block getNets]
 }
 foreach net $nets {

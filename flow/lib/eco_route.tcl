@@ -24,12 +24,12 @@ if {$nets > 0} {
   # wires too, and their stacked vias at the sinks stand closer than that to the supply rails:
   # after the first iteration on the partition, 351 of 1,256 violations were untouched clock
   # root nets against VDD or VSS on M1 and M2, which the original route had not reported. The
-  # rules are taken off while the router runs and put back afterwards.
-  # With every wire routed again the rules stay on, as in the first route.
+  # rules of nets that keep their wires are taken off while the router runs and put back
+  # afterwards. A net routed again keeps its rule, as in the first route.
   set rules {}
   foreach net [[ord::get_db_block] getNets] {
     set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && !$::env(ECO_ROUTE_ALL)} {
+    if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
       lappend rules $net $rule
       $net setNonDefaultRule NULL
     }

@@ -1,0 +1,34 @@
+# keep-out along the notch
+# The detailed router ran M6 wires on the track next to the notch's top edge and dropped vias to
+# M5 there, with their M5 enclosure 69 nm from the obstruction, under the spacing that the
+# obstruction asks for as wide metal, and left them for 60 iterations (4 violations on the
+# fourth layout). M6 keeps a further 0.1 um clear along the top edge, and M5 along the west edge.
+# The pins on those edges (M5 on the top edge, M4 and M6 on the west edge) leave across the
+# strips. M4 stays free along the top edge, since the M5 pins there are reached on M4 just above
+# it: kept clear too, it left 8 of them shorted to VDD's vias on the next row's rail.
+proc notch_keepout {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set margin [expr {round(0.1 * $dbu)}]
+  lassign [lmap value $::env(NOTCH_AREA) { expr {round($value * $dbu)} }] x0 y0 x1 y1
+  set strips [list \
+    M6 [list [expr {$x0 - $margin}] $y1 $x1 [expr {$y1 + $margin}]] \
+    M5 [list [expr {$x0 - $margin}] $y0 $x0 [expr {$y1 + $margin}]]]
+  set made {}
+  foreach {layer_name strip} $strips {
+    set layer [$tech findLayer $layer_name]
+    set present 0
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box getTechLayer] eq $layer && [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $strip} {
+        set present 1
+      }
+    }
+    if {!$present} {
+      odb::dbObstruction_create $block $layer {*}$strip
+      lappend made [list $layer_name {*}$strip]
+    }
+  }
+  return $made
+}
