@@ -24,8 +24,6 @@ odb::dbBlockage_create $block $notch_x0 $notch_y0 $notch_x1 $notch_y1
 foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [$tech findLayer $layer_name] $notch_x0 $notch_y0 $notch_x1 $notch_y1
 }
-source $::env(BLOCK_DIR)/notch_keepout.tcl
-notch_keepout
 
 # SRAMs
 # Venues 0 to 3 go west to east as two facing pairs, pins towards their channel, with the inner two

@@ -102,3 +102,7 @@ set stream_pins [list rcv_valid rcv_last {*}[bus rcv_venue*] {*}[bus rcv_data*] 
 place_pin_row $stream_pins M5 south [expr {$notch_y1 / double($dbu)}] \
   [expr {([lindex $channels 2] + $margin) / double($dbu)}] \
   [expr {([lindex $channels 3] - $margin) / double($dbu)}]
+
+# keep-out along the notch
+source $::env(BLOCK_DIR)/notch_keepout.tcl
+notch_keepout

@@ -118,5 +118,13 @@ if {$nets > 0} {
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 
 source $::env(FLOW_LIB)/eco_report.tcl
+# The stage SDC keeps the reference register picked on the tree's estimates, which read the
+# top's second round 20.7 ps worse in hold than its own SDC on the routed tree, so the block's
+# SDC is read again, ahead of the parasitics.
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC)
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
 extract_corners $::env(RESULTS_DIR)/5_2_route.odb 5_2_eco_final
 report_slack "after the ECO"
