@@ -778,7 +778,15 @@ two needs. Such a budget stays at its initial value, because that is what both s
 against, and the side that misses it must gain the difference. The run records' table of
 partition port budgets from flat timing gives every group's budgets before and after, the
 deciding instances, each instance's worst flat slack and each side's margin, and it names what
-each side must gain where no budget closes. The partition's SDC still holds the initial budgets.
+each side must gain where no budget closes.
+
+The rebudget was made from flat timing of the partition's fourth layout in the top whose hub had
+been brought to the partitions' mean clock arrival (``make flat-timing
+FLAT_BUILD=build/flat_timing_r8``). Every maximum and the minimum of the partition's outputs
+closed, and the partition's SDC and its sign-off configuration took those budgets. The minimum of
+every input group stays at its initial value, since the top delivers data to the partition's
+pins up to 14 ps before the partition's hold need at the fast corner, which the top's own timing
+with the partition's Liberty views does not show. The top must gain that delay on its side.
 
 Verification
 ------------

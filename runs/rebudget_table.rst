@@ -1,4 +1,4 @@
-.. Written by scripts/rebudget.py (make rebudget) from build/flat_timing/extracted/flat_timing.csv.
+.. Written by scripts/rebudget.py (make rebudget) from build/flat_timing_r8/flat_timing.csv.
 .. Run it again rather than editing this file.
 
 Every budget counts from the mean clock arrival at the partition's registers, and one budget serves
@@ -32,201 +32,209 @@ over both corners and the modes shown.
    * - ``feed_*``
      - in
      - 10, 670
-     - 10 kept, 635
-     - ne / nw, nw / nw
-     - 285 / -14
-     - 263 / 4
-     - 281 / -10
-     - 279 / -8
-     - 127 / 12
-     - 123 / -26
+     - 10 kept, 650
+     - nw / nw, nw / nw
+     - 278 / -10
+     - 288 / -2
+     - 280 / -5
+     - 282 / -8
+     - 112 / 11
+     - 116 / -35
    * - ``win_*``
      - in
      - 25, 510
-     - 15, 540
-     - nw / nw, se / sw
-     - 659 / 56
-     - 664 / 59
-     - 679 / 46
-     - 680 / 46
-     - 328 / 21
-     - 326 / 22
+     - 25 kept, 485
+     - sw / nw, nw / sw
+     - 786 / -10
+     - 780 / 0
+     - 777 / -6
+     - 781 / -8
+     - 385 / 30
+     - 383 / -44
    * - ``win_*``
      - out
      - 0, 490
-     - 0 kept, 615
-     - sw / sw, ne / sw
-     - 334 / -2
-     - 384 / -5
-     - 299 / 6
-     - 322 / 5
-     - 144 / 12
-     - 141 / -63
+     - 5, 675
+     - ne / sw, se / se
+     - 212 / 98
+     - 213 / 57
+     - 192 / 93
+     - 227 / 95
+     - 85 / 18
+     - 86 / 15
    * - ``rcv_*``
      - in
      - 25, 510
-     - 25, 535
+     - 25 kept, 485
      - ne / nw, nw / nw
-     - 553 / 40
-     - 524 / 60
-     - 551 / 42
-     - 534 / 48
-     - 234 / 19
-     - 231 / 19
+     - 678 / -14
+     - 635 / 2
+     - 672 / -10
+     - 655 / -7
+     - 286 / 18
+     - 289 / -44
    * - ``rcv_*``
      - out
      - 0, 490
-     - 0 kept, 450
-     - se / ne, nw / se
-     - 773 / 21
-     - 698 / 57
-     - 771 / 20
-     - 710 / 45
-     - 346 / 17
-     - 346 / -24
+     - 20, 500
+     - ne / ne, sw / se
+     - 657 / 88
+     - 599 / 119
+     - 682 / 77
+     - 620 / 102
+     - 300 / 36
+     - 299 / 35
    * - ``lat_*``
      - in
      - 25, 510
-     - 5, 535
-     - ne / ne, sw / nw
-     - 632 / 65
-     - 615 / 78
-     - 668 / 49
-     - 646 / 63
-     - 307 / 22
-     - 304 / 25
+     - 25 kept, 480
+     - ne / ne, sw / sw
+     - 754 / 1
+     - 728 / 20
+     - 762 / -3
+     - 764 / 2
+     - 361 / 42
+     - 363 / -46
    * - ``lat_*``
      - out
      - 0, 490
-     - 0 kept, 435
-     - se / sw, ne / se
-     - 642 / -7
-     - 665 / -10
-     - 643 / 11
-     - 648 / 8
-     - 263 / 6
-     - 263 / -111
+     - 0 kept, 470
+     - nw / sw, ne / se
+     - 522 / 61
+     - 604 / 57
+     - 542 / 64
+     - 594 / 61
+     - 229 / 6
+     - 234 / -7
    * - ``time_*``
      - in
      - 25, 510
-     - 15, 535
-     - ne / ne, sw / se
-     - 599 / 40
-     - 556 / 50
-     - 612 / 29
-     - 616 / 35
-     - 276 / 10
-     - 273 / 14
+     - 25 kept, 480
+     - se / ne, nw / sw
+     - 706 / -12
+     - 675 / -3
+     - 716 / -11
+     - 715 / -8
+     - 331 / 19
+     - 336 / -46
    * - ``ring_in_*``
      - in
      - 25, 510
-     - 20, 600
-     - se / sw, nw / nw
-     - 566 / 36
-     - 496 / 48
-     - 322 / 149
-     - 309 / 143
-     - 151 / 16
-     - 150 / 18
+     - 25 kept, 590
+     - se / se, nw / nw
+     - 687 / -8
+     - 622 / 1
+     - 420 / 143
+     - 347 / 141
+     - 174 / 20
+     - 169 / -45
    * - ``ring_out_*``
      - out
      - 0, 490
-     - -10, 640
-     - sw / ne, se / nw
-     - 471 / 115
-     - 322 / 149
-     - 309 / 143
-     - 465 / 23
-     - 145 / 3
-     - 145 / 1
+     - 20, 630
+     - se / ne, se / nw
+     - 377 / 173
+     - 420 / 143
+     - 347 / 141
+     - 335 / 70
+     - 158 / 34
+     - 160 / 30
    * - ``event_*``
      - out
      - 0, 490
-     - 0 kept, 480
-     - ne / se, nw / nw
-     - 757 / 4
-     - 642 / 44
-     - 728 / 17
-     - 647 / 56
-     - 304 / 11
-     - 306 / -57
+     - 15, 530
+     - se / ne, nw / nw
+     - 675 / 64
+     - 520 / 108
+     - 638 / 75
+     - 535 / 110
+     - 254 / 26
+     - 258 / 31
    * - ``rst_n``
      - in
      - 25, 510
-     - 20, 505
-     - ne / nw, se / se
-     - 531 / 52
-     - 498 / 75
-     - 570 / 40
-     - 580 / 36
-     - 245 / 18
-     - 249 / 16
+     - 25 kept, 445
+     - ne / nw, nw / se
+     - 630 / -4
+     - 618 / 13
+     - 650 / -4
+     - 653 / -4
+     - 306 / 22
+     - 307 / -34
    * - ``scan_*`` (func)
      - in
      - 10, 500
-     - 0, 570
-     - se / se, sw / sw
-     - 214 / 91
-     - 72 / 154
-     - 251 / 84
-     - 31 / 174
-     - 7 / 38
-     - 3 / 39
+     - 0, 640
+     - se / sw, sw / se
+     - 379 / 56
+     - 196 / 153
+     - 371 / 57
+     - 226 / 144
+     - 81 / 24
+     - 80 / 27
    * - ``scan_*`` (shift)
      - in
      - 10, 5000
-     - -5, 7460
-     - se / se, sw / sw
-     - 4435 / 83
-     - 4293 / 146
-     - 4471 / 81
-     - 4252 / 167
-     - 2121 / 40
-     - 2123 / 39
+     - 0, 7530
+     - ne / sw, sw / ne
+     - 4586 / 72
+     - 4403 / 151
+     - 4578 / 61
+     - 4432 / 148
+     - 2194 / 31
+     - 2194 / 27
    * - ``scan_*`` (func)
      - out
      - 0, 500
-     - 10, 510
-     - sw / nw, ne / se
-     - 169 / 227
-     - 271 / 176
-     - 181 / 240
-     - 256 / 194
-     - 86 / 85
-     - 81 / 86
+     - 15, 530
+     - sw / sw, ne / se
+     - 160 / 243
+     - 254 / 187
+     - 166 / 242
+     - 254 / 200
+     - 69 / 91
+     - 71 / 88
    * - ``scan_*`` (shift)
      - out
      - 0, 5000
-     - 10, 7420
-     - sw / nw, ne / se
-     - 4349 / 241
-     - 4451 / 200
-     - 4361 / 271
-     - 4435 / 202
-     - 2172 / 96
-     - 2175 / 93
+     - 5, 7430
+     - sw / sw, ne / se
+     - 4354 / 246
+     - 4447 / 204
+     - 4359 / 263
+     - 4447 / 216
+     - 2165 / 93
+     - 2168 / 97
 
-No hold budget closes for ``feed_*`` (in): the two sides' needs overlap by 15 ps, and the flat hold
-slack is negative in nw (-14 ps), sw (-10 ps) and se (-8 ps). The minimum stays at 10 ps, where the
-top must gain 26 ps (36 ps with the 10 ps floor) and the partition keeps 12 ps.
+No hold budget closes for ``feed_*`` (in): the two sides' needs overlap by 24 ps, and the flat hold
+slack is negative in nw (-10 ps), ne (-2 ps), sw (-5 ps) and se (-8 ps). The minimum stays at 10 ps,
+where the top must gain 35 ps (45 ps with the 10 ps floor) and the partition keeps 11 ps.
 
-No hold budget closes for ``win_*`` (out): the two sides' needs overlap by 51 ps, and the flat hold
-slack is negative in nw (-2 ps) and ne (-5 ps). The minimum stays at 0 ps, where the top must gain
-63 ps (73 ps with the 10 ps floor) and the partition keeps 12 ps.
+No hold budget closes for ``win_*`` (in): the two sides' needs overlap by 14 ps, and the flat hold
+slack is negative in nw (-10 ps), sw (-6 ps) and se (-8 ps). The minimum stays at 25 ps, where the
+top must gain 44 ps (54 ps with the 10 ps floor) and the partition keeps 30 ps.
 
-No hold budget closes for ``rcv_*`` (out): the two sides' needs overlap by 7 ps, although every
-instance's flat paths pass, because different pins set the two needs (the top's in nw, the
-partition's in se). The minimum stays at 0 ps, where the top must gain 24 ps (34 ps with the 10 ps
-floor) and the partition keeps 17 ps.
+No hold budget closes for ``rcv_*`` (in): the two sides' needs overlap by 25 ps, and the flat hold
+slack is negative in nw (-14 ps), sw (-10 ps) and se (-7 ps). The minimum stays at 25 ps, where the
+top must gain 44 ps (54 ps with the 10 ps floor) and the partition keeps 18 ps.
 
-No hold budget closes for ``lat_*`` (out): the two sides' needs overlap by 105 ps, and the flat hold
-slack is negative in nw (-7 ps) and ne (-10 ps). The minimum stays at 0 ps, where the top must gain
-111 ps (121 ps with the 10 ps floor) and the partition keeps 6 ps.
+No hold budget closes for ``lat_*`` (in): the two sides' needs overlap by 5 ps, and the flat hold
+slack is negative in sw (-3 ps). The minimum stays at 25 ps, where the top must gain 46 ps (56 ps
+with the 10 ps floor) and the partition keeps 42 ps.
 
-No hold budget closes for ``event_*`` (out): the two sides' needs overlap by 46 ps, although every
-instance's flat paths pass, because different pins set the two needs (the top's in nw, the
-partition's in nw). The minimum stays at 0 ps, where the top must gain 57 ps (67 ps with the 10 ps
-floor) and the partition keeps 11 ps.
+No hold budget closes for ``lat_*`` (out): the two sides' needs overlap by 1 ps, although every
+instance's flat paths pass, because different pins set the two needs (the top's in ne, the
+partition's in se). The minimum stays at 0 ps, where the top must gain 7 ps (17 ps with the 10 ps
+floor) and the partition keeps 6 ps.
 
-The budget closes below a side's floor for ``ring_out_*`` (out) hold and ``scan_*`` (in, func)
-setup.
+No hold budget closes for ``time_*`` (in): the two sides' needs overlap by 27 ps, and the flat hold
+slack is negative in nw (-12 ps), ne (-3 ps), sw (-11 ps) and se (-8 ps). The minimum stays at 25
+ps, where the top must gain 46 ps (56 ps with the 10 ps floor) and the partition keeps 19 ps.
+
+No hold budget closes for ``ring_in_*`` (in): the two sides' needs overlap by 25 ps, and the flat
+hold slack is negative in nw (-8 ps). The minimum stays at 25 ps, where the top must gain 45 ps (55
+ps with the 10 ps floor) and the partition keeps 20 ps.
+
+No hold budget closes for ``rst_n`` (in): the two sides' needs overlap by 13 ps, and the flat hold
+slack is negative in nw (-4 ps), sw (-4 ps) and se (-4 ps). The minimum stays at 25 ps, where the
+top must gain 34 ps (44 ps with the 10 ps floor) and the partition keeps 22 ps.

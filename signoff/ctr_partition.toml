@@ -29,57 +29,57 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
-# the partition's own port budgets, from the plan's port budget table
+# the partition's own port budgets, from the plan's port budget table as rebudgeted
 [[timing.port]]
 name = "feed_*"
-input_ns = [0.01, 0.67]
+input_ns = [0.01, 0.65]
 
 [[timing.port]]
 name = "win_*"
-input_ns = [0.025, 0.51]
-output_ns = [0.0, 0.49]
+input_ns = [0.025, 0.485]
+output_ns = [0.005, 0.675]
 
 [[timing.port]]
 name = "rcv_*"
-input_ns = [0.025, 0.51]
-output_ns = [0.0, 0.49]
+input_ns = [0.025, 0.485]
+output_ns = [0.02, 0.5]
 
 [[timing.port]]
 name = "lat_*"
-input_ns = [0.025, 0.51]
-output_ns = [0.0, 0.49]
+input_ns = [0.025, 0.48]
+output_ns = [0.0, 0.47]
 
 [[timing.port]]
 name = "time_*"
-input_ns = [0.025, 0.51]
+input_ns = [0.025, 0.48]
 
 [[timing.port]]
 name = "ring_in_*"
-input_ns = [0.025, 0.51]
+input_ns = [0.025, 0.59]
 
 [[timing.port]]
 name = "ring_out_*"
-output_ns = [0.0, 0.49]
+output_ns = [0.02, 0.63]
 
 [[timing.port]]
 name = "event_*"
-output_ns = [0.0, 0.49]
+output_ns = [0.015, 0.53]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.025, 0.51]
+input_ns = [0.025, 0.445]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.01, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.64]
+output_ns = [0.015, 0.53]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.01, 5.0]
-output_ns = [0.0, 5.0]
+input_ns = [0.0, 7.53]
+output_ns = [0.005, 7.43]
 
 [[timing.port]]
 name = "test_mode"

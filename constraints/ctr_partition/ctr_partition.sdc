@@ -33,29 +33,66 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# port budgets
+# Each group's budget comes from flat timing of both levels by the rebudget rule (the plan,
+# Partition port budgets). Where no minimum closes, it stays at its initial value.
+
 # feeds
-set_input_delay {*}$outside -max 670 [get_ports {feed_a_* feed_b_*}]
+set_input_delay {*}$outside -max 650 [get_ports {feed_a_* feed_b_*}]
 set_input_delay {*}$outside -min 10 [get_ports {feed_a_* feed_b_*}]
 
-# hub registers to partition
-set from_hub [get_ports {rst_n win_credit rcv_valid rcv_last rcv_venue* rcv_data* lat_credit \
-  time_valid time_now* ring_in_valid ring_in_data*}]
-set_input_delay {*}$outside -max 510 $from_hub
-set_input_delay {*}$outside -min 25 $from_hub
+# winner
+set_input_delay {*}$outside -max 485 [get_ports win_credit]
+set_input_delay {*}$outside -min 25 [get_ports win_credit]
+set_output_delay {*}$outside -max 675 [get_ports {win_valid win_kind* win_venue* win_record*}]
+set_output_delay {*}$outside -min 5 [get_ports {win_valid win_kind* win_venue* win_record*}]
 
-# partition to hub registers
-set to_hub [get_ports {win_valid win_kind* win_venue* win_record* rcv_credit lat_valid \
-  lat_venue* lat_data* ring_out_valid ring_out_data* event_*}]
-set_output_delay {*}$outside -max 490 $to_hub
-set_output_delay {*}$outside -min 0 $to_hub
+# recovery stream
+set_input_delay {*}$outside -max 485 [get_ports {rcv_valid rcv_last rcv_venue* rcv_data*}]
+set_input_delay {*}$outside -min 25 [get_ports {rcv_valid rcv_last rcv_venue* rcv_data*}]
+set_output_delay {*}$outside -max 500 [get_ports rcv_credit]
+set_output_delay {*}$outside -min 20 [get_ports rcv_credit]
+
+# late stream
+set_input_delay {*}$outside -max 480 [get_ports lat_credit]
+set_input_delay {*}$outside -min 25 [get_ports lat_credit]
+set_output_delay {*}$outside -max 470 [get_ports {lat_valid lat_venue* lat_data*}]
+set_output_delay {*}$outside -min 0 [get_ports {lat_valid lat_venue* lat_data*}]
+
+# time base
+set_input_delay {*}$outside -max 480 [get_ports {time_valid time_now*}]
+set_input_delay {*}$outside -min 25 [get_ports {time_valid time_now*}]
+
+# register ring
+set_input_delay {*}$outside -max 590 [get_ports {ring_in_valid ring_in_data*}]
+set_input_delay {*}$outside -min 25 [get_ports {ring_in_valid ring_in_data*}]
+set_output_delay {*}$outside -max 630 [get_ports {ring_out_valid ring_out_data*}]
+set_output_delay {*}$outside -min 20 [get_ports {ring_out_valid ring_out_data*}]
+
+# events
+set_output_delay {*}$outside -max 530 [get_ports event_*]
+set_output_delay {*}$outside -min 15 [get_ports event_*]
+
+# reset
+set_input_delay {*}$outside -max 445 [get_ports rst_n]
+set_input_delay {*}$outside -min 25 [get_ports rst_n]
 
 # scan
-# Scan ports cross the top unregistered between its pins and the partition, so each side gets
-# half the period.
-set_input_delay {*}$outside -max [expr {0.5 * $clk_period}] [get_ports {scan_in* scan_enable test_mode}]
-set_input_delay {*}$outside -min 10 [get_ports {scan_in* scan_enable test_mode}]
-set_output_delay {*}$outside -max [expr {0.5 * $clk_period}] [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# Scan ports cross the top unregistered between its pins and the partition. test_mode has no
+# flat path and keeps half the period.
+if {$mode eq "func"} {
+  set_input_delay {*}$outside -max 640 [get_ports {scan_in* scan_enable}]
+  set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_enable}]
+  set_output_delay {*}$outside -max 530 [get_ports scan_out*]
+  set_output_delay {*}$outside -min 15 [get_ports scan_out*]
+} else {
+  set_input_delay {*}$outside -max 7530 [get_ports {scan_in* scan_enable}]
+  set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_enable}]
+  set_output_delay {*}$outside -max 7430 [get_ports scan_out*]
+  set_output_delay {*}$outside -min 5 [get_ports scan_out*]
+}
+set_input_delay {*}$outside -max [expr {0.5 * $clk_period}] [get_ports test_mode]
+set_input_delay {*}$outside -min 10 [get_ports test_mode]
 
 # While the flow leaves it free, scan_enable changes only between tester patterns, with the shift
 # clock, so its own transitions get the shift period of 10 cycles, as at the top. Sign-off holds
