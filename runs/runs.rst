@@ -441,3 +441,33 @@ are empty.
      - 0
      -
      - top_clock.rst, eco_routing.rst
+   * - partition: second ECO round, clock gates' SLVT twins, notch keep-out, touched nets routed again
+     - ctr_partition
+     - sign-off (rebudgeted constraints)
+     - +10.0
+     - 0
+     - +2.4
+     -
+     - 0
+     - 9,694.3
+     - eco_second_round.rst
+   * - top: second ECO round, hub's chain brought to the partitions' mean, 1,922 hold buffers
+     - ctr_top
+     - sign-off (timing checks)
+     - +5.1
+     - 0
+     - -7.8
+     -
+     - 0
+     -
+     - eco_second_round.rst
+   * - flat timing: partition's fourth layout in the second round's top
+     - both
+     - flat, extracted
+     - -3.3
+     - -9.7
+     - -14.0
+     -
+     -
+     -
+     - eco_second_round.rst, rebudget_table.rst

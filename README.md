@@ -14,36 +14,36 @@ the time base, recovery steering, the late merge, event counters and the registe
 
 The routed partition's GDS (the L with its notch at the south-east), drawn in KLayout's default
 layer colours without text labels by `scripts/gds_picture.py` from the fourth layout on the new
-outline, after the ECO stage moved its detoured buffers and routed every wire again
-(`runs/eco_routing.rst`).
+outline after its second ECO round, with the notch's keep-out and clock gates' SLVT twins
+(`runs/eco_second_round.rst`).
 
 ![routed top](doc/images/ctr_top_routed.png)
 
 The routed top's GDS with the four partitions merged, without the supply straps on M8 and M9
-(`scripts/gds_picture.py GDS PNG 1400 80,85,88,90,98,100,235`), after the tree that feeds the
-port leaves from the hub's net and the ECO stage's repair (`runs/top_clock.rst`). The SRAMs are
-empty cells, as the kit has no layout for them.
+(`scripts/gds_picture.py GDS PNG 1400 80,85,88,90,98,100,235`), after the second ECO round that
+brought the hub's clock to the partitions' mean (`runs/eco_second_round.rst`), with the
+partitions' fourth layout merged. The SRAMs are empty cells, as the kit has no layout for them.
 
-**The design is not signed off.** The RTL is frozen at commit cf04e63. On it, the partition's
-last whole sign-off run (its fourth layout on the 216.0 x 138.24 um outline, `runs/eco_routing.rst`)
-meets setup (+9.9 ps) and hold (+6.8 ps) in both modes, with no data slew miss, and passes LVS,
-DRC on its windows, IR drop, power and the function checks; it fails routing on 4 M5 spacing
-violations at the notch's edge, and misses clock slew at the typical corner by 1.3 ps on three
-pins. The top, rebuilt on the partition's third run's views with its port leaves fed from the
-hub's net and repaired by the ECO stage, routes with no router violation, and sign-off's timing
-checks pass on it (setup +0.3 ps, hold +2.2 ps, port-register skew and clock slew within their
-limits) but for 9 slew misses on ring crossings; its routing, DRC, LVS, power and IR drop were
-not run on this layout. Flat timing of these two
-layouts meets setup and misses hold by up to 27.8 ps across the levels. The rebudget rule is in
-the plan and its table is written, but the partition's constraints have not taken the budgets.
-What has run is listed below and in `runs/`.
+**The design is not signed off.** The RTL is frozen at commit cf04e63, and the partition's
+constraint set was rebudgeted once from flat timing of both levels (`runs/rebudget_table.rst`).
+The partition's last whole sign-off run (its second ECO round on the fourth layout, against the
+rebudgeted constraints, `runs/eco_second_round.rst`) meets setup (+10.0 ps) and hold (+2.4 ps) in
+both modes with no data slew miss and no router violation, and passes LVS, DRC on its windows, IR
+drop, power and the function checks; only clock slew at the typical corner stays open, at 60.8 ps
+on two pins against 60 ps. The top of the same round, whose hub's clock was brought to the
+partitions' mean arrival, meets setup (+5.1 ps) and its clock checks at sign-off's timing group,
+misses hold by 7.8 ps at FF on 12 feed inputs into one partition, and keeps 9 pins over the slew
+limit; its routing, DRC, LVS, power and IR drop were not run on this layout. Flat timing of the
+two layouts meets hold at the slow corner and misses it by up to 14.0 ps at the fast corner on
+paths from the hub into the partitions. The final build of both levels with the rebudgeted
+constraints has not finished. What has run is listed below and in `runs/`.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | sign-off, fourth layout (ECO stage with detoured buffers moved, every wire routed again): setup +9.9 ps, hold +6.8 ps, both modes; third run -42.0 ps (81 endpoints behind one detoured head bit) | runs/eco_routing.rst, runs/partition_route.rst |
-| core clock, top | same | sign-off's timing checks on the top of the port leaves' tree after its ECO: setup +0.3 ps, hold +2.2 ps, both modes (flow's extraction +29.3 ps, +0.3 ps); frozen RTL's first routed top -25.2 ps and -8.8 ps | runs/top_clock.rst, runs/eco_routing.rst |
+| core clock, partition | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | sign-off, second ECO round on the fourth layout, rebudgeted constraints: setup +10.0 ps, hold +2.4 ps, both modes (fourth layout on the initial budgets +9.9 and +6.8 ps; third run -42.0 ps) | runs/eco_second_round.rst, runs/eco_routing.rst |
+| core clock, top | same | sign-off's timing checks on the top of the second ECO round (hub at the partitions' mean): setup +5.1 ps, hold -7.8 ps at FF on 12 endpoints; port leaves' tree before it +0.3 and +2.2 ps | runs/eco_second_round.rst, runs/top_clock.rst |
 | output rate | 1000 records per kilocycle | 1000 | bench, run workload |
 | latency | at most 13 cycles | 10 | bench, run idle_latency |
 | partition cells | 25,000 estimated, 50,000 planned in the limits | 63,735 placed at sign-off, 11,788 of them scan flops; 1,350 hold buffers after the clock tree and 236 at global route (10,562 and 353 on the old tree) | runs/partition_signoff.rst, runs/partition_clock.rst |
@@ -55,10 +55,10 @@ What has run is listed below and in `runs/`.
 | mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 19 of 20; top 29 of 30 and 17 of 20 (RTL of commit cf04e63) | signoff run --only mutants |
 | line and branch coverage | 90% | top 99.32% of lines, 98.82% of branches on the frozen RTL; partition 99.6% and 98.3% before it | signoff run --only coverage |
 | power | none set | partition 37.4 mW (fourth layout), top 176.0 mW with the four partitions (first top layout), at the workload's activity (typical); not run on the later tops | runs/eco_routing.rst, runs/top_signoff.rst |
-| clock-pin slew | 320 ps in the SDC | partition (fourth layout): no data pin over 320 ps, 3 of 11,788 clock pins at 61.3 ps at TT against sign-off's 60 ps; top (port leaves' tree, after its ECO): 9 data pins over 320 ps at SS (worst 354.3 ps, ring crossings), clock slew within 60 ps at TT | runs/eco_routing.rst, runs/top_clock.rst |
+| clock-pin slew | 320 ps in the SDC | partition (second ECO round): no data pin over 320 ps, 2 of 11,788 clock pins at 60.8 ps at TT against sign-off's 60 ps; top (second ECO round): 9 data pins over 320 ps at SS (worst 427.6 ps), clock slew 45.4 ps at TT | runs/eco_second_round.rst |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.40% (new outline), top 0.56% (VDD) and 1.11% (VSS) (first layout), both sign-off | runs/partition_signoff.rst, runs/top_signoff.rst |
-| setup and hold, extracted, flat | met | fourth partition layout in the top of the port leaves' tree: func SS setup +3.8 ps, hold -27.8 ps (37 endpoints); func FF hold -8.5 ps (83); shift hold -10.1 ps at SS (2), -15.8 ps at FF (587) | `make flat-timing FLAT_BUILD=build/flat_timing_r7`, runs/top_clock.rst |
-| DRC, LVS, antennas | clean | partition (fourth layout): LVS passes, DRC passes on its windows, 4 router violations (M5 spacing at the notch's edge). Top (port leaves' tree, after its ECO): no router violation; DRC and LVS not run on it (frozen RTL's first routed top: LVS passes, 10 M5.S.2 markers on 270 of 1,350 windows). Antennas N/A (the kit has none) | runs/eco_routing.rst, runs/top_route.rst |
+| setup and hold, extracted, flat | met | fourth partition layout in the top of the second ECO round: func SS setup -3.3 ps (4 endpoints), hold +25.8 ps; func FF hold -14.0 ps (351); shift SS hold +20.9 ps, FF -12.1 ps (194); before the hub's balance -27.8 ps at func SS | `make flat-timing FLAT_BUILD=build/flat_timing_r8`, runs/eco_second_round.rst |
+| DRC, LVS, antennas | clean | partition (second ECO round): LVS passes, DRC passes on its windows, no router violation. Top (second ECO round): no router violation; DRC and LVS not run on it (frozen RTL's first routed top: LVS passes, 10 M5.S.2 markers on 270 of 1,350 windows). Antennas N/A (the kit has none) | runs/eco_second_round.rst, runs/top_route.rst |
 
 Figures from the bench come from `signoff run --only bench,coverage,mutants` on the committed
 RTL and bench. Placement and routing figures rest on the SRAM's abstract and typical-only timing
@@ -73,31 +73,32 @@ partition tested where it stands in the top) with both mutant bars and coverage 
 models of the venue protocol and the leaf pipeline (`make model`) whose counterexamples are bench
 cases, the four-state reset check, the hand-off views of both levels (`make views`, the
 partition's from its latest layout, with its L), the check that the partition's SDC matches its
-frozen sums, and the partition's outline at the specification's utilization, which the floorplan
-and placement checks hold. On the new outline and the frozen RTL, the partition's flow reaches
-GDS through an ECO stage that times the routed block as sign-off does (the flow's cell names made
+frozen sums, the partition's outline at the specification's utilization, which the floorplan
+and placement checks hold, and the one rebudget of the partition's port budgets (the plan,
+Partition port budgets). On the new outline and the frozen RTL, the partition's flow reaches GDS
+through an ECO stage that times the routed block as sign-off does (the flow's cell names made
 flat before extraction, the block's SDC read again on the extracted tree, estimates under the
-SPEF for the nets it changes), moves wire buffers that stand off their nets' path onto it,
-repairs, and routes every wire again. On that layout sign-off's setup, hold, slew, grid, design,
-crossings, equivalence, LVS, macros, parasitics, IR drop, power, constraint, DRC (on its
-windows), gate-level, bench, coverage and mutant checks pass. The top, rebuilt with its port
-leaves fed from the hub's net, routes with no router violation, and sign-off's setup, hold,
-clock (port-register skew, clock slew), parasitics, constraint, exception and SDC checks pass on
-it.
+SPEF for the nets it changes), applies the level's own edits (clock-gate clones, the notch's
+keep-out; at the top, the hub's clock against the partitions' mean), moves wire buffers that
+stand off their nets' path onto it, repairs, and routes again. On the partition's second ECO
+round every sign-off check but clock slew at TT passes: setup, hold, data slew, routing, grid,
+design, crossings, equivalence, LVS, macros, parasitics, IR drop, power, constraint, DRC (on its
+windows), gate-level, bench, coverage and mutants. The top of the same round routes with no
+router violation, and sign-off's setup, clock (port-register skew, clock slew), parasitics,
+constraint, exception and SDC checks pass on it.
 
-Open items stand in `signoff/pending`, each with its figure. The partition fails sign-off's
-routing check on 4 M5 spacing violations at the notch's edge, which the ECO's reroute left, and
-misses clock slew at TT by 1.3 ps on three pins of one gate copy. The top has 9 pins over the
-slew limit on ring crossings, and its routing, DRC, LVS, power and IR drop checks have not run on
-its present layout. Flat timing of the two present layouts meets
-setup and misses hold across the levels by up to 27.8 ps (func, SS) and on 587 shift endpoints
-at FF by up to 15.8 ps; the rebudget rule (the plan, Partition port budgets) names the side that
-must gain on each port group where no budget closes, and the partition's SDC has not taken the
-budgets. Also open: the placement check's padding and sign-off's macro check, which read each
-partition's bounding box even with its L on the OVERLAP layer (faults of the tools, tried again
-with signoff 1.6d: the project's `make check-outlines` stands in); the top's record in
-`runs/signoff.csv`; and the top's four surviving mutants, which no port can see or whose outcome
-the specification leaves open.
+Open items stand in `signoff/pending`, each with its figure. The partition misses clock slew at
+TT by 0.8 ps on two pins of one clock-gate copy. The top misses hold at FF by 7.8 ps on 12 feed
+inputs, has 9 pins over the slew limit (ring crossings and port inputs), and its routing, DRC,
+LVS, power and IR drop checks have not run on its present layout. Flat timing misses hold at FF by
+up to 14.0 ps on paths from the hub into the partitions, which the top's timing with the
+partition's views does not show; the rebudget left those inputs' minimum budgets as they were and
+names the delay that the top must gain. The final build of both levels with the rebudgeted
+constraints, `make signoff` from a clean checkout and release 1.0 have not run. Also open: the
+placement check's padding and sign-off's macro check, which read each partition's bounding box
+even with its L on the OVERLAP layer (faults of the tools, tried again with signoff 1.6d: the
+project's `make check-outlines` stands in); the top's record in `runs/signoff.csv`; and the top's
+four surviving mutants, which no port can see or whose outcome the specification leaves open.
 
 ## Building
 
