@@ -165,8 +165,28 @@ with the partition's fast Liberty view reads as met (+0.25 ps worst hold). The f
 at the slow corner were not read. The rebudget (``runs/rebudget_table.rst``) was made from this
 run.
 
-Sign-off
---------
+Partition: third round, clock-gate clones
+-----------------------------------------
+
+Since the SLVT twin gained only 0.5 ps at sign-off, most of the slew builds up on the gated net of
+22 registers. A third round on the second round's routed partition gave every gate whose
+registers read over 65 ps at the slow corner a clone of the same master beside the half of its
+registers farther from it (split at the median across the longer side of their box), on the
+gate's clock, enable and test nets::
+
+   [INFO FLW-1051] 10 clock gates cloned: u_leaf_1.u_head_queue.u_data1_gate.u_cell_2 (66.2 ps, 11 of 22 registers),
+   ... u_leaf_0.u_head_queue.u_data0_gate.u_cell_1 (72.5 ps, 11 of 22 registers), ...
+   [INFO FLW-0987] Routing 84 nets again, 0 of them for the detailed router's violations.
+   [INFO FLW-0993] 136 nets to route.
+
+Timing met, so nothing was repaired. The router reached 1,454, 86, 41, 4, 3, 3 and then 0
+violations in its first seven iterations, and the stage read the routed block at +9.9 ps setup
+(slow) and +2.0 ps hold (fast), with no slew violation. Its views and sign-off run were cut off
+with the machine that ran them, and that database is lost; the partition was then built again
+from the committed flow, whose ECO stage makes the clones in the same pass (``runs/rebuild.rst``).
+
+Sign-off of the second round
+----------------------------
 
 ``signoff run signoff/ctr_partition.toml --record -j 8`` on the partition's second round (its SDC
 and port budgets already rebudgeted) read::
