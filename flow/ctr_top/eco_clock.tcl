@@ -169,3 +169,15 @@ set mean [arrival_mean $registers]
 set offsets [lmap entry [dict values $leaves] { expr {[arrival_mean [lindex $entry 1]] - $mean} }]
 utl::info FLW 1037 [format "%d port leaves given %d BUFx4 and relieved of %d on the routed tree, now %+.1f to %+.1f ps from the registers' mean of %.1f ps." \
   [dict size $leaves] $stages $removed [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
+
+# margins of the repair
+# On the second ECO round sign-off's extraction read nine long nets (ring crossings driven by a
+# BUFx2 and port inputs) at 354.3 to 427.6 ps against the 320 ps data slew limit, where this
+# stage's own extraction read every net within it, so the repair holds data nets to 256 ps.
+# Flat timing of that round read hold from the hub into the partitions 14.0 ps short at the fast
+# corner where the top, timed with the partition's fast view, read +0.25 ps, so paths that end in
+# a partition are repaired with 10 ps of hold uncertainty beyond the SDC's 8 ps. Both hold for
+# this stage alone: the router's session reads the block's SDC again for its report.
+set_max_transition 256 [current_design]
+set_clock_uncertainty -hold 18 [get_pins u_partition_*/clk]
+utl::info FLW 1057 "Repair margins: data slew held to 256 ps, hold uncertainty 18 ps at [llength [get_pins u_partition_*/clk]] partition clock pins."
