@@ -191,6 +191,8 @@ PARTITION_SDC ?= $(CURDIR)/constraints/ctr_partition/ctr_partition.sdc
 # The GDS merge takes the partition's layout from PARTITION_GDS once that file exists.
 export PARTITION_GDS ?= $(CURDIR)/build/ctr_partition/results/asap7/ctr_partition/base/6_final.gds
 ABSTRACT := $(WORK)/abstract
+# Hold is repaired before the ECO stage only against the routed partition's views.
+export TOP_HOLD_REPAIR := $(if $(filter 6_final,$(PARTITION_STAGE)),1,0)
 
 .PHONY: abstract
 abstract: $(ABSTRACT)/ctr_partition.lef

@@ -265,7 +265,15 @@ if {[llength $offsets] > 0} {
 }
 
 # repair
-repair_timing_helper
+# A partition's abstract written before its routing (PARTITION_STAGE) gives its registers about
+# 40 ps more clock latency than the routed views (277.0 against 233.2 ps at the slow corner), and
+# the hold repair here then ran out of buffers (RSZ-0060 after 9,521). With such an abstract, hold
+# waits for the final views in the ECO stage.
+if {[env_var_equals TOP_HOLD_REPAIR 0]} {
+  repair_timing_helper -setup
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 

@@ -7,7 +7,12 @@ source $::env(FLOW_LIB)/hier.tcl
 # global route's two.
 estimate_parasitics -global_routing
 repair_design -slew_margin 20
-repair_timing_helper
+# Hold waits for the final views where the abstract is an early one (clock.tcl).
+if {[env_var_equals TOP_HOLD_REPAIR 0]} {
+  repair_timing_helper -setup
+} else {
+  repair_timing_helper
+}
 global_route -start_incremental
 set_hard_block_class COVER
 detailed_placement
