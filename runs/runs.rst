@@ -471,3 +471,43 @@ are empty.
      -
      -
      - eco_second_round.rst, rebudget_table.rst
+   * - partition: rebuilt from the committed flow (rebudgeted constraints, clones in the ECO stage)
+     - ctr_partition
+     - ECO, every wire routed again
+     - -13.8
+     - -18.8
+     - +8.0
+     -
+     - 0
+     -
+     - rebuild.rst
+   * - partition: rebuild's second ECO round, touched nets routed again
+     - ctr_partition
+     - ECO, routed in part
+     - -11.7
+     -
+     - -5.6
+     -
+     - 736
+     -
+     - rebuild.rst
+   * - partition: rebuild's second ECO round, same-footprint setup repair only
+     - ctr_partition
+     - ECO, routed in part
+     - +2.5
+     - 0
+     - +8.0
+     -
+     - 104
+     -
+     - rebuild.rst
+   * - top: started on the partition's global-route abstract, ECO on its final views
+     - ctr_top
+     - ECO, repaired before routing
+     - +25.9
+     - 0
+     - +3.7
+     -
+     -
+     -
+     - rebuild.rst

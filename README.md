@@ -38,11 +38,20 @@ two layouts meets hold at the slow corner and misses it by up to 14.0 ps at the 
 paths from the hub into the partitions. The final build of both levels with the rebudgeted
 constraints has not finished. What has run is listed below and in `runs/`.
 
+The databases of those runs were lost with the machine that held them, and both levels were built
+again from the committed flow (`runs/rebuild.rst`). On its rebudgeted constraints the partition's
+`make final` routes with no router violation and reads setup -13.8 ps at the slow corner after
+its ECO stage, which routes every wire again; two further ECO rounds that route only the touched
+nets stopped at 736 and 104 router violations. The top, started early on the partition's
+global-route abstract, reached its ECO stage on the partition's final views (setup +25.9 ps and
+hold +3.7 ps before routing, with 7,974 hold buffers), and its route was stopped unfinished. The
+figures in the table below name the run that made them.
+
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | sign-off, second ECO round on the fourth layout, rebudgeted constraints: setup +10.0 ps, hold +2.4 ps, both modes (fourth layout on the initial budgets +9.9 and +6.8 ps; third run -42.0 ps) | runs/eco_second_round.rst, runs/eco_routing.rst |
+| core clock, partition | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | sign-off, second ECO round on the fourth layout, rebudgeted constraints: setup +10.0 ps, hold +2.4 ps, both modes (fourth layout on the initial budgets +9.9 and +6.8 ps; third run -42.0 ps); rebuilt from the committed flow (database lost before): setup -13.8 ps in func (3 endpoints), hold met | runs/eco_second_round.rst, runs/eco_routing.rst, runs/rebuild.rst |
 | core clock, top | same | sign-off's timing checks on the top of the second ECO round (hub at the partitions' mean): setup +5.1 ps, hold -7.8 ps at FF on 12 endpoints; port leaves' tree before it +0.3 and +2.2 ps | runs/eco_second_round.rst, runs/top_clock.rst |
 | output rate | 1000 records per kilocycle | 1000 | bench, run workload |
 | latency | at most 13 cycles | 10 | bench, run idle_latency |
@@ -55,7 +64,7 @@ constraints has not finished. What has run is listed below and in `runs/`.
 | mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 19 of 20; top 29 of 30 and 17 of 20 (RTL of commit cf04e63) | signoff run --only mutants |
 | line and branch coverage | 90% | top 99.32% of lines, 98.82% of branches on the frozen RTL; partition 99.6% and 98.3% before it | signoff run --only coverage |
 | power | none set | partition 37.4 mW (fourth layout), top 176.0 mW with the four partitions (first top layout), at the workload's activity (typical); not run on the later tops | runs/eco_routing.rst, runs/top_signoff.rst |
-| clock-pin slew | 320 ps in the SDC | partition (second ECO round): no data pin over 320 ps, 2 of 11,788 clock pins at 60.8 ps at TT against sign-off's 60 ps; top (second ECO round): 9 data pins over 320 ps at SS (worst 427.6 ps), clock slew 45.4 ps at TT | runs/eco_second_round.rst |
+| clock-pin slew | 320 ps in the SDC | partition (second ECO round): no data pin over 320 ps, 2 of 11,788 clock pins at 60.8 ps at TT against sign-off's 60 ps; top (second ECO round): 9 data pins over 320 ps at SS (worst 427.6 ps), clock slew 45.4 ps at TT; rebuilt partition: every clock pin within 60 ps at TT, 6 data pins over 320 ps at SS (worst 439.6 ps) | runs/eco_second_round.rst, runs/rebuild.rst |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.40% (new outline), top 0.56% (VDD) and 1.11% (VSS) (first layout), both sign-off | runs/partition_signoff.rst, runs/top_signoff.rst |
 | setup and hold, extracted, flat | met | fourth partition layout in the top of the second ECO round: func SS setup -3.3 ps (4 endpoints), hold +25.8 ps; func FF hold -14.0 ps (351); shift SS hold +20.9 ps, FF -12.1 ps (194); before the hub's balance -27.8 ps at func SS | `make flat-timing FLAT_BUILD=build/flat_timing_r8`, runs/eco_second_round.rst |
 | DRC, LVS, antennas | clean | partition (second ECO round): LVS passes, DRC passes on its windows, no router violation. Top (second ECO round): no router violation; DRC and LVS not run on it (frozen RTL's first routed top: LVS passes, 10 M5.S.2 markers on 270 of 1,350 windows). Antennas N/A (the kit has none) | runs/eco_second_round.rst, runs/top_route.rst |
@@ -87,14 +96,18 @@ windows), gate-level, bench, coverage and mutants. The top of the same round rou
 router violation, and sign-off's setup, clock (port-register skew, clock slew), parasitics,
 constraint, exception and SDC checks pass on it.
 
-Open items stand in `signoff/pending`, each with its figure. The partition misses clock slew at
-TT by 0.8 ps on two pins of one clock-gate copy. The top misses hold at FF by 7.8 ps on 12 feed
+Open items stand in `signoff/pending`, each with its figure. The partition rebuilt from the
+committed flow misses setup by 13.8 ps on the level-1 node loop and data slew on 6 pins, with
+clock slew now within its limit; the ECO stage's full reroute costs more setup than its 40 ps
+margin, and routing only the touched nets did not converge in the level-1 rows
+(`runs/rebuild.rst`). The top misses hold at FF by 7.8 ps on 12 feed
 inputs, has 9 pins over the slew limit (ring crossings and port inputs), and its routing, DRC,
 LVS, power and IR drop checks have not run on its present layout. Flat timing misses hold at FF by
 up to 14.0 ps on paths from the hub into the partitions, which the top's timing with the
 partition's views does not show; the rebudget left those inputs' minimum budgets as they were and
-names the delay that the top must gain. The final build of both levels with the rebudgeted
-constraints, `make signoff` from a clean checkout and release 1.0 have not run. Also open: the
+names the delay that the top must gain. The top's final build on the rebuilt partition has
+not finished (its ECO stage's full reroute was stopped), and `make signoff` from a clean checkout
+and release 1.0 have not run. Also open: the
 placement check's padding and sign-off's macro check, which read each partition's bounding box
 even with its L on the OVERLAP layer (faults of the tools, tried again with signoff 1.6d: the
 project's `make check-outlines` stands in); the top's record in `runs/signoff.csv`; and the top's
