@@ -114,8 +114,14 @@ clock-gate clones of the ECO stage hold every clock pin within 60 ps, so its pen
 removed. The six data pins over the slew limit are those that the ECO stage's own repair read and
 did not mend. Placement, structure, grid, crossings, design, equivalence, parasitics, corners,
 LVS, macros, coverage, exceptions, constraints, SDC, RTL, bench, power, gate-level simulation,
-routing, IR drop and DRC (on 62 of 308 windows) passed; the mutants group had not reported when
-this record was written.
+routing, IR drop, DRC (on 62 of 308 windows) and mutants passed. Hold read +6.8 ps and power
+37.4 mW. The verdict::
+
+   SIGNOFF FAIL ctr_partition (not signed off): 25 passed; failed: slack, clocks, electrical, record; ...
+         fail setup_slack_ns: -0.013834, recorded as 0.010005 (within 0.02)
+
+The record item compares the run with ``runs/signoff.csv``, which still holds the second ECO
+round's +10.0 ps.
 
 Top, started early
 ------------------
