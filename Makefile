@@ -99,6 +99,25 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
+# A further ECO round on the routed database of the last one, with its settings on make's command
+# line (ECO_ROUTE_ALL=0 routes only the nets that it touches and those that the router left with
+# violations). The routed database becomes the detailed route and the router's last report its
+# violations; the last round's ECO logs are kept with the suffix .prev.
+LOGS := $(WORK)/logs/asap7/$(BLOCK)/base
+REPORTS := $(WORK)/reports/asap7/$(BLOCK)/base
+
+.PHONY: eco-round
+eco-round:
+	@test -s $(RESULTS)/5_2_route.odb || { echo "FAIL eco-round: $(RESULTS)/5_2_route.odb is missing"; exit 1; }
+	@test -f $(REPORTS)/5_eco_drc.rpt || { echo "FAIL eco-round: $(REPORTS)/5_eco_drc.rpt is missing"; exit 1; }
+	for log in 5_2_eco 5_2_eco_route 5_2_eco_routed 5_2_eco_final; do \
+		test ! -f $(LOGS)/$$log.log || cp $(LOGS)/$$log.log $(LOGS)/$$log.log.prev || exit 1; done
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_detail.odb
+	cp $(REPORTS)/5_eco_drc.rpt $(REPORTS)/5_route_drc.rpt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
 # hand-off views
 # The views are written from the final database as it stands: a rule on it would rerun every
 # stage whose inputs changed since, so `make final views` builds it first. Each Liberty view is

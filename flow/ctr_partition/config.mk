@@ -78,16 +78,23 @@ export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_report_start.tcl
 # Setup, slew and hold are repaired on the routed block with extracted parasitics, and every wire
 # is routed again along the kept guides: routed again in part, the repaired block did not converge
 # in three attempts (runs/eco_routing.rst). A net that the repair changes is timed on placement
-# parasitics until it is routed. On the level-1 loop such a net read 34 ps less on them than on
+# estimates until it is routed. On the level-1 loop such a net read 34 ps less on them than on
 # its global route, which read 30 to 38% less than the extracted wires (runs/partition_route.rst),
-# hence the setup margin.
-export ECO_SETUP_MARGIN = 40
+# and the rebuild's repair to +40 ps routed at -13.8 ps (runs/rebuild.rst). The estimates' wire
+# resistance and capacitance are therefore each raised by a quarter (a wire delay 1.56 times the
+# platform's), and the setup margin from 40 to 50 ps. Estimates on the global routes stopped the
+# repair on nets whose guides miss a pin (RSZ-0074, runs/rebuild.rst).
+export ECO_WIRE_SCALE = 1.25
+export ECO_SETUP_MARGIN = 50
 export ECO_HOLD_MARGIN = 10
 export ECO_ROUTE_ALL = 1
 export ECO_REPAIR = 1
 # Buffers more than 20 um off the box of their pins are moved onto their nets' path
 # (runs/eco_routing.rst).
 export ECO_DETOUR = 20
+# Nets still over the slew limit after the repair, routed round the SRAM wall at three to four
+# times the distance between their pins, are split halfway by a buffer (runs/rebuild.rst).
+export ECO_SPLIT_CELL = BUFx6f_ASAP7_75t_L
 # Clock gates over the clock slew limit take their SLVT twin, and a layout routed before the
 # notch keep-out gets it (eco_clock.tcl).
 export ECO_CLOCK_TCL = $(BLOCK_DIR)/eco_clock.tcl

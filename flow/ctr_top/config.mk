@@ -100,6 +100,10 @@ export ECO_HOLD_MARGIN = 3
 export ECO_ROUTE_ALL = 1
 export ECO_REPAIR = 1
 export ECO_CLOCK_TCL = $(BLOCK_DIR)/eco_clock.tcl
+# Nets still over the slew limit after the repair are split halfway by a buffer, as in the
+# partition: on the early-started top four BUFx16f each drove about 140 um between its pins, at
+# up to 523.8 ps (runs/rebuild.rst).
+export ECO_SPLIT_CELL = BUFx6f_ASAP7_75t_L
 export PRE_FILLCELL_TCL = $(BLOCK_DIR)/fill_start.tcl
 # The partitions' GDS holds the SRAMs as empty cells, as the kit has no layout for them.
 export ADDITIONAL_GDS = $(wildcard $(PARTITION_GDS))

@@ -22,16 +22,34 @@ if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
   source $::env(PLATFORM_DIR)/derate.tcl
 }
 source $::env(LAYER_PARASITICS_FILE)
+# Changed nets are estimated until they are routed. ECO_WIRE_SCALE scales the platform's signal
+# wire resistance and capacitance for those estimates, the extracted wires being longer and more
+# coupled than the estimated ones; the routed nets keep their extracted parasitics.
+if {[info exists ::env(ECO_WIRE_SCALE)] && $::env(ECO_WIRE_SCALE) ne ""} {
+  set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set text [read $stream]
+  close $stream
+  if {![regexp -line {^\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $text -> ohms farads]} {
+    utl::error FLW 1066 "No signal wire RC in the platform's setRC.tcl to scale."
+  }
+  set scale [expr {$::env(ECO_WIRE_SCALE) + 0.0}]
+  set_wire_rc -signal -resistance [expr {$ohms * $scale}] -capacitance [expr {$farads * $scale}]
+  utl::info FLW 1067 "Estimated signal wires at [format %.4g [expr {$ohms * $scale}]] kohm/um and [format %.4g [expr {$farads * $scale}]] fF/um."
+}
 
 # parasitics of changed nets
 # Read alone, the SPEF leaves the resizer no estimate for a net that it changes (EST-0027), so
 # such nets were timed without wires, and the partition's repair read +40 ps before routing.
 # Placement estimates are set first and the SPEF read over them, so that only the nets that the
-# repair changes are estimated.
-estimate_parasitics -placement
-foreach corner [sta::scenes] {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_routed.spef
+# repair changes are estimated. Nets made outside the resizer stopped its repair (EST-0104,
+# inconsistent parasitics state) until both were read again.
+proc read_parasitics {} {
+  estimate_parasitics -placement
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_routed.spef
+  }
 }
+read_parasitics
 set_propagated_clock [all_clocks]
 report_slack "routed"
 
@@ -120,12 +138,7 @@ if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
   if {[unrouted_nets] != $unrouted} {
     set edited 1
   }
-  # Nets made outside the resizer stopped its repair (EST-0104, inconsistent parasitics state)
-  # until the estimates and the SPEF over them were read again.
-  estimate_parasitics -placement
-  foreach corner [sta::scenes] {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_routed.spef
-  }
+  read_parasitics
 }
 
 # A routed block that meets timing passes through. A repair is routed again in full, which took
@@ -221,6 +234,91 @@ if {$repair} {
   if {![env_var_equals ECO_REPAIR_DESIGN 0]} {
     repair_design
   }
+
+  # long nets over the slew limit
+  # On the routed partition six pins stayed over the slew limit after repair_design, on nets that
+  # cross the SRAM wall: routed 160 to 252 um for 43 to 70 um between their pins, round the wall's
+  # congestion. The repair buffers a net by the tree between its pins, which reads such a net
+  # within the limit. Each net with a pin over the limit on its extracted wires gets a buffer
+  # halfway between its driver and the centre of its loads more than 10 um away, which the
+  # legalizer moves off any macro; the far loads are driven from it.
+  proc slew_violator_nets {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set nets {}
+    foreach line [split $text \n] {
+      if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        utl::error FLW 1060 "Slew violator $name is not a pin."
+      }
+      set net [sta::sta_to_db_net [$pin net]]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+    return [dict values $nets]
+  }
+  proc split_long_nets {cell} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set near [expr {10 * $dbu}]
+    set count 0
+    foreach net [slew_violator_nets] {
+      set driver {}
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } else {
+          lappend loads $iterm
+        }
+      }
+      if {$driver eq {} || [llength $loads] == 0} continue
+      lassign [$driver getAvgXY] found dx dy
+      set far {}
+      foreach load $loads {
+        lassign [$load getAvgXY] found x y
+        if {abs($x - $dx) + abs($y - $dy) > $near} {
+          lappend far $load
+        }
+      }
+      if {[llength $far] == 0} {
+        set far $loads
+      }
+      set sx 0
+      set sy 0
+      foreach load $far {
+        lassign [$load getAvgXY] found x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set x [expr {($dx + $sx / [llength $far]) / 2.0 / $dbu}]
+      set y [expr {($dy + $sy / [llength $far]) / 2.0 / $dbu}]
+      set pins {}
+      foreach load $far {
+        set name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} {
+          set pin [sta::find_pin [string map {\\ {}} $name]]
+        }
+        if {$pin eq "NULL" || $pin eq ""} {
+          utl::error FLW 1064 "Load $name is not a pin."
+        }
+        lappend pins $pin
+      }
+      incr count
+      # The names are prefixes, to which insert_buffer adds a number.
+      insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+        -buffer_name eco_split -net_name eco_split_net
+      utl::info FLW 1061 "Net [$net getName]: [llength $far] of [llength $loads] loads driven from a new $cell at ([format %.1f $x], [format %.1f $y]) um."
+    }
+    return $count
+  }
+  if {[info exists ::env(ECO_SPLIT_CELL)] && $::env(ECO_SPLIT_CELL) ne ""} {
+    utl::info FLW 1063 "[split_long_nets $::env(ECO_SPLIT_CELL)] nets over the slew limit split."
+  }
+
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -skip_pin_swap \
     {*}[expr {[info exists ::env(ECO_SETUP_ARGS)] ? $::env(ECO_SETUP_ARGS) : ""}]
 
