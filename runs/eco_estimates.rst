@@ -153,3 +153,67 @@ The pin is on ``net11374`` (BUFx2 ``place11375``, 47 um from its load across the
 which the stage read within the limit after ``repair_design``, so no split reached it; the
 stage's own reading after the route counts it as its one slew violation. Every other group passed, LVS, DRC, IR drop, power, gate-level
 simulation and routing among them.
+
+Further rounds
+~~~~~~~~~~~~~~
+
+A round on that routed database (``make eco-round BLOCK=ctr_partition NUM_CORES=8 ECO_ROUTE_ALL=0
+ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 ECO_CLOCK_TCL= ECO_DETOUR=``) read the pin on its extracted
+wires and split its net::
+
+   [INFO FLW-0985] routed, slow: setup WNS 27.0 ps, hold WNS 11.8 ps
+   [INFO FLW-0989] routed: setup TNS 0.0 ps, 1 slew violations
+   [INFO FLW-1061] Net net11374: 1 of 1 loads driven from a new BUFx6f_ASAP7_75t_L at (95.3, 70.6) um.
+   [INFO FLW-0987] Routing 3 nets again, 0 of them for the detailed router's violations.
+
+The halfway point lies on an SRAM, and the legalizer put the buffer at its east edge (113.5, 69.7
+um), beside the BUFx2, so that the BUFx6f drives the wire across the wall. An access-point retry
+(``FLW-0995``, 36 nets round ``u_leaf_0.marker_key[11]``) routed more nets again, and the router
+stopped at 12 violations, ten of them M6 shorts between the new net and ``_009900_`` at y 75.4 um
+over the SRAMs. A second round with the repair off (``ECO_REPAIR=0 ECO_ROUTE_ALL=0``) routed those
+7 nets again and reached 0 violations in its third iteration (16 minutes), with setup +27.1 ps,
+hold +6.5 ps and no slew violation in the stage's reading.
+
+Top
+---
+
+The early-started top (``runs/rebuild.rst``) was routed again in full from its repaired ECO
+database at four threads (87 minutes, 18.0 GB), beside the partition's ECO: 0 router violations,
+with setup +4.6 ps and hold -0.8 ps (fast) in the stage's own reading, against the partition's
+views of the rebuild. Sign-off's timing, electrical and clock groups on it with those views
+(``--out build/signoff_top_t1``) read::
+
+   FAIL  slack        33 of 36 items passed
+         fail setup/func/SS: -0.002444 ns (at least 0), recovery_valid to u_hub.u_recovery.u_held_gate.u_cell_copy_5/ENA; 6 of 21591 endpoints miss
+         fail hold/func/FF: -0.000849 ns (at least 0), u_hub.u_time_base.staged[27]$_SDFFE_PN0P_/QN to u_hub.u_ring_launch.launch_data[28]$_DFFE_PP_/SI; 3 of 21589 endpoints miss
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 4 pins over; worst wire12818/A 0.5238 ns (at most 0.32), wire12843/A 0.4779 ns (at most 0.32)
+   FAIL  clocks       14 of 16 items passed
+         fail port_skew/func/SS/clk: 0.050665 ns (at most 0.05), u_hub.u_recovery.held_data[26]$_DFF_P_/CLK at 0.5278, mean 0.4771; 1 of 286 port registers over
+
+The four slew pins are the far ends of four BUFx16f at the top's south edge (about x 164, y 7
+um), each driving one buffer in the hub (x 122 to 124, y 105 um), about 140 um away. The routes
+run 180 to 240 um, mostly on M2 to M5 through the spine rather than over the south-west partition
+on M7.
+
+A further ECO round (``make eco-round BLOCK=ctr_top PARTITION_STAGE=5_1_grt NUM_CORES=8
+ECO_ROUTE_ALL=0 ECO_HOLD_MARGIN=5``) then ran on the routed top with the partition's views of the
+ECO above, with the long-net splits of commit 94f461d::
+
+   [INFO FLW-0985] routed, slow: setup WNS -2.9 ps, hold WNS 12.6 ps
+   [INFO FLW-0985] routed, fast: setup WNS 139.2 ps, hold WNS -0.8 ps
+   [INFO FLW-1063] 8 nets over the slew limit split.
+   [INFO RSZ-0032] Inserted 115 hold buffers.
+   [INFO FLW-0985] repaired, before routing, slow: setup WNS 16.9 ps, hold WNS 12.6 ps
+   [INFO FLW-0985] repaired, before routing, fast: setup WNS 154.2 ps, hold WNS 5.0 ps
+   [INFO FLW-0987] Routing 1919 nets again, 0 of them for the detailed router's violations.
+
+The router reached 0 violations in its fifth iteration (31 minutes), and the stage read setup
++22.2 ps, hold +2.0 ps (fast) and 5 slew violations. Sign-off's timing and electrical groups
+(``--out build/signoff_top_t2``) now pass setup and hold in both modes (hold +2.3 ps at FF), so
+the hold pending row is removed, and read 5 pins over the slew limit (worst 488.6 ps at the new
+``eco_split20877/A``). The split buffers of the four BUFx16f nets were to stand halfway, at
+about x 143, y 56 um, inside the south-west partition, and the legalizer put them beside their
+loads in the hub (x 144, y 105 um), so the driver's half stayed as long as before, now routed on
+M2 to M4 through the spine. The split does not serve a net whose halfway point lies on a hardened
+block.

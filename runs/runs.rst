@@ -511,3 +511,53 @@ are empty.
      -
      -
      - rebuild.rst
+   * - partition: ECO with scaled estimates and long-net splits, every wire routed again
+     - ctr_partition
+     - sign-off (whole)
+     - +27.0
+     - 0
+     - +6.5
+     -
+     - 0
+     - 9,700
+     - eco_estimates.rst
+   * - partition: round splitting the last slew pin's net, touched nets routed again
+     - ctr_partition
+     - ECO, routed in part
+     - +27.1
+     - 0
+     - +6.5
+     -
+     - 12
+     -
+     - eco_estimates.rst
+   * - partition: round routing the 7 nets with router violations again
+     - ctr_partition
+     - ECO, routed in part
+     - +27.1
+     - 0
+     - +6.5
+     -
+     - 0
+     -
+     - eco_estimates.rst
+   * - top: early start, every wire routed again on the rebuild's partition views
+     - ctr_top
+     - sign-off (timing checks)
+     - -2.4
+     - -10.0
+     - -0.8
+     -
+     - 0
+     -
+     - eco_estimates.rst
+   * - top: ECO round on the new partition views, splits, touched nets routed again
+     - ctr_top
+     - sign-off (timing, clocks, routing, power, IR)
+     - +14.7
+     - 0
+     - +2.3
+     -
+     - 0
+     - 8,243
+     - eco_estimates.rst
