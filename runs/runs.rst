@@ -533,7 +533,7 @@ are empty.
      - eco_estimates.rst
    * - partition: round routing the 7 nets with router violations again
      - ctr_partition
-     - ECO, routed in part
+     - sign-off (whole): SIGNOFF PASS
      - +27.1
      - 0
      - +6.5

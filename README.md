@@ -13,46 +13,40 @@ the time base, recovery steering, the late merge, event counters and the registe
 ![routed partition](doc/images/ctr_partition_routed.png)
 
 The routed partition's GDS (the L with its notch at the south-east), drawn in KLayout's default
-layer colours without text labels by `scripts/gds_picture.py` from the fourth layout on the new
-outline after its second ECO round, with the notch's keep-out and clock gates' SLVT twins
-(`runs/eco_second_round.rst`).
+layer colours without text labels by `scripts/gds_picture.py`, from its ECO with scaled estimates
+and long-net splits and the two rounds after it (`runs/eco_estimates.rst`).
 
 ![routed top](doc/images/ctr_top_routed.png)
 
 The routed top's GDS with the four partitions merged, without the supply straps on M8 and M9
-(`scripts/gds_picture.py GDS PNG 1400 80,85,88,90,98,100,235`), after the second ECO round that
-brought the hub's clock to the partitions' mean (`runs/eco_second_round.rst`), with the
-partitions' fourth layout merged. The SRAMs are empty cells, as the kit has no layout for them.
+(`scripts/gds_picture.py GDS PNG 1400 80,85,88,90,98,100,235`), started early on the partition's
+global-route abstract and taken through its ECO stage and one further round on the partition's
+final views (`runs/eco_estimates.rst`). The SRAMs are empty cells, as the kit has no layout for
+them.
 
 **The design is not signed off.** The RTL is frozen at commit cf04e63, and the partition's
 constraint set was rebudgeted once from flat timing of both levels (`runs/rebudget_table.rst`).
-The partition's last whole sign-off run (its second ECO round on the fourth layout, against the
-rebudgeted constraints, `runs/eco_second_round.rst`) meets setup (+10.0 ps) and hold (+2.4 ps) in
-both modes with no data slew miss and no router violation, and passes LVS, DRC on its windows, IR
-drop, power and the function checks; only clock slew at the typical corner stays open, at 60.8 ps
-on two pins against 60 ps. The top of the same round, whose hub's clock was brought to the
-partitions' mean arrival, meets setup (+5.1 ps) and its clock checks at sign-off's timing group,
-misses hold by 7.8 ps at FF on 12 feed inputs into one partition, and keeps 9 pins over the slew
-limit; its routing, DRC, LVS, power and IR drop were not run on this layout. Flat timing of the
-two layouts meets hold at the slow corner and misses it by up to 14.0 ps at the fast corner on
-paths from the hub into the partitions. The final build of both levels with the rebudgeted
-constraints has not finished. What has run is listed below and in `runs/`.
-
-The databases of those runs were lost with the machine that held them, and both levels were built
-again from the committed flow (`runs/rebuild.rst`). On its rebudgeted constraints the partition's
-`make final` routes with no router violation and reads setup -13.8 ps at the slow corner after
-its ECO stage, which routes every wire again; two further ECO rounds that route only the touched
-nets stopped at 736 and 104 router violations. The top, started early on the partition's
-global-route abstract, reached its ECO stage on the partition's final views (setup +25.9 ps and
-hold +3.7 ps before routing, with 7,974 hold buffers), and its route was stopped unfinished. The
+Both levels were built again from the committed flow after the earlier databases were lost
+(`runs/rebuild.rst`). The partition's ECO stage now estimates the nets that it changes with a
+quarter more wire resistance and capacitance, and splits nets still over the slew limit; after it
+and two further ECO rounds (`make eco-round`) the partition routes with no router violation, and
+its whole sign-off run gives SIGNOFF PASS: setup +27.1 ps and hold +6.5 ps in both modes, no slew
+miss, LVS, DRC, IR drop, power and the function checks passing (`runs/eco_estimates.rst`). The top, started early on the partition's
+global-route abstract and taken through its ECO stage and one further round on the partition's
+final views, meets setup (+14.7 ps) and hold (+2.3 ps) at sign-off with those views and passes its
+routing, power and IR drop checks, but misses data slew on 5 pins (worst 488.6 ps, long nets from
+the south edge into the hub) and port-register skew on one register (50.96 ps against 50 ps).
+Its DRC, LVS and whole sign-off run were not made on this layout. Flat timing of the two layouts
+misses setup by 2.9 ps on one hub input and hold by 3.8 ps at the fast corner on the hub's paths
+into the partitions. `make signoff` from a clean checkout and release 1.0 have not run. The
 figures in the table below name the run that made them.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | sign-off, second ECO round on the fourth layout, rebudgeted constraints: setup +10.0 ps, hold +2.4 ps, both modes (fourth layout on the initial budgets +9.9 and +6.8 ps; third run -42.0 ps); rebuilt from the committed flow (database lost before): setup -13.8 ps in func (3 endpoints), hold met | runs/eco_second_round.rst, runs/eco_routing.rst, runs/rebuild.rst |
-| core clock, top | same | sign-off's timing checks on the top of the second ECO round (hub at the partitions' mean): setup +5.1 ps, hold -7.8 ps at FF on 12 endpoints; port leaves' tree before it +0.3 and +2.2 ps | runs/eco_second_round.rst, runs/top_clock.rst |
+| core clock, partition | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | sign-off (whole, SIGNOFF PASS), ECO with scaled estimates and long-net splits and two further rounds, rebudgeted constraints: setup +27.1 ps, hold +6.5 ps, both modes (rebuild before it -13.8 ps) | runs/eco_estimates.rst, runs/rebuild.rst |
+| core clock, top | same | sign-off timing checks on the early-started top after its ECO round, with the partition's final views: setup +14.7 ps, hold +2.3 ps, both modes (before the round -2.4 and -0.8 ps) | runs/eco_estimates.rst |
 | output rate | 1000 records per kilocycle | 1000 | bench, run workload |
 | latency | at most 13 cycles | 10 | bench, run idle_latency |
 | partition cells | 25,000 estimated, 50,000 planned in the limits | 63,735 placed at sign-off, 11,788 of them scan flops; 1,350 hold buffers after the clock tree and 236 at global route (10,562 and 353 on the old tree) | runs/partition_signoff.rst, runs/partition_clock.rst |
@@ -63,11 +57,11 @@ figures in the table below name the run that made them.
 | scan chains | 8 per partition, 4 at the top, at most 1,500 flops | partition 8 chains of at most 1,466, shift simulation passes on the routed partition; top 4 chains of at most 1,408 with lockup latches, shift simulation passes all 36 chains of the routed top | runs/partition_signoff.rst, runs/top_route.rst |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 19 of 20; top 29 of 30 and 17 of 20 (RTL of commit cf04e63) | signoff run --only mutants |
 | line and branch coverage | 90% | top 99.32% of lines, 98.82% of branches on the frozen RTL; partition 99.6% and 98.3% before it | signoff run --only coverage |
-| power | none set | partition 37.4 mW (fourth layout), top 176.0 mW with the four partitions (first top layout), at the workload's activity (typical); not run on the later tops | runs/eco_routing.rst, runs/top_signoff.rst |
-| clock-pin slew | 320 ps in the SDC | partition (second ECO round): no data pin over 320 ps, 2 of 11,788 clock pins at 60.8 ps at TT against sign-off's 60 ps; top (second ECO round): 9 data pins over 320 ps at SS (worst 427.6 ps), clock slew 45.4 ps at TT; rebuilt partition: every clock pin within 60 ps at TT, 6 data pins over 320 ps at SS (worst 439.6 ps) | runs/eco_second_round.rst, runs/rebuild.rst |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.40% (new outline), top 0.56% (VDD) and 1.11% (VSS) (first layout), both sign-off | runs/partition_signoff.rst, runs/top_signoff.rst |
-| setup and hold, extracted, flat | met | fourth partition layout in the top of the second ECO round: func SS setup -3.3 ps (4 endpoints), hold +25.8 ps; func FF hold -14.0 ps (351); shift SS hold +20.9 ps, FF -12.1 ps (194); before the hub's balance -27.8 ps at func SS | `make flat-timing FLAT_BUILD=build/flat_timing_r8`, runs/eco_second_round.rst |
-| DRC, LVS, antennas | clean | partition (second ECO round): LVS passes, DRC passes on its windows, no router violation. Top (second ECO round): no router violation; DRC and LVS not run on it (frozen RTL's first routed top: LVS passes, 10 M5.S.2 markers on 270 of 1,350 windows). Antennas N/A (the kit has none) | runs/eco_second_round.rst, runs/top_route.rst |
+| power | none set | partition 37.4 mW (ECO with scaled estimates and long-net splits), at the workload's activity (typical); top 13.7 mW after its ECO round without the partitions, whose Liberty views state no power (176.0 mW with the four partitions on the first top layout) | runs/eco_estimates.rst, runs/top_signoff.rst |
+| clock-pin slew | 320 ps in the SDC | partition (ECO with splits and two rounds): no data pin over 320 ps, every clock pin within sign-off's 60 ps at TT; top (after its ECO round): 5 data pins over 320 ps at SS (worst 488.6 ps), clock slew within its limit | runs/eco_estimates.rst |
+| static IR drop | 1.0% partition, 2.0% top | partition within its limit at sign-off (ECO with splits and two rounds); top 0.47% (VDD) and 0.58% (VSS) after its ECO round, with the partitions' power as their Liberty states it (an estimate) | runs/eco_estimates.rst, runs/partition_signoff.rst |
+| setup and hold, extracted, flat | met | partition after its two rounds in the top after its ECO round: func SS setup -2.9 ps (6 endpoints), hold +20.9 ps; func FF hold -3.8 ps (44); shift SS hold +23.6 ps, FF -3.8 ps (23); the earlier pair of layouts -3.3 ps setup and -14.0 ps hold | `make flat-timing FLAT_BUILD=build/flat_timing_r9`, runs/eco_estimates.rst |
+| DRC, LVS, antennas | clean | partition (ECO with splits and two rounds): LVS passes, DRC passes on its windows, no router violation. Top (after its ECO round): no router violation, sign-off's routing check passes; DRC and LVS not run on it (frozen RTL's first routed top: LVS passes, 10 M5.S.2 markers on 270 of 1,350 windows). Antennas N/A (the kit has none) | runs/eco_estimates.rst, runs/top_route.rst |
 
 Figures from the bench come from `signoff run --only bench,coverage,mutants` on the committed
 RTL and bench. Placement and routing figures rest on the SRAM's abstract and typical-only timing
@@ -87,31 +81,27 @@ and placement checks hold, and the one rebudget of the partition's port budgets 
 Partition port budgets). On the new outline and the frozen RTL, the partition's flow reaches GDS
 through an ECO stage that times the routed block as sign-off does (the flow's cell names made
 flat before extraction, the block's SDC read again on the extracted tree, estimates under the
-SPEF for the nets it changes), applies the level's own edits (clock-gate clones, the notch's
-keep-out; at the top, the hub's clock against the partitions' mean), moves wire buffers that
-stand off their nets' path onto it, repairs, and routes again. On the partition's second ECO
-round every sign-off check but clock slew at TT passes: setup, hold, data slew, routing, grid,
-design, crossings, equivalence, LVS, macros, parasitics, IR drop, power, constraint, DRC (on its
-windows), gate-level, bench, coverage and mutants. The top of the same round routes with no
-router violation, and sign-off's setup, clock (port-register skew, clock slew), parasitics,
-constraint, exception and SDC checks pass on it.
+SPEF for the nets it changes, with a quarter more wire resistance and capacitance on the
+partition), applies the level's own edits (clock-gate clones, the notch's keep-out; at the top,
+the hub's clock against the partitions' mean), moves wire buffers that stand off their nets' path
+onto it, repairs, splits nets still over the slew limit, and routes again; `make eco-round` runs
+it again on the routed database. The partition so built is signed off: its whole sign-off run
+gives SIGNOFF PASS with all 28 checks that apply passing, and its figures stand in
+`runs/signoff.csv`. It was built with the ECO stage and two rounds run by hand on the routed
+database, not yet from one `make signoff`.
 
-Open items stand in `signoff/pending`, each with its figure. The partition rebuilt from the
-committed flow misses setup by 13.8 ps on the level-1 node loop and data slew on 6 pins, with
-clock slew now within its limit; the ECO stage's full reroute costs more setup than its 40 ps
-margin, and routing only the touched nets did not converge in the level-1 rows
-(`runs/rebuild.rst`). The top misses hold at FF by 7.8 ps on 12 feed
-inputs, has 9 pins over the slew limit (ring crossings and port inputs), and its routing, DRC,
-LVS, power and IR drop checks have not run on its present layout. Flat timing misses hold at FF by
-up to 14.0 ps on paths from the hub into the partitions, which the top's timing with the
-partition's views does not show; the rebudget left those inputs' minimum budgets as they were and
-names the delay that the top must gain. The top's final build on the rebuilt partition has
-not finished (its ECO stage's full reroute was stopped), and `make signoff` from a clean checkout
-and release 1.0 have not run. Also open: the
-placement check's padding and sign-off's macro check, which read each partition's bounding box
-even with its L on the OVERLAP layer (faults of the tools, tried again with signoff 1.6d: the
-project's `make check-outlines` stands in); the top's record in `runs/signoff.csv`; and the top's
-four surviving mutants, which no port can see or whose outcome the specification leaves open.
+Open items stand in `signoff/pending`, each with its figure. The top misses data slew on 5 pins,
+long nets from its south edge into the hub whose halfway point lies on a partition, after three
+attempts (halfway repeaters, a 256 ps repair target, splits), and port-register skew by 0.96 ps
+on one register; its DRC, LVS and whole run have not been made on its present layout, and its
+record in `runs/signoff.csv` is empty. Flat timing misses setup by 2.9 ps on one hub input and hold
+by up to 3.8 ps on the hub's paths into the partitions, which the top's timing with the partition's
+views reads as met; the rebudget left those inputs' minimum budgets as they were. `make signoff`
+from a clean checkout and release 1.0 have not run. Also open: the placement check's padding and
+sign-off's macro check, which read each partition's bounding box even with its L on the OVERLAP
+layer (faults of the tools, tried again with signoff 1.6d: the project's `make check-outlines`
+stands in); and the top's four surviving mutants, which no port can see or whose outcome the
+specification leaves open.
 
 ## Building
 
@@ -123,6 +113,7 @@ the protocol models (installed by `make model`). The repository builds from its 
 |---|---|
 | `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants) at both levels, the four-state reset check, the partition through placement with its own checks, the floorplan and scan target check, and the early constraint checks of both levels, side by side |
 | `make place`, `cts`, `grt`, `route`, `final BLOCK=...` | the flow of a level through each stage into `build/BLOCK`; `route` ends with the scripted ECO stage and `final` writes the GDS |
+| `make eco-round BLOCK=... ECO_...=...` | a further ECO round on a level's routed database, with the round's settings on make's command line (`ECO_ROUTE_ALL=0` routes again only the nets that it touches and those with router violations) |
 | `make views BLOCK=ctr_partition`, `make views BLOCK=ctr_top`, `make check-views-case` | the hand-off views from the final database into `BUILD/views`: GDS, LEF (the partition's with its L), Liberty at the slow, typical and fast corners (one corner a session, without the port driver, checked to be in corner order), netlist, SPEF at each corner and SDC of each mode (`func`, `shift`); the top's also carry the partition's netlist and SPEF from the views of `PARTITION_BUILD`; the case stops a partition view whose outline has lost its L |
 | `make signoff` | both levels to GDS, `signoff run` whole at each level, the project's own checks, and `runs/signoff.csv` (written by sign-off) and `runs/checks.csv` |
 | `make check-floorplan BLOCK=ctr_partition`, `make check-cases` | the floorplan and scan target check, and the place check's fault cases |
