@@ -227,6 +227,11 @@ loads in the hub (x 144, y 105 um), so the driver's half stayed as long as befor
 M2 to M4 through the spine. The split does not serve a net whose halfway point lies on a hardened
 block.
 
+Once the partition had passed, the top's GDS was merged again with the partition's final layout
+(``make orfs-do-gds BLOCK=ctr_top PARTITION_STAGE=5_1_grt``), and sign-off's levels check on it
+(``--only levels --out build/signoff_top_lv``) passed its item and failed only the stale pending
+row, which is removed.
+
 Flat timing
 -----------
 

@@ -34,7 +34,7 @@ its whole sign-off run gives SIGNOFF PASS: setup +27.1 ps and hold +6.5 ps in bo
 miss, LVS, DRC, IR drop, power and the function checks passing (`runs/eco_estimates.rst`). The top, started early on the partition's
 global-route abstract and taken through its ECO stage and one further round on the partition's
 final views, meets setup (+14.7 ps) and hold (+2.3 ps) at sign-off with those views and passes its
-routing, power and IR drop checks, but misses data slew on 5 pins (worst 488.6 ps, long nets from
+routing, power, IR drop and levels checks, but misses data slew on 5 pins (worst 488.6 ps, long nets from
 the south edge into the hub) and port-register skew on one register (50.96 ps against 50 ps).
 Its DRC, LVS and whole sign-off run were not made on this layout. Flat timing of the two layouts
 misses setup by 2.9 ps on one hub input and hold by 3.8 ps at the fast corner on the hub's paths
