@@ -230,7 +230,9 @@ block.
 Once the partition had passed, the top's GDS was merged again with the partition's final layout
 (``make orfs-do-gds BLOCK=ctr_top PARTITION_STAGE=5_1_grt``), and sign-off's levels check on it
 (``--only levels --out build/signoff_top_lv``) passed its item and failed only the stale pending
-row, which is removed.
+row, which is removed. Its LVS, equivalence, structure and design checks then passed as well
+(``--only lvs,equiv,structure,design --out build/signoff_top_t4``, LVS in 17 minutes); its DRC
+and a whole run were not made.
 
 Flat timing
 -----------

@@ -36,7 +36,8 @@ global-route abstract and taken through its ECO stage and one further round on t
 final views, meets setup (+14.7 ps) and hold (+2.3 ps) at sign-off with those views and passes its
 routing, power, IR drop and levels checks, but misses data slew on 5 pins (worst 488.6 ps, long nets from
 the south edge into the hub) and port-register skew on one register (50.96 ps against 50 ps).
-Its DRC, LVS and whole sign-off run were not made on this layout. Flat timing of the two layouts
+Its LVS, equivalence, structure and design checks pass as well; its DRC and a whole sign-off run
+were not made on this layout. Flat timing of the two layouts
 misses setup by 2.9 ps on one hub input and hold by 3.8 ps at the fast corner on the hub's paths
 into the partitions. `make signoff` from a clean checkout and release 1.0 have not run. The
 figures in the table below name the run that made them.
@@ -61,7 +62,7 @@ figures in the table below name the run that made them.
 | clock-pin slew | 320 ps in the SDC | partition (ECO with splits and two rounds): no data pin over 320 ps, every clock pin within sign-off's 60 ps at TT; top (after its ECO round): 5 data pins over 320 ps at SS (worst 488.6 ps), clock slew within its limit | runs/eco_estimates.rst |
 | static IR drop | 1.0% partition, 2.0% top | partition within its limit at sign-off (ECO with splits and two rounds); top 0.47% (VDD) and 0.58% (VSS) after its ECO round, with the partitions' power as their Liberty states it (an estimate) | runs/eco_estimates.rst, runs/partition_signoff.rst |
 | setup and hold, extracted, flat | met | partition after its two rounds in the top after its ECO round: func SS setup -2.9 ps (6 endpoints), hold +20.9 ps; func FF hold -3.8 ps (44); shift SS hold +23.6 ps, FF -3.8 ps (23); the earlier pair of layouts -3.3 ps setup and -14.0 ps hold | `make flat-timing FLAT_BUILD=build/flat_timing_r9`, runs/eco_estimates.rst |
-| DRC, LVS, antennas | clean | partition (ECO with splits and two rounds): LVS passes, DRC passes on its windows, no router violation. Top (after its ECO round): no router violation, sign-off's routing check passes; DRC and LVS not run on it (frozen RTL's first routed top: LVS passes, 10 M5.S.2 markers on 270 of 1,350 windows). Antennas N/A (the kit has none) | runs/eco_estimates.rst, runs/top_route.rst |
+| DRC, LVS, antennas | clean | partition (ECO with splits and two rounds): LVS passes, DRC passes on its windows, no router violation. Top (after its ECO round): no router violation, sign-off's routing and LVS checks pass; DRC not run on it (frozen RTL's first routed top: LVS passes, 10 M5.S.2 markers on 270 of 1,350 windows). Antennas N/A (the kit has none) | runs/eco_estimates.rst, runs/top_route.rst |
 
 Figures from the bench come from `signoff run --only bench,coverage,mutants` on the committed
 RTL and bench. Placement and routing figures rest on the SRAM's abstract and typical-only timing
@@ -93,7 +94,7 @@ database, not yet from one `make signoff`.
 Open items stand in `signoff/pending`, each with its figure. The top misses data slew on 5 pins,
 long nets from its south edge into the hub whose halfway point lies on a partition, after three
 attempts (halfway repeaters, a 256 ps repair target, splits), and port-register skew by 0.96 ps
-on one register; its DRC, LVS and whole run have not been made on its present layout, and its
+on one register; its DRC and a whole run have not been made on its present layout, and its
 record in `runs/signoff.csv` is empty. Flat timing misses setup by 2.9 ps on one hub input and hold
 by up to 3.8 ps on the hub's paths into the partitions, which the top's timing with the partition's
 views reads as met; the rebudget left those inputs' minimum budgets as they were. `make signoff`
