@@ -56,7 +56,7 @@ INPUTS_clock_tree = $(wildcard flow/$(BLOCK)/clock.tcl) flow/lib/clock_start.tcl
 	flow/lib/parasitics.tcl
 INPUTS_routing = $(wildcard flow/$(BLOCK)/route_*.tcl)
 INPUTS_eco = $(addprefix flow/lib/,eco.tcl eco_route.tcl eco_report.tcl extract.tcl)
-INPUTS_eco += $(wildcard $(addprefix flow/$(BLOCK)/,eco_clock.tcl notch_keepout.tcl))
+INPUTS_eco += $(wildcard $(addprefix flow/$(BLOCK)/,eco_clock.tcl eco_rounds.mk notch_keepout.tcl))
 
 $(STAGE)/%.mk: FORCE
 	@mkdir -p $(STAGE)
@@ -89,33 +89,63 @@ $(RESULTS)/5_2_detail.odb: $(RESULTS)/5_1_grt.odb
 	mv $(RESULTS)/5_2_route.odb $@
 
 # eco
-# The last violations are repaired on the routed database, ahead of the fill cells.
+# The last violations are repaired on the routed database, ahead of the fill cells. Closing
+# rounds then run on the routed database while the stage reads a slew violation on its extracted
+# wires (settings ECO_ROUND_SLEW) or the router has left violations (ECO_ROUND_DRC), at most
+# ECO_ROUNDS of them, with the settings of flow/BLOCK/eco_rounds.mk.
+-include flow/$(BLOCK)/eco_rounds.mk
+ECO_ROUNDS ?= 0
+LOGS := $(WORK)/logs/asap7/$(BLOCK)/base
+REPORTS := $(WORK)/reports/asap7/$(BLOCK)/base
+ECO_LOGS := 5_2_eco 5_2_eco_route 5_2_eco_routed 5_2_eco_final
+
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_detail.odb $(STAGE)/eco.mk
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
+	$(MAKE) --no-print-directory eco-close
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
-# A further ECO round on the routed database of the last one, with its settings on make's command
-# line (ECO_ROUTE_ALL=0 routes only the nets that it touches and those that the router left with
-# violations). The routed database becomes the detailed route and the router's last report its
-# violations; the last round's ECO logs are kept with the suffix .prev.
-LOGS := $(WORK)/logs/asap7/$(BLOCK)/base
-REPORTS := $(WORK)/reports/asap7/$(BLOCK)/base
+# The stage's reading after its route is the last FLW-0989 line of its route log, and the
+# router's violations are the entries of its last report. Either one missing or unparsed stops
+# the rounds. Each round keeps the logs of the pass before it with the suffix .passN.
+ECO_SLEW_COUNT = sed -n 's/.*FLW-0989\] after the ECO: .*, \([0-9][0-9]*\) slew violations$$/\1/p' \
+	$(LOGS)/5_2_eco_route.log | tail -1
+eco_round = for log in $(ECO_LOGS); do \
+		test ! -f $(LOGS)/$$log.log || cp $(LOGS)/$$log.log $(LOGS)/$$log.log.$(1) || exit 1; done; \
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_detail.odb && \
+	cp $(REPORTS)/5_eco_drc.rpt $(REPORTS)/5_route_drc.rpt && \
+	$(ORFS) $(2) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_2_eco && \
+	$(ORFS) $(2) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
 
+.PHONY: eco-close
+eco-close:
+	@pass=0; while true; do \
+		test -f $(REPORTS)/5_eco_drc.rpt || { echo "FAIL eco-close: $(REPORTS)/5_eco_drc.rpt is missing"; exit 1; }; \
+		slew=$$($(ECO_SLEW_COUNT)); \
+		test -n "$$slew" || { echo "FAIL eco-close: no FLW-0989 reading in $(LOGS)/5_2_eco_route.log"; exit 1; }; \
+		drc=$$(grep -c '^violation type' $(REPORTS)/5_eco_drc.rpt); \
+		echo "eco-close: after pass $$pass: $$slew slew violations, $$drc router violations"; \
+		if [ $$slew = 0 ] && [ $$drc = 0 ]; then exit 0; fi; \
+		if [ $$pass -ge $(ECO_ROUNDS) ]; then echo "eco-close: $(ECO_ROUNDS) rounds left them for sign-off"; exit 0; fi; \
+		if [ $$slew != 0 ]; then settings='$(ECO_ROUND_SLEW)'; else settings='$(ECO_ROUND_DRC)'; fi; \
+		echo "eco-close: round $$((pass + 1)) with $$settings"; \
+		$(call eco_round,pass$$pass,$$settings) || exit 1; \
+		pass=$$((pass + 1)); \
+	done
+
+# A further ECO round by hand on the routed database of the last one, with its settings on make's
+# command line (ECO_ROUTE_ALL=0 routes only the nets that it touches and those that the router
+# left with violations). The routed database becomes the detailed route and the router's last
+# report its violations; the last round's ECO logs are kept with the suffix .prev.
 .PHONY: eco-round
 eco-round:
 	@test -s $(RESULTS)/5_2_route.odb || { echo "FAIL eco-round: $(RESULTS)/5_2_route.odb is missing"; exit 1; }
 	@test -f $(REPORTS)/5_eco_drc.rpt || { echo "FAIL eco-round: $(REPORTS)/5_eco_drc.rpt is missing"; exit 1; }
-	for log in 5_2_eco 5_2_eco_route 5_2_eco_routed 5_2_eco_final; do \
-		test ! -f $(LOGS)/$$log.log || cp $(LOGS)/$$log.log $(LOGS)/$$log.log.prev || exit 1; done
-	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_detail.odb
-	cp $(REPORTS)/5_eco_drc.rpt $(REPORTS)/5_route_drc.rpt
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
+	$(call eco_round,prev,)
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # hand-off views
