@@ -55,7 +55,7 @@ INPUTS_placement = $(wildcard $(addprefix flow/$(BLOCK)/,anchor.tcl place_start.
 INPUTS_clock_tree = $(wildcard flow/$(BLOCK)/clock.tcl) flow/lib/clock_start.tcl flow/lib/clock_sram.tcl \
 	flow/lib/parasitics.tcl
 INPUTS_routing = $(wildcard flow/$(BLOCK)/route_*.tcl)
-INPUTS_eco = $(addprefix flow/lib/,eco.tcl eco_route.tcl eco_report.tcl extract.tcl)
+INPUTS_eco = $(addprefix flow/lib/,eco.tcl eco_route.tcl eco_report.tcl extract.tcl route_point.tcl)
 INPUTS_eco += $(wildcard $(addprefix flow/$(BLOCK)/,eco_clock.tcl eco_rounds.mk notch_keepout.tcl))
 
 $(STAGE)/%.mk: FORCE

@@ -95,15 +95,22 @@ export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_report_start.tcl
 # flights without their parasitics (runs/eco_routing.rst). Read as sign-off reads it, the routed
 # top of the port leaves' tree missed hold on 22 endpoints by up to 10.1 ps, so the hold margin is
 # small. The leaves fed beside the port are first brought to the routed mean (eco_clock.tcl).
-export ECO_SETUP_MARGIN = 10
+# Flat timing of the ECO round read the path from recovery_valid into a copy of the held-data
+# gate at -2.9 ps where the top's own sign-off read +14.7 ps, since its port budget counts from
+# the mean of every register, the partitions' among them (runs/eco_estimates.rst); the setup
+# margin covers that 17.6 ps.
+export ECO_SETUP_MARGIN = 25
 export ECO_HOLD_MARGIN = 3
 export ECO_ROUTE_ALL = 1
 export ECO_REPAIR = 1
 export ECO_CLOCK_TCL = $(BLOCK_DIR)/eco_clock.tcl
 # Nets still over the slew limit after the repair are split halfway by a buffer, as in the
 # partition: on the early-started top four BUFx16f each drove about 140 um between its pins, at
-# up to 523.8 ps (runs/rebuild.rst).
+# up to 523.8 ps (runs/rebuild.rst). Halfway between the pins lies on the south-west partition,
+# and the legalizer put those buffers beside their loads, so the split goes halfway along the
+# routed wire, which runs up the spine (route_point.tcl).
 export ECO_SPLIT_CELL = BUFx6f_ASAP7_75t_L
+export ECO_SPLIT_ALONG_ROUTE = 1
 export PRE_FILLCELL_TCL = $(BLOCK_DIR)/fill_start.tcl
 # The partitions' GDS holds the SRAMs as empty cells, as the kit has no layout for them.
 export ADDITIONAL_GDS = $(wildcard $(PARTITION_GDS))

@@ -120,6 +120,114 @@ utl::info FLW 1054 [format "Hub's chain: %d stages taken out, %d added; partitio
   $removed $added $offset]
 
 
+# late port gates
+# A port register behind a clock gate that the builder's tree feeds can come out far after the
+# registers' mean: on the early-started top after its ECO round, u_hub.u_recovery.held_data[26]
+# came 51 ps after it at the slow corner, the only port register behind a copy of the held-data
+# gate in the spine, whose leaf buffer hangs at the end of a 72 um wire. Such a gate takes its
+# clock from the clock pin of the nearest port leaf, a gate that the leaves' chains below hold to
+# the mean, so that it comes after the mean by that leaf's wire to it. A first attempt fed it from
+# the hub's net beside the port by a chain of its own: the hub's net was then routed again, and
+# its registers came about 12 ps earlier at the slow corner, which cost 20 input paths their hold
+# and the hub's paths into the partitions 12 ps of hold in flat timing (runs/top_closing.rst).
+proc clock_pin_of {inst} {
+  upvar register_iterms register_iterms
+  foreach iterm [$inst getITerms] {
+    if {[dict exists $register_iterms $iterm]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+# A register is on a port path when a data input port reaches its data pins, or its output
+# reaches an output port. The test controls count as no data port: this session holds no mode's
+# case analysis. Only registers late enough to matter are traced.
+proc on_port_path {inst} {
+  upvar register_iterms register_iterms
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $register_iterms $iterm]} continue
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    if {[$iterm isInputSignal]} {
+      set found [get_fanin -to $pin -startpoints_only -flat -trace_arcs enabled]
+    } else {
+      set found [get_fanout -from $pin -endpoints_only -flat -trace_arcs enabled]
+    }
+    foreach other $found {
+      if {![$other is_top_level_port]} continue
+      if {[sta::is_clock_src $other] || [get_full_name $other] in {scan_enable test_mode}} continue
+      return 1
+    }
+  }
+  return 0
+}
+set mean [arrival_mean $registers]
+set port_registers [dict create]
+set late 0
+dict for {iterm pin} $register_iterms {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} continue
+  set arrival [corner_arrival $pin slow]
+  if {$arrival eq "" || $arrival * 1e12 < $mean + 30} continue
+  incr late
+  if {[on_port_path $inst]} {
+    dict set port_registers $iterm 1
+  }
+}
+set refed 0
+foreach iterm [dict keys $port_registers] {
+  set arrival [corner_arrival [dict get $register_iterms $iterm] slow]
+  set gate NULL
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+      set gate [$other getInst]
+    }
+  }
+  if {$gate eq "NULL"} continue
+  set gate_clock [$gate findITerm CLK]
+  set feeder NULL
+  foreach other [[$gate_clock getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set feeder [$other getInst]
+    }
+  }
+  if {$feeder ne "NULL" && [string match *_port_delay_* [$feeder getName]]} continue
+  # the nearest gate whose clock comes down a port leaf's chain
+  lassign [$gate getLocation] gx gy
+  set nearest NULL
+  set distance {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(.*)_port_delay_[0-9]+_buffer$} [$inst getName] -> leaf_name]} continue
+    set leaf [$block findInst $leaf_name]
+    if {$leaf eq "NULL" || $leaf eq $gate || ![string match ICG* [[$leaf getMaster] getName]]} continue
+    lassign [$leaf getLocation] lx ly
+    set d [expr {abs($lx - $gx) + abs($ly - $gy)}]
+    if {$distance eq {} || $d < $distance} {
+      set nearest $leaf
+      set distance $d
+    }
+  }
+  if {$nearest eq "NULL"} {
+    utl::warn FLW 1072 "No port leaf to clock [$gate getName] from."
+    continue
+  }
+  set old [$gate_clock getNet]
+  set new [[$nearest findITerm CLK] getNet]
+  $gate_clock disconnect
+  $gate_clock connect $new
+  foreach net [list $old $new] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set count [format %.1f [expr {$distance / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+  incr refed
+  utl::info FLW 1070 [format "Port register %s came %+.1f ps from the mean: its gate %s is clocked from the port leaf %s, %s um away." \
+    [[$iterm getInst] getName] [expr {$arrival * 1e12 - $mean}] [$gate getName] [$nearest getName] $count]
+}
+utl::info FLW 1071 "$late registers 30 ps or more after the mean, [dict size $port_registers] of them on port paths; $refed late gates clocked from a port leaf."
+
 # port leaves on the routed tree
 # The tree step holds each leaf that it feeds from the hub's net beside the port to the registers'
 # mean on estimated wires. Routed, the builder's tree came about 80 ps later than its estimate
@@ -176,8 +284,10 @@ utl::info FLW 1037 [format "%d port leaves given %d BUFx4 and relieved of %d on 
 # stage's own extraction read every net within it, so the repair holds data nets to 256 ps.
 # Flat timing of that round read hold from the hub into the partitions 14.0 ps short at the fast
 # corner where the top, timed with the partition's fast view, read +0.25 ps, so paths that end in
-# a partition are repaired with 10 ps of hold uncertainty beyond the SDC's 8 ps. Both hold for
-# this stage alone: the router's session reads the block's SDC again for its report.
+# a partition are repaired with 16 ps of hold uncertainty beyond the SDC's 8 ps: with 10 ps,
+# flat timing of the top's ECO round still read those paths 3.8 ps short at FF, where the
+# partitions' registers come 20.8 ps after the hub's (FLW-1053 above). Both hold for this stage
+# alone: the router's session reads the block's SDC again for its report.
 set_max_transition 256 [current_design]
-set_clock_uncertainty -hold 18 [get_pins u_partition_*/clk]
-utl::info FLW 1057 "Repair margins: data slew held to 256 ps, hold uncertainty 18 ps at [llength [get_pins u_partition_*/clk]] partition clock pins."
+set_clock_uncertainty -hold 24 [get_pins u_partition_*/clk]
+utl::info FLW 1057 "Repair margins: data slew held to 256 ps, hold uncertainty 24 ps at [llength [get_pins u_partition_*/clk]] partition clock pins."

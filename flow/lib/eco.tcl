@@ -295,6 +295,17 @@ if {$repair} {
       }
       set x [expr {($dx + $sx / [llength $far]) / 2.0 / $dbu}]
       set y [expr {($dy + $sy / [llength $far]) / 2.0 / $dbu}]
+      # With ECO_SPLIT_ALONG_ROUTE = 1 the buffer goes halfway along the routed wire, or the
+      # nearest point of it over a row (route_point.tcl).
+      if {[env_var_equals ECO_SPLIT_ALONG_ROUTE 1]} {
+        set along [route_point::split_point $net $driver $far]
+        if {$along ne {}} {
+          lassign $along x y routed at
+          utl::info FLW 1068 [format "Net %s: split %.1f um along its %.1f um route." [$net getName] $at $routed]
+        } else {
+          utl::info FLW 1069 "Net [$net getName]: its wire doesn't reach its pins or lies over no row, so the split is halfway between them."
+        }
+      }
       set pins {}
       foreach load $far {
         set name "[[$load getInst] getName]/[[$load getMTerm] getName]"
@@ -316,6 +327,7 @@ if {$repair} {
     return $count
   }
   if {[info exists ::env(ECO_SPLIT_CELL)] && $::env(ECO_SPLIT_CELL) ne ""} {
+    source $::env(FLOW_LIB)/route_point.tcl
     utl::info FLW 1063 "[split_long_nets $::env(ECO_SPLIT_CELL)] nets over the slew limit split."
   }
 
