@@ -137,6 +137,19 @@ eco-close:
 		pass=$$((pass + 1)); \
 	done
 
+# The rounds must stop on a route log without the stage's reading and on a missing router report.
+.PHONY: check-eco-close-case
+check-eco-close-case:
+	mkdir -p $(WORK)/cases
+	for case in unparsed no_report; do \
+		rm -rf $(WORK)/cases/eco_close_$$case && cp -r tests/cases/eco_close/$$case $(WORK)/cases/eco_close_$$case && \
+		! $(MAKE) --no-print-directory eco-close BLOCK=ctr_partition BUILD=$(WORK)/cases/eco_close_$$case ORFS=false \
+			> $(WORK)/cases/eco_close_$$case.log 2>&1 || exit 1; \
+	done
+	grep -q '^FAIL eco-close: no FLW-0989 reading' $(WORK)/cases/eco_close_unparsed.log
+	grep -q '^FAIL eco-close: .*5_eco_drc.rpt is missing' $(WORK)/cases/eco_close_no_report.log
+	@echo "check-eco-close-case: both cases failed as expected"
+
 # A further ECO round by hand on the routed database of the last one, with its settings on make's
 # command line (ECO_ROUTE_ALL=0 routes only the nets that it touches and those that the router
 # left with violations). The routed database becomes the detailed route and the router's last

@@ -50,6 +50,7 @@ ci-top-function:
 
 ci-reset-x:
 	@$(call step,reset four-state,tests/reset_x/run.sh $(CHECKS)/reset_x > $(CHECKS)/reset_x.log 2>&1)
+	@$(call step,eco rounds case,$(MAKE) --no-print-directory -f Makefile check-eco-close-case BLOCK=ctr_partition BUILD=$(CHECKS)/eco_close > $(CHECKS)/eco_close.log 2>&1)
 
 # The placed database is built first. The place-stage checks, the floorplan targets and the early
 # sign-off only read it, so the three then run side by side. A failed build fails the place step.
