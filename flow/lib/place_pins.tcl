@@ -49,8 +49,13 @@ proc place_pin_row {pins layers side line from to} {
   }
 }
 
-# Spans along the edge, by layer, of pins and supply wires that reach within a pin's length of it.
+# Spans along the edge, by layer, of pins and supply wires that reach within a pin's length and
+# an end gap of it. The gap is the deck's end-to-end spacing with room to spare: the partition's
+# M5 straps that stop 7 nm beyond the tip of a notch pin gave four M5.S.2 markers (40 nm) in each
+# partition (runs/top_closing.rst).
 proc pin_row_obstacles {block layers side line length} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set reach [expr {$length + round(0.1 * $dbu)}]
   set taken {}
   foreach layer_name $layers {
     dict set taken $layer_name {}
@@ -75,10 +80,10 @@ proc pin_row_obstacles {block layers side line length} {
     set layer_name [[$shape getTechLayer] getName]
     if {![dict exists $taken $layer_name]} continue
     if {$side in {north south}} {
-      set near [expr {[$shape yMin] <= $line + $length && [$shape yMax] >= $line - $length}]
+      set near [expr {[$shape yMin] <= $line + $reach && [$shape yMax] >= $line - $reach}]
       set span [list [$shape xMin] [$shape xMax]]
     } else {
-      set near [expr {[$shape xMin] <= $line + $length && [$shape xMax] >= $line - $length}]
+      set near [expr {[$shape xMin] <= $line + $reach && [$shape xMax] >= $line - $reach}]
       set span [list [$shape yMin] [$shape yMax]]
     }
     if {$near} {
