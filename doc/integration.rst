@@ -38,6 +38,12 @@ folder's ``views``, after ``make views BLOCK=ctr_partition`` has written the par
      - parasitics at each corner. The partition's file is read once for each instance.
    * - ``ctr_top_func.sdc``, ``ctr_top_shift.sdc``
      - the block's constraints in each mode, as sign-off reads them
+   * - ``ctr_top_slow.clock``, ``ctr_top_typical.clock``, ``ctr_top_fast.clock``
+     - the mean arrival of each clock at the block's registers, one line a clock: clock name,
+       arrival in ps and register count
+   * - ``ctr_top_view.sdc``
+     - the constraints that the Liberty views are written with, the block's own without the port
+       driver
 
 Each Liberty view is written in a session that holds its corner alone, since with several corners
 loaded the fast view gets the slow clock-to-output. The views are written from the block's
@@ -48,21 +54,19 @@ The kit has one set of extraction rules, so the SPEF files of the three corners 
 parasitics. The LEF ends with the outline on the OVERLAP layer, which the kit's technology LEF
 does not define, so a reader may drop it with a warning (ODB-0176).
 
-The partition's views have been written from its third run on the present outline, after the
-ECO stage's route (runs/partition_signoff.rst, section Third run on the new outline). Their LEF
-keeps the L on every obstruction layer; views of the final database written before that run
-had the bounding box instead, since the final report takes the notch's blockage off, and the
-target now stops on a rectangular outline. The top's views have not been written from the
-frozen RTL's routed top (runs/top_route.rst), whose die is the planned 442.368 x 293.76 um; the
-last top views are of the previous partition outline.
+The top's views were written from the top that was started early on the partition's
+global-route abstract, after its second ECO round (runs/top_closing.rst, section Second ECO round
+on the top, attempt B). The partition's views, which the top's views carry, were written from the
+signed-off partition (runs/eco_estimates.rst, section Further rounds). The partition's LEF keeps
+the L on every obstruction layer, and the target stops if the final database gives a rectangular
+outline.
 
 Outline and pins
 ----------------
 
 The partition outline is 216.0 x 138.24 um with a 138.24 x 43.2 um notch at its south-east
 corner (the plan, section Floorplan). The top's die is 2 x 216.0 + 10.368 = 442.368 um wide and
-2 x 138.24 + 2 x 8.64 = 293.76 um high, 129,950 um2, as routed on the frozen RTL. The last top
-views were written from a run with partitions 233.28 um wide and a die of 476.928 x 293.76 um.
+2 x 138.24 + 2 x 8.64 = 293.76 um high, 129,950 um2, which is the size that the views' LEF gives.
 
 .. list-table::
    :header-rows: 1
@@ -87,9 +91,9 @@ views were written from a run with partitions 233.28 um wide and a die of 476.92
      -
 
 Each feed port sits on the die edge over the partition pin that it feeds, so a venue's MAC block
-stands above or below that venue's pins. The run's LEF places them as follows, in um from the
-die's west edge. On the planned die the east half moves 17.28 um west, and the spans inside each
-partition follow its new channels.
+stands above or below that venue's pins. The views' LEF places them as follows, from the first
+pin center to the last in um from the die's west edge. The eastern partitions are mirrored, so
+their venues run from east to west.
 
 .. list-table::
    :header-rows: 1
@@ -98,16 +102,15 @@ partition follow its new channels.
    * - edge
      - venue (span)
    * - north
-     - 0 (18.8 to 50.4), 1 (50.7 to 82.2), 2 (120.0 to 167.0), 3 (167.4 to 214.4),
-       7 (262.5 to 309.6), 6 (309.9 to 357.0), 5 (394.7 to 426.3), 4 (426.5 to 458.1)
+     - 0 (18.8 to 47.0), 1 (47.2 to 75.3), 2 (113.1 to 154.9), 3 (155.3 to 197.1),
+       7 (245.3 to 287.1), 6 (287.4 to 329.3), 5 (367.0 to 395.2), 4 (395.4 to 423.5)
    * - south
      - 8 to 11 as 0 to 3, and 15, 14, 13, 12 as 7, 6, 5, 4
 
-The 453 ports of the south center span 215.5 to 261.5 um in the run, centered on the die's
-vertical center line, with ``clk`` at 238.44 um. The planned die's center line is at 221.184 um.
-The consumer of the output streams, the recovery source, the source of ring requests and the
-tester connect there. The block buffers every port inside its 8.64 um strips along the north and
-south edges.
+The 453 ports of the south center span 198.2 to 244.2 um, centered on the die's vertical center line
+at 221.184 um, with ``clk`` at 221.16 um. The consumer of the output streams, the recovery source,
+the source of ring requests and the tester connect there. The block buffers every port inside its
+8.64 um strips along the north and south edges.
 
 Placement rules
 ---------------
@@ -136,7 +139,7 @@ M9 pins, and splits it into 1.0% for the partitions and 2.0% for the top. The dr
 supply to those pins is the chip's own and comes on top of the 3%. The block's figures hold every
 M9 strap at the supply along its length, so a chip grid that feeds the straps at fewer points
 adds the drop along them to its own. The drops of the two levels add, to at most
-0.95% + 1.20% = 2.15% in the runs below.
+0.43% + 0.59% = 1.02% in the runs below.
 
 .. list-table::
    :header-rows: 1
@@ -146,17 +149,16 @@ adds the drop along them to its own. The drops of the two levels add, to at most
      - static drop
      - run
    * - partition
-     - 0.95%
-     - sign-off, runs/partition_signoff.rst (second run)
-   * - top, first layout
-     - 0.56% ``VDD``, 1.11% ``VSS``
-     - sign-off, runs/top_signoff.rst
-   * - top, corrected grid
-     - 1.20% ``VDD``, 1.06% ``VSS``
-     - the flow's final report, runs/top_route.rst
+     - 0.35% ``VDD``, 0.43% ``VSS``
+     - whole sign-off run, runs/top_closing.rst (section Whole sign-off run)
+   * - top, after its second ECO round
+     - 0.585% ``VDD``, 0.586% ``VSS``
+     - whole sign-off run, runs/top_closing.rst (section Whole sign-off run)
 
-Sign-off put the block's power at 176.0 mW at the testbench workload's activity, at typical
-(runs/top_signoff.rst). The drop figures assume 3 mW for each of the 16 SRAMs.
+At the testbench workload's activity and the typical corner, sign-off puts the block's power at
+163.5 mW, of which each partition counts with the 37.43 mW of its own run and the top's own cells
+take 13.8 mW (runs/top_closing.rst, section Whole sign-off run). The partition's figures count
+3 mW for each of its four SRAMs, so the partitions' share of the top's drop is an estimate.
 
 Clocks
 ------
@@ -180,32 +182,61 @@ and 5% on-chip variation. Both clock pins are at the middle of the south edge. `
 the spine to the hub, the partitions' clock pins are driven from the port through their own
 buffers, and the hub's tree is delayed to meet the partitions' registers.
 
-The Liberty views give the clock's earliest and latest arrival at a register, from the clock pin,
-as its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. For the rising edge:
+The block's port budgets count from the mean arrival of each clock at the block's registers,
+which the views' clock files give. These figures are the block's insertion delay.
 
-.. list-table:: Insertion delay in ps (views of runs/top_route.rst, section Port buffers at their ports)
+.. list-table:: Mean clock arrival at the block's registers in ps (the views' clock files)
    :header-rows: 1
 
    * - corner
-     - ``clk`` earliest
-     - ``clk`` latest
-     - ``ring_clk`` earliest
-     - ``ring_clk`` latest
+     - ``clk``
+     - ``ring_clk``
    * - slow
-     - 154.6
-     - 592.2
-     - 66.8
-     - 78.2
+     - 463.2
+     - 86.8
    * - typical
-     - 128.0
-     - 457.7
-     - 52.2
-     - 62.0
+     - 362.1
+     - 67.5
    * - fast
-     - 113.6
-     - 380.8
-     - 44.0
-     - 53.2
+     - 303.5
+     - 56.7
+
+The Liberty views also carry ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on both
+clock pins.
+
+.. list-table:: Clock tree path arcs in ps, rise / fall (the views' Liberty files)
+   :header-rows: 1
+
+   * - clock
+     - arc
+     - slow
+     - typical
+     - fast
+   * - ``clk``
+     - min
+     - 407.95 / 237.74
+     - 319.38 / 343.22
+     - 261.61 / 270.05
+   * - ``clk``
+     - max
+     - 244.44 / 568.31
+     - 203.08 / 216.26
+     - 178.60 / 188.84
+   * - ``ring_clk``
+     - min
+     - 83.07 / 94.64
+     - 64.37 / 68.76
+     - 53.84 / 55.54
+   * - ``ring_clk``
+     - max
+     - 91.83 / 103.20
+     - 71.87 / 76.47
+     - 60.85 / 62.91
+
+The ``clk`` arcs are inconsistent: at every corner the min arc's rise value is above the max
+arc's. They must not be used as the insertion delay until the cause is found, and it has not been
+looked into. The ``ring_clk`` arcs are consistent, and their rise values bracket the mean arrival
+at every corner.
 
 Resets
 ------
@@ -249,7 +280,7 @@ Port budgets
 ------------
 
 The budgets count from the mean arrival of the clock at the block's registers. The Liberty views
-carry them from the clock pins, with the insertion delay above. Every port is timed with a
+carry them from the clock pins, with the mean arrival given under Clocks. Every port is timed with a
 ``BUFx2_ASAP7_75t_R`` driving it and 5 fF of load, and a weaker driver or a heavier load needs a
 buffer outside the block. Delays are the external delay in ns, least to most, on the clock named.
 
@@ -348,12 +379,13 @@ clock. The flow times their paths with a multicycle of 10 ``clk`` cycles (9 for 
 ``ring_clk`` with a bound of 10 ns, which holds only for a control that changes at that rate.
 Sign-off holds both at their mode's values.
 
-In the run behind the views, the top's chains hold at most 1,408 flops with two lockup latches
-(runs/top_route.rst) and the partition's at most 1,466 (runs/partition_signoff.rst). The project's
-shift simulation passed all 36 chains of the first routed top (runs/top_signoff.rst). The scan
-flops have only an inverted output, so a chain may invert its data between input and output. A
-chain that passes from one clock domain to the other does so through a lockup latch, which
-assumes that the tester drives ``clk`` and ``ring_clk`` from one source, in phase, during shift.
+Each partition stitches its 11,788 scan flops into eight chains of at most 1,474 flops
+(runs/rebuild.rst, section Partition). The project's shift simulation passed all 36 chains of the
+first routed top (runs/top_signoff.rst), and no run of it on the layout behind the views is
+recorded. The scan flops have only an inverted output, so a chain may invert its data between input
+and output. A chain that passes from one clock domain to the other does so through a lockup latch,
+which assumes that the tester drives ``clk`` and ``ring_clk`` from one source, in phase, during
+shift.
 
 Register ring
 -------------
@@ -386,20 +418,28 @@ Estimates and open items
 
 - The SRAM ``fakeram_256x128`` has only a typical timing view, derated by 10% at every corner, and
   a generated abstract. Every timing figure through an SRAM is an estimate, the GDS holds the
-  SRAMs as empty cells, and the IR figures rest on the assumed 3 mW for each SRAM.
-- The present outline (216.0 x 138.24 um partitions, 442.368 x 293.76 um die) has not been run.
-  The die, the pin positions and the figures above from runs belong to the previous outline.
-- The late channel between the partitions and the hub is being reworked (the design review,
-  section Late bursts). The ports ``late_*`` and their budgets do not change. The runs behind the
-  views have the earlier channel.
-- Sign-off has not run on the layout behind the views. On the first routed top it failed on
-  setup (-141.4 ps), hold (-41.4 ps at fast), slew, the routing violations and the LVS short
-  that they made, and DRC (runs/top_signoff.rst). The layout behind the views routed to one
-  violation, an M6 short at SW's notch edge (runs/top_route.rst). The partition fails on setup
-  (-63.0 ps), hold (-1.2 ps on one scan input), scan-enable slew and four DRC markers
-  (runs/partition_signoff.rst, second run).
-- The Liberty views model each partition by its own view. Flat timing of both levels on the
-  first routed top found hold 64.8 ps short at slow and 41.4 ps short at fast in ``func``
-  (runs/top_signoff.rst), so hold at the chip is best checked flat, with the netlists and SPEF.
+  SRAMs as empty cells, and the partition's power and IR figures rest on the assumed 3 mW for each
+  SRAM.
+- The ``clk`` clock tree path arcs of the Liberty views read min above max (see Clocks). The mean
+  arrival from the clock files stands as the insertion delay until the cause is found.
+- On the top after its first and second ECO rounds, sign-off's DRC reads 10 M5.S.2 markers (minimum end-to-end
+  spacing of M5, 40 nm) on the 270 of 1,350 windows that it draws, in pairs on the south-west and
+  south-east partitions' notch edges at y 103.44 um. Each lies between the tip of one of the
+  partition's M5 pins on its notch edge and one of its M5 supply straps, which stops 7 nm beyond the
+  pin. The partition has four such pins (``rcv_data[12]``, ``lat_data[34]``, ``lat_data[47]`` and
+  ``lat_data[124]``), so every instance carries them. The flow's pin placement now keeps a pin's
+  length and 0.1 um clear of a supply wire, but neither level has been built again with it, so the
+  partition in the views still has these pins (runs/top_closing.rst, section The top's DRC after its
+  first round).
+- The Liberty views model each partition by its own view. Flat timing of both levels after the
+  top's second ECO round misses hold at the fast corner by 2.0 ps on one path, from the hub's
+  ``lat_credit`` register into the north-west partition, which the top's own timing with the
+  partition's views reads at +15.3 ps (runs/top_closing.rst, section Second ECO round on the top,
+  attempt B). Hold at the chip is therefore best checked flat, with the netlists and SPEF.
 - The kit has no antenna rules, and the abstract carries no antenna values.
 - MX placement has not been built or checked.
+- The block is not signed off. The partition passes its whole sign-off run (runs/eco_estimates.rst,
+  section Further rounds). The top's whole sign-off run on the layout behind the views passes 26
+  checks and misses on the DRC markers above and on sign-off's placement padding and macro overlap
+  checks, which read each partition's bounding box (runs/top_closing.rst, section Whole sign-off
+  run).

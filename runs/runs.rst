@@ -561,3 +561,23 @@ are empty.
      - 0
      - 8,243
      - eco_estimates.rst
+   * - top: second ECO round, split along the route, late gate on its own chain from the hub's net (attempt A)
+     - ctr_top
+     - sign-off (timing, clocks)
+     - +24.6
+     - 0
+     - -8.2 (SS)
+     -
+     - 0
+     -
+     - top_closing.rst
+   * - top: second ECO round, split along the route, late gate clocked from the nearest port leaf (attempt B)
+     - ctr_top
+     - sign-off (whole, 26 checks pass; open: DRC and the two tool rows)
+     - +22.8
+     - 0
+     - +2.3
+     -
+     - 0
+     - 8,345
+     - top_closing.rst

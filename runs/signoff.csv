@@ -13,3 +13,18 @@ ctr_partition,setup_slack_ns,0.027075
 ctr_partition,synth_cells,61417
 ctr_partition,timed_endpoints,49520
 ctr_partition,wire_length_um,645244
+ctr_top,bench_idle_latency_cycles,10
+ctr_top,bench_records_per_kilocycle,1000
+ctr_top,cell_area_um2,8344.56
+ctr_top,core_area_um2,129156
+ctr_top,die_area_um2,129950
+ctr_top,excepted_endpoints,420
+ctr_top,exceptions,8
+ctr_top,hold_slack_ns,0.002318
+ctr_top,max_delays_ns,8.5
+ctr_top,period_ns,1
+ctr_top,power_mw,163.496
+ctr_top,setup_slack_ns,0.022778
+ctr_top,synth_cells,39798
+ctr_top,timed_endpoints,43770
+ctr_top,wire_length_um,593363

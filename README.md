@@ -20,34 +20,34 @@ and long-net splits and the two rounds after it (`runs/eco_estimates.rst`).
 
 The routed top's GDS with the four partitions merged, without the supply straps on M8 and M9
 (`scripts/gds_picture.py GDS PNG 1400 80,85,88,90,98,100,235`), started early on the partition's
-global-route abstract and taken through its ECO stage and one further round on the partition's
-final views (`runs/eco_estimates.rst`). The SRAMs are empty cells, as the kit has no layout for
+global-route abstract and taken through its ECO stage and two further rounds on the partition's
+final views (`runs/top_closing.rst`). The SRAMs are empty cells, as the kit has no layout for
 them.
 
 **The design is not signed off.** The RTL is frozen at commit cf04e63, and the partition's
 constraint set was rebudgeted once from flat timing of both levels (`runs/rebudget_table.rst`).
-Both levels were built again from the committed flow after the earlier databases were lost
-(`runs/rebuild.rst`). The partition's ECO stage now estimates the nets that it changes with a
-quarter more wire resistance and capacitance, and splits nets still over the slew limit; after it
-and two further ECO rounds (`make eco-round`) the partition routes with no router violation, and
-its whole sign-off run gives SIGNOFF PASS: setup +27.1 ps and hold +6.5 ps in both modes, no slew
-miss, LVS, DRC, IR drop, power and the function checks passing (`runs/eco_estimates.rst`). The top, started early on the partition's
-global-route abstract and taken through its ECO stage and one further round on the partition's
-final views, meets setup (+14.7 ps) and hold (+2.3 ps) at sign-off with those views and passes its
-routing, power, IR drop and levels checks, but misses data slew on 5 pins (worst 488.6 ps, long nets from
-the south edge into the hub) and port-register skew on one register (50.96 ps against 50 ps).
-Its LVS, equivalence, structure and design checks pass as well; its DRC and a whole sign-off run
-were not made on this layout. Flat timing of the two layouts
-misses setup by 2.9 ps on one hub input and hold by 3.8 ps at the fast corner on the hub's paths
-into the partitions. `make signoff` from a clean checkout and release 1.0 have not run. The
-figures in the table below name the run that made them.
+The partition's whole sign-off run gives SIGNOFF PASS: setup +27.1 ps and hold +6.5 ps in both
+modes, no slew miss, LVS, DRC on its windows, IR drop, power and the function checks passing
+(`runs/eco_estimates.rst`). Its DRC ran on 62 of its 308 windows, which missed four pins that
+break M5.S.2 in it, as the top's DRC shows below. It was built by the ECO stage and two further
+rounds, which `make final` now runs itself as closing rounds. The top, started early on the
+partition's global-route abstract and taken through its ECO stage and two further rounds on the
+partition's final views, passes 26 checks of its whole sign-off run, with setup +22.8 ps, hold
++2.3 ps, no slew pin, port-register skew within 50 ps, LVS, IR drop and power, and its figures
+now stand in `runs/signoff.csv`. Its DRC misses on 10 M5.S.2 markers at four of the partition's
+notch pins, whose tips stop 7 nm from the partition's M5 straps; the flow's pin rows now keep
+clear of them, but neither level has been built again with that. Flat timing of the two layouts
+meets setup (+5.0 ps) and misses hold at the fast corner by 2.0 ps on one path from the hub into
+a partition, which the top's own timing reads at +15.3 ps (`runs/top_closing.rst`). `make
+signoff` from a clean checkout and release 1.0 have not run. The figures in the table below name
+the run that made them.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | sign-off (whole, SIGNOFF PASS), ECO with scaled estimates and long-net splits and two further rounds, rebudgeted constraints: setup +27.1 ps, hold +6.5 ps, both modes (rebuild before it -13.8 ps) | runs/eco_estimates.rst, runs/rebuild.rst |
-| core clock, top | same | sign-off timing checks on the early-started top after its ECO round, with the partition's final views: setup +14.7 ps, hold +2.3 ps, both modes (before the round -2.4 and -0.8 ps) | runs/eco_estimates.rst |
+| core clock, top | same | whole sign-off run on the early-started top after its second ECO round, with the partition's final views: setup +22.8 ps, hold +2.3 ps, both modes (after its first round +14.7 and +2.3 ps) | runs/top_closing.rst |
 | output rate | 1000 records per kilocycle | 1000 | bench, run workload |
 | latency | at most 13 cycles | 10 | bench, run idle_latency |
 | partition cells | 25,000 estimated, 50,000 planned in the limits | 63,735 placed at sign-off, 11,788 of them scan flops; 1,350 hold buffers after the clock tree and 236 at global route (10,562 and 353 on the old tree) | runs/partition_signoff.rst, runs/partition_clock.rst |
@@ -58,11 +58,11 @@ figures in the table below name the run that made them.
 | scan chains | 8 per partition, 4 at the top, at most 1,500 flops | partition 8 chains of at most 1,466, shift simulation passes on the routed partition; top 4 chains of at most 1,408 with lockup latches, shift simulation passes all 36 chains of the routed top | runs/partition_signoff.rst, runs/top_route.rst |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 19 of 20; top 29 of 30 and 17 of 20 (RTL of commit cf04e63) | signoff run --only mutants |
 | line and branch coverage | 90% | top 99.32% of lines, 98.82% of branches on the frozen RTL; partition 99.6% and 98.3% before it | signoff run --only coverage |
-| power | none set | partition 37.4 mW (ECO with scaled estimates and long-net splits), at the workload's activity (typical); top 13.7 mW after its ECO round without the partitions, whose Liberty views state no power (176.0 mW with the four partitions on the first top layout) | runs/eco_estimates.rst, runs/top_signoff.rst |
-| clock-pin slew | 320 ps in the SDC | partition (ECO with splits and two rounds): no data pin over 320 ps, every clock pin within sign-off's 60 ps at TT; top (after its ECO round): 5 data pins over 320 ps at SS (worst 488.6 ps), clock slew within its limit | runs/eco_estimates.rst |
-| static IR drop | 1.0% partition, 2.0% top | partition within its limit at sign-off (ECO with splits and two rounds); top 0.47% (VDD) and 0.58% (VSS) after its ECO round, with the partitions' power as their Liberty states it (an estimate) | runs/eco_estimates.rst, runs/partition_signoff.rst |
-| setup and hold, extracted, flat | met | partition after its two rounds in the top after its ECO round: func SS setup -2.9 ps (6 endpoints), hold +20.9 ps; func FF hold -3.8 ps (44); shift SS hold +23.6 ps, FF -3.8 ps (23); the earlier pair of layouts -3.3 ps setup and -14.0 ps hold | `make flat-timing FLAT_BUILD=build/flat_timing_r9`, runs/eco_estimates.rst |
-| DRC, LVS, antennas | clean | partition (ECO with splits and two rounds): LVS passes, DRC passes on its windows, no router violation. Top (after its ECO round): no router violation, sign-off's routing and LVS checks pass; DRC not run on it (frozen RTL's first routed top: LVS passes, 10 M5.S.2 markers on 270 of 1,350 windows). Antennas N/A (the kit has none) | runs/eco_estimates.rst, runs/top_route.rst |
+| power | none set | partition 37.4 mW (ECO with scaled estimates and long-net splits), at the workload's activity (typical); top 163.5 mW after its second ECO round, each partition counted with the 37.43 mW of its own run (13.8 mW for the top's own cells) | runs/eco_estimates.rst, runs/top_closing.rst, runs/top_signoff.rst |
+| clock-pin slew | 320 ps in the SDC | partition (ECO with splits and two rounds): no data pin over 320 ps, every clock pin within sign-off's 60 ps at TT; top (after its second ECO round, splits halfway along the route): no data pin over 320 ps (5 pins up to 488.6 ps after its first round), clock slew within its limit | runs/eco_estimates.rst, runs/top_closing.rst |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.35% (VDD) and 0.43% (VSS) in its whole sign-off run (ECO with splits and two rounds); top 0.585% and 0.586% after its second ECO round; the SRAMs' 3 mW each is an estimate | runs/top_closing.rst, runs/eco_estimates.rst |
+| setup and hold, extracted, flat | met | partition after its two rounds in the top after its second ECO round: func SS setup +5.0 ps, hold +20.9 ps; func FF hold -2.0 ps (1 endpoint); shift SS hold +23.6 ps, FF -2.0 ps (1); after the top's first round -2.9 ps setup and -3.8 ps hold | `make flat-timing FLAT_BUILD=build/flat_timing_r11`, runs/top_closing.rst |
+| DRC, LVS, antennas | clean | partition (ECO with splits and two rounds): LVS passes, DRC passes on its 62 windows, no router violation. Top (after its second ECO round): no router violation, LVS passes; DRC on 270 of 1,350 windows gives 10 M5.S.2 markers; the markers lie at four of the partition's notch pins, 7 nm from its M5 straps, which the flow now avoids but neither level is built with. Antennas N/A (the kit has none) | runs/top_closing.rst |
 
 Figures from the bench come from `signoff run --only bench,coverage,mutants` on the committed
 RTL and bench. Placement and routing figures rest on the SRAM's abstract and typical-only timing
@@ -85,24 +85,26 @@ flat before extraction, the block's SDC read again on the extracted tree, estima
 SPEF for the nets it changes, with a quarter more wire resistance and capacitance on the
 partition), applies the level's own edits (clock-gate clones, the notch's keep-out; at the top,
 the hub's clock against the partitions' mean), moves wire buffers that stand off their nets' path
-onto it, repairs, splits nets still over the slew limit, and routes again; `make eco-round` runs
-it again on the routed database. The partition so built is signed off: its whole sign-off run
-gives SIGNOFF PASS with all 28 checks that apply passing, and its figures stand in
-`runs/signoff.csv`. It was built with the ECO stage and two rounds run by hand on the routed
-database, not yet from one `make signoff`.
+onto it, repairs, splits nets still over the slew limit (at the top halfway along the routed
+wire), and routes again, then runs closing rounds on the routed database while its own reading
+finds a slew violation or the router has left violations (`make eco-close`, also run by hand as
+`make eco-round`). The partition so built is signed off: its whole sign-off run gives SIGNOFF
+PASS with all 28 checks that apply passing, and its figures stand in `runs/signoff.csv`. It was
+built with the ECO stage and two rounds run by hand, which the closing rounds now repeat; a
+rebuild of the partition in a clean clone with them is recorded in `runs/top_closing.rst`.
 
-Open items stand in `signoff/pending`, each with its figure. The top misses data slew on 5 pins,
-long nets from its south edge into the hub whose halfway point lies on a partition, after three
-attempts (halfway repeaters, a 256 ps repair target, splits), and port-register skew by 0.96 ps
-on one register; its DRC and a whole run have not been made on its present layout, and its
-record in `runs/signoff.csv` is empty. Flat timing misses setup by 2.9 ps on one hub input and hold
-by up to 3.8 ps on the hub's paths into the partitions, which the top's timing with the partition's
-views reads as met; the rebudget left those inputs' minimum budgets as they were. `make signoff`
-from a clean checkout and release 1.0 have not run. Also open: the placement check's padding and
-sign-off's macro check, which read each partition's bounding box even with its L on the OVERLAP
-layer (faults of the tools, tried again with signoff 1.6d: the project's `make check-outlines`
-stands in); and the top's four surviving mutants, which no port can see or whose outcome the
-specification leaves open.
+Open items stand in `signoff/pending`, each with its figure. The top's DRC misses on the M5.S.2
+markers at the partition's notch pins, and its record check failed only on its own stale pending
+row, now removed. Flat timing misses hold by 2.0 ps at the fast corner on one path from the hub
+into a partition. The top's repair held those paths to 8 ps (the SDC's), 18 ps and 24 ps of hold
+uncertainty at the partitions' clock pins in three rounds, and flat timing read -14.0, -3.8 and
+-2.0 ps after them; the rebudget left those inputs' minimum budgets as they were. `make signoff`
+from a clean checkout and release 1.0 have not run, and the floorplan's new pin clearance has
+not been built at either level. Also open: the placement check's padding and sign-off's macro
+check, which read each partition's bounding box even with its L on the OVERLAP layer (faults of
+the tools, tried again with signoff 1.6d: the project's `make check-outlines` stands in); and
+the top's four surviving mutants, which no port can see or whose outcome the specification
+leaves open.
 
 ## Building
 
@@ -113,8 +115,8 @@ the protocol models (installed by `make model`). The repository builds from its 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's function checks (lock, design, bench, coverage, mutants) at both levels, the four-state reset check, the partition through placement with its own checks, the floorplan and scan target check, and the early constraint checks of both levels, side by side |
-| `make place`, `cts`, `grt`, `route`, `final BLOCK=...` | the flow of a level through each stage into `build/BLOCK`; `route` ends with the scripted ECO stage and `final` writes the GDS |
-| `make eco-round BLOCK=... ECO_...=...` | a further ECO round on a level's routed database, with the round's settings on make's command line (`ECO_ROUTE_ALL=0` routes again only the nets that it touches and those with router violations) |
+| `make place`, `cts`, `grt`, `route`, `final BLOCK=...` | the flow of a level through each stage into `build/BLOCK`; `route` ends with the scripted ECO stage and its closing rounds (`flow/BLOCK/eco_rounds.mk`), and `final` writes the GDS |
+| `make eco-round BLOCK=... ECO_...=...`, `make check-eco-close-case` | a further ECO round on a level's routed database, with the round's settings on make's command line (`ECO_ROUTE_ALL=0` routes again only the nets that it touches and those with router violations); the closing rounds' two fault cases |
 | `make views BLOCK=ctr_partition`, `make views BLOCK=ctr_top`, `make check-views-case` | the hand-off views from the final database into `BUILD/views`: GDS, LEF (the partition's with its L), Liberty at the slow, typical and fast corners (one corner a session, without the port driver, checked to be in corner order), netlist, SPEF at each corner and SDC of each mode (`func`, `shift`); the top's also carry the partition's netlist and SPEF from the views of `PARTITION_BUILD`; the case stops a partition view whose outline has lost its L |
 | `make signoff` | both levels to GDS, `signoff run` whole at each level, the project's own checks, and `runs/signoff.csv` (written by sign-off) and `runs/checks.csv` |
 | `make check-floorplan BLOCK=ctr_partition`, `make check-cases` | the floorplan and scan target check, and the place check's fault cases |
