@@ -49,8 +49,10 @@ The repaired database differs from the signed-off build's only in the names of t
 buffers and their nets (``eco_split14558`` for ``eco_split_114558``, as the committed script
 passes a prefix; ``runs/eco_estimates.rst``), at the same places. The ECO's route was killed for memory (signal 9, at 24.7 GB) in its first iteration, while the
 top's whole sign-off run, its views and flat timing ran beside it, and it was started again from
-the ECO's database. The router then read REBUILD_COUNTS violations after its first iterations,
-the same counts as the signed-off partition's route. REBUILD_END
+the ECO's database. The router then read 35,558, 7,307, 6,116, 285, 45, 29 and 29 violations
+after its first seven iterations, the same counts as the signed-off partition's route. The rest
+of the route, the closing rounds and the comparison of the final databases had not finished
+when this record was written.
 
 The top's DRC after its first round
 -----------------------------------
