@@ -49,10 +49,17 @@ The repaired database differs from the signed-off build's only in the names of t
 buffers and their nets (``eco_split14558`` for ``eco_split_114558``, as the committed script
 passes a prefix; ``runs/eco_estimates.rst``), at the same places. The ECO's route was killed for memory (signal 9, at 24.7 GB) in its first iteration, while the
 top's whole sign-off run, its views and flat timing ran beside it, and it was started again from
-the ECO's database. The router then read 35,558, 7,307, 6,116, 285, 45, 29 and 29 violations
-after its first seven iterations, the same counts as the signed-off partition's route. The rest
-of the route, the closing rounds and the comparison of the final databases had not finished
-when this record was written.
+the ECO's database. The router read the same counts in every iteration as the signed-off
+partition's route (35,558 after the first, 0 at the end), and the stage then read setup +27.0 ps,
+hold +6.5 ps and one slew violation, as before. The routed database written as DEF equals the
+signed-off build's once the three split buffers' names are mapped. ``make eco-close`` then started
+the slew round with the settings of the first hand round::
+
+   eco-close: after pass 0: 1 slew violations, 0 router violations
+   eco-close: round 1 with ECO_ROUTE_ALL=0 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 ECO_CLOCK_TCL= ECO_DETOUR=
+
+The closing rounds, the final database and a sign-off run on the rebuild had not finished when
+this record was written, so the rebuild stands as reproduced through the ECO's first pass only.
 
 The top's DRC after its first round
 -----------------------------------
