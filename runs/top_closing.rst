@@ -182,7 +182,12 @@ The one endpoint left runs from ``u_hub.u_late_merge.lat_credit[0]`` through one
 363.7 ps in flat timing against 195.6 ps at the partition's clock pin in the top's timing. The top's own timing with the partition's fast
 view reads the same path at +15.3 ps (hold time of 114.5 ps at the pin), so the view reads this
 input 17.3 ps better than flat timing does, more than the 16 ps that the repair's uncertainty
-adds. Flat timing's hold after the top's three repairs:
+adds. Timed alone at FF, the partition clocks ``u_late.credit_return`` 150.0 ps after its clock
+pin, against about 168 ps in flat timing. The top drives the north-west partition's clock pin with
+96.9 ps of slew at FF, through 32 ps of wire from the flight's last BUFx12f, where the other three
+partitions' pins see 48.4 to 56.5 ps. The view, written without a driver on the clock pin, does not
+carry that slew into the tree, so the north-west flight's last stage is the next place to mend.
+Flat timing's hold after the top's three repairs:
 
 .. list-table:: Flat hold at FF, func, by the top's hold uncertainty at the partitions' clock pins
    :header-rows: 1
