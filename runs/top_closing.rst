@@ -58,8 +58,16 @@ the slew round with the settings of the first hand round::
    eco-close: after pass 0: 1 slew violations, 0 router violations
    eco-close: round 1 with ECO_ROUTE_ALL=0 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 ECO_CLOCK_TCL= ECO_DETOUR=
 
-The closing rounds, the final database and a sign-off run on the rebuild had not finished when
-this record was written, so the rebuild stands as reproduced through the ECO's first pass only.
+The round split the same net at the same place and met the same pin without an access point, as
+the first hand round had::
+
+   [INFO FLW-1061] Net net11374: 1 of 1 loads driven from a new BUFx6f_ASAP7_75t_L at (95.3, 70.6) um.
+   [INFO FLW-0987] Routing 3 nets again, 0 of them for the detailed router's violations.
+   [WARNING FLW-0995] No access point on u_leaf_0.marker_key\[11\]$_DFF_P_/SE: 36 nets of its cell and over it routed again (attempt 1).
+
+The rest of the closing rounds, the final database and a sign-off run on the rebuild had not
+finished when this record was written, so the rebuild stands as reproduced through the ECO's
+first pass and the start of its first closing round.
 
 The top's DRC after its first round
 -----------------------------------
