@@ -61,6 +61,17 @@ register-skew:
 		$(SKEW_WORK)/register_skew.log || echo "FAIL no result in $(SKEW_WORK)/register_skew.log"; \
 	grep -q '^REGISTER_SKEW PASS' $(SKEW_WORK)/register_skew.log
 
+# hold buffers by the path they sit on
+HOLD_DB ?= $(RESULTS)/4_cts.odb
+
+.PHONY: hold-buffers
+hold-buffers:
+	@mkdir -p $(SKEW_WORK)
+	@HOLD_DB=$(HOLD_DB) openroad -no_splash -exit -threads $(NUM_CORES) scripts/hold_buffers.tcl \
+		> $(SKEW_WORK)/hold_buffers.log 2>&1 || { tail -5 $(SKEW_WORK)/hold_buffers.log; exit 1; }
+	@sed -n '/^source -> sinks/,/^hold buffers:/p' $(SKEW_WORK)/hold_buffers.log | tee $(SKEW_WORK)/hold_buffers.rpt | grep -q '^hold buffers:'
+	@cat $(SKEW_WORK)/hold_buffers.rpt
+
 # fault cases
 # Each case must fail with the finding named beside it.
 scan_case = mkdir -p $(SCAN_WORK)/cases && ! SCAN_EDIT=$(2) tests/scan_shift/run.sh $(SCAN_WORK)/cases/$(1) \
