@@ -11,6 +11,8 @@ module fakeram_256x128 (
 );
 
   reg [127:0] mem [0:255];
+  reg read_before = 1'b0;
+  reg [7:0] address_before;
 
   always @(posedge clk) begin
     if (ce_in) begin
@@ -23,6 +25,16 @@ module fakeram_256x128 (
     end else begin
       rd_out <= {128{1'bx}};
     end
+  end
+
+  // repeated read
+  // every client registers what it reads, so a read of the word read at the edge before brings
+  // nothing new and only spends an access. the check holds from any start, reset or not.
+  always @(posedge clk) begin
+    if (ce_in && !we_in && read_before && addr_in == address_before)
+      $error("fakeram_256x128: word %0d read again at the next edge, with no write between", addr_in);
+    read_before <= ce_in && !we_in;
+    address_before <= addr_in;
   end
 
 endmodule

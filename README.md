@@ -131,6 +131,7 @@ the protocol models (installed by `make model`). The repository builds from its 
 | `make check-floorplan BLOCK=ctr_partition`, `make check-cases` | the floorplan and scan target check (outline, SRAMs, channels, pin sides, tracks and clearance from supply wires, utilization, scan chains), and the fault cases of the place and floorplan checks |
 | `make flat-timing`, `make rebudget` | flat setup and hold over both levels with the partition's SPEF by instance, and the table of port budgets before and after |
 | `make scan-shift`, `make clock-checks BLOCK=...`, `make register-skew BLOCK=ctr_partition` | shifts a pattern through every traced scan chain; clock-pin slew and register arrival at the port groups; the spread of clock arrival over every register and within each clock-gate group at the slow corner, against 50 ps |
+| `make hold-buffers BLOCK=... HOLD_DB=...` | the hold buffers of a database (the clock tree's by default) counted by the port, register or gate at either end of their chain |
 | `make timing-modes BLOCK=ctr_top TIMING_STAGE=...` | each mode and corner in a session of its own |
 | `make check-outlines BLOCK=ctr_top`, `make check-outline-case BLOCK=ctr_top` | the top's cells against the partitions' outlines on M1, standing in for sign-off's macro overlap item, and its one-cell case |
 | `make check-sdc-freeze`, `make check-sdc-freeze-case`, `make freeze-sdc` | the partition's SDC files against the sums in `constraints/ctr_partition/frozen.sha256` (the first step of `make signoff`), its three fault cases, and the command that writes those sums, run again in the commit that rebudgets the SDC |
