@@ -28,8 +28,9 @@ module fakeram_256x128 (
   end
 
   // repeated read
-  // every client registers what it reads, so a read of the word read at the edge before brings
-  // nothing new and only spends an access. the check holds from any start, reset or not.
+  // read data is used only in the cycle after the read, so reading the same word again at the
+  // next edge brings nothing new and only spends an access. the macro has no reset, so this is
+  // checked from the first edge; the leaf makes no such read even before its reset.
   always @(posedge clk) begin
     if (ce_in && !we_in && read_before && addr_in == address_before)
       $error("fakeram_256x128: word %0d read again at the next edge, with no write between", addr_in);
