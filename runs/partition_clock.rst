@@ -169,6 +169,28 @@ about 690 such endpoints too. The scan inputs took 27 buffers. The aim of 1% of 
 therefore not met. It would need the registers that sample ports clocked early, within
 sign-off's 30 ps window around the mean, where they now stay within 16.5 ps.
 
+Counted later by chain ends (``make hold-buffers BLOCK=ctr_partition``, which follows each hold
+buffer through buffers and inverters to the port, register or gate at either end), the tree step
+of the partition built from a clean clone of commit b24fe46 gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - source to sinks
+     - hold buffers
+   * - input port to register D
+     - 1,196
+   * - input port to other sinks (logic, scan inputs)
+     - 13
+   * - register to register D
+     - 51
+   * - register to register SI
+     - 59
+   * - register to SRAM
+     - 21
+   * - all (of 66,170 cells)
+     - 1,340 (2.03%)
+
 The worst setup paths at the tree start at ``scan_enable``, which this SDC times in one cycle,
 and end on scan and clock-gate enables. Sign-off holds ``scan_enable`` constant. At the tree of
 the committed run they missed by 6.1 ps on 255 flops after the hold repair, and every other path
