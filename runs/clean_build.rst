@@ -267,3 +267,59 @@ closing round, with the signed-off partition (the one whose views it was built o
 Flat hold at FF is met, by 1.1 ps, where the early-started top with the north-west flight on M2
 read -2.0 ps; setup at SS is +13.2 ps (+5.0 ps before). Both modes meet at both corners. This is a test layout, built on the old partition; the release run
 builds the top on the partition rebuilt above.
+
+The release run on a new machine
+--------------------------------
+
+The machine was replaced between sessions, and its build folders went with it: the clean clone's
+partition, its views and the top's flow, which was in detailed routing, and the test top
+``build/top_t7`` with its flat timing. The figures above that name those builds stand as they
+were read. ``make signoff`` started again at 07:00 in a new clean clone of commit b24fe46 with an
+empty build folder, and the clone was brought to eec3722 at 10:37, during the partition's
+detailed route. The commits between them touch the SRAM model, the hold buffer count, records and
+the README, and none of the partition's stage inputs.
+
+The partition's flow had reached its clock tree at 07:56 and detailed routing at 08:27. Global
+route ended with no overflow, and its repair
+read::
+
+   [INFO GRT-0018] Total wirelength: 769503 um
+   [INFO RSZ-0046] Found 93 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 91 hold buffers.
+   [INFO FLW-0009] Clock clk slack 23.055
+
+The detailed route did not converge as the first clean build's did, which ended with no
+violations after 1 h 36 min from the same inputs at the same thread count. This one came down to
+16 violations at its seventh iteration (10:40) and then moved between 16 and 34 in its stubborn
+and guide iterations, each of 25 s to 8 min::
+
+   [INFO DRT-0195] Start 19th stubborn tiles iteration.
+   [INFO DRT-0199]   Number of violations = 34.
+   Viol/Layer          M4     M5
+   EOL                  1      0
+   Metal Spacing        1     11
+   eolKeepOut          21      0
+
+The cause has not been read. The router's version on the new machine has not been compared with
+the old one's. The ECO stage routes every wire again, and the closing rounds run while the router
+leaves violations, so the partition's flow goes on. The run was left going at landing.
+
+Other steps of this session, while the partition routed:
+
+- The SRAM model now fails a run that reads the same word at two consecutive edges. The port is
+  single, so no write can come between, and read data is used only in the cycle after the read
+  (the plan, section Venue leaf). This catches the partition's one surviving mutant, 102, which
+  re-reads the word of the cycle before. With the mutant on, seven of the twelve bench runs fail.
+  The partition's bars now read 30 of 30 and 20 of 20, and the top's are unchanged at 29 of 30 and
+  17 of 20, from ``signoff run ... --only bench,coverage,mutants -j 4`` at each level. Gate-level
+  simulation of the synthesized partition with the new model passed all twelve runs from every
+  start (``--only gatesim``, 741 s). Its final-netlist item could not run, as no final database
+  existed yet. Gate-level simulation of the top with the new model has not run.
+- The bench took 65.1 s for all twelve runs at the top and 74.8 s at the partition, on a machine
+  that was also routing. The function guide's budget is 40 s, and the bench before the model's
+  change took 62.2 s under the same load. It has not been measured on a quiet machine.
+- ``make hold-buffers`` counts the hold buffers of a database by the ends of their chains. On
+  this run's partition tree, 1,196 of 1,340 run from an input port to a register's D
+  (``runs/partition_clock.rst``).
+- CI (``.ci/run`` in a clean clone of eec3722 with an empty HOME) passed 9 of 9 in 38 min beside
+  the detailed route, over its 20 minutes on a loaded machine.

@@ -42,13 +42,14 @@ a partition, which the top's own timing reads at +15.3 ps (`runs/top_closing.rst
 was the north-west clock flight's last wire, routed on M2; the flights now end in a buffer beside
 each partition's clock pin, with the clock nets between buffers on M4 and above; flat timing of
 a test top built so on the signed-off partition meets hold at FF by 1.1 ps and setup at SS by
-13.2 ps in the func mode (`runs/clean_build.rst`). `make signoff` has started in a
-clean clone with an empty build folder: its partition flow step has rebuilt the partition with the
-new pin rows (floorplan pin clearance 0 of 1,046 pins, no router violation, no closing round
-needed), and its whole sign-off run of that partition gives SIGNOFF PASS with 27 checks passing:
-setup +17.7 ps, hold +7.6 ps, 37.4 mW, its DRC on the windows that it draws (`runs/signoff.csv`,
-`runs/clean_build.rst`). The top's flow in that run had reached detailed routing when these
-figures were written. Release 1.0 has not been made. The figures in the table below name
+13.2 ps in the func mode (`runs/clean_build.rst`). `make signoff` in a clean clone of 1997f2d/3e0ad03 rebuilt the partition with the new pin rows
+(floorplan pin clearance 0 of 1,046 pins, no router violation, no closing round needed), and its
+whole sign-off run of that partition gave SIGNOFF PASS with 27 checks passing: setup +17.7 ps,
+hold +7.6 ps, 37.4 mW, its DRC on the windows that it draws (`runs/signoff.csv`,
+`runs/clean_build.rst`). That run's build folder was lost with its machine while the top's flow
+was in detailed routing. `make signoff` has started again from a clean clone of b24fe46; at
+landing its partition was still in detailed routing, whose violations had not converged as the
+first clean build's did (`runs/clean_build.rst`, section The release run on a new machine). Release 1.0 has not been made. The figures in the table below name
 the run that made them.
 
 ## Targets and measured results
@@ -113,7 +114,9 @@ not been built at either level. Also open: the placement check's padding and sig
 check, which read each partition's bounding box even with its L on the OVERLAP layer (faults of
 the tools, tried again with signoff 1.6d: the project's `make check-outlines` stands in); and
 the top's four surviving mutants, which no port can see or whose outcome the specification
-leaves open.
+leaves open. The bench's twelve runs took 65 s at the top and 75 s at the partition on a
+machine that was also routing, over the 40 s that sign-off's function guide asks; they have not
+been timed on a quiet machine.
 
 ## Building
 
