@@ -621,3 +621,13 @@ are empty.
      -
      -
      - clean_build.rst
+   * - partition in ``make signoff`` from a clean clone of b24fe46 on a new machine, detailed route at landing (the flow's reading at global route)
+     - ctr_partition
+     - detailed route (not converged)
+     - +23.1
+     - 0
+     - +9.5
+     - 0
+     - 16 to 34
+     -
+     - clean_build.rst
