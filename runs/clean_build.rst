@@ -300,8 +300,20 @@ and guide iterations, each of 25 s to 8 min::
    Metal Spacing        1     11
    eolKeepOut          21      0
 
-The cause has not been read. The router's version on the new machine has not been compared with
-the old one's. The ECO stage routes every wire again, and the closing rounds run while the router
+All 34 markers of the twentieth iteration's report lie between y = 43.447 and 43.679 um, at eleven
+pins on the notch's north edge, the four of the old M5.S.2 markers among them (``rcv_data[12]``,
+``lat_data[34]``, ``lat_data[47]``, ``lat_data[124]``). Read on the placed database at
+``lat_data[60]``: the pin is an M5 shape from y = 43.200 to 43.440 um at x = 168.540 to 168.564 um,
+and the M5 ``VDD`` strap, 0.12 um wide, runs north from y = 43.447 um at x = 168.372 to 168.492 um,
+with its via stack to the rails at its foot. The pin's tip thus stops 7 nm short of the strap's
+end, 48 nm to one side of it. The floorplan check's pin clearance passes it, since the corner
+between the two lies 48.5 nm apart. The router leaves the pin northward on M5 or on M4 beside the
+via stack, and either wire runs alongside the wide strap (``Metal Spacing`` on M5) or ends
+against its vias (``eolKeepOut`` on M4). The first clean build found a way past every such pin;
+this run has not. The pin rows would need to keep a pin clear of a strap's column over the
+length of its access wire, not only at its tip, and the check would need to test that. Neither was
+changed, since either restarts the partition's flow from its floorplan. The router's version on
+the new machine has not been compared with the old one's. The ECO stage routes every wire again, and the closing rounds run while the router
 leaves violations, so the partition's flow goes on. The run was left going at landing.
 
 Other steps of this session, while the partition routed:
