@@ -219,7 +219,8 @@ check "clock pin" [expr {$first eq "clk"}] "nearest the inner corner: $first"
 
 # pin clearance
 # A signal pin's tip keeps 0.1 um from a supply wire on its layer that lies across its end, and
-# its sides and corners keep the layer's spacing from any other. Four notch pins whose tips
+# its sides and corners keep the spacing that the wire's width asks for on that layer (72 nm from
+# a 0.12 um M5 strap, where the narrowest wires need 24 nm). Four notch pins whose tips
 # stopped 7 nm short of the M5 straps broke the deck's end-to-end spacing (M5.S.2, 40 nm) in
 # every partition, and the sign-off's DRC windows of the partition drew none of them
 # (runs/top_closing.rst).
@@ -244,11 +245,12 @@ foreach bterm [$block getBTerms] {
       incr pin_count
       set layer [$shape getTechLayer]
       if {![dict exists $supply_wires [$layer getName]]} continue
-      set spacing [$layer getSpacing]
       lassign [box_of $shape] x0 y0 x1 y1
       set vertical [expr {$y1 - $y0 > $x1 - $x0}]
+      set length [expr {max($x1 - $x0, $y1 - $y0)}]
       foreach wire [dict get $supply_wires [$layer getName]] {
         lassign $wire wx0 wy0 wx1 wy1
+        set spacing [$layer getSpacing [expr {min($wx1 - $wx0, $wy1 - $wy0)}] $length]
         set dx [expr {max($wx0 - $x1, $x0 - $wx1)}]
         set dy [expr {max($wy0 - $y1, $y0 - $wy1)}]
         set across [expr {$vertical ? $dx : $dy}]

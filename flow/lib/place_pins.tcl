@@ -63,7 +63,9 @@ proc pin_row_obstacles {block layers side line length} {
   set shapes {}
   foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
-      lappend shapes {*}[$bpin getBoxes]
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list $box 0]
+      }
     }
   }
   foreach net [$block getNets] {
@@ -71,13 +73,15 @@ proc pin_row_obstacles {block layers side line length} {
     foreach swire [$net getSWires] {
       foreach shape [$swire getWires] {
         if {![$shape isVia]} {
-          lappend shapes $shape
+          lappend shapes [list $shape 1]
         }
       }
     }
   }
-  foreach shape $shapes {
-    set layer_name [[$shape getTechLayer] getName]
+  foreach entry $shapes {
+    lassign $entry shape supply
+    set layer [$shape getTechLayer]
+    set layer_name [$layer getName]
     if {![dict exists $taken $layer_name]} continue
     if {$side in {north south}} {
       set near [expr {[$shape yMin] <= $line + $reach && [$shape yMax] >= $line - $reach}]
@@ -86,9 +90,17 @@ proc pin_row_obstacles {block layers side line length} {
       set near [expr {[$shape xMin] <= $line + $reach && [$shape xMax] >= $line - $reach}]
       set span [list [$shape yMin] [$shape yMax]]
     }
-    if {$near} {
-      dict lappend taken $layer_name $span
+    if {!$near} continue
+
+    # A supply strap wider than a track needs its width's spacing from the wire that leaves the
+    # pin beside it: a notch pin 48 nm from the foot of a 0.12 um M5 strap, where the deck wants
+    # 72 nm, left the router with spacing markers that it could not clear.
+    if {$supply} {
+      set width [expr {min([$shape getDX], [$shape getDY])}]
+      set extra [expr {max(0, [$layer getSpacing $width $length] - [$layer getSpacing])}]
+      set span [list [expr {[lindex $span 0] - $extra}] [expr {[lindex $span 1] + $extra}]]
     }
+    dict lappend taken $layer_name $span
   }
   return $taken
 }
