@@ -280,18 +280,17 @@ detailed route. The commits between them touch the SRAM model, the hold buffer c
 the README, and none of the partition's stage inputs.
 
 The partition's flow had reached its clock tree at 07:56 and detailed routing at 08:27. Global
-route ended with no overflow, and its repair
-read::
+route ended with no overflow, and its repair read::
 
    [INFO GRT-0018] Total wirelength: 769503 um
    [INFO RSZ-0046] Found 93 endpoints with hold violations.
    [INFO RSZ-0032] Inserted 91 hold buffers.
    [INFO FLW-0009] Clock clk slack 23.055
 
-The detailed route did not converge as the first clean build's did, which ended with no
-violations after 1 h 36 min from the same inputs at the same thread count. This one came down to
-16 violations at its seventh iteration (10:40) and then moved between 16 and 34 in its stubborn
-and guide iterations, each of 25 s to 8 min::
+The detailed route took 3 h 13 min to reach no violations, where the first clean build's took
+1 h 36 min from the same inputs at the same thread count. It came down to 16 violations at its
+seventh iteration (10:40) and then stayed between 16 and 34 through its stubborn and guide
+iterations, each of 25 s to 8 min, until it cleared them at 11:39::
 
    [INFO DRT-0195] Start 19th stubborn tiles iteration.
    [INFO DRT-0199]   Number of violations = 34.
@@ -299,6 +298,9 @@ and guide iterations, each of 25 s to 8 min::
    EOL                  1      0
    Metal Spacing        1     11
    eolKeepOut          21      0
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 23:12:12, elapsed time = 03:12:45, memory = 20705.57 (MB), peak = 25828.82 (MB)
 
 All 34 markers of the twentieth iteration's report lie between y = 43.447 and 43.679 um, at eleven
 pins on the notch's north edge, the four of the old M5.S.2 markers among them (``rcv_data[12]``,
@@ -306,15 +308,31 @@ pins on the notch's north edge, the four of the old M5.S.2 markers among them (`
 ``lat_data[60]``: the pin is an M5 shape from y = 43.200 to 43.440 um at x = 168.540 to 168.564 um,
 and the M5 ``VDD`` strap, 0.12 um wide, runs north from y = 43.447 um at x = 168.372 to 168.492 um,
 with its via stack to the rails at its foot. The pin's tip thus stops 7 nm short of the strap's
-end, 48 nm to one side of it. The floorplan check's pin clearance passes it, since the corner
-between the two lies 48.5 nm apart. The router leaves the pin northward on M5 or on M4 beside the
-via stack, and either wire runs alongside the wide strap (``Metal Spacing`` on M5) or ends
-against its vias (``eolKeepOut`` on M4). The first clean build found a way past every such pin;
-this run has not. The pin rows would need to keep a pin clear of a strap's column over the
-length of its access wire, not only at its tip, and the check would need to test that. Neither was
-changed, since either restarts the partition's flow from its floorplan. The router's version on
-the new machine has not been compared with the old one's. The ECO stage routes every wire again, and the closing rounds run while the router
-leaves violations, so the partition's flow goes on. The run was left going at landing.
+end, 48 nm to one side of it. The kit's M5 rules ask 24 nm beside a wire of a track's width and
+72 nm beside one 0.12 um wide (the layer's spacing table, read by ``getSpacing`` in OpenROAD). The
+pin rows and the floorplan check's pin clearance used the 24 nm. The router leaves the pin
+northward on M5 or on M4 beside the via stack, and either wire runs alongside the wide strap
+(``Metal Spacing`` on M5) or ends against its vias (``eolKeepOut`` on M4).
+
+The pin rows now keep a pin the spacing that each supply wire's width asks for, and the floorplan
+check tests the same (commit 7540cf6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - floorplan
+     - pin clearance
+   * - this run's placement (old rows)
+     - FAIL, 11 of 1,046 pins, corners 25 to 49 nm from an M5 strap
+   * - floorplan with the new rows (``build/pin_test``, its ``2_floorplan.odb``)
+     - pass, 0 of 1,046; the eleven pins moved by 48 to 288 nm, no other pin moved
+   * - ``tests/cases/pin_near_strap.tcl`` on the new floorplan
+     - FAIL as expected, tip 0.007 um
+
+The change restarts the partition's flow from its floorplan. ``make signoff`` in the clone was
+stopped at 11:40, as its ECO stage began, and started again on 7540cf6. Its synthesis was kept,
+since none of its inputs changed. The route of the new rows has not yet run, so whether they take
+the router back to about 1 h 36 min is not known.
 
 Other steps of this session, while the partition routed:
 

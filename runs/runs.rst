@@ -621,13 +621,13 @@ are empty.
      -
      -
      - clean_build.rst
-   * - partition in ``make signoff`` from a clean clone of b24fe46 on a new machine, detailed route at landing (the flow's reading at global route)
+   * - partition in ``make signoff`` from a clean clone of b24fe46 on a new machine, with eleven notch pins 48 nm from a wide M5 strap (the flow's reading at global route)
      - ctr_partition
-     - detailed route (not converged)
+     - detailed route, 3 h 13 min
      - +23.1
      - 0
      - +9.5
      - 0
-     - 16 to 34
+     - 0 (16 to 34 for 1.5 h)
      -
      - clean_build.rst

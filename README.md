@@ -47,9 +47,11 @@ a test top built so on the signed-off partition meets hold at FF by 1.1 ps and s
 whole sign-off run of that partition gave SIGNOFF PASS with 27 checks passing: setup +17.7 ps,
 hold +7.6 ps, 37.4 mW, its DRC on the windows that it draws (`runs/signoff.csv`,
 `runs/clean_build.rst`). That run's build folder was lost with its machine while the top's flow
-was in detailed routing. `make signoff` has started again from a clean clone of b24fe46; at
-landing its partition was still in detailed routing, whose violations had not converged as the
-first clean build's did (`runs/clean_build.rst`, section The release run on a new machine). Release 1.0 has not been made. The figures in the table below name
+was in detailed routing. `make signoff` started again from a clean clone of b24fe46. Its
+partition took 3 h 13 min to route, against 1 h 36 min before, held up by eleven notch pins 48 nm
+from the foot of a 0.12 um M5 strap, which needs 72 nm. The pin rows and the floorplan check now
+ask that spacing, and the run was started again on that change, from the partition's floorplan
+(`runs/clean_build.rst`, section The release run on a new machine). Release 1.0 has not been made. The figures in the table below name
 the run that made them.
 
 ## Targets and measured results
