@@ -329,6 +329,11 @@ check tests the same (commit 7540cf6):
    * - ``tests/cases/pin_near_strap.tcl`` on the new floorplan
      - FAIL as expected, tip 0.007 um
 
+The top's pin rows use the same procedure. A top floorplan built with them (``build/top_pin``,
+started early on this run's partition at global route) placed every pin without a stop for want
+of a free track. The floorplan check covers the partition only, so the top's pins were not checked
+against the new spacing.
+
 The change restarts the partition's flow from its floorplan. ``make signoff`` in the clone was
 stopped at 11:40, as its ECO stage began, and started again on 7540cf6. Its synthesis was kept,
 since none of its inputs changed. The route of the new rows has not yet run, so whether they take
