@@ -328,6 +328,8 @@ check tests the same (commit 7540cf6):
      - pass, 0 of 1,046; the eleven pins moved by 48 to 288 nm, no other pin moved
    * - ``tests/cases/pin_near_strap.tcl`` on the new floorplan
      - FAIL as expected, tip 0.007 um
+   * - the restarted run's placement on 7540cf6 (12:10)
+     - pass, 0 of 1,046, with every other floorplan check (utilization 51.5%, 8 chains)
 
 The top's pin rows use the same procedure. A top floorplan built with them (``build/top_pin``,
 started early on this run's partition at global route) placed every pin without a stop for want
