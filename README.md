@@ -110,9 +110,9 @@ markers at the partition's notch pins, and its record check failed only on its o
 row, now removed. Flat timing misses hold by 2.0 ps at the fast corner on one path from the hub
 into a partition. The top's repair held those paths to 8 ps (the SDC's), 18 ps and 24 ps of hold
 uncertainty at the partitions' clock pins in three rounds, and flat timing read -14.0, -3.8 and
--2.0 ps after them; the rebudget left those inputs' minimum budgets as they were. `make signoff`
-from a clean checkout and release 1.0 have not run, and the floorplan's new pin clearance has
-not been built at either level. Also open: the placement check's padding and sign-off's macro
+-2.0 ps after them; the rebudget left those inputs' minimum budgets as they were. No `make signoff`
+from a clean checkout has finished, and release 1.0 has not been made. The pin rows that keep
+the wide-strap spacing have been placed in the partition but not yet routed at either level. Also open: the placement check's padding and sign-off's macro
 check, which read each partition's bounding box even with its L on the OVERLAP layer (faults of
 the tools, tried again with signoff 1.6d: the project's `make check-outlines` stands in); and
 the top's four surviving mutants, which no port can see or whose outcome the specification
