@@ -24,7 +24,7 @@ RTL := $(or $(VERILOG_FILES),$(shell python3 -c 'import json, sys; print(*json.l
 SDC := $(wildcard constraints/$(BLOCK)/*.sdc)
 BLOCK_SDC_FILE := $(CURDIR)/constraints/$(BLOCK)/$(BLOCK).sdc
 
-.PHONY: synth floorplan place cts grt route final views check-floorplan check-cases elapsed clean
+.PHONY: synth floorplan place cts grt route final views check-floorplan check-final check-cases elapsed clean
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -39,6 +39,10 @@ final: $(RESULTS)/6_final.odb
 
 check-floorplan:
 	$(ORFS) check-floorplan
+
+# the place-stage checks again on the final database, after the ECO stage's edits
+check-final:
+	$(ORFS) check-place CHECK_STAGE=6_final
 
 elapsed:
 	$(ORFS) elapsed
@@ -243,6 +247,7 @@ check-cases: place
 	$(call expect_failure,check-place,BLOCK_SDC=$(CURDIR)/tests/cases/unconstrained_output.sdc,^FAIL constrained:)
 	$(call expect_failure,check-place,CHECK_EDIT=$(CURDIR)/tests/cases/macro_overlap.tcl,^FAIL macro:)
 	$(call expect_failure,check-place,CHECK_EDIT=$(CURDIR)/tests/cases/open_supply.tcl,^FAIL supply:)
+	$(call expect_failure,check-place,SLVT_LIMIT=0,^FAIL slvt:)
 	$(call expect_failure,check-floorplan,CHECK_EDIT=$(CURDIR)/tests/cases/floorplan_faults.tcl,^FAIL  clock pin:)
 	$(call expect_failure,check-floorplan,CHECK_EDIT=$(CURDIR)/tests/cases/pin_near_strap.tcl,^FAIL  pin clearance: 1 of .* tip 0.007 um)
 

@@ -126,9 +126,11 @@ signoff-partition-checks:
 	@$(call step,signoff ctr_partition,signoff run signoff/ctr_partition.toml --record -j $(SIGNOFF_CORES) > $(CHECKS)/partition_signoff.log 2>&1)
 	@$(call step,scan shift ctr_partition,$(MAKE) --no-print-directory scan-shift BLOCK=ctr_partition > $(CHECKS)/partition_scan.log 2>&1)
 	@$(call step,clock checks ctr_partition,$(MAKE) --no-print-directory clock-checks BLOCK=ctr_partition CLOCK_SPEF=$(CURDIR)/$(PARTITION_FINAL)/6_final.spef > $(CHECKS)/partition_clock.log 2>&1)
+	@$(call step,final placement and slvt ctr_partition,$(MAKE) --no-print-directory check-final BLOCK=ctr_partition > $(CHECKS)/partition_final_place.log 2>&1)
 
 signoff-top:
 	@$(call step,flow ctr_top,$(MAKE) --no-print-directory final BLOCK=ctr_top PARTITION_STAGE=6_final NUM_CORES=$(SIGNOFF_FLOW_CORES) > $(CHECKS)/top_flow.log 2>&1)
 	@$(call step,signoff ctr_top,signoff run signoff/ctr_top.toml --record -j $(SIGNOFF_CORES) > $(CHECKS)/top_signoff.log 2>&1)
 	@$(call step,outlines ctr_top,$(MAKE) --no-print-directory check-outlines BLOCK=ctr_top > $(CHECKS)/top_outlines.log 2>&1)
+	@$(call step,final placement and slvt ctr_top,$(MAKE) --no-print-directory check-final BLOCK=ctr_top > $(CHECKS)/top_final_place.log 2>&1)
 	@$(call step,scan shift ctr_top,$(MAKE) --no-print-directory scan-shift BLOCK=ctr_top > $(CHECKS)/top_scan.log 2>&1)

@@ -52,6 +52,7 @@ export SCAN_CHAIN_LIMIT = 1500
 export PORT_BUFFER = BUFx4_ASAP7_75t_L
 export LOCKUP_LATCH = DLLx1_ASAP7_75t_L
 export SYNC_FIRST_STAGES = *_sync.stage1*
+export SLVT_LIMIT = 25
 
 # clock tree
 export LAYER_PARASITICS_FILE = $(FLOW_LIB)/parasitics.tcl

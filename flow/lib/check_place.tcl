@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/$::env(CHECK_STAGE).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(CHECK_EDIT)]} {
   source $::env(CHECK_EDIT)

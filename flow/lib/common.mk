@@ -20,8 +20,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # own checks
 .PHONY: check-place check-floorplan
+# The place-stage checks read the placed database, or the final one when CHECK_STAGE is 6_final.
+export CHECK_STAGE ?= 3_place
 check-place:
-	$(OPENROAD_CMD) -no_splash $(FLOW_LIB)/check_place.tcl 2>&1 | tee $(LOG_DIR)/3_9_check_place.log; exit $${PIPESTATUS[0]}
+	$(OPENROAD_CMD) -no_splash $(FLOW_LIB)/check_place.tcl 2>&1 | tee $(LOG_DIR)/$(CHECK_STAGE)_check.log; exit $${PIPESTATUS[0]}
 
 check-floorplan:
 	$(OPENROAD_CMD) -no_splash $(PROJECT_HOME)/scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/3_9_check_floorplan.log; exit $${PIPESTATUS[0]}
