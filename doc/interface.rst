@@ -117,34 +117,34 @@ beyond the window                    waits (see below)
 Two copies of one number are always resolved to one delivery, whatever their skew between the
 lines. The first copy to be classified is taken and the other is a duplicate.
 
-A record beyond the window (256 or more numbers ahead of the head, and less than 2^31 ahead)
-waits in its line's holding register and makes the venue's gap timer expire at once, so open
-gaps are released without waiting. When the venue has no record pending, the head moves to the
-record's number minus 255 in one step, and one gap marker reports the whole skipped range. The
-record is then taken. While a record waits, its line can complete no further record. A record
-that completes on that line while the holding register is occupied is dropped and counted, and
-its number later appears as an ordinary gap. This holds also when the held record is found beyond
-the window in the same cycle in which the next record completes: the held record stays and waits,
-and the new one is dropped. The held record was classified first and has already made the venue
-release its gaps, so it is kept, as a full register elsewhere in the block keeps its record and
-drops the one arriving.
+A record beyond the window (256 or more numbers ahead of the head, and less than 2^31 ahead) waits
+in its line's holding register and makes the venue's gap timer expire at once, so open gaps are
+released without waiting. When the venue's window holds no taken record, and no release is under
+way, the head moves to the record's number minus 255 in one step, and one gap marker reports the
+whole skipped range. The record is then taken. Records already in the venue's head queue do not
+hold the skip back. While a record waits, its line can complete no further record. A record that
+completes on that line while the holding register is occupied is dropped and counted, and its
+number later appears as an ordinary gap. This holds also when the held record is found beyond the
+window in the same cycle in which the next record completes: the held record stays and waits, and
+the new one is dropped. The held record was classified first and has already made the venue release
+its gaps, so it is kept, as a full register elsewhere in the block keeps its record and drops the
+one arriving.
 
 Delivery and gaps
 -----------------
 
-Taken records leave the window in sequence order, from the head. A gap is open while the head
-slot is empty and a later slot is taken. The gap timer counts the cycles that a gap stays open.
-When it reaches the venue's ``GAP_WAIT`` register, the venue releases the missing numbers up to
-the next taken slot and emits one gap marker for them. A record that arrives for a number before
-its release is taken as usual. A record that arrives for a released number goes to the late
-stream.
+Taken records leave the window in sequence order, from the head. A gap is open while the head slot
+is empty and a later slot is taken. The gap timer counts the cycles that a gap stays open. When the
+count is at or above the venue's ``GAP_WAIT`` register, the venue releases the missing numbers up
+to the next taken slot and emits one gap marker for them. A record that arrives for a number before
+its release is taken as usual. A record that arrives for a released number goes to the late stream.
 
 The release marks are kept for each slot together with bit 8 of the released number, so a mark
-survives the reuse of its slot by the number 256 above. A mark is cleared by the first late copy
-of its number, when the head passes the number 512 above it, or when the same slot is released
-again. A late copy is taken only within 512 numbers behind the head, and a copy that finds no
-mark, or lies further behind, is discarded as a duplicate. When a skip releases more than
-256 numbers, only the last 256 of them are marked.
+survives the reuse of its slot by the number 256 above. A mark is cleared by the first late copy of
+its number, when the head passes the number 512 above it, or when the same slot is released again.
+A late copy is taken only when the head is at most 512 above its number, and a copy that finds no
+mark, or lies further behind, is discarded as a duplicate. When a skip releases more than 256
+numbers, only the last 256 of them are marked.
 
 Watermarks and the late stream
 ------------------------------
@@ -152,8 +152,9 @@ Watermarks and the late stream
 When a venue has no record to offer, it offers a watermark, a promise that it will offer no key
 below it. With nothing pending in the venue, the watermark time is ``now - BOUND``, saturated at
 zero, as seen two cycles after the partition receives ``time_now``. While any record of the venue
-is pending, in flight or queued, the watermark stays at the time last offered. Until the time base has been written after reset,
-every venue offers zero, so nothing is released.
+is pending, in flight or queued, the watermark stays at the time last offered. Until the time base
+has been written after reset, a venue with no record to offer offers a watermark at time zero,
+which holds back every record keyed above time zero.
 
 Each venue keeps a floor, the highest key that it has offered, and never offers less. While a
 gap is open the venue offers its floor, unchanged, until the gap is filled or released. This
@@ -216,14 +217,16 @@ record a cycle. Watermarks never appear on the ports.
 
 Every record that completes on a feed line is, exactly once, delivered on ``out_*``, delivered
 on ``late_*``, discarded as a duplicate, or dropped and counted. Every number that the window
-passes is either delivered or reported by exactly one gap marker.
+passes is either delivered, reported by exactly one gap marker or, when its late record is dropped
+at the late register, counted as a drop.
 
 Latency
 -------
 
 A record whose key is at or below every other venue's offer when its last beat is sampled, with
-no gap or earlier record pending in its venue and ``out_ready`` high, is on ``out_*`` at most 13
-cycles after its last beat is sampled.
+no gap or earlier record pending in its venue, no record or gap marker of lower key still in the
+merge tree, and ``out_ready`` high, is on ``out_*`` at most 13 cycles after its last beat is
+sampled.
 
 Recovery port
 -------------
@@ -232,16 +235,21 @@ A recovered record is two consecutive transfers on ``recovery_*`` with the same 
 beat record bits 127:64 with ``recovery_last`` low, then bits 63:0 with ``recovery_last`` high.
 Transfers of different records never interleave. ``recovery_ready`` may be low for any number of
 cycles. A recovered record is classified in its venue like a feed record. A recovery for an
-absent venue (a partition built with fewer than four venues) is dropped and counted.
+absent venue (a partition built with fewer than four venues) is dropped, counted on that venue's
+``event_drop`` bit, and its beat credits are returned.
+
+A recovered record beyond the window waits in its venue. A later recovered record for that venue
+waits behind it in the partition's recovery channel, and so does every recovered record for that
+partition behind that one.
 
 Register ring
 -------------
 
 The ring carries one 48-bit packet at a time on ``ring_clk``. A request is a one-cycle
 ``ring_in_valid`` pulse. The response is a one-cycle ``ring_out_valid`` pulse, at most 16
-``ring_clk`` cycles later. A request that arrives before the response to the previous one is
-ignored and gets no response. A request that arrives after the response is served, once the
-previous handshake has closed.
+``ring_clk`` cycles later. A request sampled before the ``ring_clk`` edge that raises
+``ring_out_valid`` for the previous one is ignored and gets no response. One sampled at that edge
+or later is served.
 
 =======  ======  ===================================================================
 field    bits    meaning
@@ -293,7 +301,8 @@ r        name        access  reset  meaning
 
 A register write takes effect on ``clk`` when the packet reaches its stop. Against traffic in the
 same cycle the order is free, since the change applies from the next classification or timer
-step on. Address 0x040 (VENUES, read-only) gives the number of venues built.
+step on. Address 0x040 (VENUES, read-only) gives the number of venues built. With ``VENUES`` at
+3, the addresses of venue 3 are answered with an error response.
 
 Resets
 ------
@@ -303,7 +312,9 @@ released through a two-stage synchronizer in the hub, then pipelined to the part
 be held low for at least 64 ``clk`` cycles, which covers the reset pipeline and lets the ring
 master on ``ring_clk`` see it. Call the first rising edge of ``clk`` after its release edge 1.
 
-- Feed beats sampled before edge 8 are ignored. From edge 8 on they are taken.
+- Feed beats sampled before edge 8 are ignored, and from edge 9 on they are taken. A beat at
+  edge 8 is taken only when the release of ``rst_n`` meets the synchronizer's recovery time
+  before edge 1.
 - ``recovery_ready``, ``out_valid`` and ``late_valid`` are low from the assertion of ``rst_n``
   until edge 8 at the earliest.
 - Registers take their reset values, the time base is marked not written, counters clear, and
@@ -324,8 +335,9 @@ In ``test_mode`` the synchronizers are bypassed, so both resets act directly.
 Partition ports
 ---------------
 
-Every partition port is registered inside the partition, and its hub end is registered in the
-hub with no register between. A partition serves venues ``4p`` to ``4p+3``, and the hub adds
+Every partition port is registered inside the partition, and its hub end is registered in the hub
+with no register between. The exceptions are ``ring_in`` of sw and se, which are driven straight
+from ``ring_out`` of ne and sw. A partition serves venues ``4p`` to ``4p+3``, and the hub adds
 ``p`` (nw 0, ne 1, sw 2, se 3) to the local venue.
 
 ==================  ====  ======  ===============================================================
@@ -341,7 +353,8 @@ feed_b_*            in            as feed_a_*
 win_valid           out   1       an entry is sent this cycle
 win_kind            out   2       0 watermark, 1 record, 2 gap marker
 win_venue           out   2       local venue
-win_record          out   128     record, marker, or watermark time in bits 127:80
+win_record          out   128     record or marker, or a watermark's time in bits 127:80 with
+                                  the other bits free
 win_credit          in    1       one record credit returned
 rcv_valid           in    1       recovery beat
 rcv_last            in    1       second beat
@@ -367,8 +380,9 @@ event_drop          out   4       one-cycle pulse per dropped record
 Records and gap markers on ``win_*`` need a credit. The partition starts with four after reset and
 the hub returns one for each entry that it pops from its input queue. A watermark needs no credit,
 and is sent in every cycle that no record is sent. The recovery channel uses four beat credits held
-by the hub. A ring packet that is not for the stop passes with its stop field decremented, and
-responses pass unchanged.
+by the hub. At a partition's ``ring_in`` its own packets carry stop 0. A request for another stop
+passes with its stop field decremented, and a packet whose op is neither read nor write passes
+unchanged.
 
 Each late record on ``lat_*`` needs a credit. The partition starts with four after reset and can
 send one record a cycle. A record sent at edge n is captured by the hub at n+1 and written into
