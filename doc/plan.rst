@@ -55,7 +55,7 @@ Records, keys and entries
 
 The record layout and the merge key ``{timestamp, venue[3:0]}`` are given in the interface
 specification. Inside the tree every entry carries a two-bit kind: 0 watermark, 1 record, 2 gap
-marker. A watermark carries its time in record bits 127:80, with the other bits zero.
+marker. A watermark carries its time in record bits 127:80, and its other bits are free.
 
 A record or a gap marker is transferred exactly once, and a node pops its child only for one of
 these. A watermark is a promise that its subtree will offer no lower key. It is copied and never
@@ -159,14 +159,15 @@ without a sequence compare.
 Partition-to-hub crossing
 -------------------------
 
-Every partition port is registered inside the partition, and its hub end is registered in the
-hub, with no register between. The winner bus ``win_*`` carries 133 bits: valid, kind, local
-venue and the record. Records and gap markers need a credit. A watermark needs none and is sent
-in every cycle in which no record is sent. When the level-2 head is a record without a credit, the
-partition sends a watermark at that record's key. In the hub a watermark updates the partition's
-watermark register, and the level-3 child head is the input queue's head when the queue holds an
-entry and that register otherwise. Records and watermarks share one ordered path, so the register
-never runs ahead of a queued record.
+Every partition port is registered inside the partition, and its hub end is registered in the hub,
+with no register between. The exceptions are ``ring_in`` of sw and se, which are driven straight
+from ``ring_out`` of ne and sw. The winner bus ``win_*`` carries 133 bits: valid, kind, local venue
+and the record. Records and gap markers need a credit. A watermark needs none and is sent in every
+cycle in which no record is sent. When the level-2 head is a record without a credit, the partition
+sends a watermark at that record's key. In the hub a watermark updates the partition's watermark
+register, and the level-3 child head is the input queue's head when the queue holds an entry and
+that register otherwise. Records and watermarks share one ordered path, so the register never runs
+ahead of a queued record.
 
 .. list-table:: Credit loop of ``win_*``
    :header-rows: 1
@@ -330,10 +331,13 @@ synchronous input from a hub register. Edge 1 is the first rising edge of ``clk`
      - 7
      - five
 
-The leaves' F1 registers therefore take the feed beat sampled at edge 8 and ignore the one at
-edge 7, and the hub keeps ``recovery_ready``, ``out_valid`` and ``late_valid`` low until edge 8
-at the earliest. The hub's five stages match the partition's one plus four, so both levels leave
-reset together.
+The table holds when the release of ``rst_n`` meets the synchronizer's recovery time before edge 1.
+The path from the port is bounded at 1 ns past its 0.50 ns input delay with no recovery check, so
+the release can reach the synchronizer after edge 1, and every stage then goes high one edge later.
+The leaves' F1 registers therefore ignore the feed beat sampled at edge 7, take the one at edge 9,
+and take the one at edge 8 only when the release meets the recovery time. The hub keeps
+``recovery_ready``, ``out_valid`` and ``late_valid`` low until edge 8 at the earliest. The hub's
+five stages match the partition's one plus four, so both levels leave reset together.
 
 The interface specification sets the minimum reset lengths, 64 ``clk`` cycles for ``rst_n`` and
 four ``ring_clk`` cycles for ``ring_rst_n``. On assertion the deepest registers (the leaves) see
@@ -366,14 +370,15 @@ gap or earlier record pending in its venue.
    * - level 3, root (its head register drives ``out_*``)
      - 8, 9
 
-With nothing pending the record is on ``out_*`` in cycle 9, four cycles inside the bound. A
-record that cannot take the bypass goes through the SRAM. The write in F3 at edge 3
-is followed by the read at edge 4 and the head queue at edge 5, which adds two cycles and gives
-11, two inside the bound. The bench counts up to the edge at which the consumer takes the record
-with ``out_ready`` high, one edge later, so its figure reads 10 on the bypass path and 12 through
-the SRAM. The bound holds for a record whose key is already at or below every
-other venue's offer when its last beat arrives. Any other record waits for the other venues'
-watermarks by design, and the idle-latency run builds that case (R6).
+With nothing pending the record is on ``out_*`` in cycle 9, four cycles inside the bound. A record
+that cannot take the bypass goes through the SRAM. The write in F3 at edge 3 is followed by the
+read at edge 4 and the head queue at edge 5, which adds two cycles and gives 11, two inside the
+bound. The bench counts up to the edge at which the consumer takes the record with ``out_ready``
+high, one edge later, so its figure reads 10 on the bypass path and 12 through the SRAM. The bound
+holds for a record whose key is already at or below every other venue's offer when its last beat
+arrives, with no record or gap marker of lower key still in the tree. Any other record waits for
+the other venues' watermarks or for lower keys in the tree by design, and the idle-latency run
+builds that case (R6).
 
 Flop and scan budget
 --------------------
@@ -713,7 +718,10 @@ arrival at the partition's registers. Each partition port is registered inside t
 at the hub end, so a crossing holds the hub register's clock-to-output, the flight, the partition
 register's setup and 30 ps of uncertainty. At the slow corner the first and third are about 80
 and 20 ps, so about 870 ps of the 1000 ps cycle are left for the flight on both sides. The table
-gives each port group the delay outside the partition as a share of the cycle.
+gives each port group the delay outside the partition as a share of the cycle. The ring links
+from ``ring_out`` of ne to ``ring_in`` of sw and from sw to se have no hub register, and the
+partition's budgets alone do not cover such a port-to-port path, so these two links are timed by
+flat timing of both levels.
 
 .. list-table::
    :header-rows: 1
