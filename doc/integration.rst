@@ -270,10 +270,13 @@ At power-up:
 
 1. Start ``clk`` and ``ring_clk`` with ``rst_n`` and ``ring_rst_n`` low.
 2. Once both clocks are stable, hold the resets low for at least their minimum lengths.
-3. Release them in either order. Feed beats are taken from the eighth rising edge of ``clk``
-   after ``rst_n`` is released, and ``recovery_ready`` stays low until then.
-4. Write the time base through the ring (``TIME_LO``, then ``TIME_HI``). Until then every venue
-   offers a watermark of zero and nothing leaves on ``out_*``.
+3. Release them in either order. Start the feeds at the ninth rising edge of ``clk`` after
+   ``rst_n`` is released, because a beat at the eighth is taken only when the release meets the
+   synchronizer's recovery time before the first. ``recovery_ready`` stays low until the eighth
+   edge at the earliest.
+4. Write the time base through the ring (``TIME_LO``, then ``TIME_HI``). Until then a venue
+   without a record offers a watermark at time zero, so records leave only while every venue
+   holds one.
 5. Write ``BOUND`` and ``GAP_WAIT`` of each venue if the reset values (1000 ns, 1000 cycles) do not
    suit the feeds.
 
