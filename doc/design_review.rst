@@ -70,8 +70,8 @@ First review
      - After reset the time base is zero and ``now - bound`` wraps, so every floor jumps to near
        2^48 and all later records go late.
      - serious
-     - The watermark saturates at zero, every venue offers zero until the time base is written,
-       and a floor never falls.
+     - The watermark saturates at zero, a venue with no record offers a watermark at time zero
+       until the time base is written, and a floor never falls.
      - bench run ``ring``
    * - R9
      - The far SRAM channel, closed by two SRAMs and the notch, would be 75% full at the first
