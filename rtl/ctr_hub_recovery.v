@@ -48,6 +48,7 @@ module ctr_hub_recovery (
   end
 
   // beat credits
+  // a returned credit is spent in the cycle it is registered, which closes the loop in four
   reg [3:0] credit_return;
   wire [3:0] send;
   wire [3:0] credit_next;
@@ -61,7 +62,9 @@ module ctr_hub_recovery (
       reg [63:0] data;
       wire beat_clk;
 
-      assign send[part] = held_valid && (held_venue[3:2] == part) && (credits != 3'd0);
+      wire credit_available = (credits != 3'd0) || credit_return[part];
+
+      assign send[part] = held_valid && (held_venue[3:2] == part) && credit_available;
 
       wire [2:0] credits_next = credits + {2'd0, credit_return[part]} - {2'd0, send[part]};
 
@@ -73,7 +76,7 @@ module ctr_hub_recovery (
         end
       end
 
-      assign credit_next[part] = credits_next != 3'd0;
+      assign credit_next[part] = (credits_next != 3'd0) || rcv_credit[part];
 
       // partition beat register
       ctr_clock_gate u_beat_gate (

@@ -21,32 +21,19 @@ module ctr_part_recovery #(
   localparam BEAT_WIDTH = 67;
   localparam [2:0] VENUE_COUNT = VENUES[2:0];
 
-  // port register
-  reg port_valid;
-  reg port_last;
-  reg [1:0] port_venue;
-  reg [63:0] port_data;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      port_valid <= 1'b0;
-    end else begin
-      port_valid <= rcv_valid;
-    end
-  end
-
-  always @(posedge clk) begin
-    port_last <= rcv_last;
-    port_venue <= rcv_venue;
-    port_data <= rcv_data;
-  end
-
   // beat buffer
+  // The slots take rcv_* directly, so a beat can leave in the cycle after it arrives. The slot
+  // after the newest beat loads at every edge and port_valid tells whether it took a beat, which
+  // keeps rcv_valid off the clock gates. A full buffer loads nothing, as that slot is the head.
+  reg port_valid;
   reg [1:0] write_index;
   reg [1:0] read_index;
   reg [2:0] count;
   wire [4*BEAT_WIDTH-1:0] beats;
   wire [3:0] beat_clk;
+
+  wire [1:0] load_index = write_index + {1'b0, port_valid};
+  wire full = (count == 3'd4) || ((count == 3'd3) && port_valid);
 
   genvar slot;
   generate
@@ -55,14 +42,14 @@ module ctr_part_recovery #(
 
       ctr_clock_gate u_gate (
         .clk(clk),
-        .enable(port_valid && (write_index == slot)),
+        .enable(!full && (load_index == slot)),
         .force_on(!rst_n),
         .scan_enable(scan_enable),
         .gated_clk(beat_clk[slot])
       );
 
       always @(posedge beat_clk[slot]) begin
-        entry <= {port_last, port_venue, port_data};
+        entry <= {rcv_last, rcv_venue, rcv_data};
       end
 
       assign beats[slot*BEAT_WIDTH +: BEAT_WIDTH] = entry;
@@ -70,7 +57,7 @@ module ctr_part_recovery #(
   endgenerate
 
   wire [BEAT_WIDTH-1:0] head = beats[read_index*BEAT_WIDTH +: BEAT_WIDTH];
-  wire head_valid = count != 3'd0;
+  wire head_valid = (count != 3'd0) || port_valid;
   wire head_last = head[66];
   wire [63:0] head_data = head[63:0];
 
@@ -116,13 +103,13 @@ module ctr_part_recovery #(
   // buffer pointers
   always @(posedge clk) begin
     if (!rst_n) begin
+      port_valid <= 1'b0;
       write_index <= 2'd0;
       read_index <= 2'd0;
       count <= 3'd0;
     end else begin
-      if (port_valid) begin
-        write_index <= write_index + 2'd1;
-      end
+      port_valid <= rcv_valid;
+      write_index <= load_index;
       if (pop) begin
         read_index <= read_index + 2'd1;
       end
