@@ -69,6 +69,7 @@ module ctr_hub (
   // resets
   wire core_rst_n;
   wire ring_local_rst_n;
+  wire core_ring_rst_n;
   wire hub_rst_n;
 
   ctr_reset_sync u_core_reset_sync (
@@ -83,6 +84,16 @@ module ctr_hub (
     .async_rst_n(ring_rst_n),
     .test_mode(test_mode),
     .rst_n_out(ring_local_rst_n)
+  );
+
+  // rst_n on ring_clk for the ring master
+  // The bypass is tied off because this copy only selects the ring response word, and in test mode
+  // a bypass would make rst_n a data input of ring_clk registers timed against clk.
+  ctr_reset_sync u_core_ring_reset_sync (
+    .clk(ring_clk),
+    .async_rst_n(rst_n),
+    .test_mode(1'b0),
+    .rst_n_out(core_ring_rst_n)
   );
 
   ctr_hub_reset u_reset (
@@ -293,7 +304,8 @@ module ctr_hub (
     .request_data(request_data),
     .acknowledge(acknowledge),
     .response_data(response_data),
-    .core_in_reset(core_in_reset)
+    .core_in_reset(core_in_reset),
+    .core_rst_n(core_ring_rst_n)
   );
 
   // ring on clk: launch, hub stop, nw, ne, sw, se, back

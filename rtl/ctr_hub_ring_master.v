@@ -11,7 +11,8 @@ module ctr_hub_ring_master (
   output reg [47:0] request_data,
   input acknowledge,
   input [47:0] response_data,
-  input core_in_reset
+  input core_in_reset,
+  input core_rst_n
 );
 
   localparam OP_ERROR = 3'd7;
@@ -92,9 +93,12 @@ module ctr_hub_ring_master (
           settling <= 1'b1;
         end
       end else if (settling) begin
+        // core_rst_n falls as soon as rst_n asserts, up to three edges before core_in_reset is seen
+        // here, so the response due now is an error. It falls at any point of the cycle, so it
+        // chooses only the response word and leaves the state to the synchronized levels.
         settling <= 1'b0;
         ring_out_valid <= 1'b1;
-        if (core_in_reset_sync) begin
+        if (core_in_reset_sync || !core_rst_n) begin
           ring_out_data <= {OP_ERROR, request_data[44:0]};
         end
       end else if (taken) begin

@@ -42,6 +42,12 @@ reason = "scan flops and chains are added by the flow after synthesis"
 
 [[crossing]]
 scheme = "reset"
+from = ["rst_n"]
+to = ["u_hub.u_core_ring_reset_sync.stage1", "u_hub.u_core_ring_reset_sync.stage2"]
+reason = "rst_n also clears the ring master's copy of the core reset on ring_clk at once, and that copy is released through its own two-flop reset synchronizer on ring_clk; its test bypass is tied off, so rst_n reaches nothing else on ring_clk in any mode"
+
+[[crossing]]
+scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "both resets assert asynchronously and are released through the hub's reset synchronizers"
