@@ -103,8 +103,8 @@ set_max_delay -ignore_clock_latency [expr {$reset_delay + 1000}] -from [get_port
 set_max_delay -ignore_clock_latency [expr {$ring_reset_delay + 1000}] -from [get_ports ring_rst_n] -to $reset_pins
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}] -to $reset_pins
 
-# In func mode rst_n reaches nothing but its synchronizer, since test_mode is low there. Beyond
-# the synchronizer's bypass it runs only in test mode, at the shift period. Timed in one
+# In func mode rst_n reaches nothing but its synchronizers on clk and on ring_clk, since test_mode
+# is low there. Beyond the bypass of the one on clk it runs only in test mode, at the shift period. Timed in one
 # functional cycle after its 500 ps input budget, the bypass failed by up to 188 ps at the hub's
 # outputs and clock gates. Sign-off times both modes without this, and the bounds above take
 # precedence over it.
