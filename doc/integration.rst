@@ -247,7 +247,7 @@ Resets
 
 Every register behind the reset synchronizers resets synchronously, so both clocks must run while
 the resets are asserted. Both resets assert at once and are released through a synchronizer of
-their own clock in the hub.
+their own clock in the hub. The ring master also keeps a copy of ``rst_n`` on ``ring_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +281,8 @@ At power-up:
    suit the feeds.
 
 What a reset of one domain alone does is given in the interface specification, section Resets.
-In ``test_mode`` the synchronizers are bypassed and both resets act directly.
+In ``test_mode`` the synchronizers of ``rst_n`` on ``clk`` and of ``ring_rst_n`` are bypassed and both
+resets act directly. The ring master's copy of ``rst_n`` on ``ring_clk`` keeps its synchronizer.
 
 Port budgets
 ------------
@@ -378,7 +379,7 @@ Scan and test controls
    * - ``scan_enable``
      - high to shift. It also opens every clock gate during shift.
    * - ``test_mode``
-     - high in test. It bypasses the reset synchronizers.
+     - high in test. It bypasses the reset synchronizers on ``clk`` and of ``ring_rst_n``.
 
 Scan shifts at 100 MHz with ``scan_enable`` and ``test_mode`` high, and in ``func`` both are held
 low. ``scan_enable`` and ``test_mode`` must change only between patterns, at an edge of the shift

@@ -76,7 +76,7 @@ ring_in_data            in    48       ring request packet, on ring_clk
 ring_out_valid          out   1        ring response valid, on ring_clk
 ring_out_data           out   48       ring response packet, on ring_clk
 scan_enable             in    1        scan shift enable
-test_mode               in    1        test mode, bypasses the reset synchronizers
+test_mode               in    1        test mode, bypasses the reset synchronizers on clk
 scan_in                 in    36       scan chain inputs
 scan_out                out   36       scan chain outputs
 ======================  ====  =======  ==========================================================
@@ -240,7 +240,8 @@ absent venue (a partition built with fewer than four venues) is dropped, counted
 
 A recovered record beyond the window waits in its venue. A later recovered record for that venue
 waits behind it in the partition's recovery channel, and so does every recovered record for that
-partition behind that one.
+partition behind that one. Once a beat for that partition reaches the hub, ``recovery_ready``
+stays low, so recovered records for the other partitions wait too.
 
 Register ring
 -------------
@@ -321,6 +322,8 @@ master on ``ring_clk`` see it. Call the first rising edge of ``clk`` after its r
   every window is empty with its head unset.
 - A ring request that is in flight when ``rst_n`` asserts, and every request while the core is in
   reset, is answered with an error response.
+- Requests sampled at the first two rising edges of ``ring_clk`` after the release of ``rst_n`` may
+  be answered with an error response. From the third edge on they are served.
 
 ``ring_rst_n`` resets the ring master's ``ring_clk`` side only. It must be held low for at least
 four ``ring_clk`` cycles. A request in flight is dropped without a response. Requests sampled
@@ -330,7 +333,8 @@ disturbed, and a register write that reached the core before the reset still tak
 
 Both resets may be asserted together, in any order, from any state.
 
-In ``test_mode`` the synchronizers are bypassed, so both resets act directly.
+In ``test_mode`` the synchronizers of ``rst_n`` on ``clk`` and of ``ring_rst_n`` are bypassed, so both
+resets act directly. The ring master's copy of ``rst_n`` on ``ring_clk`` keeps its synchronizer.
 
 Partition ports
 ---------------

@@ -190,8 +190,10 @@ A credit is away for four cycles, so four credits let one partition send one ent
 partition never has more entries in the hub than it holds credits, so a four-entry input queue
 cannot overflow, and four is also the fewest entries that sustain one entry a cycle.
 
-The recovery channel uses the same loop with 64-bit beats. The hub holds four recovery credits
-for each partition, enough for one beat a cycle.
+The recovery channel uses the same four-cycle loop with 64-bit beats. The hub sends a beat at edge
+n, the partition's beat buffer captures it at n+1 and pulses its credit at n+2, the hub captures
+the credit at n+3 and sends with it at n+4. The hub holds four recovery credits for each
+partition, enough for one beat a cycle.
 
 The late channel ``lat_*`` carries one whole record a transfer (valid, local venue and 128 bits)
 and uses the same four-cycle loop with four record credits held by the partition, so each
@@ -268,7 +270,9 @@ Hub
      - ring stop on ``ring_clk``, one handshake crossing into ``clk``, and the ``clk`` ring
        through the hub stop and the partitions in the order nw, ne, sw, se
    * - resets
-     - one synchronizer for each clock domain, bypassed in ``test_mode``, and the reset pipeline
+     - synchronizers of ``rst_n`` on ``clk`` and of ``ring_rst_n`` on ``ring_clk``, bypassed in
+       ``test_mode``, a synchronizer of ``rst_n`` on ``ring_clk`` for the ring master, and the
+       reset pipeline
 
 Clocks, resets and modes
 ------------------------
@@ -305,7 +309,7 @@ registers that load seldom: holding registers, head-queue entries, hub input que
 The local reset forces every gate's enable, so synchronous resets reach gated registers (R7), and
 ``scan_enable`` drives the gate's test enable. Valid bits and counts are never gated.
 
-Both resets assert asynchronously at their synchronizer and are released through it. Every
+Both resets assert asynchronously at their synchronizers and are released through them. Every
 register behind a synchronizer resets synchronously, so every functional flop can take a scan
 flop (the kit has no scan flop with an asynchronous reset). The partition sees ``rst_n`` as a
 synchronous input from a hub register. Edge 1 is the first rising edge of ``clk`` after
@@ -343,8 +347,10 @@ The interface specification sets the minimum reset lengths, 64 ``clk`` cycles fo
 four ``ring_clk`` cycles for ``ring_rst_n``. On assertion the deepest registers (the leaves) see
 the reset five edges after the synchronizer and take it at the sixth. The core-ready flag then
 reaches the ring side through its synchronizer within three ``ring_clk`` cycles (30 ``clk``
-cycles), where the ring master turns a request in flight into an error response. That is 36
-cycles, which leaves 28 of the 64 as margin. On the ring side every register takes the reset at
+cycles), where the ring master turns a request still waiting for its acknowledge into an error
+response. A response that falls due before then is made an error by the ring master's own copy of
+``rst_n`` on ``ring_clk``, which asserts at once. That is 36 cycles, which leaves 28 of the 64 as
+margin. On the ring side every register takes the reset at
 the first ``ring_clk`` edge, and the ``clk`` side sees the request fall within two ``clk``
 cycles, so four ``ring_clk`` cycles leave margin too.
 
