@@ -371,10 +371,11 @@ module ctr_venue_leaf (
   end
 
   // release step
-  // a claim of the head slot in f2 this cycle ends the release before the slot is passed. a step
-  // also waits for a cycle in which no dropped late record needs the mark port.
-  wire release_step = release_active & ~head_taken & ~(f2_ordinary & at_head) & ~drop_from_queue;
-  wire release_end = release_active & ~release_step;
+  // the release ends only at a taken head slot, or one that f2 claims in this cycle, so that the
+  // marker can be keyed from it. a late record dropped from the queue needs the mark port, so it
+  // holds the step for that cycle without ending the release.
+  wire release_end = release_active & (head_taken | (f2_ordinary & at_head));
+  wire release_step = release_active & ~release_end & ~drop_from_queue;
   wire release_marker = release_end & (release_count != 32'd0);
   wire marker_emit = release_marker | f3_jump;
   wire marker_write = marker_valid & marker_keyed & ~read_inflight & ~f3_bypass & (queue_count != 2'd3);
