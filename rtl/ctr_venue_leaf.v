@@ -125,9 +125,13 @@ module ctr_venue_leaf (
   wire         f2_defer;
   wire         late_from_stage;
 
-  // f3 actions that load the head stall f2 for one cycle, since f2 would classify against the
-  // old head.
-  wire stall = f3_first | f3_jump;
+  // f3 loads the head for the first record and for a skip. f2 does not wait for it, because a
+  // record held back in f2 keeps its line's holding register full. in that cycle the window
+  // compare takes the head being loaded. the bypass and the release step wait for the load, so
+  // the head test and the head register's own path stay on the head register.
+  wire head_load = f3_first | f3_jump;
+  wire [31:0] f2_head = head_load ? f3_head : head;
+  wire f2_head_set = head_set | f3_first;
 
   // feed lines
   ctr_leaf_line u_line_a (
@@ -201,9 +205,9 @@ module ctr_venue_leaf (
   // next f2 source
   // the source in f2 now is left out of the next choice, because it either leaves or starts to
   // wait. waiting records are tried again first after a head move, otherwise in idle cycles.
-  wire a_leaving = select_a & ~stall;
-  wire b_leaving = select_b & ~stall;
-  wire r_leaving = select_r & ~stall;
+  wire a_leaving = select_a;
+  wire b_leaving = select_b;
+  wire r_leaving = select_r;
   wire a_fresh = a_load | (a_hold_valid & ~a_hold_waiting & ~a_leaving);
   wire b_fresh = b_load | (b_hold_valid & ~b_hold_waiting & ~b_leaving);
   wire r_fresh = r_take | (r_valid & ~r_waiting & ~r_leaving);
@@ -234,19 +238,19 @@ module ctr_venue_leaf (
   // f2 record
   wire [127:0] f2_record = ({128{select_a}} & a_hold_record) | ({128{select_b}} & b_hold_record) | ({128{select_r}} & r_record);
   wire [31:0] f2_sequence = f2_record[79:48];
-  wire f2_active = (select_a | select_b | select_r) & ~stall;
-  wire f2_ordinary = f2_active & head_set;
+  wire f2_active = select_a | select_b | select_r;
+  wire f2_ordinary = f2_active & f2_head_set;
   wire [7:0] f3_slot = f3_record[55:48];
 
   // window classification
   // the window test avoids a full subtract: the record is within 255 of the head when its upper
   // 24 bits equal the head's, or the head's plus one if its low byte is below the head's.
-  wire [23:0] head_upper_next = head[31:8] + 24'd1;
-  wire upper_equal = f2_sequence[31:8] == head[31:8];
+  wire [23:0] head_upper_next = f2_head[31:8] + 24'd1;
+  wire upper_equal = f2_sequence[31:8] == f2_head[31:8];
   wire upper_next_equal = f2_sequence[31:8] == head_upper_next;
-  wire lower_below = f2_sequence[7:0] < head[7:0];
+  wire lower_below = f2_sequence[7:0] < f2_head[7:0];
   wire in_window = lower_below ? upper_next_equal : upper_equal;
-  wire [31:0] distance = f2_sequence - head;
+  wire [31:0] distance = f2_sequence - f2_head;
   wire behind = distance[31];
   wire behind_recent = &distance[31:9];
   wire beyond = ~in_window & ~behind;
@@ -262,19 +266,27 @@ module ctr_venue_leaf (
   wire mark_cleared = late_from_stage & (f3_slot == f2_sequence[7:0]);
   wire mark_passed = head_passed & (previous_head == f2_sequence[8:0]);
   wire mark_held = lookup_mark & (lookup_tag == f2_sequence[8]) & ~mark_cleared & ~mark_passed;
+
+  // the marks of a skip are set as f3 loads the head. in that cycle a slot in the skipped range
+  // counts as marked for the last 256 numbers below the new head, and its older mark is void.
+  wire [7:0] jump_span = f3_head[7:0] - head[7:0];
+  wire [7:0] jump_offset = f2_sequence[7:0] - head[7:0];
+  wire jump_hit = f3_jump & (f3_skip_all | (jump_offset < jump_span));
+  wire jump_marked = jump_hit & distance[8];
+
   // a mark names its number only by slot and bit 8, so a copy more than 512 behind the head
   // could match a newer release of the same slot
-  wire released = (mark_forward | mark_held) & behind_recent;
+  wire released = (mark_forward | (mark_held & ~jump_hit) | jump_marked) & behind_recent;
 
   // room and window occupancy
   wire [2:0] reserved = {1'b0, queue_count} + {2'b0, f3_bypass} + {2'b0, read_inflight} + {2'b0, marker_valid};
   wire room = reserved < 3'd3;
   wire window_empty = (pending == 9'd0) & ~f3_write;
   wire jump_ok = window_empty & ~release_active & ~marker_valid;
-  wire bypass_ok = jump_ok & room;
+  wire bypass_ok = jump_ok & room & ~head_load;
 
   // f2 outcome
-  wire first_record = f2_active & ~head_set;
+  wire first_record = f2_active & ~f2_head_set;
   wire head_bypass = f2_ordinary & at_head & ~head_taken & bypass_ok;
   wire f2_new = f2_ordinary & in_window & ~slot_taken;
   wire f2_jump = f2_ordinary & beyond & jump_ok;
@@ -292,7 +304,7 @@ module ctr_venue_leaf (
   wire [31:0] sequence_next = f2_sequence + 32'd1;
   wire [31:0] skip_head = {f2_sequence[31:8] - {23'd0, f2_sequence[7:0] != 8'hff}, f2_sequence[7:0] + 8'd1};
   wire [31:0] first_head = bypass_ok ? sequence_next : f2_sequence;
-  wire [31:0] load_head = head_set ? skip_head : first_head;
+  wire [31:0] load_head = f2_head_set ? skip_head : first_head;
   wire skip_all = (distance[30:9] != 22'd0) | (distance[8:0] == 9'h1ff);
 
   // f3 stage
@@ -329,11 +341,11 @@ module ctr_venue_leaf (
   // sram port
   // the f3 write always has the port. a head read waits for a free cycle and for room in the
   // head queue, counting entries, reads and markers on their way in.
-  wire read_go = head_set & head_valid & ~f3_write & ~stall & ~release_active & ~marker_valid & room;
+  wire read_go = head_set & head_valid & ~f3_write & ~head_load & ~release_active & ~marker_valid & room;
 
   // a release marker is keyed at the next pending record, so the head slot is read once, without
   // moving the head, before the marker enters the queue
-  wire peek_go = marker_valid & ~marker_keyed & ~peek_inflight & head_valid & ~f3_write & ~stall;
+  wire peek_go = marker_valid & ~marker_keyed & ~peek_inflight & head_valid & ~f3_write & ~head_load;
 
   ctr_sram_256x128 u_sram (
     .clk(clk),
@@ -355,7 +367,7 @@ module ctr_venue_leaf (
   wire drop_from_queue = divert & ~late_from_queue;
 
   // gap timer
-  wire gap_open = head_set & ~window_empty & ~head_taken & ~stall;
+  wire gap_open = head_set & ~window_empty & ~head_taken & ~head_load;
   wire any_waiting = a_hold_waiting | b_hold_waiting | r_waiting;
   wire timer_done = gap_timer >= gap_wait;
   wire release_start = gap_open & ~release_active & ~marker_valid & (timer_done | any_waiting);
@@ -437,7 +449,7 @@ module ctr_venue_leaf (
       head_set <= 1'b0;
       head_moved <= 1'b0;
     end else begin
-      if (stall) begin
+      if (head_load) begin
         head <= f3_head;
       end else if (advance) begin
         head <= head + 32'd1;
@@ -445,7 +457,7 @@ module ctr_venue_leaf (
       if (f3_first) begin
         head_set <= 1'b1;
       end
-      head_moved <= advance | stall;
+      head_moved <= advance | head_load;
     end
   end
 
@@ -455,7 +467,7 @@ module ctr_venue_leaf (
     if (!rst_n) begin
       head_row <= 16'd1;
       head_column <= 16'd1;
-    end else if (stall) begin
+    end else if (head_load) begin
       head_row <= 16'd1 << f3_head[7:4];
       head_column <= 16'd1 << f3_head[3:0];
     end else if (advance) begin
@@ -550,7 +562,7 @@ module ctr_venue_leaf (
   // head queue
   wire holding_active = (a_hold_valid & ~a_hold_waiting) | (b_hold_valid & ~b_hold_waiting) | (r_valid & ~r_waiting);
   wire arriving = a_complete | b_complete | r_take;
-  wire pipeline_active = f3_write | f3_bypass | stall | ~window_empty | read_inflight | marker_valid | release_active;
+  wire pipeline_active = f3_write | f3_bypass | head_load | ~window_empty | read_inflight | marker_valid | release_active;
   wire [127:0] marker_record = {marker_key, release_first, release_count, 16'd0};
 
   ctr_leaf_head_queue u_head_queue (
