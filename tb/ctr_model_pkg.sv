@@ -776,6 +776,16 @@ package ctr_model_pkg;
             release_gap(cycle, cycle);
             continue;
           end
+          // records that went late at the head leave the window unseen, so the skip of a waiting
+          // record shows first as its marker
+          if (is_marker && !gap && taken_count == 0 && holding() && seq == head) begin
+            for (int line = 0; line < 3; line++)
+              if (hold[line].valid) begin
+                skip(line, cycle);
+                break;
+              end
+            continue;
+          end
           if (is_marker && gap && seq == head)
             fail($sformatf("model: venue %0d gap at %0d released %0d cycles after it could have opened, GAP_WAIT is %0d",
                            venue, head, cycle - gap_open_low, gap_wait));

@@ -1361,6 +1361,7 @@ module ctr_top_tb;
     drain(2000, "gaps floor");
     read_ahead_sweep();
     stalled_defer();
+    late_drop_in_release();
     check_accounts("gaps", 1);
   endtask
 
@@ -1816,6 +1817,76 @@ module ctr_top_tb;
       wait_cycles(300);
       drain(3000, "waits on line B");
     end
+  endtask
+
+  // late drop during a release
+  // every record of venue 8 is stamped far below its floor, so each goes late at the head. with
+  // late_ready low, 36 of them fill the late queue and take the partition's credits, and the next
+  // one stays in the venue's late register. n+6 is lost and n+1000 waits on line B, which releases
+  // the gaps at n+6 and after n+8 at once. the marker for n+6 waits at the head of the queue for
+  // the watermark of venue 9, its neighbour in the tree, and when it leaves, n+7 and n+8 are dropped
+  // at the occupied late register while the second gap is being released. the release must go on
+  // and the waiting record skip.
+  task automatic late_drop_in_release();
+    localparam int VENUE = 8;
+    localparam int FILL = 36;
+    localparam int MISSING = 200;
+    longint start;
+    longint base;
+    longint origin;
+    bit [31:0] first;
+    bit [31:0] n;
+    bit [31:0] value;
+    bit [31:0] others [VENUE + 1 : VENUE + 3];
+    set_bound(VENUE, 0);
+    set_gap_wait(VENUE, 2000);
+    first = next_seq[VENUE];
+    n = first + FILL;
+    start = cycle_count + 10;
+    base = start + FILL + 4;
+    origin = times.now_low(start) - 20000;
+    late_ready_forced_low = 1;
+
+    for (int k = 0; k < FILL; k++)
+      send_record(VENUE, (k % 2 == 0) ? LINE_A : LINE_B, numbered_record(VENUE, first + k, origin - FILL + k), start + k);
+    for (int k = 0; k < 6; k++)
+      send_record(VENUE, LINE_A, numbered_record(VENUE, n + k, origin + k), base + 2 * k);
+    send_record(VENUE, LINE_A, numbered_record(VENUE, n + 7, origin + 7), base + 12);
+    send_record(VENUE, LINE_A, numbered_record(VENUE, n + 8, origin + 8), base + 14);
+    send_record(VENUE, LINE_A, numbered_record(VENUE, n + 9 + MISSING, origin + 9 + MISSING), base + 16);
+    send_record(VENUE, LINE_B, numbered_record(VENUE, n + 1000, origin + 1000), base + 18);
+    next_seq[VENUE] = n + 1001;
+
+    // the skip leaves the gap below n+1000 open for GAP_WAIT
+    wait_until_cycle(base + 800);
+    read_venue(VENUE, REG_STATUS, value);
+    if (value[2])
+      fail($sformatf("late drop in a release: venue %0d STATUS %h, n+1000 still waits beyond the window", VENUE, value));
+    read_venue(VENUE, REG_HEAD, value);
+    if (value != n + 745)
+      fail($sformatf("late drop in a release: venue %0d HEAD n+%0d, expected n+745 after the skip", VENUE,
+                     int'(value - n)));
+
+    late_ready_forced_low = 0;
+    set_gap_wait(VENUE, 150);
+    foreach (others[v]) begin
+      bit [127:0] record;
+      record = new_record(v, fresh_time(v, cycle_count + 20));
+      others[v] = record_seq(record);
+      send_copies(v, record, cycle_count + 20 + 2 * v, 1, 1, 1);
+      expect_delivery(v, others[v], WHERE_OUT);
+    end
+    expect_delivery(VENUE, n + 1000, WHERE_LATE);
+    wait_cycles(300);
+    drain(2000, "late drop in a release");
+    foreach (others[v])
+      if (where_delivered(v, others[v]) != WHERE_OUT)
+        fail($sformatf("late drop in a release: venue %0d record %0d not merged after the releases of venue %0d", v,
+                       others[v], VENUE));
+    if (!score[VENUE].in_marker(n + 6) || !score[VENUE].in_marker(n + 9) || !score[VENUE].in_marker(n + 8 + MISSING)
+        || !score[VENUE].in_marker(n + 745) || !score[VENUE].in_marker(n + 999))
+      fail($sformatf("late drop in a release: venue %0d gaps at n+6, n+9 and n+745 not all reported by gap markers",
+                     VENUE));
   endtask
 
 
