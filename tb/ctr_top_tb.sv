@@ -1134,6 +1134,135 @@ module ctr_top_tb;
     return score[venue].delivered.exists(seq) ? score[venue].delivered[seq] : WHERE_NOWHERE;
   endfunction
 
+  // until every number has left on out or late, or a gap marker has reported it
+  task automatic wait_reported(input bit [35:0] keys [$], input int limit);
+    for (int k = 0; k < limit; k++) begin
+      bit open;
+      open = 0;
+      foreach (keys[i])
+        if (where_delivered(int'(keys[i][35:32]), keys[i][31:0]) == WHERE_NOWHERE
+            && !score[int'(keys[i][35:32])].in_marker(keys[i][31:0]))
+          open = 1;
+      if (!open)
+        break;
+      @(posedge clk);
+    end
+  endtask
+
+  // line B's next record after the venue's first record
+  // the two lines together complete at most one record a cycle, and each is classified as it
+  // completes, so line B's copy or neighbour of the first record after rst_n and line B's next
+  // record two cycles later are both classified, and neither is dropped. venues take four
+  // arrangements: both copies in one cycle, n on A with n+1 on B, B's copy one cycle after A's with
+  // A's next record between, and B's first beat three cycles ahead of A's.
+  task automatic first_record_pairs();
+    int probed [4] = '{0, 5, 10, 15};
+    longint start;
+    bit [35:0] checked [$];
+    start_up(times.now_high(cycle_count) + 5000);
+    start = cycle_count + 20;
+    for (int v = 0; v < NUM_VENUES; v++) begin
+      longint t;
+      longint stamp;
+      bit [31:0] n;
+      t = start + 8 * v;
+      n = next_seq[v];
+      stamp = fresh_time(v, t + 10);
+      case (v % 4)
+        0: begin
+          send_record(v, LINE_A, numbered_record(v, n, stamp), t);
+          send_record(v, LINE_B, numbered_record(v, n, stamp), t);
+          send_record(v, LINE_B, numbered_record(v, n + 1, stamp), t + 2);
+          next_seq[v] = n + 2;
+        end
+        1: begin
+          send_record(v, LINE_A, numbered_record(v, n, stamp), t);
+          send_record(v, LINE_B, numbered_record(v, n + 1, stamp), t);
+          send_record(v, LINE_B, numbered_record(v, n + 2, stamp), t + 2);
+          next_seq[v] = n + 3;
+        end
+        2: begin
+          send_record(v, LINE_A, numbered_record(v, n, stamp), t);
+          send_record(v, LINE_B, numbered_record(v, n, stamp), t + 1);
+          send_record(v, LINE_A, numbered_record(v, n + 1, stamp), t + 2);
+          send_record(v, LINE_B, numbered_record(v, n + 2, stamp), t + 3);
+          next_seq[v] = n + 3;
+        end
+        default: begin
+          send_record(v, LINE_B, numbered_record(v, n, stamp), t, 3);
+          send_record(v, LINE_A, numbered_record(v, n, stamp), t);
+          send_record(v, LINE_B, numbered_record(v, n + 1, stamp), t + 2);
+          next_seq[v] = n + 2;
+        end
+      endcase
+      for (bit [31:0] k = n; k != next_seq[v]; k++) begin
+        expect_delivery(v, k, WHERE_OUT);
+        checked.push_back(number_key(v, k));
+      end
+      last_time[v] = stamp;
+    end
+    wait_until_cycle(start + 8 * NUM_VENUES + 20);
+    wait_reported(checked, 2000);
+    foreach (checked[i]) begin
+      int v;
+      string seen;
+      v = int'(checked[i][35:32]);
+      seen = score[v].in_marker(checked[i][31:0]) ? "reported by a gap marker" : "not on out";
+      if (where_delivered(v, checked[i][31:0]) != WHERE_OUT)
+        fail($sformatf("first record pairs: venue %0d number %0d, completed beside the first record (arrangement %0d), %s",
+                       v, checked[i][31:0], v % 4, seen));
+    end
+    foreach (probed[i]) begin
+      int unsigned drops;
+      read_event(probed[i], KIND_DROP, drops);
+      if (drops != 0)
+        fail($sformatf("first record pairs: venue %0d drop counter %0d (arrangement %0d), expected 0", probed[i], drops,
+                       probed[i] % 4));
+    end
+    drain(2000, "first record pairs");
+  endtask
+
+  // line B's next record after a skip
+  // line A completes a record 300 ahead with the window empty, so it skips at once, and line B
+  // completes a copy of it in the same cycle. two cycles later line B completes another copy (even
+  // venues) or a copy of the number below the old head (odd venues). every copy on line B is a
+  // duplicate, and none is dropped. the gap below the record is released by the timer.
+  task automatic skip_pairs();
+    int probed [4] = '{0, 5, 10, 15};
+    longint start;
+    bit [31:0] jump [NUM_VENUES];
+    bit [35:0] checked [$];
+    start = cycle_count + 20;
+    for (int v = 0; v < NUM_VENUES; v++) begin
+      longint t;
+      longint stamp;
+      bit [127:0] record;
+      bit [127:0] old;
+      t = start + 4 * v;
+      jump[v] = next_seq[v] + 300;
+      stamp = fresh_time(v, t + 10);
+      record = numbered_record(v, jump[v], stamp);
+      old = score[v].injected[next_seq[v] - 1];
+      send_record(v, LINE_A, record, t);
+      send_record(v, LINE_B, record, t);
+      send_record(v, LINE_B, (v % 2 == 0) ? record : old, t + 2);
+      expect_delivery(v, jump[v], WHERE_OUT);
+      checked.push_back(number_key(v, jump[v]));
+      next_seq[v] = jump[v] + 1;
+      last_time[v] = stamp;
+    end
+    wait_until_cycle(start + 4 * NUM_VENUES + 20);
+    wait_reported(checked, 2000);
+    foreach (probed[i]) begin
+      int unsigned drops;
+      read_event(probed[i], KIND_DROP, drops);
+      if (drops != 0)
+        fail($sformatf("skip pairs: venue %0d drop counter %0d after copies on line B beside its skip to %0d, expected 0",
+                       probed[i], drops, jump[probed[i]]));
+    end
+    drain(3000, "skip pairs");
+  endtask
+
   task automatic test_ab_skew();
     int skews [5] = '{-2, -1, 0, 1, 2};
     longint first;
@@ -1202,6 +1331,8 @@ module ctr_top_tb;
     check_accounts("ab_skew", 1);
     if (total_late_records != 0)
       fail("ab_skew: late records");
+    skip_pairs();
+    first_record_pairs();
   endtask
 
   // one single-number gap per venue, filled by a copy that completes near the release cycle
