@@ -619,6 +619,7 @@ module ctr_top_tb;
     bit [47:0] data;
     longint ring_cycle;
     longint clk_cycle;
+    longint launched_ps;
   } ring_response_t;
 
   ring_response_t ring_responses [$];
@@ -630,6 +631,7 @@ module ctr_top_tb;
   longint ring_response_clk_cycle;
   int ring_latency_max;
   int ring_latency_min;
+  longint ring_edge_ps;
 
   always @(posedge ring_clk) begin
     if (!ring_rst_n)
@@ -643,6 +645,7 @@ module ctr_top_tb;
       response.data = ring_out_data;
       response.ring_cycle = ring_cycle_count;
       response.clk_cycle = cycle_count;
+      response.launched_ps = ring_edge_ps;
       if (!ring_outstanding)
         fail($sformatf("ring: response %h with no request outstanding (ring edge %0d, ring_rst_n %b, %0d edges after its release)",
                        ring_out_data, ring_cycle_count, ring_rst_n, ring_edges_after_release));
@@ -650,7 +653,16 @@ module ctr_top_tb;
         ring_responses.push_back(response);
       ring_outstanding = 0;
     end
+    // ring_out_* is driven on a ring_clk edge, so a response seen here was launched at the previous one
+    ring_edge_ps = now_ps();
   end
+
+  // a real in between, since Verilator rounds $realtime to the time unit when it is scaled in place
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
 
   function automatic bit [47:0] ring_packet(bit [2:0] op, bit [2:0] stop, bit [9:0] address, bit [31:0] data);
     return {op, stop, address, data};
@@ -2922,6 +2934,45 @@ module ctr_top_tb;
       repeat (8) @(posedge ring_clk);
       expect_register(0, REG_BOUND, 1000, "after a write cut by rst_n");
     end
+    response_cut_by_reset();
+  endtask
+
+  // rst_n as a response falls due
+  // rst_n asserts 70 to 100 ns after the edge that samples a request, which brackets the launch of
+  // its response nine ring_clk cycles after that edge. the request is still in flight when rst_n
+  // asserts before the launch, so every response launched after the assertion is an error.
+  task automatic response_cut_by_reset();
+    for (int step = 0; step <= 12; step++) begin
+      bit got;
+      bit [2:0] op;
+      ring_response_t response;
+      real delay;
+      longint asserted_ps;
+      op = (step % 4 == 3) ? OP_WRITE : OP_READ;
+      delay = 70.0 + 2.5 * step;
+      ring_busy = 1;
+      ring_send(ring_packet(op, 3'd1, venue_address(0, REG_BOUND), 321));
+      fork
+        ring_wait(got, response);
+        begin
+          #(delay);
+          rst_n = 1'b0;
+          asserted_ps = now_ps();
+          repeat (64) @(posedge clk);
+          #(period_ns * 0.4);
+          rst_n = 1'b1;
+        end
+      join
+      ring_busy = 0;
+      if (!got)
+        fail($sformatf("response cut by rst_n: no response to op %0d with rst_n asserted %.1f ns after the request",
+                       op, delay));
+      else if (response.launched_ps > asserted_ps && response.data[47:45] != OP_ERROR)
+        fail($sformatf("response cut by rst_n: op %0d answered with op %0d launched %.3f ns after rst_n asserted (%.1f ns after the request)",
+                       op, response.data[47:45], (response.launched_ps - asserted_ps) / 1000.0, delay));
+      wait_core_open();
+      repeat (8) @(posedge ring_clk);
+    end
   endtask
 
   // ring_rst_n for four ring_clk cycles, optionally with a request sampled at edge 1 or 2 after the release
@@ -3077,6 +3128,7 @@ module ctr_top_tb;
     idle_junk = 0;
     recovery_state = 0;
     recovery_wait = 0;
+    ring_edge_ps = 0;
     out_ready_forced_low = 0;
     late_ready_forced_low = 0;
     out_logging = 0;
