@@ -313,6 +313,9 @@ module ctr_top_tb;
   int recovery_state;
   int recovery_wait;
   logic recovery_lone;
+  bit recovery_back_to_back;
+  int unsigned recovery_beats_taken;
+  longint recovery_taken_at;
 
   function automatic void recover(int venue, bit [127:0] record, longint not_before = 0, int split = 0,
                                   int beats = BEATS_BOTH);
@@ -387,8 +390,18 @@ module ctr_top_tb;
         3: begin
           if (accepted) begin
             void'(recovery_queue.pop_front());
-            recovery_valid <= 1'b0;
-            recovery_state <= 0;
+            // next record with no idle cycle between
+            if (recovery_back_to_back && recovery_queue.size() != 0 && recovery_queue[0].not_before <= cycle_count + 1
+                && recovery_queue[0].beats == BEATS_BOTH && recovery_queue[0].split == 0) begin
+              recovery_venue <= recovery_queue[0].venue[3:0];
+              recovery_last <= 1'b0;
+              recovery_lone <= 1'b0;
+              recovery_data <= recovery_queue[0].record[127:64];
+              recovery_state <= 1;
+            end else begin
+              recovery_valid <= 1'b0;
+              recovery_state <= 0;
+            end
           end
         end
         default: recovery_state <= 0;
@@ -585,6 +598,10 @@ module ctr_top_tb;
     end
 
     // recovery port, after both lines
+    if (rst_n && recovery_valid && recovery_ready) begin
+      recovery_beats_taken++;
+      recovery_taken_at = cycle_count;
+    end
     if (!rst_n) begin
       recovery_first_held = 0;
     end else if (recovery_valid && recovery_ready) begin
@@ -2187,7 +2204,47 @@ module ctr_top_tb;
       if (rate == 2 && (first_done < 0 || last_done > first_done + 8))
         fail("streaming venue: the venue does not keep up with one record every two cycles");
     end
+    recovery_burst();
     check_accounts("bursts", 1);
+  endtask
+
+  // recovery at full rate
+  // 64 recovered records for the four venues of partition nw, offered back to back. the hub holds
+  // four beat credits for each partition, enough for one beat a cycle, so the 128 beats take about
+  // 128 cycles.
+  task automatic recovery_burst();
+    localparam int RECORDS = 64;
+    longint start;
+    longint stamp;
+    longint first_taken;
+    longint span;
+    int unsigned taken_before;
+    start = cycle_count + 10;
+    stamp = 0;
+    for (int v = 0; v < 4; v++)
+      stamp = max2(stamp, fresh_time(v, start + 200));
+    for (int k = 0; k < RECORDS; k++) begin
+      bit [127:0] record;
+      record = new_record(k % 4, stamp);
+      recover(k % 4, record, start);
+      expect_delivery(k % 4, record_seq(record), WHERE_OUT);
+    end
+    recovery_back_to_back = 1;
+    taken_before = recovery_beats_taken;
+    while (recovery_beats_taken == taken_before && cycle_count < start + 100)
+      @(posedge clk);
+    first_taken = recovery_taken_at;
+    while ((recovery_queue.size() != 0 || recovery_state != 0) && cycle_count < start + 1000)
+      @(posedge clk);
+    recovery_back_to_back = 0;
+    span = recovery_taken_at - first_taken + 1;
+    note($sformatf("recovery burst: %0d beats for partition nw taken in %0d cycles", recovery_beats_taken - taken_before,
+                   span));
+    if (recovery_beats_taken - taken_before != 2 * RECORDS || span > 2 * RECORDS + 8)
+      fail($sformatf("recovery burst: %0d beats for partition nw offered back to back took %0d cycles, expected about %0d",
+                     recovery_beats_taken - taken_before, span, 2 * RECORDS));
+    wait_cycles(200);
+    drain(2000, "recovery burst");
   endtask
 
   // the whole burst in key order, with the cycles lost between venues reported but not failed
@@ -3128,6 +3185,9 @@ module ctr_top_tb;
     idle_junk = 0;
     recovery_state = 0;
     recovery_wait = 0;
+    recovery_back_to_back = 0;
+    recovery_beats_taken = 0;
+    recovery_taken_at = 0;
     ring_edge_ps = 0;
     out_ready_forced_low = 0;
     late_ready_forced_low = 0;
