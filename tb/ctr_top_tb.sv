@@ -2070,6 +2070,11 @@ module ctr_top_tb;
         || !score[VENUE].in_marker(n + 745) || !score[VENUE].in_marker(n + 999))
       fail($sformatf("late drop in a release: venue %0d gaps at n+6, n+9 and n+745 not all reported by gap markers",
                      VENUE));
+    // the queue and the credits hold 36 records and the late register one more, so n+7 and n+8 are lost
+    for (int k = 7; k <= 8; k++)
+      if (where_delivered(VENUE, n + k) != WHERE_NOWHERE)
+        fail($sformatf("late drop in a release: venue %0d n+%0d delivered, expected a drop at the occupied late register",
+                       VENUE, k));
   endtask
 
 
