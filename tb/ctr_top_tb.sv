@@ -1901,7 +1901,8 @@ module ctr_top_tb;
 
   // lone second beats
   // lines A and B of venue 3 carry a second beat with no first beat held in every cycle for 300
-  // cycles. each is a drop, two a cycle, and the drop counter must count all 600.
+  // cycles. each is a drop, two a cycle, and the drop counter must count all 600 within a few cycles
+  // of the last, since no backlog keeps up with more than one drop a cycle for long.
   task automatic lone_second_beats();
     localparam int CYCLES = 300;
     longint start;
@@ -1913,8 +1914,7 @@ module ctr_top_tb;
       put_beat(2 * 3 + LINE_A, start + k, 1'b1, random.next());
       put_beat(2 * 3 + LINE_B, start + k, 1'b1, random.next());
     end
-    // counts may trail their drops, by up to one cycle for each drop
-    wait_until_cycle(start + 2 * CYCLES + 40);
+    wait_until_cycle(start + CYCLES + 40);
     read_event(3, KIND_DROP, drops_after);
     if (drops_after - drops_before != 2 * CYCLES)
       fail($sformatf("lone second beats: venue 3 drop counter rose by %0d for %0d lone second beats", drops_after - drops_before,
