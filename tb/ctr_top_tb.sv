@@ -313,6 +313,9 @@ module ctr_top_tb;
   int recovery_state;
   int recovery_wait;
   logic recovery_lone;
+  bit recovery_back_to_back;
+  int unsigned recovery_beats_taken;
+  longint recovery_taken_at;
 
   function automatic void recover(int venue, bit [127:0] record, longint not_before = 0, int split = 0,
                                   int beats = BEATS_BOTH);
@@ -387,8 +390,18 @@ module ctr_top_tb;
         3: begin
           if (accepted) begin
             void'(recovery_queue.pop_front());
-            recovery_valid <= 1'b0;
-            recovery_state <= 0;
+            // next record with no idle cycle between
+            if (recovery_back_to_back && recovery_queue.size() != 0 && recovery_queue[0].not_before <= cycle_count + 1
+                && recovery_queue[0].beats == BEATS_BOTH && recovery_queue[0].split == 0) begin
+              recovery_venue <= recovery_queue[0].venue[3:0];
+              recovery_last <= 1'b0;
+              recovery_lone <= 1'b0;
+              recovery_data <= recovery_queue[0].record[127:64];
+              recovery_state <= 1;
+            end else begin
+              recovery_valid <= 1'b0;
+              recovery_state <= 0;
+            end
           end
         end
         default: recovery_state <= 0;
@@ -585,6 +598,10 @@ module ctr_top_tb;
     end
 
     // recovery port, after both lines
+    if (rst_n && recovery_valid && recovery_ready) begin
+      recovery_beats_taken++;
+      recovery_taken_at = cycle_count;
+    end
     if (!rst_n) begin
       recovery_first_held = 0;
     end else if (recovery_valid && recovery_ready) begin
@@ -619,6 +636,7 @@ module ctr_top_tb;
     bit [47:0] data;
     longint ring_cycle;
     longint clk_cycle;
+    longint launched_ps;
   } ring_response_t;
 
   ring_response_t ring_responses [$];
@@ -630,6 +648,7 @@ module ctr_top_tb;
   longint ring_response_clk_cycle;
   int ring_latency_max;
   int ring_latency_min;
+  longint ring_edge_ps;
 
   always @(posedge ring_clk) begin
     if (!ring_rst_n)
@@ -643,6 +662,7 @@ module ctr_top_tb;
       response.data = ring_out_data;
       response.ring_cycle = ring_cycle_count;
       response.clk_cycle = cycle_count;
+      response.launched_ps = ring_edge_ps;
       if (!ring_outstanding)
         fail($sformatf("ring: response %h with no request outstanding (ring edge %0d, ring_rst_n %b, %0d edges after its release)",
                        ring_out_data, ring_cycle_count, ring_rst_n, ring_edges_after_release));
@@ -650,7 +670,16 @@ module ctr_top_tb;
         ring_responses.push_back(response);
       ring_outstanding = 0;
     end
+    // ring_out_* is driven on a ring_clk edge, so a response seen here was launched at the previous one
+    ring_edge_ps = now_ps();
   end
+
+  // a real in between, since Verilator rounds $realtime to the time unit when it is scaled in place
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
 
   function automatic bit [47:0] ring_packet(bit [2:0] op, bit [2:0] stop, bit [9:0] address, bit [31:0] data);
     return {op, stop, address, data};
@@ -1134,6 +1163,135 @@ module ctr_top_tb;
     return score[venue].delivered.exists(seq) ? score[venue].delivered[seq] : WHERE_NOWHERE;
   endfunction
 
+  // until every number has left on out or late, or a gap marker has reported it
+  task automatic wait_reported(input bit [35:0] keys [$], input int limit);
+    for (int k = 0; k < limit; k++) begin
+      bit open;
+      open = 0;
+      foreach (keys[i])
+        if (where_delivered(int'(keys[i][35:32]), keys[i][31:0]) == WHERE_NOWHERE
+            && !score[int'(keys[i][35:32])].in_marker(keys[i][31:0]))
+          open = 1;
+      if (!open)
+        break;
+      @(posedge clk);
+    end
+  endtask
+
+  // line B's next record after the venue's first record
+  // the two lines together complete at most one record a cycle, and each is classified as it
+  // completes, so line B's copy or neighbour of the first record after rst_n and line B's next
+  // record two cycles later are both classified, and neither is dropped. venues take four
+  // arrangements: both copies in one cycle, n on A with n+1 on B, B's copy one cycle after A's with
+  // A's next record between, and B's first beat three cycles ahead of A's.
+  task automatic first_record_pairs();
+    int probed [4] = '{0, 5, 10, 15};
+    longint start;
+    bit [35:0] checked [$];
+    start_up(times.now_high(cycle_count) + 5000);
+    start = cycle_count + 20;
+    for (int v = 0; v < NUM_VENUES; v++) begin
+      longint t;
+      longint stamp;
+      bit [31:0] n;
+      t = start + 8 * v;
+      n = next_seq[v];
+      stamp = fresh_time(v, t + 10);
+      case (v % 4)
+        0: begin
+          send_record(v, LINE_A, numbered_record(v, n, stamp), t);
+          send_record(v, LINE_B, numbered_record(v, n, stamp), t);
+          send_record(v, LINE_B, numbered_record(v, n + 1, stamp), t + 2);
+          next_seq[v] = n + 2;
+        end
+        1: begin
+          send_record(v, LINE_A, numbered_record(v, n, stamp), t);
+          send_record(v, LINE_B, numbered_record(v, n + 1, stamp), t);
+          send_record(v, LINE_B, numbered_record(v, n + 2, stamp), t + 2);
+          next_seq[v] = n + 3;
+        end
+        2: begin
+          send_record(v, LINE_A, numbered_record(v, n, stamp), t);
+          send_record(v, LINE_B, numbered_record(v, n, stamp), t + 1);
+          send_record(v, LINE_A, numbered_record(v, n + 1, stamp), t + 2);
+          send_record(v, LINE_B, numbered_record(v, n + 2, stamp), t + 3);
+          next_seq[v] = n + 3;
+        end
+        default: begin
+          send_record(v, LINE_B, numbered_record(v, n, stamp), t, 3);
+          send_record(v, LINE_A, numbered_record(v, n, stamp), t);
+          send_record(v, LINE_B, numbered_record(v, n + 1, stamp), t + 2);
+          next_seq[v] = n + 2;
+        end
+      endcase
+      for (bit [31:0] k = n; k != next_seq[v]; k++) begin
+        expect_delivery(v, k, WHERE_OUT);
+        checked.push_back(number_key(v, k));
+      end
+      last_time[v] = stamp;
+    end
+    wait_until_cycle(start + 8 * NUM_VENUES + 20);
+    wait_reported(checked, 2000);
+    foreach (checked[i]) begin
+      int v;
+      string seen;
+      v = int'(checked[i][35:32]);
+      seen = score[v].in_marker(checked[i][31:0]) ? "reported by a gap marker" : "not on out";
+      if (where_delivered(v, checked[i][31:0]) != WHERE_OUT)
+        fail($sformatf("first record pairs: venue %0d number %0d, completed beside the first record (arrangement %0d), %s",
+                       v, checked[i][31:0], v % 4, seen));
+    end
+    foreach (probed[i]) begin
+      int unsigned drops;
+      read_event(probed[i], KIND_DROP, drops);
+      if (drops != 0)
+        fail($sformatf("first record pairs: venue %0d drop counter %0d (arrangement %0d), expected 0", probed[i], drops,
+                       probed[i] % 4));
+    end
+    drain(2000, "first record pairs");
+  endtask
+
+  // line B's next record after a skip
+  // line A completes a record 300 ahead with the window empty, so it skips at once, and line B
+  // completes a copy of it in the same cycle. two cycles later line B completes another copy (even
+  // venues) or a copy of the number below the old head (odd venues). every copy on line B is a
+  // duplicate, and none is dropped. the gap below the record is released by the timer.
+  task automatic skip_pairs();
+    int probed [4] = '{0, 5, 10, 15};
+    longint start;
+    bit [31:0] jump [NUM_VENUES];
+    bit [35:0] checked [$];
+    start = cycle_count + 20;
+    for (int v = 0; v < NUM_VENUES; v++) begin
+      longint t;
+      longint stamp;
+      bit [127:0] record;
+      bit [127:0] old;
+      t = start + 4 * v;
+      jump[v] = next_seq[v] + 300;
+      stamp = fresh_time(v, t + 10);
+      record = numbered_record(v, jump[v], stamp);
+      old = score[v].injected[next_seq[v] - 1];
+      send_record(v, LINE_A, record, t);
+      send_record(v, LINE_B, record, t);
+      send_record(v, LINE_B, (v % 2 == 0) ? record : old, t + 2);
+      expect_delivery(v, jump[v], WHERE_OUT);
+      checked.push_back(number_key(v, jump[v]));
+      next_seq[v] = jump[v] + 1;
+      last_time[v] = stamp;
+    end
+    wait_until_cycle(start + 4 * NUM_VENUES + 20);
+    wait_reported(checked, 2000);
+    foreach (probed[i]) begin
+      int unsigned drops;
+      read_event(probed[i], KIND_DROP, drops);
+      if (drops != 0)
+        fail($sformatf("skip pairs: venue %0d drop counter %0d after copies on line B beside its skip to %0d, expected 0",
+                       probed[i], drops, jump[probed[i]]));
+    end
+    drain(3000, "skip pairs");
+  endtask
+
   task automatic test_ab_skew();
     int skews [5] = '{-2, -1, 0, 1, 2};
     longint first;
@@ -1202,6 +1360,8 @@ module ctr_top_tb;
     check_accounts("ab_skew", 1);
     if (total_late_records != 0)
       fail("ab_skew: late records");
+    skip_pairs();
+    first_record_pairs();
   endtask
 
   // one single-number gap per venue, filled by a copy that completes near the release cycle
@@ -1361,6 +1521,7 @@ module ctr_top_tb;
     drain(2000, "gaps floor");
     read_ahead_sweep();
     stalled_defer();
+    late_drop_in_release();
     check_accounts("gaps", 1);
   endtask
 
@@ -1734,7 +1895,30 @@ module ctr_top_tb;
     wait_cycles(300);
     drain(1000, "overflow dropped number");
     line_drop_choice();
+    lone_second_beats();
     check_accounts("overflow", 1);
+  endtask
+
+  // lone second beats
+  // lines A and B of venue 3 carry a second beat with no first beat held in every cycle for 300
+  // cycles. each is a drop, two a cycle, and the drop counter must count all 600 within a few cycles
+  // of the last, since no backlog keeps up with more than one drop a cycle for long.
+  task automatic lone_second_beats();
+    localparam int CYCLES = 300;
+    longint start;
+    int unsigned drops_before;
+    int unsigned drops_after;
+    read_event(3, KIND_DROP, drops_before);
+    start = cycle_count + 10;
+    for (int k = 0; k < CYCLES; k++) begin
+      put_beat(2 * 3 + LINE_A, start + k, 1'b1, random.next());
+      put_beat(2 * 3 + LINE_B, start + k, 1'b1, random.next());
+    end
+    wait_until_cycle(start + CYCLES + 40);
+    read_event(3, KIND_DROP, drops_after);
+    if (drops_after - drops_before != 2 * CYCLES)
+      fail($sformatf("lone second beats: venue 3 drop counter rose by %0d for %0d lone second beats", drops_after - drops_before,
+                     2 * CYCLES));
   endtask
 
   // waits beyond the window
@@ -1816,6 +2000,81 @@ module ctr_top_tb;
       wait_cycles(300);
       drain(3000, "waits on line B");
     end
+  endtask
+
+  // late drop during a release
+  // every record of venue 8 is stamped far below its floor, so each goes late at the head. with
+  // late_ready low, 36 of them fill the late queue and take the partition's credits, and the next
+  // one stays in the venue's late register. n+6 is lost and n+1000 waits on line B, which releases
+  // the gaps at n+6 and after n+8 at once. the marker for n+6 waits at the head of the queue for
+  // the watermark of venue 9, its neighbour in the tree, and when it leaves, n+7 and n+8 are dropped
+  // at the occupied late register while the second gap is being released. the release must go on
+  // and the waiting record skip.
+  task automatic late_drop_in_release();
+    localparam int VENUE = 8;
+    localparam int FILL = 36;
+    localparam int MISSING = 200;
+    longint start;
+    longint base;
+    longint origin;
+    bit [31:0] first;
+    bit [31:0] n;
+    bit [31:0] value;
+    bit [31:0] others [VENUE + 1 : VENUE + 3];
+    set_bound(VENUE, 0);
+    set_gap_wait(VENUE, 2000);
+    first = next_seq[VENUE];
+    n = first + FILL;
+    start = cycle_count + 10;
+    base = start + FILL + 4;
+    origin = times.now_low(start) - 20000;
+    late_ready_forced_low = 1;
+
+    for (int k = 0; k < FILL; k++)
+      send_record(VENUE, (k % 2 == 0) ? LINE_A : LINE_B, numbered_record(VENUE, first + k, origin - FILL + k), start + k);
+    for (int k = 0; k < 6; k++)
+      send_record(VENUE, LINE_A, numbered_record(VENUE, n + k, origin + k), base + 2 * k);
+    send_record(VENUE, LINE_A, numbered_record(VENUE, n + 7, origin + 7), base + 12);
+    send_record(VENUE, LINE_A, numbered_record(VENUE, n + 8, origin + 8), base + 14);
+    send_record(VENUE, LINE_A, numbered_record(VENUE, n + 9 + MISSING, origin + 9 + MISSING), base + 16);
+    send_record(VENUE, LINE_B, numbered_record(VENUE, n + 1000, origin + 1000), base + 18);
+    next_seq[VENUE] = n + 1001;
+
+    // the skip leaves the gap below n+1000 open for GAP_WAIT
+    wait_until_cycle(base + 800);
+    read_venue(VENUE, REG_STATUS, value);
+    if (value[2])
+      fail($sformatf("late drop in a release: venue %0d STATUS %h, n+1000 still waits beyond the window", VENUE, value));
+    read_venue(VENUE, REG_HEAD, value);
+    if (value != n + 745)
+      fail($sformatf("late drop in a release: venue %0d HEAD n+%0d, expected n+745 after the skip", VENUE,
+                     int'(value - n)));
+
+    late_ready_forced_low = 0;
+    set_gap_wait(VENUE, 150);
+    foreach (others[v]) begin
+      bit [127:0] record;
+      record = new_record(v, fresh_time(v, cycle_count + 20));
+      others[v] = record_seq(record);
+      send_copies(v, record, cycle_count + 20 + 2 * v, 1, 1, 1);
+      expect_delivery(v, others[v], WHERE_OUT);
+    end
+    expect_delivery(VENUE, n + 1000, WHERE_LATE);
+    wait_cycles(300);
+    drain(2000, "late drop in a release");
+    foreach (others[v])
+      if (where_delivered(v, others[v]) != WHERE_OUT)
+        fail($sformatf("late drop in a release: venue %0d record %0d not merged after the releases of venue %0d", v,
+                       others[v], VENUE));
+    if (!score[VENUE].in_marker(n + 6) || !score[VENUE].in_marker(n + 9) || !score[VENUE].in_marker(n + 8 + MISSING)
+        || !score[VENUE].in_marker(n + 745) || !score[VENUE].in_marker(n + 999))
+      fail($sformatf("late drop in a release: venue %0d gaps at n+6, n+9 and n+745 not all reported by gap markers",
+                     VENUE));
+    // the queue and the credits hold 36 records and the late register one more, so n+7 and n+8 are lost
+    for (int k = 7; k <= 8; k++)
+      if (where_delivered(VENUE, n + k) != WHERE_NOWHERE)
+        fail($sformatf("late drop in a release: venue %0d n+%0d delivered, expected a drop at the occupied late register",
+                       VENUE, k));
   endtask
 
 
@@ -1973,7 +2232,47 @@ module ctr_top_tb;
       if (rate == 2 && (first_done < 0 || last_done > first_done + 8))
         fail("streaming venue: the venue does not keep up with one record every two cycles");
     end
+    recovery_burst();
     check_accounts("bursts", 1);
+  endtask
+
+  // recovery at full rate
+  // 64 recovered records for the four venues of partition nw, offered back to back. the hub holds
+  // four beat credits for each partition, enough for one beat a cycle, so the 128 beats take about
+  // 128 cycles.
+  task automatic recovery_burst();
+    localparam int RECORDS = 64;
+    longint start;
+    longint stamp;
+    longint first_taken;
+    longint span;
+    int unsigned taken_before;
+    start = cycle_count + 10;
+    stamp = 0;
+    for (int v = 0; v < 4; v++)
+      stamp = max2(stamp, fresh_time(v, start + 200));
+    for (int k = 0; k < RECORDS; k++) begin
+      bit [127:0] record;
+      record = new_record(k % 4, stamp);
+      recover(k % 4, record, start);
+      expect_delivery(k % 4, record_seq(record), WHERE_OUT);
+    end
+    recovery_back_to_back = 1;
+    taken_before = recovery_beats_taken;
+    while (recovery_beats_taken == taken_before && cycle_count < start + 100)
+      @(posedge clk);
+    first_taken = recovery_taken_at;
+    while ((recovery_queue.size() != 0 || recovery_state != 0) && cycle_count < start + 1000)
+      @(posedge clk);
+    recovery_back_to_back = 0;
+    span = recovery_taken_at - first_taken + 1;
+    note($sformatf("recovery burst: %0d beats for partition nw taken in %0d cycles", recovery_beats_taken - taken_before,
+                   span));
+    if (recovery_beats_taken - taken_before != 2 * RECORDS || span > 2 * RECORDS + 8)
+      fail($sformatf("recovery burst: %0d beats for partition nw offered back to back took %0d cycles, expected about %0d",
+                     recovery_beats_taken - taken_before, span, 2 * RECORDS));
+    wait_cycles(200);
+    drain(2000, "recovery burst");
   endtask
 
   // the whole burst in key order, with the cycles lost between venues reported but not failed
@@ -2720,6 +3019,45 @@ module ctr_top_tb;
       repeat (8) @(posedge ring_clk);
       expect_register(0, REG_BOUND, 1000, "after a write cut by rst_n");
     end
+    response_cut_by_reset();
+  endtask
+
+  // rst_n as a response falls due
+  // rst_n asserts 70 to 100 ns after the edge that samples a request, which brackets the launch of
+  // its response nine ring_clk cycles after that edge. the request is still in flight when rst_n
+  // asserts before the launch, so every response launched after the assertion is an error.
+  task automatic response_cut_by_reset();
+    for (int step = 0; step <= 12; step++) begin
+      bit got;
+      bit [2:0] op;
+      ring_response_t response;
+      real delay;
+      longint asserted_ps;
+      op = (step % 4 == 3) ? OP_WRITE : OP_READ;
+      delay = 70.0 + 2.5 * step;
+      ring_busy = 1;
+      ring_send(ring_packet(op, 3'd1, venue_address(0, REG_BOUND), 321));
+      fork
+        ring_wait(got, response);
+        begin
+          #(delay);
+          rst_n = 1'b0;
+          asserted_ps = now_ps();
+          repeat (64) @(posedge clk);
+          #(period_ns * 0.4);
+          rst_n = 1'b1;
+        end
+      join
+      ring_busy = 0;
+      if (!got)
+        fail($sformatf("response cut by rst_n: no response to op %0d with rst_n asserted %.1f ns after the request",
+                       op, delay));
+      else if (response.launched_ps > asserted_ps && response.data[47:45] != OP_ERROR)
+        fail($sformatf("response cut by rst_n: op %0d answered with op %0d launched %.3f ns after rst_n asserted (%.1f ns after the request)",
+                       op, response.data[47:45], (response.launched_ps - asserted_ps) / 1000.0, delay));
+      wait_core_open();
+      repeat (8) @(posedge ring_clk);
+    end
   endtask
 
   // ring_rst_n for four ring_clk cycles, optionally with a request sampled at edge 1 or 2 after the release
@@ -2875,6 +3213,10 @@ module ctr_top_tb;
     idle_junk = 0;
     recovery_state = 0;
     recovery_wait = 0;
+    recovery_back_to_back = 0;
+    recovery_beats_taken = 0;
+    recovery_taken_at = 0;
+    ring_edge_ps = 0;
     out_ready_forced_low = 0;
     late_ready_forced_low = 0;
     out_logging = 0;
