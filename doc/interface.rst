@@ -236,7 +236,7 @@ beat record bits 127:64 with ``recovery_last`` low, then bits 63:0 with ``recove
 Transfers of different records never interleave. ``recovery_ready`` may be low for any number of
 cycles. A recovered record is classified in its venue like a feed record. A recovery for an
 absent venue (a partition built with fewer than four venues) is dropped, counted on that venue's
-``event_drop`` bit, and its beat credits are returned.
+``event_drop`` count, and its beat credits are returned.
 
 A recovered record beyond the window waits in its venue. A later recovered record for that venue
 waits behind it in the partition's recovery channel, and so does every recovered record for that
@@ -378,7 +378,7 @@ ring_out_data       out   48      ring packet
 event_dup           out   4       one-cycle pulse per duplicate, by local venue
 event_gap           out   4       one-cycle pulse per gap marker
 event_late          out   4       one-cycle pulse per late record
-event_drop          out   4       one-cycle pulse per dropped record
+event_drop          out   12      records dropped in the cycle, bits 3v+2:3v for local venue v
 ==================  ====  ======  ===============================================================
 
 Records and gap markers on ``win_*`` need a credit. The partition starts with four after reset and

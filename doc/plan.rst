@@ -265,7 +265,7 @@ Hub
        credits, and the beat register that drives ``late_*``
    * - counters
      - 64 event counters of 12 bits (16 venues, four kinds) fed by the partitions' ``event_*``
-       pulses
+       ports, which give a venue's drops as a count
    * - ring master
      - ring stop on ``ring_clk``, one handshake crossing into ``clk``, and the ``clk`` ring
        through the hub stop and the partitions in the order nw, ne, sw, se
@@ -550,7 +550,7 @@ west channel opens into the L's lower leg.
      - M5
    * - notch, east-facing edge
      - ``clk`` nearest the inner corner, then ``win_*``, ``time_*``, ``rst_n``, ``ring_*``,
-       ``event_*``, scan and test ports (317)
+       ``event_*``, scan and test ports (325)
      - M4, M6
    * - notch, south-facing edge under the east channel
      - ``rcv_*``, ``lat_*`` (201)

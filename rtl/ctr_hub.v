@@ -63,7 +63,7 @@ module ctr_hub (
   input [15:0] event_dup,
   input [15:0] event_gap,
   input [15:0] event_late,
-  input [15:0] event_drop
+  input [47:0] event_drop
 );
 
   // resets

@@ -43,7 +43,7 @@ module ctr_partition #(
   output [3:0] event_dup,
   output [3:0] event_gap,
   output [3:0] event_late,
-  output [3:0] event_drop
+  output [11:0] event_drop
 );
 
   // chains are stitched after synthesis
@@ -96,7 +96,7 @@ module ctr_partition #(
   wire [3:0] leaf_dup;
   wire [3:0] leaf_gap;
   wire [3:0] leaf_late;
-  wire [3:0] leaf_drop;
+  wire [11:0] leaf_drop;
 
   // venue leaves
   ctr_venue_leaf u_leaf_0 (
@@ -130,7 +130,7 @@ module ctr_partition #(
     .event_dup(leaf_dup[0]),
     .event_gap(leaf_gap[0]),
     .event_late(leaf_late[0]),
-    .event_drop(leaf_drop[0])
+    .event_drop(leaf_drop[2:0])
   );
 
   ctr_venue_leaf u_leaf_1 (
@@ -164,7 +164,7 @@ module ctr_partition #(
     .event_dup(leaf_dup[1]),
     .event_gap(leaf_gap[1]),
     .event_late(leaf_late[1]),
-    .event_drop(leaf_drop[1])
+    .event_drop(leaf_drop[5:3])
   );
 
   ctr_venue_leaf u_leaf_2 (
@@ -198,7 +198,7 @@ module ctr_partition #(
     .event_dup(leaf_dup[2]),
     .event_gap(leaf_gap[2]),
     .event_late(leaf_late[2]),
-    .event_drop(leaf_drop[2])
+    .event_drop(leaf_drop[8:6])
   );
 
   generate
@@ -234,7 +234,7 @@ module ctr_partition #(
         .event_dup(leaf_dup[3]),
         .event_gap(leaf_gap[3]),
         .event_late(leaf_late[3]),
-        .event_drop(leaf_drop[3])
+        .event_drop(leaf_drop[11:9])
       );
     end else begin : no_leaf_3
       // an absent venue holds its node open with a watermark at the top key
@@ -251,7 +251,7 @@ module ctr_partition #(
       assign leaf_dup[3] = 1'b0;
       assign leaf_gap[3] = 1'b0;
       assign leaf_late[3] = 1'b0;
-      assign leaf_drop[3] = 1'b0;
+      assign leaf_drop[11:9] = 3'd0;
     end
   endgenerate
 

@@ -64,7 +64,7 @@ module ctr_top (
   wire [15:0] event_dup;
   wire [15:0] event_gap;
   wire [15:0] event_late;
-  wire [15:0] event_drop;
+  wire [47:0] event_drop;
 
   // the flow stitches the top's own chains
   assign scan_out[3:0] = 4'd0;
@@ -106,7 +106,7 @@ module ctr_top (
     .event_dup(event_dup[3:0]),
     .event_gap(event_gap[3:0]),
     .event_late(event_late[3:0]),
-    .event_drop(event_drop[3:0])
+    .event_drop(event_drop[11:0])
   );
 
   ctr_partition u_partition_ne (
@@ -145,7 +145,7 @@ module ctr_top (
     .event_dup(event_dup[7:4]),
     .event_gap(event_gap[7:4]),
     .event_late(event_late[7:4]),
-    .event_drop(event_drop[7:4])
+    .event_drop(event_drop[23:12])
   );
 
   ctr_partition u_partition_sw (
@@ -184,7 +184,7 @@ module ctr_top (
     .event_dup(event_dup[11:8]),
     .event_gap(event_gap[11:8]),
     .event_late(event_late[11:8]),
-    .event_drop(event_drop[11:8])
+    .event_drop(event_drop[35:24])
   );
 
   ctr_partition u_partition_se (
@@ -223,7 +223,7 @@ module ctr_top (
     .event_dup(event_dup[15:12]),
     .event_gap(event_gap[15:12]),
     .event_late(event_late[15:12]),
-    .event_drop(event_drop[15:12])
+    .event_drop(event_drop[47:36])
   );
 
   // ring between partitions: ne to sw and sw to se have no hub register

@@ -29,7 +29,7 @@ module ctr_venue_leaf (
   output         event_dup,
   output         event_gap,
   output         event_late,
-  output         event_drop
+  output [2:0]   event_drop
 );
 
   // f2 selection
@@ -86,8 +86,7 @@ module ctr_venue_leaf (
   reg          event_dup_q;
   reg          event_gap_q;
   reg          event_late_q;
-  reg          event_drop_q;
-  reg  [2:0]   drop_backlog;
+  reg  [2:0]   event_drop_q;
   reg  [3:0]   drop_sources;
 
   wire         a_load;
@@ -609,34 +608,24 @@ module ctr_venue_leaf (
     late_record_q <= f3_late ? f3_record : divert_record;
   end
 
-  // event pulses
-  // drops can come from both lines, the stage and the queue in one cycle. they are registered
-  // first, and the surplus waits in a backlog and pulses in the following cycles.
+  // events
+  // both lines, the stage and the queue can each drop a record in one cycle, so the drop event
+  // carries their count. the sources are registered before they are added.
   wire [2:0] drop_count = {2'd0, drop_sources[0]} + {2'd0, drop_sources[1]} + {2'd0, drop_sources[2]} + {2'd0, drop_sources[3]};
-  wire [3:0] drop_total = {1'b0, drop_backlog} + {1'b0, drop_count};
-  wire [3:0] drop_left = drop_total - 4'd1;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       event_dup_q <= 1'b0;
       event_gap_q <= 1'b0;
       event_late_q <= 1'b0;
-      event_drop_q <= 1'b0;
-      drop_backlog <= 3'd0;
+      event_drop_q <= 3'd0;
       drop_sources <= 4'd0;
     end else begin
       drop_sources <= {a_drop, b_drop, drop_from_stage, drop_from_queue};
       event_dup_q <= f2_dup;
       event_gap_q <= marker_emit;
       event_late_q <= late_load;
-      event_drop_q <= drop_total != 4'd0;
-      if (drop_total == 4'd0) begin
-        drop_backlog <= 3'd0;
-      end else if (drop_left > 4'd7) begin
-        drop_backlog <= 3'd7;
-      end else begin
-        drop_backlog <= drop_left[2:0];
-      end
+      event_drop_q <= drop_count;
     end
   end
 
