@@ -235,7 +235,7 @@ A recovered record is two consecutive transfers on ``recovery_*`` with the same 
 beat record bits 127:64 with ``recovery_last`` low, then bits 63:0 with ``recovery_last`` high.
 Transfers of different records never interleave. ``recovery_ready`` may be low for any number of
 cycles. A recovered record is classified in its venue like a feed record. A recovery for an
-absent venue (a partition built with fewer than four venues) is dropped, counted on that venue's
+absent venue (a partition built with fewer than four venues) is dropped, counted in that venue's
 ``event_drop`` count, and its beat credits are returned.
 
 A recovered record beyond the window waits in its venue. A later recovered record for that venue
