@@ -832,17 +832,21 @@ unknown after reset.
      - a record whose key is already at or below every other venue's offer, prints ``FIGURE
        idle_latency_cycles`` (limit at most 13)
    * - ``ab_skew``
-     - A/B skew of 0, 1 and 2 beats both ways, one line missing (R1)
+     - A/B skew of 0, 1 and 2 beats both ways, one line missing (R1), line B's record beside a
+       venue's first record and beside a skip (``first_record_pairs``, ``skip_pairs``)
    * - ``gaps``
      - release after ``GAP_WAIT``, recoveries before, in and after the release cycle, several gaps,
        repeated recoveries, the late stream (R2, R3), a record beyond the window on line B
-       that skips once line A's duplicates have drained (``line_b_waits``)
+       that skips once line A's duplicates have drained (``line_b_waits``), a late record
+       dropped at its occupied late register while a release runs (``late_drop_in_release``)
    * - ``overflow``
      - a record beyond the window, a start far from the reset head, a full window (R4), a record
        that completes behind a waiting record on its line, dropped and reported as a gap
-       (``line_drop_choice``)
+       (``line_drop_choice``), a lone second beat on both lines in every cycle
+       (``lone_second_beats``)
    * - ``bursts``
-     - same-timestamp bursts from one venue at full rate, equal timestamps across venues (R5)
+     - same-timestamp bursts from one venue at full rate, equal timestamps across venues (R5),
+       64 recovered records for one partition back to back (``recovery_burst``)
    * - ``backpressure``
      - random ``out_ready`` and ``late_ready``
    * - ``ring``
@@ -850,7 +854,8 @@ unknown after reset.
        with a clear meeting an event (R8)
    * - ``resets_core``
      - ``rst_n`` alone in mid-traffic and at its minimum length, a feed beat at edges 7 and 8, a
-       recovery in the first cycle of ``recovery_ready``, ``rst_n`` during a ring transfer
+       recovery in the first cycle of ``recovery_ready``, ``rst_n`` during a ring transfer and
+       while a ring response is due (``response_cut_by_reset``)
    * - ``resets_ring``
      - ``ring_rst_n`` alone in mid-transfer and at its minimum length, both resets together, the
        assertion swept over each cycle of a ring transfer
@@ -883,11 +888,6 @@ runs and their results are in the run records.
 RTL freeze
 ----------
 
-The RTL is frozen at commit cf04e63. The earlier freeze at 7795216 was lifted for two changes,
-each with a failing case from review: the late path, which lost about half of one line's late
-records after a gap release (design review, Late bursts), and the record dropped on a line whose
-holding register is full, which the RTL and the interface specification stated differently
-(interface specification, Feed lines). After the freeze, an RTL change needs a reason from a
-report, a review or a failing test, and is to be made as a patch in ``eco/`` that the flow
-applies to a copy of the frozen RTL, with its own sign-off configuration. That mechanism does
-not exist yet.
+The RTL is frozen at commit abe7b37. After the freeze, an RTL change needs a reason from a report,
+a review or a failing test, a bench case that fails without it, and a new layout of each level
+that it touches.
