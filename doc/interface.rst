@@ -100,7 +100,9 @@ discarded and counted as a drop.
 Each venue keeps a window of 256 sequence numbers starting at its head, the next number to
 deliver. A completed record is classified against the head, in the order that the records
 complete. When lines A and B complete records in the same cycle, A is classified first.
-Recovered records for the venue are classified after both lines in a cycle.
+A recovered record is classified as if it completed two cycles after its second transfer on
+``recovery_*`` when the hub holds a credit for its partition (in the cycle of its second beat on
+a partition's ``rcv_*``), after the lines' records of that cycle.
 
 ===================================  ========================================================
 case                                 outcome
