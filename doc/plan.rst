@@ -409,8 +409,7 @@ figures below are estimates, to be recounted at the first synthesis.
      - about 8,000 to 10,000
 
 Eight chains of 1,500 hold 12,000 flops, so the partition's chains are 1,000 to 1,250 long with
-2,000 flops of headroom. A Yosys synthesis of the RTL gives 11,788 flops with the whole-record ``lat_*`` register and
-the four-credit count, 61 more than with the two-beat late path, which leaves 212.
+2,000 flops of headroom. A Yosys synthesis of the RTL gives 11,725 flops, which leaves 275.
 
 .. list-table:: Top
    :header-rows: 1
