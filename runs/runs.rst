@@ -631,3 +631,13 @@ are empty.
      - 0 (16 to 34 for 1.5 h)
      -
      - clean_build.rst
+   * - partition of the mended RTL (abe7b37) in ``make signoff`` from a clean clone of db632e8 (the place-stage checks on its placement)
+     - ctr_partition
+     - placement
+     - +7.9
+     - 0
+     - -8.3
+     -
+     -
+     - 9,478
+     - rtl_faults.rst

@@ -1,0 +1,111 @@
+Five RTL faults, their bench cases and the first layout of the mended RTL
+=========================================================================
+
+Simulation at the ports of both levels found five faults in the RTL of commit cf04e63. Each was
+given a bench case, written from the interface specification, which fails on that RTL, and the
+RTL was then mended and frozen again at commit abe7b37
+(the plan, RTL freeze). The mends change the partition and the hub, so both levels are laid out
+again from the new RTL.
+
+Faults and cases
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - fault
+     - case (run)
+     - on the RTL before the mend
+     - mend
+   * - a late record dropped at an occupied late register during a gap release ended the
+       release at an empty slot, and the venue and its partition's merge stopped for good
+     - ``late_drop_in_release`` (gaps)
+     - ``venue 8 STATUS 00000007, n+1000 still waits beyond the window``
+     - the release ends only at a taken head slot or one that F2 claims, and a drop only holds
+       its step for that cycle (commit 27e1eb7)
+   * - F2 stalled for the cycle in which F3 loaded the head after the first record or a skip,
+       so line B's next record overflowed its holding register and was dropped
+     - ``first_record_pairs``, ``skip_pairs`` (ab_skew)
+     - ``venue 0 drop counter 1 after copies on line B beside its skip to 454, expected 0``, and
+       numbers missing on ``out_*`` on all sixteen venues
+     - F2 classifies against the head that F3 is loading, and a skip's marks count for its
+       range in that cycle (commit d2500fd)
+   * - a ring response that fell due before ``core_in_reset`` crossed to ``ring_clk`` was
+       answered normally after ``rst_n`` asserted
+     - ``response_cut_by_reset`` (resets_core)
+     - ``op 1 answered with op 5 launched 20.072 ns after rst_n asserted``, 9 of 13 points
+     - a copy of ``rst_n`` on ``ring_clk`` that asserts at once, released through a reset
+       synchronizer of its own, turns a due response into an error (commit b703b14)
+   * - the recovery credit loop took six cycles, so four credits carried 0.67 beats a cycle
+       into one partition
+     - ``recovery_burst`` (bursts)
+     - ``128 beats for partition nw offered back to back took 190 cycles, expected about 128``
+     - the partition's beat buffer takes ``rcv_*`` without a separate port register, and the hub
+       spends a returned credit in the cycle that it registers it (commit 1eae900)
+   * - drops above one a cycle waited in a three-bit backlog that saturated
+     - ``lone_second_beats`` (overflow)
+     - ``venue 3 drop counter rose by 307 for 600 lone second beats``
+     - the partition's ``event_drop`` carries each venue's count in three bits, and the hub's
+       counters add it (commit abe7b37)
+
+Not covered by a case: the second sequence of the first fault, with timestamps that go back with
+the sequence number, whose timing at the top depends on when another venue's record leaves; the
+order in which the second fault classified line A's n+2 before line B's n+1, which the ports do
+not show in these arrangements beyond the drop. The first fault's case drives venue 8, so the
+partition's mutants, drawn in the north-west partition, do not meet it.
+
+A throw-away Icarus run of the partition after the mends placed a line record's last beat from
+five cycles before to five cycles after a recovered record's second beat on ``rcv_*``, right
+after reset, and read which of the two set the head. The line record went first up to the same
+cycle and the recovered record from one cycle later (up to one cycle later on the RTL of
+cf04e63). The interface specification states this offset (Feed lines).
+
+Bench, coverage and mutants on the frozen RTL
+---------------------------------------------
+
+``signoff run --only lock,design,bench`` passed at both levels on abe7b37 (16 of 16 items at the
+top, 15 of 15 at the partition, the twelve runs taking 83 s and 81 s beside the partition's
+placement). ``--only coverage,mutants`` on the same RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - mutants, all
+     - mutants, control
+   * - ctr_top
+     - 100% (876)
+     - 99.52% (417 of 419)
+     - 26 of 30
+     - 17 of 20
+   * - ctr_partition
+     - 100% (488)
+     - 99.57% (231 of 232)
+     - 30 of 30
+     - 19 of 20
+
+Both bars are met. The survivors are listed in ``signoff/pending`` (top_mutant_survivors,
+partition_mutant_survivors) with what the bench does about each.
+
+Layout of the mended RTL
+------------------------
+
+``make signoff`` started from a clean clone of db632e8 at 8 threads. The partition has eight
+ports more (1,054), all on the notch's east-facing edge. Its placement, read with the project's
+checks on a copy of the database:
+
+::
+
+   setup at slow corner: WNS 7.9 ps, TNS 0.0 ps
+   hold at fast corner: WNS -8.3 ps
+   utilization of the free area: 51.9% (9478 of 18270 um2)
+   SLVT share: 7.6% of cells
+   pass  pin clearance: 0 of 1054 pins too close to a supply wire
+   pass  chain coverage: 11725 of 11725 scan flops on a chain
+
+The eight chains hold at most 1,466 flops. A placement with only the first, second and fourth mends, at
+four threads, read setup -2.0 ps, against -3.0 ps on the RTL of cf04e63, so F2's compare against the
+head being loaded did not lengthen the worst path at placement.
