@@ -850,7 +850,8 @@ unknown after reset.
      - random ``out_ready`` and ``late_ready``
    * - ``ring``
      - every register, error responses, the time base set late and written backwards, counters
-       with a clear meeting an event (R8)
+       with a clear meeting an event (R8), and each kind of four venues cleared in turn with all
+       four counters read after each clear (``counter_clears``)
    * - ``resets_core``
      - ``rst_n`` alone in mid-traffic and at its minimum length, a feed beat at edges 7 and 8, a
        recovery in the first cycle of ``recovery_ready``, ``rst_n`` during a ring transfer and

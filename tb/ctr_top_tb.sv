@@ -2577,6 +2577,66 @@ module ctr_top_tb;
       send_record(venue, (k % 2 == 0) ? LINE_A : LINE_B, record, first + k);
   endtask
 
+  // counter clears by kind
+  // each of the four counters of a venue is brought to a nonzero count, then the kinds are cleared
+  // one at a time and all four read after each clear. venues 0 and 10 clear in kind order and
+  // venues 5 and 15 in reverse, so that a clear reaching any other kind is seen.
+  task automatic counter_clears();
+    int venues [4] = '{0, 5, 10, 15};
+    int unsigned expected [4][4];
+    longint start;
+    foreach (venues[i])
+      set_gap_wait(venues[i], 30);
+    start = cycle_count + 10;
+    foreach (venues[i]) begin
+      int v;
+      longint t;
+      longint stamp;
+      bit [31:0] n;
+      v = venues[i];
+      t = start + 4 * i;
+      n = next_seq[v];
+      stamp = fresh_time(v, t + 10);
+      send_copies(v, numbered_record(v, n, stamp), t, 1, 1, 1);
+      send_copies(v, numbered_record(v, n + 2, stamp), t + 8, 1, 1, 1);
+      send_record(v, LINE_B, numbered_record(v, n + 1, stamp), t + 200);
+      for (int k = 0; k < 3; k++)
+        put_beat(2 * v + LINE_A, t + 30 + 2 * k, 1'b1, random.next());
+      expect_delivery(v, n, WHERE_OUT);
+      expect_delivery(v, n + 2, WHERE_OUT);
+      expect_delivery(v, n + 1, WHERE_LATE);
+      next_seq[v] = n + 3;
+      last_time[v] = stamp;
+    end
+    // the other venues' bounds still hold every record back, so the time moves past them
+    set_time(times.now_high(cycle_count) + 70000);
+    wait_until_cycle(start + 300);
+    drain(2000, "counter clears");
+
+    foreach (venues[i]) begin
+      int v;
+      v = venues[i];
+      for (int k = 0; k < 4; k++) begin
+        read_event(v, k, expected[i][k]);
+        if (expected[i][k] == 0)
+          fail($sformatf("counter clears: venue %0d counter %0d reads 0 before its clear", v, k));
+      end
+      for (int step = 0; step < 4; step++) begin
+        int cleared;
+        cleared = (i % 2 == 0) ? step : 3 - step;
+        ring_write(3'd0, EVENT_BASE + 10'(4 * v + cleared), 0);
+        expected[i][cleared] = 0;
+        for (int k = 0; k < 4; k++) begin
+          int unsigned count;
+          read_event(v, k, count);
+          if (count != expected[i][k])
+            fail($sformatf("counter clears: venue %0d counter %0d reads %0d after the clear of counter %0d, expected %0d",
+                           v, k, count, cleared, expected[i][k]));
+        end
+      end
+    end
+  endtask
+
   task automatic test_ring();
     int bad_ops [6] = '{0, 3, 4, 5, 6, 7};
     bit [9:0] bad_hub [4] = '{10'h003, 10'h0ff, 10'h140, 10'h3ff};
@@ -2826,6 +2886,7 @@ module ctr_top_tb;
     set_time(times.now_high(cycle_count) + 70000);
     drain(3000, "ring");
     check_accounts("ring", 1);
+    counter_clears();
   endtask
 
   // feed beats around edge 8 after the release, and a recovery waiting for recovery_ready
