@@ -855,7 +855,9 @@ unknown after reset.
    * - ``resets_core``
      - ``rst_n`` alone in mid-traffic and at its minimum length, a feed beat at edges 7 and 8, a
        recovery in the first cycle of ``recovery_ready``, ``rst_n`` during a ring transfer and
-       while a ring response is due (``response_cut_by_reset``)
+       while a ring response is due (``response_cut_by_reset``), ``rst_n`` while a recovered record
+       waits in one venue of each partition and the recovery channels hold ``recovery_ready`` low
+       (``recovery_buffers_reset``)
    * - ``resets_ring``
      - ``ring_rst_n`` alone in mid-transfer and at its minimum length, both resets together, the
        assertion swept over each cycle of a ring transfer

@@ -2948,6 +2948,78 @@ module ctr_top_tb;
     check_accounts("recovery cut by rst_n", 0);
   endtask
 
+  // recovery buffers across rst_n
+  // one venue of each partition holds 20 records stamped ahead, so its window stays occupied, and a
+  // recovered record 300 ahead waits in the venue. three more recoveries for each partition then
+  // fill its recovery channel, and the first partition's last beat holds recovery_ready low, when
+  // rst_n asserts for its minimum length. nothing of them may be delivered, counted or classified
+  // after the release, and new recoveries to the same venues must merge.
+  task automatic recovery_buffers_reset(input longint time_value);
+    int venues [4] = '{1, 6, 11, 12};
+    longint start;
+    bit [31:0] value;
+    set_time(time_value);
+    start = cycle_count + 10;
+    foreach (venues[i]) begin
+      int v;
+      bit [31:0] n;
+      longint stamp;
+      v = venues[i];
+      n = next_seq[v];
+      stamp = times.now_high(start) + 3000;
+      for (int k = 0; k < 20; k++)
+        send_record(v, LINE_B, numbered_record(v, n + k, stamp), start + 2 * k + i);
+      recover(v, numbered_record(v, n + 300, stamp), start + 60);
+      recover(v, numbered_record(v, n + 20, stamp), start + 70);
+      recover(v, numbered_record(v, n + 21, stamp), start + 80);
+      recover(v, numbered_record(v, n + 22, stamp), start + 90);
+      next_seq[v] = n + 301;
+    end
+    wait_until_cycle(start + 150);
+    foreach (venues[i]) begin
+      read_venue(venues[i], REG_STATUS, value);
+      if (!value[2])
+        fail($sformatf("recovery buffers across rst_n: venue %0d STATUS %h, its recovered record does not wait",
+                       venues[i], value));
+    end
+    if (!recovery_valid || recovery_ready)
+      fail("recovery buffers across rst_n: recovery_ready is not held low by full recovery channels");
+    recovery_queue.delete();
+    core_reset(64);
+    wait_core_open();
+    repeat (6) @(posedge ring_clk);
+    set_time(time_value + 20000);
+    wait_cycles(100);
+    foreach (venues[i]) begin
+      expect_register(venues[i], REG_STATUS, 0, "recovery buffers across rst_n");
+      for (int k = 0; k < 4; k++) begin
+        int unsigned count;
+        read_event(venues[i], k, count);
+        if (count != 0)
+          fail($sformatf("recovery buffers across rst_n: venue %0d counter %0d reads %0d", venues[i], k, count));
+      end
+    end
+
+    start = cycle_count + 10;
+    foreach (venues[i]) begin
+      int v;
+      bit [31:0] n;
+      longint stamp;
+      v = venues[i];
+      n = next_seq[v];
+      stamp = fresh_time(v, start + 60, 100);
+      for (int k = 0; k < 2; k++) begin
+        recover(v, numbered_record(v, n + k, stamp), start + 4 * i + 2 * k);
+        expect_delivery(v, n + k, WHERE_OUT);
+      end
+      next_seq[v] = n + 2;
+      last_time[v] = stamp;
+    end
+    wait_cycles(200);
+    drain(2000, "recovery buffers across rst_n");
+    check_accounts("recovery buffers across rst_n", 0);
+  endtask
+
   task automatic test_resets_core();
     int waiting_venues [4] = '{3, 6, 9, 12};
     longint stamp;
@@ -3081,6 +3153,7 @@ module ctr_top_tb;
       expect_register(0, REG_BOUND, 1000, "after a write cut by rst_n");
     end
     response_cut_by_reset();
+    recovery_buffers_reset(time_guess + 60000);
   endtask
 
   // rst_n as a response falls due
