@@ -837,7 +837,9 @@ unknown after reset.
      - release after ``GAP_WAIT``, recoveries before, in and after the release cycle, several gaps,
        repeated recoveries, the late stream (R2, R3), a record beyond the window on line B
        that skips once line A's duplicates have drained (``line_b_waits``), a late record
-       dropped at its occupied late register while a release runs (``late_drop_in_release``)
+       dropped at its occupied late register while a release runs (``late_drop_in_release``), and
+       the recovery of an empty slot behind the head while a record waits beyond the window and is
+       tried again in idle cycles, which must merge (``recovery_beside_waiting``)
    * - ``overflow``
      - a record beyond the window, a start far from the reset head, a full window (R4), a record
        that completes behind a waiting record on its line, dropped and reported as a gap

@@ -1521,6 +1521,7 @@ module ctr_top_tb;
     drain(2000, "gaps floor");
     read_ahead_sweep();
     stalled_defer();
+    recovery_beside_waiting();
     late_drop_in_release();
     check_accounts("gaps", 1);
   endtask
@@ -2000,6 +2001,58 @@ module ctr_top_tb;
       wait_cycles(300);
       drain(3000, "waits on line B");
     end
+  endtask
+
+  // recoveries beside a waiting record
+  // venue 0 takes n to n+3, n+5 and n+6, stamped 3000 ns ahead, so the head queue holds n to n+2
+  // and the head stays at n+3 with its slot taken and no gap open. n+400 then completes on line A
+  // and waits beyond the window, tried again in every other cycle. the recovery of n+4 completes
+  // 20 or 21 cycles later, so in one of the two rounds it reaches the leaf in a cycle in which line
+  // A is tried again. n+4 is in the window with its slot empty, so it must merge in sequence order
+  // once the time is moved past the records, and n+400 after its skip.
+  task automatic recovery_beside_waiting();
+    localparam int VENUE = 0;
+    bit [31:0] recovered [2];
+    model[VENUE].lose("recoveries beside a waiting record");
+    for (int round = 0; round < 2; round++) begin
+      longint start;
+      longint stamp;
+      longint merged;
+      bit [31:0] n;
+      bit [31:0] value;
+      n = next_seq[VENUE];
+      start = cycle_count + 10;
+      stamp = times.now_high(start) + 3000;
+      for (int k = 0; k <= 6; k++) begin
+        if (k != 4)
+          send_record(VENUE, (k % 2 == 0) ? LINE_A : LINE_B, numbered_record(VENUE, n + k, stamp), start + k);
+        expect_delivery(VENUE, n + k, WHERE_OUT);
+      end
+      send_record(VENUE, LINE_A, numbered_record(VENUE, n + 400, stamp), start + 12);
+      recover(VENUE, numbered_record(VENUE, n + 4, stamp), start + 32 + round);
+      recovered[round] = n + 4;
+      expect_delivery(VENUE, n + 400, WHERE_OUT);
+      next_seq[VENUE] = n + 401;
+      last_time[VENUE] = stamp;
+
+      wait_until_cycle(start + 20);
+      read_venue(VENUE, REG_STATUS, value);
+      if (value[2:1] != 2'b10)
+        fail($sformatf("recoveries beside a waiting record: venue %0d STATUS %h, expected a record waiting and no gap open",
+                       VENUE, value));
+      read_venue(VENUE, REG_HEAD, value);
+      if (value != n + 3)
+        fail($sformatf("recoveries beside a waiting record: venue %0d HEAD n+%0d, expected n+3", VENUE, int'(value - n)));
+      set_time(times.now_high(cycle_count) + 5000);
+      wait_delivered(VENUE, n + 400, 2000, merged);
+      if (merged < 0)
+        fail($sformatf("recoveries beside a waiting record: venue %0d number %0d not merged after its skip", VENUE, n + 400));
+    end
+    drain(2000, "recoveries beside a waiting record");
+    foreach (recovered[round])
+      if (where_delivered(VENUE, recovered[round]) != WHERE_OUT)
+        fail($sformatf("recoveries beside a waiting record: venue %0d recovered %0d (round %0d) %s, expected on out", VENUE,
+                       recovered[round], round, where_delivered(VENUE, recovered[round]) == WHERE_LATE ? "late" : "lost"));
   endtask
 
   // late drop during a release
