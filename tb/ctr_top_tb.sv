@@ -2007,8 +2007,8 @@ module ctr_top_tb;
   // venue 0 takes n to n+3, n+5 and n+6, stamped 3000 ns ahead, so the head queue holds n to n+2
   // and the head stays at n+3 with its slot taken and no gap open. n+400 then completes on line A
   // and waits beyond the window, tried again in every other cycle. the recovery of n+4 completes
-  // 20 or 21 cycles later, so in one of the two rounds it reaches the leaf in a cycle in which line
-  // A is tried again. n+4 is in the window with its slot empty, so it must merge in sequence order
+  // about 20 cycles later, one cycle later in the second round, so in one of the two rounds it
+  // reaches the leaf in a cycle in which line A is tried again. n+4 is in the window with its slot empty, so it must merge in sequence order
   // once the time is moved past the records, and n+400 after its skip.
   task automatic recovery_beside_waiting();
     localparam int VENUE = 0;
