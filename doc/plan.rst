@@ -837,7 +837,9 @@ unknown after reset.
      - release after ``GAP_WAIT``, recoveries before, in and after the release cycle, several gaps,
        repeated recoveries, the late stream (R2, R3), a record beyond the window on line B
        that skips once line A's duplicates have drained (``line_b_waits``), a late record
-       dropped at its occupied late register while a release runs (``late_drop_in_release``)
+       dropped at its occupied late register while a release runs (``late_drop_in_release``), and
+       the recovery of an empty slot behind the head while a record waits beyond the window and is
+       tried again in idle cycles, which must merge (``recovery_beside_waiting``)
    * - ``overflow``
      - a record beyond the window, a start far from the reset head, a full window (R4), a record
        that completes behind a waiting record on its line, dropped and reported as a gap
@@ -850,11 +852,14 @@ unknown after reset.
      - random ``out_ready`` and ``late_ready``
    * - ``ring``
      - every register, error responses, the time base set late and written backwards, counters
-       with a clear meeting an event (R8)
+       with a clear meeting an event (R8), and each kind of four venues cleared in turn with all
+       four counters read after each clear (``counter_clears``)
    * - ``resets_core``
      - ``rst_n`` alone in mid-traffic and at its minimum length, a feed beat at edges 7 and 8, a
        recovery in the first cycle of ``recovery_ready``, ``rst_n`` during a ring transfer and
-       while a ring response is due (``response_cut_by_reset``)
+       while a ring response is due (``response_cut_by_reset``), ``rst_n`` while a recovered record
+       waits in one venue of each partition and the recovery channels hold ``recovery_ready`` low
+       (``recovery_buffers_reset``)
    * - ``resets_ring``
      - ``ring_rst_n`` alone in mid-transfer and at its minimum length, both resets together, the
        assertion swept over each cycle of a ring transfer

@@ -1521,6 +1521,7 @@ module ctr_top_tb;
     drain(2000, "gaps floor");
     read_ahead_sweep();
     stalled_defer();
+    recovery_beside_waiting();
     late_drop_in_release();
     check_accounts("gaps", 1);
   endtask
@@ -2000,6 +2001,58 @@ module ctr_top_tb;
       wait_cycles(300);
       drain(3000, "waits on line B");
     end
+  endtask
+
+  // recoveries beside a waiting record
+  // venue 0 takes n to n+3, n+5 and n+6, stamped 3000 ns ahead, so the head queue holds n to n+2
+  // and the head stays at n+3 with its slot taken and no gap open. n+400 then completes on line A
+  // and waits beyond the window, tried again in every other cycle. the recovery of n+4 completes
+  // about 20 cycles later, one cycle later in the second round, so in one of the two rounds it
+  // reaches the leaf in a cycle in which line A is tried again. n+4 is in the window with its slot empty, so it must merge in sequence order
+  // once the time is moved past the records, and n+400 after its skip.
+  task automatic recovery_beside_waiting();
+    localparam int VENUE = 0;
+    bit [31:0] recovered [2];
+    model[VENUE].lose("recoveries beside a waiting record");
+    for (int round = 0; round < 2; round++) begin
+      longint start;
+      longint stamp;
+      longint merged;
+      bit [31:0] n;
+      bit [31:0] value;
+      n = next_seq[VENUE];
+      start = cycle_count + 10;
+      stamp = times.now_high(start) + 3000;
+      for (int k = 0; k <= 6; k++) begin
+        if (k != 4)
+          send_record(VENUE, (k % 2 == 0) ? LINE_A : LINE_B, numbered_record(VENUE, n + k, stamp), start + k);
+        expect_delivery(VENUE, n + k, WHERE_OUT);
+      end
+      send_record(VENUE, LINE_A, numbered_record(VENUE, n + 400, stamp), start + 12);
+      recover(VENUE, numbered_record(VENUE, n + 4, stamp), start + 32 + round);
+      recovered[round] = n + 4;
+      expect_delivery(VENUE, n + 400, WHERE_OUT);
+      next_seq[VENUE] = n + 401;
+      last_time[VENUE] = stamp;
+
+      wait_until_cycle(start + 20);
+      read_venue(VENUE, REG_STATUS, value);
+      if (value[2:1] != 2'b10)
+        fail($sformatf("recoveries beside a waiting record: venue %0d STATUS %h, expected a record waiting and no gap open",
+                       VENUE, value));
+      read_venue(VENUE, REG_HEAD, value);
+      if (value != n + 3)
+        fail($sformatf("recoveries beside a waiting record: venue %0d HEAD n+%0d, expected n+3", VENUE, int'(value - n)));
+      set_time(times.now_high(cycle_count) + 5000);
+      wait_delivered(VENUE, n + 400, 2000, merged);
+      if (merged < 0)
+        fail($sformatf("recoveries beside a waiting record: venue %0d number %0d not merged after its skip", VENUE, n + 400));
+    end
+    drain(2000, "recoveries beside a waiting record");
+    foreach (recovered[round])
+      if (where_delivered(VENUE, recovered[round]) != WHERE_OUT)
+        fail($sformatf("recoveries beside a waiting record: venue %0d recovered %0d (round %0d) %s, expected on out", VENUE,
+                       recovered[round], round, where_delivered(VENUE, recovered[round]) == WHERE_LATE ? "late" : "lost"));
   endtask
 
   // late drop during a release
@@ -2577,6 +2630,66 @@ module ctr_top_tb;
       send_record(venue, (k % 2 == 0) ? LINE_A : LINE_B, record, first + k);
   endtask
 
+  // counter clears by kind
+  // each of the four counters of a venue is brought to a nonzero count, then the kinds are cleared
+  // one at a time and all four read after each clear. venues 0 and 10 clear in kind order and
+  // venues 5 and 15 in reverse, so that a clear reaching any other kind is seen.
+  task automatic counter_clears();
+    int venues [4] = '{0, 5, 10, 15};
+    int unsigned expected [4][4];
+    longint start;
+    foreach (venues[i])
+      set_gap_wait(venues[i], 30);
+    start = cycle_count + 10;
+    foreach (venues[i]) begin
+      int v;
+      longint t;
+      longint stamp;
+      bit [31:0] n;
+      v = venues[i];
+      t = start + 4 * i;
+      n = next_seq[v];
+      stamp = fresh_time(v, t + 10);
+      send_copies(v, numbered_record(v, n, stamp), t, 1, 1, 1);
+      send_copies(v, numbered_record(v, n + 2, stamp), t + 8, 1, 1, 1);
+      send_record(v, LINE_B, numbered_record(v, n + 1, stamp), t + 200);
+      for (int k = 0; k < 3; k++)
+        put_beat(2 * v + LINE_A, t + 30 + 2 * k, 1'b1, random.next());
+      expect_delivery(v, n, WHERE_OUT);
+      expect_delivery(v, n + 2, WHERE_OUT);
+      expect_delivery(v, n + 1, WHERE_LATE);
+      next_seq[v] = n + 3;
+      last_time[v] = stamp;
+    end
+    // the other venues' bounds still hold every record back, so the time moves past them
+    set_time(times.now_high(cycle_count) + 70000);
+    wait_until_cycle(start + 300);
+    drain(2000, "counter clears");
+
+    foreach (venues[i]) begin
+      int v;
+      v = venues[i];
+      for (int k = 0; k < 4; k++) begin
+        read_event(v, k, expected[i][k]);
+        if (expected[i][k] == 0)
+          fail($sformatf("counter clears: venue %0d counter %0d reads 0 before its clear", v, k));
+      end
+      for (int step = 0; step < 4; step++) begin
+        int cleared;
+        cleared = (i % 2 == 0) ? step : 3 - step;
+        ring_write(3'd0, EVENT_BASE + 10'(4 * v + cleared), 0);
+        expected[i][cleared] = 0;
+        for (int k = 0; k < 4; k++) begin
+          int unsigned count;
+          read_event(v, k, count);
+          if (count != expected[i][k])
+            fail($sformatf("counter clears: venue %0d counter %0d reads %0d after the clear of counter %0d, expected %0d",
+                           v, k, count, cleared, expected[i][k]));
+        end
+      end
+    end
+  endtask
+
   task automatic test_ring();
     int bad_ops [6] = '{0, 3, 4, 5, 6, 7};
     bit [9:0] bad_hub [4] = '{10'h003, 10'h0ff, 10'h140, 10'h3ff};
@@ -2826,6 +2939,7 @@ module ctr_top_tb;
     set_time(times.now_high(cycle_count) + 70000);
     drain(3000, "ring");
     check_accounts("ring", 1);
+    counter_clears();
   endtask
 
   // feed beats around edge 8 after the release, and a recovery waiting for recovery_ready
@@ -2885,6 +2999,78 @@ module ctr_top_tb;
     wait_cycles(100);
     drain(2000, "recovery cut by rst_n");
     check_accounts("recovery cut by rst_n", 0);
+  endtask
+
+  // recovery buffers across rst_n
+  // one venue of each partition holds 20 records stamped ahead, so its window stays occupied, and a
+  // recovered record 300 ahead waits in the venue. three more recoveries for each partition then
+  // fill its recovery channel, and the first partition's last beat holds recovery_ready low, when
+  // rst_n asserts for its minimum length. nothing of them may be delivered, counted or classified
+  // after the release, and new recoveries to the same venues must merge.
+  task automatic recovery_buffers_reset(input longint time_value);
+    int venues [4] = '{1, 6, 11, 12};
+    longint start;
+    bit [31:0] value;
+    set_time(time_value);
+    start = cycle_count + 10;
+    foreach (venues[i]) begin
+      int v;
+      bit [31:0] n;
+      longint stamp;
+      v = venues[i];
+      n = next_seq[v];
+      stamp = times.now_high(start) + 3000;
+      for (int k = 0; k < 20; k++)
+        send_record(v, LINE_B, numbered_record(v, n + k, stamp), start + 2 * k + i);
+      recover(v, numbered_record(v, n + 300, stamp), start + 60);
+      recover(v, numbered_record(v, n + 20, stamp), start + 70);
+      recover(v, numbered_record(v, n + 21, stamp), start + 80);
+      recover(v, numbered_record(v, n + 22, stamp), start + 90);
+      next_seq[v] = n + 301;
+    end
+    wait_until_cycle(start + 150);
+    foreach (venues[i]) begin
+      read_venue(venues[i], REG_STATUS, value);
+      if (!value[2])
+        fail($sformatf("recovery buffers across rst_n: venue %0d STATUS %h, its recovered record does not wait",
+                       venues[i], value));
+    end
+    if (!recovery_valid || recovery_ready)
+      fail("recovery buffers across rst_n: recovery_ready is not held low by full recovery channels");
+    recovery_queue.delete();
+    core_reset(64);
+    wait_core_open();
+    repeat (6) @(posedge ring_clk);
+    set_time(time_value + 20000);
+    wait_cycles(100);
+    foreach (venues[i]) begin
+      expect_register(venues[i], REG_STATUS, 0, "recovery buffers across rst_n");
+      for (int k = 0; k < 4; k++) begin
+        int unsigned count;
+        read_event(venues[i], k, count);
+        if (count != 0)
+          fail($sformatf("recovery buffers across rst_n: venue %0d counter %0d reads %0d", venues[i], k, count));
+      end
+    end
+
+    start = cycle_count + 10;
+    foreach (venues[i]) begin
+      int v;
+      bit [31:0] n;
+      longint stamp;
+      v = venues[i];
+      n = next_seq[v];
+      stamp = fresh_time(v, start + 60, 100);
+      for (int k = 0; k < 2; k++) begin
+        recover(v, numbered_record(v, n + k, stamp), start + 4 * i + 2 * k);
+        expect_delivery(v, n + k, WHERE_OUT);
+      end
+      next_seq[v] = n + 2;
+      last_time[v] = stamp;
+    end
+    wait_cycles(200);
+    drain(2000, "recovery buffers across rst_n");
+    check_accounts("recovery buffers across rst_n", 0);
   endtask
 
   task automatic test_resets_core();
@@ -3020,6 +3206,7 @@ module ctr_top_tb;
       expect_register(0, REG_BOUND, 1000, "after a write cut by rst_n");
     end
     response_cut_by_reset();
+    recovery_buffers_reset(time_guess + 60000);
   endtask
 
   // rst_n as a response falls due
