@@ -87,8 +87,39 @@ placement). ``--only coverage,mutants`` on the same RTL:
      - 30 of 30
      - 19 of 20
 
-Both bars are met. The survivors are listed in ``signoff/pending`` (top_mutant_survivors,
-partition_mutant_survivors) with what the bench does about each.
+Both bars are met. The new RTL brought four survivors that the bench had not met before:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - mutant
+     - case
+     - outcome
+   * - partition 109, ``~r_pick`` stuck at 1 in ``a_idle`` (a waiting line-A record and a
+       recovered record both selected)
+     - ``recovery_beside_waiting`` (gaps)
+     - caught in a hand-applied copy: ``venue 0 number 10316 delivered on late, expected on out``
+   * - top 11, a counter clear that reaches another kind of the same venue
+     - ``counter_clears`` (ring)
+     - caught by sign-off's mutant run: ``venue 0 counter 3 reads 0 after the clear of counter
+       2, expected 3``
+   * - top 16, the partition's recovery beat count without its reset
+     - ``recovery_buffers_reset`` (resets_core)
+     - survives. The pops drain the count within about five cycles of any reset, so only a reset
+       shorter than the 64 cycles that the interface specification asks could show it
+   * - top 30, ``advance`` inverted in ``head_moved``
+     - none
+     - survives. It moves by one cycle the cut-over at which a recovered record beside a waiting
+       line record merges or goes late (a hand-applied sweep of -4 to +7 cycles), an order that
+       the interface specification leaves open
+
+With the three cases, ``signoff run --only bench,mutants`` at the top catches 27 of 30 and 17 of
+20 in control (the survivors are in ``signoff/pending``, top_mutant_survivors).
+
+A weakness found by reading the mended leaf and not checked by any run: a copy of number m-256
+classified in the cycle of m's release step, or the cycle after, may still read its old mark as
+released, which would send it to the late stream.
 
 Layout of the mended RTL
 ------------------------
