@@ -114,8 +114,14 @@ Both bars are met. The new RTL brought four survivors that the bench had not met
        line record merges or goes late (a hand-applied sweep of -4 to +7 cycles), an order that
        the interface specification leaves open
 
-With the three cases, ``signoff run --only bench,mutants`` at the top catches 27 of 30 and 17 of
-20 in control (the survivors are in ``signoff/pending``, top_mutant_survivors).
+With the three cases, ``make ci`` on commit 25290cc catches 27 of 30 and 17 of 20 in control at
+the top and 30 of 30 and 19 of 20 at the partition, with 100% of lines and 99.52% and 99.57% of
+branches. The bench changed the partition's draw, whose one survivor is now 92 (line A's holding
+register leaving when it is not consumed, ``ctr_leaf_line.v:76``). Read from the RTL and not run
+by hand, it classifies a consumed record again every second cycle while its line is idle, each
+time as a duplicate, which only the duplicate counter shows, and the bench does not compare each
+venue's duplicate count with the model's. The survivors stand in ``signoff/pending``
+(top_mutant_survivors, partition_mutant_survivors).
 
 A weakness found by reading the mended leaf and not checked by any run: a copy of number m-256
 classified in the cycle of m's release step, or the cycle after, may still read its old mark as
@@ -140,3 +146,11 @@ checks on a copy of the database:
 The eight chains hold at most 1,466 flops. A placement with only the first, second and fourth mends, at
 four threads, read setup -2.0 ps, against -3.0 ps on the RTL of cf04e63, so F2's compare against the
 head being loaded did not lengthen the worst path at placement.
+
+The clock tree inserted 1,329 hold buffers. Global route needed its 60 congestion iterations and
+then a second round with the clock net's non-default rule taken off: 1 to 4 gcells stayed over
+by one track, all in the gcell column at x = 110.0 to 110.6 um, y = 42 to 55 um, where the east
+channel meets the pins of the third SRAM (``congestion-40.rpt``, ``congestion-50.rpt``). The same
+corridor held the overflow of earlier runs, which cleared it in 20 to 37 iterations. The route
+cleared it, and its incremental route after the slew repair (239 buffers on 116 nets) had run
+for over 40 minutes when this record was written. The run goes on from there.

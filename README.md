@@ -33,7 +33,7 @@ two beats in three cycles into one partition, and drop counts lost above one dro
 has a bench case that fails without its mend, and the partition has eight ports more, since
 `event_drop` now carries a count (`runs/rtl_faults.rst`). `make signoff` runs from a clean clone
 of db632e8. Its partition places with setup +7.9 ps, 51.9% utilization and no pin too close to a
-supply wire. At the time of this record it is building the partition's clock tree.
+supply wire. At the time of this record its partition is in global route, whose first 60 congestion iterations left one overflowed gcell.
 
 Every layout figure in the table below comes from layouts of the RTL of commit cf04e63 and is a
 record of that RTL, not of the present design. On that RTL the partition's whole sign-off run
@@ -55,13 +55,13 @@ Release 1.0 has not been made.
 | output rate | 1000 records per kilocycle | 1000 | bench, run workload |
 | latency | at most 13 cycles | 10 | bench, run idle_latency |
 | partition cells | 25,000 estimated, 50,000 planned in the limits | mended RTL: 11,725 scan flops. RTL of cf04e63: 63,735 placed at sign-off, 11,788 of them scan flops; 1,350 hold buffers after the clock tree and 236 at global route (10,562 and 353 on the old tree) | runs/partition_signoff.rst, runs/partition_clock.rst |
-| top cells (hub) | 14,000 estimated, 28,000 planned in the limits | 28,783 synthesized, 5,631 flops | runs/top_floorplan.rst |
+| top cells (hub) | 14,000 estimated, 28,000 planned in the limits | RTL of cf04e63: 28,783 synthesized, 5,631 flops | runs/top_floorplan.rst |
 | partition utilization | 52% of the L's free area | mended RTL: 51.9% at placement (9,478 of 18,270 um2). RTL of cf04e63: 51.4% at placement, 52.1% at sign-off, outline 29,860 um2 against the 30,000 um2 goal | runs/partition_outline.rst, runs/partition_signoff.rst |
 | channel density | at most 65% | 51.7% and 52.1% | runs/partition_outline.rst |
 | SLVT share | at most 25% of cells | mended RTL: partition 7.6% at placement. `make signoff` checks both levels' final databases (`make check-final`), which no run has reached yet | runs/rtl_faults.rst |
 | scan chains | 8 per partition, 4 at the top, at most 1,500 flops | mended RTL: partition 8 chains of at most 1,466 at placement. RTL of cf04e63: partition 8 chains of at most 1,466, shift simulation passes on the routed partition; top 4 chains of at most 1,408 with lockup latches, shift simulation passes all 36 chains of the routed top | runs/partition_signoff.rst, runs/top_route.rst |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 20 of 20; top 29 of 30 and 17 of 20 (RTL of commit cf04e63, bench with the SRAM model's repeated-read check) | signoff run --only bench,coverage,mutants |
-| line and branch coverage | 90% | top 99.32% of lines, 98.82% of branches on the frozen RTL; partition 99.6% and 98.3% before it | signoff run --only coverage |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 19 of 20; top 27 of 30 and 17 of 20 (RTL of commit abe7b37, bench of 25290cc) | make ci |
+| line and branch coverage | 90% | partition 100% of lines, 99.57% of branches; top 100% and 99.52% (RTL of commit abe7b37, bench of 25290cc) | make ci |
 | power | none set | partition 37.4 mW (ECO with scaled estimates and long-net splits), at the workload's activity (typical); top 163.5 mW after its second ECO round, each partition counted with the 37.43 mW of its own run (13.8 mW for the top's own cells) | runs/eco_estimates.rst, runs/top_closing.rst, runs/top_signoff.rst |
 | clock-pin slew | 320 ps in the SDC | partition (ECO with splits and two rounds): no data pin over 320 ps, every clock pin within sign-off's 60 ps at TT; top (after its second ECO round, splits halfway along the route): no data pin over 320 ps (5 pins up to 488.6 ps after its first round), clock slew within its limit | runs/eco_estimates.rst, runs/top_closing.rst |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.35% (VDD) and 0.43% (VSS) in its whole sign-off run (ECO with splits and two rounds); top 0.585% and 0.586% after its second ECO round; the SRAMs' 3 mW each is an estimate | runs/top_closing.rst, runs/eco_estimates.rst |
@@ -99,11 +99,15 @@ integration notes are known only on the layouts of cf04e63 (see above). No `make
 clean checkout has finished, and release 1.0 has not been made. Also open: the placement check's
 padding and sign-off's macro check, which read each partition's bounding box even with its L on
 the OVERLAP layer (faults of the tools, tried again with signoff 1.6d: the project's
-`make check-outlines` and the flow's place check stand in); the surviving mutants, which no port
-can see or whose outcome the specification leaves open; and the partition's hold buffers, which
-sit nearly all on input-port paths. The bench's twelve runs took 83 s at the top and 81 s at the
-partition on a machine that was also placing, over the 40 s that sign-off's function guide asks;
-they have not been timed on a quiet machine.
+`make check-outlines` and the flow's place check stand in); the top's surviving mutants, which no
+port can see, only a reset shorter than its minimum could show, or whose outcome the
+specification leaves open; the partition's survivor 92, which needs a case that compares each
+venue's duplicate count with the model's; a stale release mark that a copy 256 numbers below a
+released one may still read, found by reading the leaf and not checked by any run
+(`runs/rtl_faults.rst`); and the partition's hold buffers, which sit nearly all on input-port
+paths. The bench's twelve runs took 90 s at the top and 101 s at the partition in `make ci` on a
+machine that was also routing, over the 40 s that sign-off's function guide asks. They have not
+been timed on a quiet machine.
 
 ## Building
 
