@@ -60,7 +60,7 @@ INPUTS_clock_tree = $(wildcard flow/$(BLOCK)/clock.tcl) flow/lib/clock_start.tcl
 	flow/lib/parasitics.tcl
 INPUTS_routing = $(wildcard flow/$(BLOCK)/route_*.tcl)
 INPUTS_eco = $(addprefix flow/lib/,eco.tcl eco_route.tcl eco_report.tcl extract.tcl route_point.tcl)
-INPUTS_eco += $(wildcard $(addprefix flow/$(BLOCK)/,eco_clock.tcl eco_rounds.mk notch_keepout.tcl))
+INPUTS_eco += $(wildcard $(addprefix flow/$(BLOCK)/,eco_clock.tcl eco_rounds.mk notch_keepout.tcl route_layers.tcl))
 
 $(STAGE)/%.mk: FORCE
 	@mkdir -p $(STAGE)

@@ -66,7 +66,8 @@ export SETUP_SLACK_MARGIN = 50
 
 
 # routing
-export ROUTING_LAYER_ADJUSTMENT = 0.30
+# The platform's routing script sets the global router's layer adjustments at floorplan, so the
+# flow's ROUTING_LAYER_ADJUSTMENT is not read; route_layers.tcl changes M6 for global routing.
 # On the 216.0 um outline the overflowed gcells, all of them in the corridor under the SRAM wall,
 # fell from 18 to 2 over the stock 30 extra iterations and were still falling.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose

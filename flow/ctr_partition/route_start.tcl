@@ -6,3 +6,5 @@
 # few enough for the incremental route that legalizes them.
 set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_MARGIN)
 utl::info FLW 1032 "Repair after global routing aims at $::env(GRT_SETUP_MARGIN) ps of setup slack."
+
+source $::env(BLOCK_DIR)/route_layers.tcl

@@ -35,7 +35,8 @@ export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 export POST_PDN_TCL = $(BLOCK_DIR)/pins.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export ROUTING_LAYER_ADJUSTMENT = 0.30
+# The platform's routing script sets the global router's layer adjustments at floorplan, so the
+# flow's ROUTING_LAYER_ADJUSTMENT is not read.
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan_swap.tcl

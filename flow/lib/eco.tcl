@@ -3,6 +3,10 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db {*}[hier_options] $::env(RESULTS_DIR)/5_2_detail.odb
 source $::env(FASTROUTE_TCL)
+# a level's own global-route capacities (flow/BLOCK/route_layers.tcl), as its route stage set them
+if {[file exists $::env(BLOCK_DIR)/route_layers.tcl]} {
+  source $::env(BLOCK_DIR)/route_layers.tcl
+}
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
