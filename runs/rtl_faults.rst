@@ -149,8 +149,37 @@ head being loaded did not lengthen the worst path at placement.
 
 The clock tree inserted 1,329 hold buffers. Global route needed its 60 congestion iterations and
 then a second round with the clock net's non-default rule taken off: 1 to 4 gcells stayed over
-by one track, all in the gcell column at x = 110.0 to 110.6 um, y = 42 to 55 um, where the east
-channel meets the pins of the third SRAM (``congestion-40.rpt``, ``congestion-50.rpt``). The same
-corridor held the overflow of earlier runs, which cleared it in 20 to 37 iterations. The route
-cleared it, and its incremental route after the slew repair (239 buffers on 116 nets) had run
-for over 40 minutes when this record was written. The run goes on from there.
+by one track, all in the gcell column at x = 110.0 to 110.6 um, y = 42 to 55 um, where the
+corridor under the SRAM wall meets the east channel below the third SRAM's pins. The route took
+43 minutes, and its incremental route after the slew repair (239 buffers on 116 nets) had run
+for 50 minutes without an end when the run was stopped.
+
+Every horizontal route of the corridor passes that column, whose gcells held 3 to 24 horizontal
+tracks, one fewer than their routes needed, while M6 carried 23% of its capacity over the
+block. The platform's routing script reserves 25% of every layer for the detailed router, and
+``ROUTING_LAYER_ADJUSTMENT`` in the block settings was never read. M6 holds no cell pins, so
+global routing now reserves 10% of it (``flow/ctr_partition/route_layers.tcl``, read by the route
+and ECO stages). The route stage was run again from the same clock tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M6 reserve
+     - overflowed gcells at iteration 10
+     - extra iterations
+     - global route
+     - wirelength
+   * - 25% (commit db632e8)
+     - 48
+     - 60, and 26 without the clock NDR
+     - 43 min
+     - 764,529 um
+   * - 10% (commit 546ec9a)
+     - 18
+     - 12
+     - 3.5 min
+     - 749,751 um
+
+The repair after it put 167 buffers on 84 nets for slew, and its incremental route took 7 s.
+The stage then read setup WNS 0 against its 25 ps margin (worst slack +25.7 ps) and no hold
+violation, after 67 setup buffers and 268 hold buffers.
