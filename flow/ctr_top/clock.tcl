@@ -55,6 +55,9 @@ set ::copies [dict create]
 foreach entry $::gate_stand_ins {
   lassign $entry driver stand_in group
   set net [[$stand_in findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 1074 "The tree builder left [$stand_in getName], the stand-in of [$driver getName], unclocked."
+  }
   dict unset ::clock_pins [$stand_in findITerm CLK]
   odb::dbInst_destroy $stand_in
   [$driver findITerm CLK] connect $net

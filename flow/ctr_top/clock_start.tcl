@@ -60,6 +60,8 @@ set root [[$block findBTerm clk] getNet]
 set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
 set stand_in_master [[ord::get_db] findMaster $::env(CLOCK_STAND_IN)]
 set span [expr {round($::env(CLOCK_GATE_SPAN) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set stand_in_places [dict create]
 set ::gate_stand_ins {}
 set gates [lmap inst [$block getInsts] {
   expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
@@ -105,6 +107,13 @@ foreach gate $gates {
     $driver setLocation $x $y
     $driver setPlacementStatus PLACED
     [$driver findITerm CLK] disconnect
+    # Two clusters can share a centre, as register-file rows of two banks placed alike do, and
+    # the tree builder then leaves all but one of the stand-ins there unclocked. A stand-in
+    # moves along by a site until its place is its own.
+    while {[dict exists $stand_in_places "$x $y"]} {
+      incr x $site_width
+    }
+    dict set stand_in_places "$x $y" 1
     set stand_in [odb::dbInst_create $block $stand_in_master "clock_gate_stand_in_[llength $::gate_stand_ins]"]
     [$stand_in findITerm CLK] connect $root
     $stand_in setLocation $x $y
