@@ -183,3 +183,18 @@ and ECO stages). The route stage was run again from the same clock tree:
 The repair after it put 167 buffers on 84 nets for slew, and its incremental route took 7 s.
 The stage then read setup WNS 0 against its 25 ps margin (worst slack +25.7 ps) and no hold
 violation, after 67 setup buffers and 268 hold buffers.
+
+An early top on the views of this partition's clock tree (``make grt BLOCK=ctr_top
+PARTITION_STAGE=4_cts``, six threads, commit 546ec9a) stopped in its clock step::
+
+   [ERROR ODB-0440] Attempt to connect iterm u_hub.u_late_merge.queue_bank\[3\].queue_row\[7\].u_gate.u_cell_copy_3/CLK to a null net
+
+Two gate copies of the late queue's register file, ``queue_bank[1].queue_row[11]`` copy 4 and
+``queue_bank[3].queue_row[7]`` copy 3, have clusters of four registers with the same centre, so
+their two stand-in flops stood on one point, and the tree builder clocked only one of them. The
+clock script now moves a stand-in along by a site until its place is its own, and names any
+stand-in that the builder leaves unclocked (FLW-1074). With that (commit ef7bff8) the early top
+built its tree (partitions' registers +5.5 ps from the hub's, gated clusters +8.7 to +58.5 ps
+from the ungated registers at FF) and routed globally with no overflow in 1 min 45 s. At global
+route it read setup -21.6 ps, at a clock gate copy's enable in the late merge, and hold -92.0 ps,
+which the early top leaves to the routed partition's views, since it repairs hold only on them.
