@@ -1292,10 +1292,58 @@ module ctr_top_tb;
     drain(3000, "skip pairs");
   endtask
 
+  // duplicate counts
+  // right after rst_n every venue takes eight records on line A, three to six cycles apart, and
+  // line B carries copies of the first one to six of them, one cycle ahead of line A or up to three
+  // behind, at the same spacing. once the records have merged, line B sends the first number once
+  // more. each copy after the first of a number is a duplicate, so the counters, cleared by the
+  // reset, must read the number of copies on line B, which differs between neighbouring venues.
+  task automatic duplicate_counts();
+    int unsigned expected [NUM_VENUES];
+    bit [127:0] first_record [NUM_VENUES];
+    longint start;
+    start = cycle_count + 20;
+    for (int v = 0; v < NUM_VENUES; v++) begin
+      int spacing;
+      int skew;
+      int copied;
+      longint t;
+      spacing = 3 + v % 4;
+      skew = v % 5 - 1;
+      copied = 1 + v % 6;
+      t = start + v;
+      for (int k = 0; k < 8; k++) begin
+        bit [127:0] record;
+        record = new_record(v, fresh_time(v, t + spacing * k + 20));
+        send_record(v, LINE_A, record, t + spacing * k);
+        if (k < copied)
+          send_record(v, LINE_B, record, t + spacing * k + skew);
+        if (k == 0)
+          first_record[v] = record;
+        expect_delivery(v, record_seq(record), WHERE_OUT);
+      end
+      expected[v] = copied + 1;
+    end
+    wait_until_cycle(start + 120);
+    drain(2000, "duplicate counts");
+    start = cycle_count + 10;
+    for (int v = 0; v < NUM_VENUES; v++)
+      send_record(v, LINE_B, first_record[v], start + 3 * v);
+    wait_until_cycle(start + 3 * NUM_VENUES + 20);
+    for (int v = 0; v < NUM_VENUES; v++) begin
+      int unsigned count;
+      read_event(v, KIND_DUPLICATE, count);
+      if (count != expected[v])
+        fail($sformatf("duplicate counts: venue %0d duplicate counter %0d, expected %0d for %0d copies on line B and one repeat",
+                       v, count, expected[v], expected[v] - 1));
+    end
+  endtask
+
   task automatic test_ab_skew();
     int skews [5] = '{-2, -1, 0, 1, 2};
     longint first;
     start_up(48'h0000_0800_0000 + random.below(1 << 20));
+    duplicate_counts();
     idle_junk = 1;
 
     // both lines, skews of -2 to 2 beats, beats back to back or split
