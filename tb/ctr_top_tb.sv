@@ -1163,6 +1163,10 @@ module ctr_top_tb;
     return score[venue].delivered.exists(seq) ? score[venue].delivered[seq] : WHERE_NOWHERE;
   endfunction
 
+  function automatic string where_name(byte where);
+    return (where == WHERE_OUT) ? "on out" : (where == WHERE_LATE) ? "on late" : "not delivered";
+  endfunction
+
   // until every number has left on out or late, or a gap marker has reported it
   task automatic wait_reported(input bit [35:0] keys [$], input int limit);
     for (int k = 0; k < limit; k++) begin
@@ -1571,6 +1575,8 @@ module ctr_top_tb;
     stalled_defer();
     recovery_beside_waiting();
     late_drop_in_release();
+    late_drops_beside_release(0, '{-3, -1, 1, 3, 5});
+    late_drops_beside_release(13, '{-1, 2, 5});
     check_accounts("gaps", 1);
   endtask
 
@@ -2178,6 +2184,116 @@ module ctr_top_tb;
                        VENUE, k));
   endtask
 
+
+  // late drops beside a release, second sequence
+  // with BOUND 300 and GAP_WAIT 150 the venue takes n, then n+6 to n+9 keyed 77 ns below, 31 ns
+  // above, 4 ns and 26 ns below n's timestamp, then n+18 and n+1548, all on line A. ahead of them
+  // 36 late records of the venue take the late queue's free entries and the partition's credits
+  // while late_ready is low, so n+6 stays in the late register and n+8 and n+9 are dropped there.
+  // n+1548 waits beyond the window and releases n+1 to n+5 at once, and n+10 to n+17 as soon as
+  // n+8 and n+9 have been read. n+8 reaches the head of the queue when n+7 merges, which the other
+  // venues' watermarks hold back until about lead cycles after n+1548 completes, so the rounds move
+  // the drops across the second release. in every round both gaps must be released, the venue
+  // must skip to n+1548 and deliver it, and at the end a record of the neighbouring venue must
+  // merge. the other venues' BOUND must be 100.
+  task automatic late_drops_beside_release(input int venue, input int leads [$]);
+    localparam int FILL = 36;
+    int offsets [6] = '{6, 7, 8, 9, 18, 1548};
+    int keys [6] = '{-77, 31, -4, -26, 40, 40};
+    byte where [6] = '{WHERE_LATE, WHERE_OUT, WHERE_NOWHERE, WHERE_NOWHERE, WHERE_OUT, WHERE_OUT};
+    int released [4][2] = '{'{1, 5}, '{10, 17}, '{19, 1292}, '{1293, 1547}};
+    longint bound;
+    longint gap_wait;
+    int rounds;
+    int unsigned drops_before;
+    int unsigned drops_after;
+    bit [31:0] neighbour;
+    bit [127:0] record;
+    bound = model[venue].bound_high;
+    gap_wait = model[venue].gap_wait_high;
+    set_bound(venue, 300);
+    set_gap_wait(venue, 150);
+    read_event(venue, KIND_DROP, drops_before);
+    model[venue].lose("late drops beside a release");
+    rounds = 0;
+    foreach (leads[round]) begin
+      longint start;
+      longint last_beat;
+      longint origin;
+      longint stamp;
+      bit [31:0] n;
+      bit [31:0] value;
+      bit [35:0] keys_left [$];
+      n = next_seq[venue] + FILL;
+      start = cycle_count + 10;
+      last_beat = start + FILL + 30;
+      origin = times.now_low(start) - 20000;
+      late_ready_forced_low = 1;
+      for (int k = 0; k < FILL; k++) begin
+        send_record(venue, (k % 2 == 0) ? LINE_A : LINE_B, numbered_record(venue, n - FILL + k, origin + k), start + k);
+        expect_delivery(venue, n - FILL + k, WHERE_LATE);
+      end
+
+      // n+7 merges once the other venues' watermarks, 100 ns behind the time base, pass its key
+      stamp = times.now_high(last_beat + 20) + leads[round] - 131;
+      send_record(venue, LINE_A, numbered_record(venue, n, stamp), last_beat - 6);
+      expect_delivery(venue, n, WHERE_OUT);
+      foreach (offsets[i]) begin
+        send_record(venue, LINE_A, numbered_record(venue, n + offsets[i], stamp + keys[i]),
+                    (offsets[i] == 1548) ? last_beat + 20 : last_beat + 2 * i);
+        expect_delivery(venue, n + offsets[i], where[i]);
+        if (where[i] != WHERE_NOWHERE)
+          keys_left.push_back(number_key(venue, n + offsets[i]));
+      end
+      next_seq[venue] = n + 1549;
+      last_time[venue] = stamp + 40;
+
+      // the skip comes within about 60 cycles, and the timer starts to release the gap below
+      // n+1548 150 cycles later
+      wait_until_cycle(last_beat + 130);
+      read_venue(venue, REG_STATUS, value);
+      if (value[2]) begin
+        fail($sformatf("late drops beside a release: venue %0d lead %0d STATUS %h, n+1548 still waits beyond the window",
+                       venue, leads[round], value));
+        read_venue(venue, REG_HEAD, value);
+        note($sformatf("late drops beside a release: venue %0d HEAD n+%0d", venue, int'(value - n)));
+        late_ready_forced_low = 0;
+        break;
+      end
+      rounds++;
+
+      // the late queue drains before the next round, so the partition's credits are back
+      late_ready_forced_low = 0;
+      wait_reported(keys_left, 1500);
+      wait_cycles(20);
+      foreach (offsets[i])
+        if (where_delivered(venue, n + offsets[i]) != where[i])
+          fail($sformatf("late drops beside a release: venue %0d lead %0d number n+%0d %s, expected %s", venue,
+                         leads[round], offsets[i], where_name(where_delivered(venue, n + offsets[i])), where_name(where[i])));
+      foreach (released[i])
+        if (!score[venue].in_marker(n + released[i][0]) || !score[venue].in_marker(n + released[i][1]))
+          fail($sformatf("late drops beside a release: venue %0d lead %0d, n+%0d to n+%0d not reported by gap markers",
+                         venue, leads[round], released[i][0], released[i][1]));
+    end
+
+    record = new_record(venue ^ 1, fresh_time(venue ^ 1, cycle_count + 20));
+    neighbour = record_seq(record);
+    send_copies(venue ^ 1, record, cycle_count + 20, 1, 1, 1);
+    expect_delivery(venue ^ 1, neighbour, WHERE_OUT);
+    wait_cycles(60);
+    drain(2000, "late drops beside a release");
+    if (where_delivered(venue ^ 1, neighbour) != WHERE_OUT)
+      fail($sformatf("late drops beside a release: record %0d of venue %0d not merged after the rounds of venue %0d",
+                     neighbour, venue ^ 1, venue));
+    read_event(venue, KIND_DROP, drops_after);
+    if (drops_after - drops_before != 2 * rounds)
+      fail($sformatf("late drops beside a release: venue %0d drop counter rose by %0d in %0d rounds, expected %0d", venue,
+                     drops_after - drops_before, rounds, 2 * rounds));
+
+    // the venue's BOUND of 300 would hold back the rounds of another venue
+    set_bound(venue, int'(bound));
+    set_gap_wait(venue, int'(gap_wait));
+  endtask
 
   // consecutive out transfers for the records of a burst
   task automatic check_back_to_back(input string label, input int venue, input int expected);
