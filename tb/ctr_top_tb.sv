@@ -1255,6 +1255,56 @@ module ctr_top_tb;
     drain(2000, "first record pairs");
   endtask
 
+  // completion order after the first record
+  // line A completes the venue's first record n after rst_n, line B completes n+1 in the same cycle
+  // (even venues) or one cycle later (odd venues), and line A completes n+257 two cycles after n.
+  // n+1 completes first, so it is classified first and taken, and n+257 is then at most 256 ahead
+  // of the head. whether n+257 waits for n to leave or not, n+1 must merge, one gap marker must
+  // report n+2 to n+256, and n+257 must merge. classified the other way round, n+257 would find
+  // the window empty, skip over n+1 and send it late.
+  task automatic first_record_order();
+    int merged [3] = '{0, 1, 257};
+    longint start;
+    bit [31:0] first [NUM_VENUES];
+    bit [35:0] checked [$];
+    start_up(times.now_high(cycle_count) + 5000);
+    start = cycle_count + 20;
+    for (int v = 0; v < NUM_VENUES; v++) begin
+      longint t;
+      longint stamp;
+      bit [31:0] n;
+      t = start + 6 * v;
+      n = next_seq[v];
+      first[v] = n;
+      stamp = fresh_time(v, t + 10);
+      send_record(v, LINE_A, numbered_record(v, n, stamp), t);
+      send_record(v, LINE_B, numbered_record(v, n + 1, stamp), t + v % 2);
+      send_record(v, LINE_A, numbered_record(v, n + 257, stamp), t + 2);
+      foreach (merged[i]) begin
+        expect_delivery(v, n + merged[i], WHERE_OUT);
+        checked.push_back(number_key(v, n + merged[i]));
+      end
+      checked.push_back(number_key(v, n + 2));
+      next_seq[v] = n + 258;
+      last_time[v] = stamp;
+    end
+    wait_until_cycle(start + 6 * NUM_VENUES + 20);
+    wait_reported(checked, 3000);
+    for (int v = 0; v < NUM_VENUES; v++) begin
+      bit [31:0] n;
+      n = first[v];
+      if (where_delivered(v, n + 1) != WHERE_OUT)
+        fail($sformatf("first record order: venue %0d number n+1 (%0d), completed on line B %0d cycles after n and %0d before n+257 on line A, %s, expected on out",
+                       v, n + 1, v % 2, 2 - v % 2, where_name(where_delivered(v, n + 1))));
+      if (!score[v].in_marker(n + 2) || !score[v].in_marker(n + 256) || score[v].markers != 1)
+        fail($sformatf("first record order: venue %0d has %0d gap markers, expected one for n+2 to n+256", v,
+                       score[v].markers));
+      if (where_delivered(v, n + 257) != WHERE_OUT)
+        fail($sformatf("first record order: venue %0d number n+257 (%0d) not on out", v, n + 257));
+    end
+    drain(2000, "first record order");
+  endtask
+
   // line B's next record after a skip
   // line A completes a record 300 ahead with the window empty, so it skips at once, and line B
   // completes a copy of it in the same cycle. two cycles later line B completes another copy (even
@@ -1414,6 +1464,7 @@ module ctr_top_tb;
       fail("ab_skew: late records");
     skip_pairs();
     first_record_pairs();
+    first_record_order();
   endtask
 
   // one single-number gap per venue, filled by a copy that completes near the release cycle
