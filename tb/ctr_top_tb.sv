@@ -2001,8 +2001,82 @@ module ctr_top_tb;
     wait_cycles(300);
     drain(1000, "overflow dropped number");
     line_drop_choice();
+    mark_reuse_probe(20);
     lone_second_beats();
     check_accounts("overflow", 1);
+  endtask
+
+  // copies of m-256 beside the release of m
+  // a record 700 ahead skips the head to h and marks h-256 to h-1, the last 256 numbers of the
+  // skipped range. GAP_WAIT later the timer releases h to h+254, one number a cycle, and the
+  // release of each m marks its slot again, for m. copies of sixteen numbers m-256 complete five
+  // cycles apart, from shift-10 to shift-25 cycles after the nominal release of m (the skip's last
+  // beat, GAP_WAIT and m-h cycles), two cycles later on venue 10 than on venue 2. a copy of each m
+  // follows once the gap has been reported. m-256 may go late or be a duplicate, as it is
+  // classified before or after the release of m, but m keeps its mark in either order, so every
+  // copy of m must go late.
+  task automatic mark_reuse_probe(input int shift);
+    int venues [2] = '{2, 10};
+    bit [31:0] head [2];
+    longint start;
+    longint merged;
+    foreach (venues[i]) begin
+      set_gap_wait(venues[i], 200);
+      model[venues[i]].lose("copies beside the release of the number 256 above");
+    end
+    start = cycle_count + 10;
+    foreach (venues[i]) begin
+      int v;
+      longint t;
+      bit [31:0] jump;
+      bit [127:0] record;
+      v = venues[i];
+      t = start + 3 * i;
+      jump = next_seq[v] + 700;
+      head[i] = jump - 255;
+      record = numbered_record(v, jump, fresh_time(v, t + 10));
+      send_record(v, LINE_A, record, t);
+      expect_delivery(v, jump, WHERE_OUT);
+      next_seq[v] = jump + 1;
+      last_time[v] = record_time(record);
+      for (int k = 0; k < 16; k++) begin
+        bit [31:0] number;
+        number = head[i] + 10 + 6 * k - 256;
+        send_record(v, (k % 2 == 0) ? LINE_A : LINE_B, numbered_record(v, number, 0), t + 200 + shift + 2 * i + 5 * k);
+      end
+    end
+    wait_until_cycle(start + 600);
+    foreach (venues[i])
+      wait_delivered(venues[i], next_seq[venues[i]] - 1, 1000, merged);
+
+    start = cycle_count + 10;
+    foreach (venues[i])
+      for (int k = 0; k < 16; k++)
+        send_record(venues[i], (k % 2 == 0) ? LINE_A : LINE_B, numbered_record(venues[i], head[i] + 10 + 6 * k, 0),
+                    start + 3 * i + 8 * k);
+    wait_until_cycle(start + 8 * 16 + 60);
+    foreach (venues[i]) begin
+      int v;
+      string pattern;
+      v = venues[i];
+      pattern = "";
+      for (int k = 0; k < 16; k++) begin
+        bit [31:0] number;
+        byte older;
+        int offset;
+        number = head[i] + 10 + 6 * k;
+        older = where_delivered(v, number - 256);
+        offset = shift + 2 * i - 10 - k;
+        pattern = {pattern, (older == WHERE_LATE) ? "L" : (older == WHERE_OUT) ? "O" : "d"};
+        if (where_delivered(v, number) != WHERE_LATE)
+          fail($sformatf("mark reuse: venue %0d number %0d, released by the timer, %s, expected on late (%0d completed %0d cycles after the nominal release and went %s)",
+                         v, number, where_name(where_delivered(v, number)), number - 256, offset, where_name(older)));
+        if (older == WHERE_OUT)
+          fail($sformatf("mark reuse: venue %0d number %0d, released by the skip, on out", v, number - 256));
+      end
+      note($sformatf("mark reuse: venue %0d copies of m-256 from %0d to %0d cycles after the nominal release of m: %s", v,
+                     shift + 2 * i - 10, shift + 2 * i - 25, pattern));
+    end
   endtask
 
   // lone second beats
