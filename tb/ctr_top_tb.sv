@@ -1163,6 +1163,10 @@ module ctr_top_tb;
     return score[venue].delivered.exists(seq) ? score[venue].delivered[seq] : WHERE_NOWHERE;
   endfunction
 
+  function automatic string where_name(byte where);
+    return (where == WHERE_OUT) ? "on out" : (where == WHERE_LATE) ? "on late" : "not delivered";
+  endfunction
+
   // until every number has left on out or late, or a gap marker has reported it
   task automatic wait_reported(input bit [35:0] keys [$], input int limit);
     for (int k = 0; k < limit; k++) begin
@@ -1251,6 +1255,56 @@ module ctr_top_tb;
     drain(2000, "first record pairs");
   endtask
 
+  // completion order after the first record
+  // line A completes the venue's first record n after rst_n, line B completes n+1 in the same cycle
+  // (even venues) or one cycle later (odd venues), and line A completes n+257 two cycles after n.
+  // n+1 completes first, so it is classified first and taken, and n+257 is then at most 256 ahead
+  // of the head. whether n+257 waits for n to leave or not, n+1 must merge, one gap marker must
+  // report n+2 to n+256, and n+257 must merge. classified the other way round, n+257 would find
+  // the window empty, skip over n+1 and send it late.
+  task automatic first_record_order();
+    int merged [3] = '{0, 1, 257};
+    longint start;
+    bit [31:0] first [NUM_VENUES];
+    bit [35:0] checked [$];
+    start_up(times.now_high(cycle_count) + 5000);
+    start = cycle_count + 20;
+    for (int v = 0; v < NUM_VENUES; v++) begin
+      longint t;
+      longint stamp;
+      bit [31:0] n;
+      t = start + 6 * v;
+      n = next_seq[v];
+      first[v] = n;
+      stamp = fresh_time(v, t + 10);
+      send_record(v, LINE_A, numbered_record(v, n, stamp), t);
+      send_record(v, LINE_B, numbered_record(v, n + 1, stamp), t + v % 2);
+      send_record(v, LINE_A, numbered_record(v, n + 257, stamp), t + 2);
+      foreach (merged[i]) begin
+        expect_delivery(v, n + merged[i], WHERE_OUT);
+        checked.push_back(number_key(v, n + merged[i]));
+      end
+      checked.push_back(number_key(v, n + 2));
+      next_seq[v] = n + 258;
+      last_time[v] = stamp;
+    end
+    wait_until_cycle(start + 6 * NUM_VENUES + 20);
+    wait_reported(checked, 3000);
+    for (int v = 0; v < NUM_VENUES; v++) begin
+      bit [31:0] n;
+      n = first[v];
+      if (where_delivered(v, n + 1) != WHERE_OUT)
+        fail($sformatf("first record order: venue %0d number n+1 (%0d), completed on line B %0d cycles after n and %0d before n+257 on line A, %s, expected on out",
+                       v, n + 1, v % 2, 2 - v % 2, where_name(where_delivered(v, n + 1))));
+      if (!score[v].in_marker(n + 2) || !score[v].in_marker(n + 256) || score[v].markers != 1)
+        fail($sformatf("first record order: venue %0d has %0d gap markers, expected one for n+2 to n+256", v,
+                       score[v].markers));
+      if (where_delivered(v, n + 257) != WHERE_OUT)
+        fail($sformatf("first record order: venue %0d number n+257 (%0d) not on out", v, n + 257));
+    end
+    drain(2000, "first record order");
+  endtask
+
   // line B's next record after a skip
   // line A completes a record 300 ahead with the window empty, so it skips at once, and line B
   // completes a copy of it in the same cycle. two cycles later line B completes another copy (even
@@ -1292,10 +1346,58 @@ module ctr_top_tb;
     drain(3000, "skip pairs");
   endtask
 
+  // duplicate counts
+  // right after rst_n every venue takes eight records on line A, three to six cycles apart, and
+  // line B carries copies of the first one to six of them, one cycle ahead of line A or up to three
+  // behind, at the same spacing. once the records have merged, line B sends the first number once
+  // more. each copy after the first of a number is a duplicate, so the counters, cleared by the
+  // reset, must read the number of copies on line B, which differs between neighbouring venues.
+  task automatic duplicate_counts();
+    int unsigned expected [NUM_VENUES];
+    bit [127:0] first_record [NUM_VENUES];
+    longint start;
+    start = cycle_count + 20;
+    for (int v = 0; v < NUM_VENUES; v++) begin
+      int spacing;
+      int skew;
+      int copied;
+      longint t;
+      spacing = 3 + v % 4;
+      skew = v % 5 - 1;
+      copied = 1 + v % 6;
+      t = start + v;
+      for (int k = 0; k < 8; k++) begin
+        bit [127:0] record;
+        record = new_record(v, fresh_time(v, t + spacing * k + 20));
+        send_record(v, LINE_A, record, t + spacing * k);
+        if (k < copied)
+          send_record(v, LINE_B, record, t + spacing * k + skew);
+        if (k == 0)
+          first_record[v] = record;
+        expect_delivery(v, record_seq(record), WHERE_OUT);
+      end
+      expected[v] = copied + 1;
+    end
+    wait_until_cycle(start + 120);
+    drain(2000, "duplicate counts");
+    start = cycle_count + 10;
+    for (int v = 0; v < NUM_VENUES; v++)
+      send_record(v, LINE_B, first_record[v], start + 3 * v);
+    wait_until_cycle(start + 3 * NUM_VENUES + 20);
+    for (int v = 0; v < NUM_VENUES; v++) begin
+      int unsigned count;
+      read_event(v, KIND_DUPLICATE, count);
+      if (count != expected[v])
+        fail($sformatf("duplicate counts: venue %0d duplicate counter %0d, expected %0d for %0d copies on line B and one repeat",
+                       v, count, expected[v], expected[v] - 1));
+    end
+  endtask
+
   task automatic test_ab_skew();
     int skews [5] = '{-2, -1, 0, 1, 2};
     longint first;
     start_up(48'h0000_0800_0000 + random.below(1 << 20));
+    duplicate_counts();
     idle_junk = 1;
 
     // both lines, skews of -2 to 2 beats, beats back to back or split
@@ -1362,6 +1464,7 @@ module ctr_top_tb;
       fail("ab_skew: late records");
     skip_pairs();
     first_record_pairs();
+    first_record_order();
   endtask
 
   // one single-number gap per venue, filled by a copy that completes near the release cycle
@@ -1523,6 +1626,8 @@ module ctr_top_tb;
     stalled_defer();
     recovery_beside_waiting();
     late_drop_in_release();
+    late_drops_beside_release(0, '{-3, -1, 1, 3, 5});
+    late_drops_beside_release(13, '{-1, 2, 5});
     check_accounts("gaps", 1);
   endtask
 
@@ -1896,8 +2001,82 @@ module ctr_top_tb;
     wait_cycles(300);
     drain(1000, "overflow dropped number");
     line_drop_choice();
+    mark_reuse_probe(20);
     lone_second_beats();
     check_accounts("overflow", 1);
+  endtask
+
+  // copies of m-256 beside the release of m
+  // a record 700 ahead skips the head to h and marks h-256 to h-1, the last 256 numbers of the
+  // skipped range. GAP_WAIT later the timer releases h to h+254, one number a cycle, and the
+  // release of each m marks its slot again, for m. copies of sixteen numbers m-256 complete five
+  // cycles apart, from shift-10 to shift-25 cycles after the nominal release of m (the skip's last
+  // beat, GAP_WAIT and m-h cycles), two cycles later on venue 10 than on venue 2. a copy of each m
+  // follows once the gap has been reported. m-256 may go late or be a duplicate, as it is
+  // classified before or after the release of m, but m keeps its mark in either order, so every
+  // copy of m must go late.
+  task automatic mark_reuse_probe(input int shift);
+    int venues [2] = '{2, 10};
+    bit [31:0] head [2];
+    longint start;
+    longint merged;
+    foreach (venues[i]) begin
+      set_gap_wait(venues[i], 200);
+      model[venues[i]].lose("copies beside the release of the number 256 above");
+    end
+    start = cycle_count + 10;
+    foreach (venues[i]) begin
+      int v;
+      longint t;
+      bit [31:0] jump;
+      bit [127:0] record;
+      v = venues[i];
+      t = start + 3 * i;
+      jump = next_seq[v] + 700;
+      head[i] = jump - 255;
+      record = numbered_record(v, jump, fresh_time(v, t + 10));
+      send_record(v, LINE_A, record, t);
+      expect_delivery(v, jump, WHERE_OUT);
+      next_seq[v] = jump + 1;
+      last_time[v] = record_time(record);
+      for (int k = 0; k < 16; k++) begin
+        bit [31:0] number;
+        number = head[i] + 10 + 6 * k - 256;
+        send_record(v, (k % 2 == 0) ? LINE_A : LINE_B, numbered_record(v, number, 0), t + 200 + shift + 2 * i + 5 * k);
+      end
+    end
+    wait_until_cycle(start + 600);
+    foreach (venues[i])
+      wait_delivered(venues[i], next_seq[venues[i]] - 1, 1000, merged);
+
+    start = cycle_count + 10;
+    foreach (venues[i])
+      for (int k = 0; k < 16; k++)
+        send_record(venues[i], (k % 2 == 0) ? LINE_A : LINE_B, numbered_record(venues[i], head[i] + 10 + 6 * k, 0),
+                    start + 3 * i + 8 * k);
+    wait_until_cycle(start + 8 * 16 + 60);
+    foreach (venues[i]) begin
+      int v;
+      string pattern;
+      v = venues[i];
+      pattern = "";
+      for (int k = 0; k < 16; k++) begin
+        bit [31:0] number;
+        byte older;
+        int offset;
+        number = head[i] + 10 + 6 * k;
+        older = where_delivered(v, number - 256);
+        offset = shift + 2 * i - 10 - k;
+        pattern = {pattern, (older == WHERE_LATE) ? "L" : (older == WHERE_OUT) ? "O" : "d"};
+        if (where_delivered(v, number) != WHERE_LATE)
+          fail($sformatf("mark reuse: venue %0d number %0d, released by the timer, %s, expected on late (%0d completed %0d cycles after the nominal release and went %s)",
+                         v, number, where_name(where_delivered(v, number)), number - 256, offset, where_name(older)));
+        if (older == WHERE_OUT)
+          fail($sformatf("mark reuse: venue %0d number %0d, released by the skip, on out", v, number - 256));
+      end
+      note($sformatf("mark reuse: venue %0d copies of m-256 from %0d to %0d cycles after the nominal release of m: %s", v,
+                     shift + 2 * i - 10, shift + 2 * i - 25, pattern));
+    end
   endtask
 
   // lone second beats
@@ -2130,6 +2309,116 @@ module ctr_top_tb;
                        VENUE, k));
   endtask
 
+
+  // late drops beside a release, second sequence
+  // with BOUND 300 and GAP_WAIT 150 the venue takes n, then n+6 to n+9 keyed 77 ns below, 31 ns
+  // above, 4 ns and 26 ns below n's timestamp, then n+18 and n+1548, all on line A. ahead of them
+  // 36 late records of the venue take the late queue's free entries and the partition's credits
+  // while late_ready is low, so n+6 stays in the late register and n+8 and n+9 are dropped there.
+  // n+1548 waits beyond the window and releases n+1 to n+5 at once, and n+10 to n+17 as soon as
+  // n+8 and n+9 have been read. n+8 reaches the head of the queue when n+7 merges, which the other
+  // venues' watermarks hold back until about lead cycles after n+1548 completes, so the rounds move
+  // the drops across the second release. in every round both gaps must be released, the venue
+  // must skip to n+1548 and deliver it, and at the end a record of the neighbouring venue must
+  // merge. the other venues' BOUND must be 100.
+  task automatic late_drops_beside_release(input int venue, input int leads [$]);
+    localparam int FILL = 36;
+    int offsets [6] = '{6, 7, 8, 9, 18, 1548};
+    int keys [6] = '{-77, 31, -4, -26, 40, 40};
+    byte where [6] = '{WHERE_LATE, WHERE_OUT, WHERE_NOWHERE, WHERE_NOWHERE, WHERE_OUT, WHERE_OUT};
+    int released [4][2] = '{'{1, 5}, '{10, 17}, '{19, 1292}, '{1293, 1547}};
+    longint bound;
+    longint gap_wait;
+    int rounds;
+    int unsigned drops_before;
+    int unsigned drops_after;
+    bit [31:0] neighbour;
+    bit [127:0] record;
+    bound = model[venue].bound_high;
+    gap_wait = model[venue].gap_wait_high;
+    set_bound(venue, 300);
+    set_gap_wait(venue, 150);
+    read_event(venue, KIND_DROP, drops_before);
+    model[venue].lose("late drops beside a release");
+    rounds = 0;
+    foreach (leads[round]) begin
+      longint start;
+      longint last_beat;
+      longint origin;
+      longint stamp;
+      bit [31:0] n;
+      bit [31:0] value;
+      bit [35:0] keys_left [$];
+      n = next_seq[venue] + FILL;
+      start = cycle_count + 10;
+      last_beat = start + FILL + 30;
+      origin = times.now_low(start) - 20000;
+      late_ready_forced_low = 1;
+      for (int k = 0; k < FILL; k++) begin
+        send_record(venue, (k % 2 == 0) ? LINE_A : LINE_B, numbered_record(venue, n - FILL + k, origin + k), start + k);
+        expect_delivery(venue, n - FILL + k, WHERE_LATE);
+      end
+
+      // n+7 merges once the other venues' watermarks, 100 ns behind the time base, pass its key
+      stamp = times.now_high(last_beat + 20) + leads[round] - 131;
+      send_record(venue, LINE_A, numbered_record(venue, n, stamp), last_beat - 6);
+      expect_delivery(venue, n, WHERE_OUT);
+      foreach (offsets[i]) begin
+        send_record(venue, LINE_A, numbered_record(venue, n + offsets[i], stamp + keys[i]),
+                    (offsets[i] == 1548) ? last_beat + 20 : last_beat + 2 * i);
+        expect_delivery(venue, n + offsets[i], where[i]);
+        if (where[i] != WHERE_NOWHERE)
+          keys_left.push_back(number_key(venue, n + offsets[i]));
+      end
+      next_seq[venue] = n + 1549;
+      last_time[venue] = stamp + 40;
+
+      // the skip comes within about 60 cycles, and the timer starts to release the gap below
+      // n+1548 150 cycles later
+      wait_until_cycle(last_beat + 130);
+      read_venue(venue, REG_STATUS, value);
+      if (value[2]) begin
+        fail($sformatf("late drops beside a release: venue %0d lead %0d STATUS %h, n+1548 still waits beyond the window",
+                       venue, leads[round], value));
+        read_venue(venue, REG_HEAD, value);
+        note($sformatf("late drops beside a release: venue %0d HEAD n+%0d", venue, int'(value - n)));
+        late_ready_forced_low = 0;
+        break;
+      end
+      rounds++;
+
+      // the late queue drains before the next round, so the partition's credits are back
+      late_ready_forced_low = 0;
+      wait_reported(keys_left, 1500);
+      wait_cycles(20);
+      foreach (offsets[i])
+        if (where_delivered(venue, n + offsets[i]) != where[i])
+          fail($sformatf("late drops beside a release: venue %0d lead %0d number n+%0d %s, expected %s", venue,
+                         leads[round], offsets[i], where_name(where_delivered(venue, n + offsets[i])), where_name(where[i])));
+      foreach (released[i])
+        if (!score[venue].in_marker(n + released[i][0]) || !score[venue].in_marker(n + released[i][1]))
+          fail($sformatf("late drops beside a release: venue %0d lead %0d, n+%0d to n+%0d not reported by gap markers",
+                         venue, leads[round], released[i][0], released[i][1]));
+    end
+
+    record = new_record(venue ^ 1, fresh_time(venue ^ 1, cycle_count + 20));
+    neighbour = record_seq(record);
+    send_copies(venue ^ 1, record, cycle_count + 20, 1, 1, 1);
+    expect_delivery(venue ^ 1, neighbour, WHERE_OUT);
+    wait_cycles(60);
+    drain(2000, "late drops beside a release");
+    if (where_delivered(venue ^ 1, neighbour) != WHERE_OUT)
+      fail($sformatf("late drops beside a release: record %0d of venue %0d not merged after the rounds of venue %0d",
+                     neighbour, venue ^ 1, venue));
+    read_event(venue, KIND_DROP, drops_after);
+    if (drops_after - drops_before != 2 * rounds)
+      fail($sformatf("late drops beside a release: venue %0d drop counter rose by %0d in %0d rounds, expected %0d", venue,
+                     drops_after - drops_before, rounds, 2 * rounds));
+
+    // the venue's BOUND of 300 would hold back the rounds of another venue
+    set_bound(venue, int'(bound));
+    set_gap_wait(venue, int'(gap_wait));
+  endtask
 
   // consecutive out transfers for the records of a burst
   task automatic check_back_to_back(input string label, input int venue, input int expected);
