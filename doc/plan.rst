@@ -93,7 +93,9 @@ of the released number, 256 bits) are held in flip-flops, so duplicate checks ne
 port. Because F2 claims the slot and moves the head in the cycle that it classifies a record, the
 next record in F2 already sees the claim, and two copies of one number are resolved to one
 delivery at any skew between the lines (design review, R1). The release step is decided after the
-claim of the same cycle, so a claim of the head slot cancels the release (R2).
+claim of the same cycle, so a claim of the head slot cancels the release (R2). A record that goes
+late clears its slot's mark in F3, unless the slot was marked for the number 256 away in that
+record's F2 cycle, since that mark belongs to the other number.
 
 The SRAM has one port and serves one access a cycle, writes ahead of the head read. Read data is
 used only in the cycle after the read, and a slot whose write is still in F3 is forwarded, never

@@ -50,6 +50,7 @@ module ctr_venue_leaf (
   reg          f3_late;
   reg          f3_first;
   reg          f3_jump;
+  reg          f3_mark_replaced;
   reg  [127:0] f3_record;
   reg  [31:0]  f3_head;
   reg          f3_skip_all;
@@ -123,6 +124,7 @@ module ctr_venue_leaf (
   wire         f2_consume;
   wire         f2_defer;
   wire         late_from_stage;
+  wire         stage_clear_mark;
 
   // f3 loads the head for the first record and for a skip. f2 does not wait for it, because a
   // record held back in f2 keeps its line's holding register full. in that cycle the window
@@ -262,7 +264,7 @@ module ctr_venue_leaf (
   wire head_taken = head_valid | (f3_write & (f3_slot == head[7:0]));
 
   wire mark_forward = mark_request & (mark_number == f2_sequence[8:0]);
-  wire mark_cleared = late_from_stage & (f3_slot == f2_sequence[7:0]);
+  wire mark_cleared = stage_clear_mark & (f3_slot == f2_sequence[7:0]);
   wire mark_passed = head_passed & (previous_head == f2_sequence[8:0]);
   wire mark_held = lookup_mark & (lookup_tag == f2_sequence[8]) & ~mark_cleared & ~mark_passed;
 
@@ -314,12 +316,14 @@ module ctr_venue_leaf (
       f3_late <= 1'b0;
       f3_first <= 1'b0;
       f3_jump <= 1'b0;
+      f3_mark_replaced <= 1'b0;
     end else begin
       f3_write <= f2_write;
       f3_bypass <= f2_bypass;
       f3_late <= f2_late;
       f3_first <= first_record;
       f3_jump <= f2_jump;
+      f3_mark_replaced <= mark_request & (mark_number[7:0] == f2_sequence[7:0]) & (mark_number[8] != f2_sequence[8]);
     end
   end
 
@@ -361,6 +365,10 @@ module ctr_venue_leaf (
   // is free again in the cycle that the partition takes its record.
   wire late_free = ~late_valid_q | late_take;
   assign late_from_stage = f3_late & late_free;
+
+  // a late record clears its number's mark, so that a later copy is a duplicate. a mark that
+  // was set for the number 256 away in the record's f2 cycle is not its own and stays.
+  assign stage_clear_mark = late_from_stage & ~f3_mark_replaced;
   wire late_from_queue = divert & late_free & ~f3_late;
   wire drop_from_stage = f3_late & ~late_free;
   wire drop_from_queue = divert & ~late_from_queue;
@@ -532,7 +540,7 @@ module ctr_venue_leaf (
     .head_tag(head_tag),
     .stage_slot(f3_slot),
     .stage_set_valid(f3_write),
-    .stage_clear_mark(late_from_stage),
+    .stage_clear_mark(stage_clear_mark),
     .passed_slot(previous_head[7:0]),
     .passed(head_passed),
     .passed_alias(passed_alias),
