@@ -894,6 +894,6 @@ runs and their results are in the run records.
 RTL freeze
 ----------
 
-The RTL is frozen at commit abe7b37. After the freeze, an RTL change needs a reason from a report,
+The RTL is frozen at commit afcaec1. After the freeze, an RTL change needs a reason from a report,
 a review or a failing test, a bench case that fails without it, and a new layout of each level
 that it touches.
