@@ -1,5 +1,5 @@
-Five RTL faults, their bench cases and the first layout of the mended RTL
-=========================================================================
+RTL faults, their bench cases and the layout of the mended RTL
+==============================================================
 
 Simulation at the ports of both levels found five faults in the RTL of commit cf04e63. Each was
 given a bench case, written from the interface specification, which fails on that RTL, and the
@@ -48,12 +48,32 @@ Faults and cases
      - ``venue 3 drop counter rose by 307 for 600 lone second beats``
      - the partition's ``event_drop`` carries each venue's count in three bits, and the hub's
        counters add it (commit abe7b37)
+   * - a copy of m-256 classified in the cycle in which m's release step wrote its mark went
+       late on its own old mark, and its late load cleared m's new mark, so a later copy of m
+       was discarded as a duplicate
+     - ``mark_reuse_probe`` (overflow)
+     - ``mark reuse: venue 2 number 14281, released by the timer, not delivered, expected on
+       late (14025 completed 4 cycles after the nominal release and went on late)``
+     - a late record clears its slot's mark only if no mark for the number 256 away was
+       requested in its F2 cycle (commit afcaec1)
 
-Not covered by a case: the second sequence of the first fault, with timestamps that go back with
-the sequence number, whose timing at the top depends on when another venue's record leaves; the
-order in which the second fault classified line A's n+2 before line B's n+1, which the ports do
-not show in these arrangements beyond the drop. The first fault's case drives venue 8, so the
-partition's mutants, drawn in the north-west partition, do not meet it.
+The first five were found at the ports of the RTL of commit cf04e63 and mended up to the freeze
+at abe7b37. The sixth was found after that freeze, by a case written for a weakness read from the
+mended leaf, and the RTL is now frozen at afcaec1. Two more cases close the gaps that the first
+cases left:
+
+* ``late_drops_beside_release`` (gaps) drives the first fault's second sequence, with
+  timestamps that go back with the sequence number, in five rounds on venue 0, which the
+  partition's mutants meet, and three on venue 13. It fails on the leaf of 27e1eb7^ with
+  STATUS 7 and HEAD stopped inside the release.
+* ``first_record_order`` (ab_skew) checks the completion order after a venue's first record.
+  Line A completes n, line B n+1 in the same cycle or the next, and line A n+257 two cycles
+  after n. In completion order n+1 is taken and n+257 merges after one gap marker. It fails on
+  the leaf of d2500fd^ with n+1 on the late stream and a second gap marker on all sixteen
+  venues.
+
+With the sixth mend, ``signoff run --only lock,design,bench`` passes at both levels on commit
+afcaec1, and ``mark_reuse_probe`` fails the partition's overflow run on the RTL before it.
 
 A throw-away Icarus run of the partition after the mends placed a line record's last beat from
 five cycles before to five cycles after a recovered record's second beat on ``rcv_*``, right
@@ -123,9 +143,6 @@ time as a duplicate, which only the duplicate counter shows, and the bench does 
 venue's duplicate count with the model's. The survivors stand in ``signoff/pending``
 (top_mutant_survivors, partition_mutant_survivors).
 
-A weakness found by reading the mended leaf and not checked by any run: a copy of number m-256
-classified in the cycle of m's release step, or the cycle after, may still read its old mark as
-released, which would send it to the late stream.
 
 Layout of the mended RTL
 ------------------------
@@ -198,3 +215,11 @@ built its tree (partitions' registers +5.5 ps from the hub's, gated clusters +8.
 from the ungated registers at FF) and routed globally with no overflow in 1 min 45 s. At global
 route it read setup -21.6 ps, at a clock gate copy's enable in the late merge, and hold -92.0 ps,
 which the early top leaves to the routed partition's views, since it repairs hold only on them.
+
+The partition of abe7b37 then routed in detail with no violations in 1 h 41 min (33,686
+violations after the first iteration, 5,508 after the third, none after the seventeenth). Its
+ECO stage read setup WNS -27.7 ps at SS on the extracted wires (TNS -554.7 ps, one slew
+violation), and its repair came to +28.9 ps before routing (108 buffers, 464 cells resized, 44
+hold buffers). That run was left to finish at low priority only for what its routing of the ECO
+shows, since the sixth fault changes the leaf. ``make signoff`` of the RTL of afcaec1 started
+from a clean clone of commit 7702071 at 8 threads.
