@@ -136,12 +136,45 @@ Both bars are met. The new RTL brought four survivors that the bench had not met
 
 With the three cases, ``make ci`` on commit 25290cc catches 27 of 30 and 17 of 20 in control at
 the top and 30 of 30 and 19 of 20 at the partition, with 100% of lines and 99.52% and 99.57% of
-branches. The bench changed the partition's draw, whose one survivor is now 92 (line A's holding
-register leaving when it is not consumed, ``ctr_leaf_line.v:76``). Read from the RTL and not run
-by hand, it classifies a consumed record again every second cycle while its line is idle, each
-time as a duplicate, which only the duplicate counter shows, and the bench does not compare each
-venue's duplicate count with the model's. The survivors stand in ``signoff/pending``
-(top_mutant_survivors, partition_mutant_survivors).
+branches. The bench changed the partition's draw, whose one survivor was then 92 (line A's
+holding register leaving when it is not consumed, ``ctr_leaf_line.v:76``). It cannot change an
+output. Line A's register is valid and not waiting only in the cycle after a load, and no record
+can complete on the line in that cycle, since the load took the second beat and a second beat
+right after it is an orphan. So ``free``, ``load`` and ``drop`` never differ. Sign-off's prover
+marked it equivalent in two mutant runs on the RTL of abe7b37, with the bench of 25290cc and with
+three of the new cases (``make ci`` had left it undecided), and a hand-applied copy gave logs identical to the unchanged RTL on all twelve runs. The
+``duplicate_counts`` case (ab_skew) was written for it all the same. Every venue takes eight
+records on line A with copies of the first one to six on line B, one cycle ahead to three
+behind, and a repeat of the first number, and each duplicate counter must read its exact count.
+It fails with the duplicate events of venues 0 and 1 swapped in ``ctr_part_events.v``.
+
+``make ci`` on commit 631a506 (RTL of afcaec1 with all the cases above) passed its nine steps in
+33 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - mutants, all
+     - mutants, control
+     - bench runs
+   * - ctr_top
+     - 100% (878)
+     - 99.52% (417 of 419)
+     - 27 of 30
+     - 17 of 20
+     - 81 s
+   * - ctr_partition
+     - 100% (490)
+     - 99.57% (231 of 232)
+     - 30 of 30
+     - 20 of 20, 2 more proved equivalent
+     - 96 s
+
+The top's six survivors are those of abe7b37 (16, 28, 30, 96, 100 and 101), and stand in
+``signoff/pending`` (top_mutant_survivors). The partition has none.
 
 
 Layout of the mended RTL

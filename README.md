@@ -25,18 +25,24 @@ final views (`runs/top_closing.rst`). The SRAMs are empty cells, as the kit has 
 them.
 
 **The design is not signed off, and no layout of its present RTL has finished.** The RTL is
-frozen at commit abe7b37 (the plan, RTL freeze). It mends five faults that simulation at the
-ports found in the RTL of commit cf04e63: a partition that stopped for good when a late record
+frozen at commit afcaec1 (the plan, RTL freeze). It mends six faults: five that simulation at the
+ports found in the RTL of commit cf04e63 (a partition that stopped for good when a late record
 was dropped during a gap release, line B's record dropped beside a venue's first record or a
 skip, a ring response answered normally after `rst_n` asserted, a recovery channel that carried
-two beats in three cycles into one partition, and drop counts lost above one drop a cycle. Each
-has a bench case that fails without its mend, and the partition has eight ports more, since
-`event_drop` now carries a count (`runs/rtl_faults.rst`). `make signoff` runs from a clean clone
-of db632e8. Its partition places with setup +7.9 ps, 51.9% utilization and no pin too close to a
-supply wire. At the time of this record its partition is in global route, whose first 60 congestion iterations left one overflowed gcell.
+two beats in three cycles into one partition, and drop counts lost above one drop a cycle), and
+one found after the first freeze at abe7b37 by a bench case, in which a late copy of the number
+256 below a released one cleared that number's release mark. Each has a bench case that fails
+without its mend, and the partition has eight ports more, since `event_drop` now carries a count
+(`runs/rtl_faults.rst`). The partition of abe7b37 was placed (setup +7.9 ps, 51.9% utilization),
+routed globally once global routing kept less of M6 in reserve, and routed in detail with no
+violation, and its ECO stage read setup -27.7 ps on the extracted wires before its repair. An
+early top on that partition's clock-tree views built its tree once two stand-ins no longer shared
+a place, and routed globally with no overflow. `make signoff` of the RTL of afcaec1 runs from a
+clean clone of commit 7702071.
 
-Every layout figure in the table below comes from layouts of the RTL of commit cf04e63 and is a
-record of that RTL, not of the present design. On that RTL the partition's whole sign-off run
+Every layout figure in the table below comes from layouts of the RTL of commit cf04e63, or of
+abe7b37 where marked, and is a record of that RTL, not of the present design. On the RTL of
+cf04e63 the partition's whole sign-off run
 gave SIGNOFF PASS in `make signoff` from a clean clone (setup +17.7 ps, hold +7.6 ps). The top,
 started early on the partition's global-route abstract, passed 26 of its checks, with setup
 +22.8 ps and hold +2.3 ps, and missed DRC on 10 M5.S.2 markers at four of the partition's notch
@@ -50,18 +56,18 @@ Release 1.0 has not been made.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | mended RTL: setup +7.9 ps at placement (ideal clocks). RTL of cf04e63: sign-off (whole, SIGNOFF PASS) in `make signoff` from a clean clone of 1997f2d/3e0ad03 with the new pin rows: setup +17.7 ps, hold +7.6 ps; the earlier signed-off build (ECO and two rounds by hand): +27.1 ps and +6.5 ps | runs/rtl_faults.rst, runs/clean_build.rst, runs/eco_estimates.rst |
+| core clock, partition | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | RTL of abe7b37: setup +7.9 ps at placement (ideal clocks), +28.9 ps estimated after its ECO repair. RTL of cf04e63: sign-off (whole, SIGNOFF PASS) in `make signoff` from a clean clone of 1997f2d/3e0ad03 with the new pin rows: setup +17.7 ps, hold +7.6 ps; the earlier signed-off build (ECO and two rounds by hand): +27.1 ps and +6.5 ps | runs/rtl_faults.rst, runs/clean_build.rst, runs/eco_estimates.rst |
 | core clock, top | same | whole sign-off run on the early-started top after its second ECO round, with the partition's final views: setup +22.8 ps, hold +2.3 ps, both modes (after its first round +14.7 and +2.3 ps) | runs/top_closing.rst |
 | output rate | 1000 records per kilocycle | 1000 | bench, run workload |
 | latency | at most 13 cycles | 10 | bench, run idle_latency |
-| partition cells | 25,000 estimated, 50,000 planned in the limits | mended RTL: 11,725 scan flops. RTL of cf04e63: 63,735 placed at sign-off, 11,788 of them scan flops; 1,350 hold buffers after the clock tree and 236 at global route (10,562 and 353 on the old tree) | runs/partition_signoff.rst, runs/partition_clock.rst |
+| partition cells | 25,000 estimated, 50,000 planned in the limits | RTL of abe7b37: 11,725 scan flops. RTL of cf04e63: 63,735 placed at sign-off, 11,788 of them scan flops; 1,350 hold buffers after the clock tree and 236 at global route (10,562 and 353 on the old tree) | runs/partition_signoff.rst, runs/partition_clock.rst |
 | top cells (hub) | 14,000 estimated, 28,000 planned in the limits | RTL of cf04e63: 28,783 synthesized, 5,631 flops | runs/top_floorplan.rst |
-| partition utilization | 52% of the L's free area | mended RTL: 51.9% at placement (9,478 of 18,270 um2). RTL of cf04e63: 51.4% at placement, 52.1% at sign-off, outline 29,860 um2 against the 30,000 um2 goal | runs/partition_outline.rst, runs/partition_signoff.rst |
+| partition utilization | 52% of the L's free area | RTL of abe7b37: 51.9% at placement (9,478 of 18,270 um2). RTL of cf04e63: 51.4% at placement, 52.1% at sign-off, outline 29,860 um2 against the 30,000 um2 goal | runs/partition_outline.rst, runs/partition_signoff.rst |
 | channel density | at most 65% | 51.7% and 52.1% | runs/partition_outline.rst |
-| SLVT share | at most 25% of cells | mended RTL: partition 7.6% at placement. `make signoff` checks both levels' final databases (`make check-final`), which no run has reached yet | runs/rtl_faults.rst |
-| scan chains | 8 per partition, 4 at the top, at most 1,500 flops | mended RTL: partition 8 chains of at most 1,466 at placement. RTL of cf04e63: partition 8 chains of at most 1,466, shift simulation passes on the routed partition; top 4 chains of at most 1,408 with lockup latches, shift simulation passes all 36 chains of the routed top | runs/partition_signoff.rst, runs/top_route.rst |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 19 of 20; top 27 of 30 and 17 of 20 (RTL of commit abe7b37, bench of 25290cc) | make ci |
-| line and branch coverage | 90% | partition 100% of lines, 99.57% of branches; top 100% and 99.52% (RTL of commit abe7b37, bench of 25290cc) | make ci |
+| SLVT share | at most 25% of cells | RTL of abe7b37: partition 7.6% at placement. `make signoff` checks both levels' final databases (`make check-final`), which no run has reached yet | runs/rtl_faults.rst |
+| scan chains | 8 per partition, 4 at the top, at most 1,500 flops | RTL of abe7b37: partition 8 chains of at most 1,466 at placement. RTL of cf04e63: partition 8 chains of at most 1,466, shift simulation passes on the routed partition; top 4 chains of at most 1,408 with lockup latches, shift simulation passes all 36 chains of the routed top | runs/partition_signoff.rst, runs/top_route.rst |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 20 of 20 (2 more proved equivalent); top 27 of 30 and 17 of 20 (RTL of commit afcaec1, `make ci` on 631a506) | make ci |
+| line and branch coverage | 90% | partition 100% of lines, 99.57% of branches; top 100% and 99.52% (RTL of commit afcaec1, `make ci` on 631a506) | make ci |
 | power | none set | partition 37.4 mW (ECO with scaled estimates and long-net splits), at the workload's activity (typical); top 163.5 mW after its second ECO round, each partition counted with the 37.43 mW of its own run (13.8 mW for the top's own cells) | runs/eco_estimates.rst, runs/top_closing.rst, runs/top_signoff.rst |
 | clock-pin slew | 320 ps in the SDC | partition (ECO with splits and two rounds): no data pin over 320 ps, every clock pin within sign-off's 60 ps at TT; top (after its second ECO round, splits halfway along the route): no data pin over 320 ps (5 pins up to 488.6 ps after its first round), clock slew within its limit | runs/eco_estimates.rst, runs/top_closing.rst |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.35% (VDD) and 0.43% (VSS) in its whole sign-off run (ECO with splits and two rounds); top 0.585% and 0.586% after its second ECO round; the SRAMs' 3 mW each is an estimate | runs/top_closing.rst, runs/eco_estimates.rst |
@@ -75,7 +81,7 @@ view and are estimates.
 ## What is closed and what is open
 
 Closed: the interface specification and plan, the review table with its covering runs, the full
-RTL of both levels, frozen at commit abe7b37 (the plan, RTL freeze), the self-checking testbench
+RTL of both levels, frozen at commit afcaec1 (the plan, RTL freeze), the self-checking testbench
 (twelve runs, all passing at both levels, the partition tested where it stands in the top) with
 both mutant bars and coverage met, two Murphi models of the venue protocol and the leaf pipeline
 (`make model`) whose counterexamples are bench cases, the four-state reset check, the check that
@@ -94,20 +100,17 @@ also run by hand as `make eco-round`). `make signoff` also runs the place-stage 
 macros, supplies, SLVT share against 25%) on each level's final database.
 
 Open items stand in `signoff/pending`, each with its figure. Both levels are to be laid out and
-signed off again from the frozen RTL, and the top's DRC, its flat hold and the views behind the
+signed off from the frozen RTL, and the top's DRC, its flat hold and the views behind the
 integration notes are known only on the layouts of cf04e63 (see above). No `make signoff` from a
 clean checkout has finished, and release 1.0 has not been made. Also open: the placement check's
 padding and sign-off's macro check, which read each partition's bounding box even with its L on
 the OVERLAP layer (faults of the tools, tried again with signoff 1.6d: the project's
 `make check-outlines` and the flow's place check stand in); the top's surviving mutants, which no
 port can see, only a reset shorter than its minimum could show, or whose outcome the
-specification leaves open; the partition's survivor 92, which needs a case that compares each
-venue's duplicate count with the model's; a stale release mark that a copy 256 numbers below a
-released one may still read, found by reading the leaf and not checked by any run
-(`runs/rtl_faults.rst`); and the partition's hold buffers, which sit nearly all on input-port
-paths. The bench's twelve runs took 90 s at the top and 101 s at the partition in `make ci` on a
-machine that was also routing, over the 40 s that sign-off's function guide asks. They have not
-been timed on a quiet machine.
+specification leaves open; and the partition's hold buffers, which sit nearly all on input-port
+paths. The bench's twelve runs took 81 s at the top and 96 s at the partition in `make ci` on a
+machine that was also placing and routing, over the 40 s that sign-off's function guide asks.
+They have not been timed on a quiet machine.
 
 ## Building
 
