@@ -136,8 +136,9 @@ Second review
      - serious
      - The mark keeps bit 8 of the released number and survives reuse. It is cleared by the
        first late copy and overwritten only by a new release of the same slot. A number whose
-       mark was overwritten (two releases of one slot 256 numbers apart) is still lost.
-     - bench run ``review``, case a
+       mark was overwritten (two releases of one slot 256 numbers apart) is still lost. A late
+       copy of the number 256 below clears no mark that its slot took in the copy's F2 cycle.
+     - bench run ``review``, case a; bench run ``overflow``, case ``mark_reuse_probe``
    * - S2
      - With a bound shorter than the gap wait, the watermark passes a missing record while its
        gap timer runs, so an in-time retransmission goes late.
