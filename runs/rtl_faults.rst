@@ -261,3 +261,6 @@ The partition of afcaec1 placed with setup -8.5 ps at SS (ideal clocks, against 
 abe7b37), took 1,684 hold buffers in its clock tree and routed globally with no overflow after
 14 extra iterations (3 min 56 s, 743,364 um). Its repair there met the stage's 25 ps setup
 margin (worst slack +24.9 ps) with 139 slew buffers on 57 nets and 378 hold buffers.
+Detailed routing of that partition ended with no violations in 1 h 49 min (33,037 violations
+after the first iteration, 6,429, 5,434 and 250 after the next three, then 21, 9, 9, 23 and 0).
+Its ECO stage had started from ``5_2_detail.odb`` when this record was written.

@@ -38,7 +38,8 @@ routed globally once global routing kept less of M6 in reserve, and routed in de
 violation, and its ECO stage read setup -27.7 ps on the extracted wires before its repair. An
 early top on that partition's clock-tree views built its tree once two stand-ins no longer shared
 a place, and routed globally with no overflow. `make signoff` of the RTL of afcaec1 runs from a
-clean clone of commit 7702071.
+clean clone of commit 7702071. Its partition has routed in detail with no violation, and the
+ECO stage, the top and both sign-off runs have not yet run.
 
 Every layout figure in the table below comes from layouts of the RTL of commit cf04e63, or of
 abe7b37 where marked, and is a record of that RTL, not of the present design. On the RTL of
