@@ -1,13 +1,6 @@
 source $::env(FLOW_LIB)/hier.tcl
 source $::env(FLOW_LIB)/block_clock.tcl
 
-# port budgets on the built tree
-# The budgets count from the registers' mean clock arrival, which exists only once the tree is
-# built, so the SDC is read again ahead of the timing repair that the tree step skipped.
-set ::clock_tree_built 1
-read_sdc $::env(BLOCK_SDC)
-estimate_parasitics -placement
-
 proc clock_arrival {pin {corner slow}} {
   sta::worst_slack_cmd max
   expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk $corner] * 1e12}
@@ -67,6 +60,14 @@ set gates [lmap inst [$block getInsts] {
   expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
 }]
 utl::info FLW 1026 "$::gate_count gates clocked through [dict size $::copies] copies on the register tree."
+
+# port budgets on the built tree
+# The budgets count from the registers' mean clock arrival, which exists only once the tree is
+# built, so the SDC is read again ahead of the timing repair that the tree step skipped. It is
+# read after the stand-ins are gone, since one of them can be the register nearest the mean, and
+# OpenSTA crashes once a reference pin of an input delay is deleted.
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC)
 estimate_parasitics -placement
 
 # gate copies against the ungated registers
