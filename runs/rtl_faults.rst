@@ -263,4 +263,24 @@ abe7b37), took 1,684 hold buffers in its clock tree and routed globally with no 
 margin (worst slack +24.9 ps) with 139 slew buffers on 57 nets and 378 hold buffers.
 Detailed routing of that partition ended with no violations in 1 h 49 min (33,037 violations
 after the first iteration, 6,429, 5,434 and 250 after the next three, then 21, 9, 9, 23 and 0).
-Its ECO stage had started from ``5_2_detail.odb`` when this record was written.
+Its ECO stage read setup WNS -21.2 ps at SS on the extracted wires (TNS -182.8 ps, 34 slew
+violations), and its repair came to +23.5 ps before routing (127 buffers, 572 cells resized, 415
+of them to another Vt, 71 hold buffers), with nine clock gates cloned.
+
+An early top on this partition's clock-tree views (six threads, commit a180e32) crashed in its
+clock step, at the first timing update after the gate stand-ins were removed::
+
+   [INFO FLW-1026] 83 gates clocked through 1168 copies on the register tree.
+   Signal 11 received
+    2# sta::Search::seedInputDelayArrival(...)
+
+The step read the SDC on the built tree while the stand-ins were still flops, so the register
+nearest the mean clock arrival, from which each port budget counts, could be a stand-in. OpenSTA
+crashes once the reference pin of an input delay is deleted. The step now reads the SDC after
+the copies have taken their stand-ins' nets (commit eebb8cc), which also keeps the stand-ins out
+of the mean. The same top then passed the step and routed globally with no overflow (682,518
+um). At global route it read setup -32.3 ps (TNS -280.2 ps) at the enable of a clock gate copy
+in the late merge, reached from ``late_ready`` through three gates and an OR2x6 that drives
+twelve copies' enables (154.6 ps of slew at the far copy, whose setup time is 63.5 ps), and hold
+-60.4 ps, which the early top leaves to the routed partition's views. The clone of the release
+run took commit eebb8cc before its top started.

@@ -641,3 +641,33 @@ are empty.
      -
      - 9,478
      - rtl_faults.rst
+   * - partition of abe7b37 with 10% of M6 kept in reserve at global route (546ec9a), stopped in its ECO stage after reading the extracted wires
+     - ctr_partition
+     - detailed route, ECO reading
+     - -27.7
+     - -554.7
+     -
+     - 0
+     - 0
+     -
+     - rtl_faults.rst
+   * - early top on the partition of abe7b37 at its clock tree (ef7bff8)
+     - ctr_top
+     - global route
+     - -21.6
+     -
+     - -92.0
+     - 0
+     -
+     -
+     - rtl_faults.rst
+   * - early top on the partition of afcaec1 at its clock tree (a180e32, crashed in the clock step; eebb8cc)
+     - ctr_top
+     - global route
+     - -32.3
+     - -280.2
+     - -60.4
+     - 0
+     -
+     - 7,694
+     - rtl_faults.rst
