@@ -279,8 +279,19 @@ nearest the mean clock arrival, from which each port budget counts, could be a s
 crashes once the reference pin of an input delay is deleted. The step now reads the SDC after
 the copies have taken their stand-ins' nets (commit eebb8cc), which also keeps the stand-ins out
 of the mean. The same top then passed the step and routed globally with no overflow (682,518
-um). At global route it read setup -32.3 ps (TNS -280.2 ps) at the enable of a clock gate copy
-in the late merge, reached from ``late_ready`` through three gates and an OR2x6 that drives
-twelve copies' enables (154.6 ps of slew at the far copy, whose setup time is 63.5 ps), and hold
--60.4 ps, which the early top leaves to the routed partition's views. The clone of the release
-run took commit eebb8cc before its top started.
+um). The stage's report, with both corners in one session, read setup -32.3 ps (TNS -280.2 ps)
+at the enable of a clock gate copy in the late merge, reached from ``late_ready`` through three
+gates and an OR2x6 that drives twelve copies' enables. Timed one mode and corner a session, as
+sign-off times it (``make timing-modes TIMING_STAGE=5_1_grt``), the same database reads:
+
+========== ============= ===================== =====================
+mode       corner        setup WNS (ps)        hold WNS (ps)
+========== ============= ===================== =====================
+func       slow          +8.8                  -52.3 (340 endpoints)
+func       fast          +146.4                -60.4 (2,742)
+shift      slow          +428.9                -11.4 (12)
+shift      fast          +631.5                -45.2 (2,400)
+========== ============= ===================== =====================
+
+The early top repairs hold only on the routed partition's views, so the hold misses stand. The
+clone of the release run took commit eebb8cc before its top started.

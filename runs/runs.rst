@@ -661,11 +661,11 @@ are empty.
      -
      -
      - rtl_faults.rst
-   * - early top on the partition of afcaec1 at its clock tree (a180e32, crashed in the clock step; eebb8cc)
+   * - early top on the partition of afcaec1 at its clock tree (a180e32, crashed in the clock step; eebb8cc), timed one corner a session
      - ctr_top
      - global route
-     - -32.3
-     - -280.2
+     - +8.8
+     - 0
      - -60.4
      - 0
      -
