@@ -265,7 +265,13 @@ Detailed routing of that partition ended with no violations in 1 h 49 min (33,03
 after the first iteration, 6,429, 5,434 and 250 after the next three, then 21, 9, 9, 23 and 0).
 Its ECO stage read setup WNS -21.2 ps at SS on the extracted wires (TNS -182.8 ps, 34 slew
 violations), and its repair came to +23.5 ps before routing (127 buffers, 572 cells resized, 415
-of them to another Vt, 71 hold buffers), with nine clock gates cloned.
+of them to another Vt, 71 hold buffers), with nine clock gates cloned. Routed again along the kept guides, it read setup +9.1 ps at SS
+and hold +4.6 ps at FF on the extracted wires, with no slew violation and one router violation,
+an M2 spacing between net ``_025562_`` and an obstruction edge at x = 77.747 um. The three
+closing rounds each routed that net again (about an hour each, ending on one violation after
+some thirty iterations) and left it for sign-off. The final stage and the partition's views
+were written at 14:14, and the partition's sign-off and the top's flow had just started when
+this record was written.
 
 An early top on this partition's clock-tree views (six threads, commit a180e32) crashed in its
 clock step, at the first timing update after the gate stand-ins were removed::
