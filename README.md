@@ -38,8 +38,10 @@ routed globally once global routing kept less of M6 in reserve, and routed in de
 violation, and its ECO stage read setup -27.7 ps on the extracted wires before its repair. An
 early top on that partition's clock-tree views built its tree once two stand-ins no longer shared
 a place, and routed globally with no overflow. `make signoff` of the RTL of afcaec1 runs from a
-clean clone of commit 7702071. Its partition has routed in detail with no violation, and the
-ECO stage, the top and both sign-off runs have not yet run.
+clean clone of commit 7702071, brought to eebb8cc (the top's clock step) before its top started.
+Its partition has passed its ECO stage with setup +9.1 ps and hold +4.6 ps on the extracted
+wires and one M2 spacing violation that three closing rounds left, and has written its views.
+The partition's sign-off run, the top and flat timing have not yet finished.
 
 Every layout figure in the table below comes from layouts of the RTL of commit cf04e63, or of
 abe7b37 where marked, and is a record of that RTL, not of the present design. On the RTL of
