@@ -107,6 +107,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_2_detail.odb $(STAGE)/eco.mk
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
 	$(MAKE) --no-print-directory eco-close
+	$(MAKE) --no-print-directory route-mend
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
@@ -160,6 +161,27 @@ check-eco-close-case:
 	grep -q '^FAIL eco-close: .*5_eco_drc.rpt is missing' $(WORK)/cases/eco_close_no_report.log
 	grep -q '^FAIL eco-close: no hold reading' $(WORK)/cases/eco_close_no_hold.log
 	@echo "check-eco-close-case: all three cases failed as expected"
+
+# Router violations against an obstruction edge that the closing rounds left are routed again
+# with the via layers beside the edge blocked (flow/lib/route_mend.tcl). The router's new report
+# replaces its last one, which is kept with the suffix .mend like the logs of the pass before;
+# what the router still reports is left for sign-off. A routed database fixed by hand takes
+# `make route-mend`, then the fill, final and GDS steps (make orfs-do-5_3_fillcell ... orfs-do-gds).
+.PHONY: route-mend
+route-mend:
+	@test -s $(RESULTS)/5_2_route.odb || { echo "FAIL route-mend: $(RESULTS)/5_2_route.odb is missing"; exit 1; }
+	@test -f $(REPORTS)/5_eco_drc.rpt || { echo "FAIL route-mend: $(REPORTS)/5_eco_drc.rpt is missing"; exit 1; }
+	@if ! grep -q 'obstruction:' $(REPORTS)/5_eco_drc.rpt; then \
+		echo "route-mend: no router violation against an obstruction"; exit 0; fi; \
+	for log in $(ECO_LOGS); do test ! -f $(LOGS)/$$log.log || cp $(LOGS)/$$log.log $(LOGS)/$$log.log.mend || exit 1; done; \
+	mv $(REPORTS)/5_eco_drc.rpt $(REPORTS)/5_eco_drc.rpt.mend && \
+	cp $(REPORTS)/5_eco_drc.rpt.mend $(REPORTS)/5_eco_drc.rpt && \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_mend.tcl RUN_LOG_NAME_STEM=5_2_mend_add MEND_STEP=add && \
+	rm $(REPORTS)/5_eco_drc.rpt && \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route && \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_mend.tcl RUN_LOG_NAME_STEM=5_2_mend_remove MEND_STEP=remove || exit 1; \
+	test -f $(REPORTS)/5_eco_drc.rpt || { echo "FAIL route-mend: the router wrote no report"; exit 1; }; \
+	echo "route-mend: $$(grep -c '^violation type' $(REPORTS)/5_eco_drc.rpt) router violations after the mend"
 
 # A further ECO round by hand on the routed database of the last one, with its settings on make's
 # command line (ECO_ROUTE_ALL=0 routes only the nets that it touches and those that the router
@@ -248,6 +270,7 @@ check-cases: place
 	$(call expect_failure,check-place,CHECK_EDIT=$(CURDIR)/tests/cases/macro_overlap.tcl,^FAIL macro:)
 	$(call expect_failure,check-place,CHECK_EDIT=$(CURDIR)/tests/cases/open_supply.tcl,^FAIL supply:)
 	$(call expect_failure,check-place,SLVT_LIMIT=0,^FAIL slvt:)
+	$(call expect_failure,check-place,CHANNEL_DENSITY_LIMIT=1,^FAIL channel:)
 	$(call expect_failure,check-floorplan,CHECK_EDIT=$(CURDIR)/tests/cases/floorplan_faults.tcl,^FAIL  clock pin:)
 	$(call expect_failure,check-floorplan,CHECK_EDIT=$(CURDIR)/tests/cases/pin_near_strap.tcl,^FAIL  pin clearance: 1 of .* tip 0.007 um)
 

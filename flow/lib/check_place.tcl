@@ -194,12 +194,18 @@ foreach inst $macros {
   set macro_area [expr {$macro_area + double([[$inst getBBox] getDX]) * [[$inst getBBox] getDY]}]
 }
 
+# Filler and decap cells (CORE SPACER) fill what placement left free, so on a final database
+# they would count the free area as used: the area figures leave them out and give their count.
 set cell_area 0.0
-set counts [dict create cells 0 flops 0 buffers 0 physical 0 slvt 0]
+set counts [dict create cells 0 flops 0 buffers 0 physical 0 slvt 0 fill 0]
 set centres {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
+  if {[$master getType] eq "CORE_SPACER"} {
+    dict incr counts fill
+    continue
+  }
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
   set cell_area [expr {$cell_area + $area}]
   lassign [$inst getLocation] x y
@@ -217,9 +223,9 @@ foreach inst [$block getInsts] {
 set free_area [expr {$die_area - $notch_area - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 set slvt_share [expr {100.0 * [dict get $counts slvt] / max(1, [dict get $counts cells])}]
-puts [format "cells %d (scan flops %d, buffers and inverters %d, SLVT %d), taps and end caps %d, macros %d" \
+puts [format "cells %d (scan flops %d, buffers and inverters %d, SLVT %d), taps and end caps %d, fill and decap %d, macros %d" \
   [dict get $counts cells] [dict get $counts flops] [dict get $counts buffers] [dict get $counts slvt] \
-  [dict get $counts physical] [llength $macros]]
+  [dict get $counts physical] [dict get $counts fill] [llength $macros]]
 puts [format "utilization of the free area: %.1f%% (%.0f of %.0f um2)" \
   $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$free_area / $dbu / $dbu}]]
 puts [format "SLVT share: %.1f%% of cells" $slvt_share]

@@ -1,0 +1,173 @@
+# Mends the routed database's violations against an obstruction edge, which the closing rounds
+# can't clear because the router routes the net again the same way every time.
+#
+# On the partition, a net climbs the notch keep-out's edge on the last M3 track beside it. Its M2
+# to M3 via there has an M2 end 13 nm from the keep-out, under M2's 18 nm spacing, and each of
+# three closing rounds routed it back onto that track. For each such marker this step blocks the
+# via layers above and below the marker's layer in a strip along the obstruction's facing edge,
+# two spacings plus the marker wide, and removes the wires of the marker's nets. The detailed
+# router (flow/lib/eco_route.tcl) then routes them with the strip blocked, and the strip is
+# removed again from its result. A strip that reaches a cell with signal pins stops the step.
+#
+# MEND_STEP = add: reads 5_2_route.odb and the router's last report (5_eco_drc.rpt), writes
+#   5_2_eco.odb and 5_2_eco.nets for the router, and the strips to 5_2_mend.strips.
+# MEND_STEP = remove: takes the strips listed in 5_2_mend.strips out of 5_2_route.odb.
+# A report block that can't be read stops the step.
+source $::env(SCRIPTS_DIR)/util.tcl
+
+set strips_file $::env(RESULTS_DIR)/5_2_mend.strips
+
+proc cut_layers {layer} {
+  set cuts {}
+  foreach cut [list [$layer getLowerLayer] [$layer getUpperLayer]] {
+    if {$cut ne "NULL" && [$cut getType] eq "CUT"} {
+      lappend cuts $cut
+    }
+  }
+  return $cuts
+}
+
+# The strip outside the obstruction's edge that faces the marker, or an empty list where the
+# marker lies beside none of its edges.
+proc facing_strip {box marker width} {
+  lassign $marker mx0 my0 mx1 my1
+  set ox0 [$box xMin]
+  set oy0 [$box yMin]
+  set ox1 [$box xMax]
+  set oy1 [$box yMax]
+  if {$mx1 <= $ox0 && $my1 > $oy0 && $my0 < $oy1} {
+    return [list [expr {$ox0 - $width}] $oy0 $ox0 $oy1]
+  }
+  if {$mx0 >= $ox1 && $my1 > $oy0 && $my0 < $oy1} {
+    return [list $ox1 $oy0 [expr {$ox1 + $width}] $oy1]
+  }
+  if {$my1 <= $oy0 && $mx1 > $ox0 && $mx0 < $ox1} {
+    return [list $ox0 [expr {$oy0 - $width}] $ox1 $oy0]
+  }
+  if {$my0 >= $oy1 && $mx1 > $ox0 && $mx0 < $ox1} {
+    return [list $ox0 $oy1 $ox1 [expr {$oy1 + $width}]]
+  }
+  return {}
+}
+
+if {$::env(MEND_STEP) eq "add"} {
+  read_db $::env(RESULTS_DIR)/5_2_route.odb
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set report $::env(REPORTS_DIR)/5_eco_drc.rpt
+  if {![file exists $report]} {
+    utl::error FLW 1080 "The router's report $report is missing."
+  }
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+
+  set markers {}
+  foreach block_text [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+    if {![regexp {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+          $block_text -> sources x0 y0 x1 y1 layer_name]} {
+      utl::error FLW 1081 "A violation in $report can't be read: [string trim $block_text]"
+    }
+    if {[string first obstruction: $sources] < 0} continue
+    set nets [lmap name [regexp -all -inline {net:\S+} $sources] { string range $name 4 end }]
+    lappend markers [list $layer_name [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }] $nets]
+  }
+  utl::info FLW 1082 "[llength $markers] router violations against an obstruction."
+
+  set strips {}
+  set doomed {}
+  foreach marker $markers {
+    lassign $marker layer_name box nets
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+      utl::error FLW 1083 "The marker's layer $layer_name is not a routing layer."
+    }
+    lassign $box x0 y0 x1 y1
+    set spacing [$layer getSpacing]
+    set width [expr {2 * $spacing + max($x1 - $x0, $y1 - $y0)}]
+    set found 0
+    foreach obstruction [$block getObstructions] {
+      set obstruction_box [$obstruction getBBox]
+      if {[$obstruction_box getTechLayer] ne $layer} continue
+      # the obstruction within a spacing of the marker
+      if {[$obstruction_box xMin] > $x1 + $spacing || [$obstruction_box xMax] < $x0 - $spacing
+          || [$obstruction_box yMin] > $y1 + $spacing || [$obstruction_box yMax] < $y0 - $spacing} continue
+      set strip [facing_strip $obstruction_box $box $width]
+      if {$strip eq {}} continue
+      foreach cut [cut_layers $layer] {
+        lappend strips [list [$cut getName] {*}$strip]
+      }
+      incr found
+    }
+    if {!$found} {
+      utl::error FLW 1084 "No obstruction on $layer_name faces the marker at [lmap value $box { expr {$value / double($dbu)} }]."
+    }
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 1085 "The marker's net $name is not in the database."
+      }
+      lappend doomed $net
+    }
+  }
+
+  set strips [lsort -unique $strips]
+  # No pin may lie in a strip: only cells without signal pins (taps, end caps) may reach into it.
+  foreach strip $strips {
+    lassign $strip cut_name sx0 sy0 sx1 sy1
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMin] >= $sx1 || [$box xMax] <= $sx0 || [$box yMin] >= $sy1 || [$box yMax] <= $sy0} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          utl::error FLW 1091 "The via strip on $cut_name reaches [$inst getName], which has signal pins."
+        }
+      }
+    }
+  }
+  set stream [open $strips_file w]
+  foreach strip $strips {
+    lassign $strip cut_name sx0 sy0 sx1 sy1
+    odb::dbObstruction_create $block [$tech findLayer $cut_name] $sx0 $sy0 $sx1 $sy1
+    puts $stream $strip
+    utl::info FLW 1086 [format "Via strip on %s from (%.3f, %.3f) to (%.3f, %.3f) um." $cut_name \
+      [expr {$sx0 / double($dbu)}] [expr {$sy0 / double($dbu)}] [expr {$sx1 / double($dbu)}] [expr {$sy1 / double($dbu)}]]
+  }
+  close $stream
+
+  set routed 0
+  foreach net [lsort -unique $doomed] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr routed
+    }
+  }
+  utl::info FLW 1087 "$routed nets to route again."
+  orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
+  set stream [open $::env(RESULTS_DIR)/5_2_eco.nets w]
+  puts $stream $routed
+  close $stream
+} elseif {$::env(MEND_STEP) eq "remove"} {
+  read_db $::env(RESULTS_DIR)/5_2_route.odb
+  set block [ord::get_db_block]
+  set stream [open $strips_file]
+  set strips [split [string trim [read $stream]] "\n"]
+  close $stream
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set key [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[lsearch -exact $strips $key] >= 0} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  if {$removed != [llength $strips]} {
+    utl::error FLW 1088 "Removed $removed of the [llength $strips] via strips."
+  }
+  utl::info FLW 1089 "Removed the $removed via strips."
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+} else {
+  utl::error FLW 1090 "MEND_STEP is add or remove, not '$::env(MEND_STEP)'."
+}
