@@ -122,6 +122,7 @@ module ctr_top_tb;
 
   longint cycle_count;
   longint ring_cycle_count;
+  longint ring_rises;
 
   initial begin
     string text;
@@ -144,9 +145,11 @@ module ctr_top_tb;
   initial begin
     ring_clk = 1'b0;
     ring_cycle_count = 1;
+    ring_rises = 0;
     #(RING_PHASE_NS);
     forever begin
       ring_clk = 1'b1;
+      ring_rises = ring_rises + 1;
       #(RING_HALF_NS);
       ring_clk = 1'b0;
       ring_cycle_count = ring_cycle_count + 1;
@@ -649,6 +652,12 @@ module ctr_top_tb;
   int ring_latency_max;
   int ring_latency_min;
   longint ring_edge_ps;
+  longint ring_response_ps;
+  longint ring_rises_seen;
+  longint ring_request_rise;
+  bit ring_valid_sampled;
+  bit ring_taken_early;
+  event ring_edge_seen;
 
   always @(posedge ring_clk) begin
     if (!ring_rst_n)
@@ -657,6 +666,8 @@ module ctr_top_tb;
       ring_edges_after_release <= ring_edges_after_release + 1;
     if (ring_checks_on && $isunknown(ring_out_valid))
       fail("ring_out_valid unknown");
+    if (ring_checks_on && ring_out_valid === 1'b1 && ring_valid_sampled)
+      fail($sformatf("ring: ring_out_valid high at two edges in a row (ring edge %0d)", ring_cycle_count));
     if (ring_checks_on && ring_out_valid === 1'b1) begin
       ring_response_t response;
       response.data = ring_out_data;
@@ -666,12 +677,17 @@ module ctr_top_tb;
       if (!ring_outstanding)
         fail($sformatf("ring: response %h with no request outstanding (ring edge %0d, ring_rst_n %b, %0d edges after its release)",
                        ring_out_data, ring_cycle_count, ring_rst_n, ring_edges_after_release));
-      else
+      else if (!ring_taken_early)
         ring_responses.push_back(response);
       ring_outstanding = 0;
+      ring_taken_early = 0;
+      ring_response_ps = now_ps();
     end
+    ring_valid_sampled = (ring_out_valid === 1'b1);
     // ring_out_* is driven on a ring_clk edge, so a response seen here was launched at the previous one
     ring_edge_ps = now_ps();
+    ring_rises_seen = ring_rises;
+    -> ring_edge_seen;
   end
 
   // a real in between, since Verilator rounds $realtime to the time unit when it is scaled in place
@@ -685,13 +701,19 @@ module ctr_top_tb;
     return {op, stop, address, data};
   endfunction
 
+  // a request that follows a response goes out at once, so that the edge after the response's
+  // launch samples it
   task automatic ring_send(input bit [47:0] packet);
-    @(posedge ring_clk);
+    if (ring_response_ps != now_ps())
+      @(posedge ring_clk);
     ring_in_valid <= 1'b1;
     ring_in_data <= packet;
     @(posedge ring_clk);
+    // a response sampled at this edge belongs to the request before
+    wait (ring_rises_seen == ring_rises);
     ring_request_ring_cycle = ring_cycle_count;
     ring_request_clk_cycle = cycle_count;
+    ring_request_rise = ring_rises;
     ring_outstanding = 1;
     ring_in_valid <= 1'b0;
     ring_in_data <= random.next();
@@ -706,7 +728,36 @@ module ctr_top_tb;
         ring_response_clk_cycle = response.clk_cycle;
         break;
       end
-      @(posedge ring_clk);
+      @(ring_edge_seen);
+    end
+  endtask
+
+  // the response is taken as it is launched, and the monitor still checks it at the next edge
+  // without queueing it again
+  task automatic ring_wait_launch(output bit got, output ring_response_t response, input int limit = 24);
+    got = 0;
+    forever begin
+      if (ring_responses.size() != 0) begin
+        response = ring_responses.pop_front();
+        ring_response_clk_cycle = response.clk_cycle;
+        got = 1;
+        break;
+      end
+      if (ring_out_valid === 1'b1 && ring_rises > ring_request_rise && ring_rises_seen == ring_rises
+          && !ring_valid_sampled) begin
+        response.data = ring_out_data;
+        response.ring_cycle = ring_cycle_count + 1;
+        response.clk_cycle = cycle_count;
+        response.launched_ps = now_ps();
+        ring_taken_early = 1;
+        ring_response_ps = now_ps();
+        ring_response_clk_cycle = cycle_count;
+        got = 1;
+        break;
+      end
+      if (ring_cycle_count > ring_request_ring_cycle + limit)
+        break;
+      @(posedge ring_out_valid or ring_edge_seen);
     end
   endtask
 
@@ -719,7 +770,7 @@ module ctr_top_tb;
       fail("bench: two ring accesses at once");
     ring_busy = 1;
     ring_send(ring_packet(op, stop, address, data));
-    ring_wait(got, response);
+    ring_wait_launch(got, response);
     ring_busy = 0;
     read_data = response.data[31:0];
     if (!got) begin
@@ -3693,6 +3744,11 @@ module ctr_top_tb;
     recovery_beats_taken = 0;
     recovery_taken_at = 0;
     ring_edge_ps = 0;
+    ring_response_ps = -1;
+    ring_rises_seen = -1;
+    ring_request_rise = 0;
+    ring_valid_sampled = 0;
+    ring_taken_early = 0;
     out_ready_forced_low = 0;
     late_ready_forced_low = 0;
     out_logging = 0;
