@@ -167,6 +167,10 @@ check-eco-close-case:
 # replaces its last one, which is kept with the suffix .mend like the logs of the pass before;
 # what the router still reports is left for sign-off. A routed database fixed by hand takes
 # `make route-mend`, then the fill, final and GDS steps (make orfs-do-5_3_fillcell ... orfs-do-gds).
+# Other nets' wires within ROUTE_MEND_REACH um of a strip, and ROUTE_MEND_SPAN um of its marker
+# along the edge, are routed again with the marker's nets.
+ROUTE_MEND_REACH ?= 0.2
+ROUTE_MEND_SPAN ?= 10
 .PHONY: route-mend
 route-mend:
 	@test -s $(RESULTS)/5_2_route.odb || { echo "FAIL route-mend: $(RESULTS)/5_2_route.odb is missing"; exit 1; }
@@ -176,7 +180,8 @@ route-mend:
 	for log in $(ECO_LOGS); do test ! -f $(LOGS)/$$log.log || cp $(LOGS)/$$log.log $(LOGS)/$$log.log.mend || exit 1; done; \
 	mv $(REPORTS)/5_eco_drc.rpt $(REPORTS)/5_eco_drc.rpt.mend && \
 	cp $(REPORTS)/5_eco_drc.rpt.mend $(REPORTS)/5_eco_drc.rpt && \
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_mend.tcl RUN_LOG_NAME_STEM=5_2_mend_add MEND_STEP=add && \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_mend.tcl RUN_LOG_NAME_STEM=5_2_mend_add MEND_STEP=add \
+		ROUTE_MEND_REACH=$(ROUTE_MEND_REACH) ROUTE_MEND_SPAN=$(ROUTE_MEND_SPAN) && \
 	rm $(REPORTS)/5_eco_drc.rpt && \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route && \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_mend.tcl RUN_LOG_NAME_STEM=5_2_mend_remove MEND_STEP=remove || exit 1; \

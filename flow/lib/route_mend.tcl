@@ -3,16 +3,18 @@
 #
 # On the partition, a net climbs the notch keep-out's edge on the last M3 track beside it. Its M2
 # to M3 via there has an M2 end 13 nm from the keep-out, under M2's 18 nm spacing, and each of
-# three closing rounds routed it back onto that track. For each such marker this step blocks the
-# via layers above and below the marker's layer in a strip along the obstruction's facing edge,
-# two spacings plus the marker wide, and removes the wires of the marker's nets. The detailed
-# router (flow/lib/eco_route.tcl) then routes them with the strip blocked, and the strip is
-# removed again from its result. A strip that reaches a cell with signal pins stops the step.
-#
-# MEND_STEP = add: reads 5_2_route.odb and the router's last report (5_eco_drc.rpt), writes
-#   5_2_eco.odb and 5_2_eco.nets for the router, and the strips to 5_2_mend.strips.
-# MEND_STEP = remove: takes the strips listed in 5_2_mend.strips out of 5_2_route.odb.
-# A report block that can't be read stops the step.
+# three closing rounds routed it back onto that track, since the tracks beside it are taken by
+# other nets climbing the same edge. Blocking the vias on that track and routing the net alone
+# again left it there, with its vias in the blocked strip: the router had no other track. So for
+# each such marker this step blocks the via layers above and below the marker's layer in a strip
+# along the obstruction's facing edge, as wide as the marker across the edge plus the layer's
+# spacing, which covers the via cuts on the last track and not those one track further in. It
+# then removes the wires of the marker's nets and of every other signal net with a wire on the
+# marker's layer or the layers next to it within ROUTE_MEND_REACH of the strip, along the edge
+# within ROUTE_MEND_SPAN of the marker, so that the router can give the tracks out again along the
+# kept guides. The detailed router (flow/lib/eco_route.tcl) routes them with the strip blocked,
+# and the strip is removed again from its result. A strip that reaches a cell with signal pins
+# stops the step. Clock nets keep their wires, as they keep their non-default rules.
 source $::env(SCRIPTS_DIR)/util.tcl
 
 set strips_file $::env(RESULTS_DIR)/5_2_mend.strips
@@ -29,25 +31,89 @@ proc cut_layers {layer} {
 
 # The strip outside the obstruction's edge that faces the marker, or an empty list where the
 # marker lies beside none of its edges.
-proc facing_strip {box marker width} {
+proc facing_strip {box marker spacing} {
   lassign $marker mx0 my0 mx1 my1
   set ox0 [$box xMin]
   set oy0 [$box yMin]
   set ox1 [$box xMax]
   set oy1 [$box yMax]
   if {$mx1 <= $ox0 && $my1 > $oy0 && $my0 < $oy1} {
+    set width [expr {$spacing + $mx1 - $mx0}]
     return [list [expr {$ox0 - $width}] $oy0 $ox0 $oy1]
   }
   if {$mx0 >= $ox1 && $my1 > $oy0 && $my0 < $oy1} {
+    set width [expr {$spacing + $mx1 - $mx0}]
     return [list $ox1 $oy0 [expr {$ox1 + $width}] $oy1]
   }
   if {$my1 <= $oy0 && $mx1 > $ox0 && $mx0 < $ox1} {
+    set width [expr {$spacing + $my1 - $my0}]
     return [list $ox0 [expr {$oy0 - $width}] $ox1 $oy0]
   }
   if {$my0 >= $oy1 && $mx1 > $ox0 && $mx0 < $ox1} {
+    set width [expr {$spacing + $my1 - $my0}]
     return [list $ox0 $oy1 $ox1 [expr {$oy1 + $width}]]
   }
   return {}
+}
+
+# The marker's layer and the routing layers above and below it.
+proc routing_neighbours {layer} {
+  set layers [list $layer]
+  foreach cut [cut_layers $layer] {
+    foreach next [list [$cut getLowerLayer] [$cut getUpperLayer]] {
+      if {$next ne "NULL" && [$next getType] eq "ROUTING" && [lsearch -exact $layers $next] < 0} {
+        lappend layers $next
+      }
+    }
+  }
+  return $layers
+}
+
+# The strip widened by ROUTE_MEND_REACH away from its edge, cut to ROUTE_MEND_SPAN either side of
+# the marker along it.
+proc free_window {strip marker} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set reach [expr {round($::env(ROUTE_MEND_REACH) * $dbu)}]
+  set span [expr {round($::env(ROUTE_MEND_SPAN) * $dbu)}]
+  lassign $strip sx0 sy0 sx1 sy1
+  lassign $marker mx0 my0 mx1 my1
+  if {$sy1 - $sy0 > $sx1 - $sx0} {
+    return [list [expr {$sx0 - $reach}] [expr {max($sy0, $my0 - $span)}] [expr {$sx1 + $reach}] [expr {min($sy1, $my1 + $span)}]]
+  }
+  return [list [expr {max($sx0, $mx0 - $span)}] [expr {$sy0 - $reach}] [expr {min($sx1, $mx1 + $span)}] [expr {$sy1 + $reach}]]
+}
+
+# Signal nets other than clocks with a wire on one of the layers inside one of the windows.
+proc nets_in_windows {windows} {
+  set found {}
+  set path_itr [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    set hit 0
+    $path_itr begin $wire
+    while {!$hit && [$path_itr getNextPath $path]} {
+      while {!$hit && [$path_itr getNextShape $path_shape]} {
+        set layer [$path_shape cget -layer]
+        set shape [$path_shape cget -shape]
+        foreach window $windows {
+          lassign $window box layers
+          if {[lsearch -exact $layers $layer] < 0} continue
+          lassign $box x0 y0 x1 y1
+          if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend found $net
+    }
+  }
+  return $found
 }
 
 if {$::env(MEND_STEP) eq "add"} {
@@ -76,6 +142,7 @@ if {$::env(MEND_STEP) eq "add"} {
   utl::info FLW 1082 "[llength $markers] router violations against an obstruction."
 
   set strips {}
+  set windows {}
   set doomed {}
   foreach marker $markers {
     lassign $marker layer_name box nets
@@ -85,7 +152,6 @@ if {$::env(MEND_STEP) eq "add"} {
     }
     lassign $box x0 y0 x1 y1
     set spacing [$layer getSpacing]
-    set width [expr {2 * $spacing + max($x1 - $x0, $y1 - $y0)}]
     set found 0
     foreach obstruction [$block getObstructions] {
       set obstruction_box [$obstruction getBBox]
@@ -93,11 +159,12 @@ if {$::env(MEND_STEP) eq "add"} {
       # the obstruction within a spacing of the marker
       if {[$obstruction_box xMin] > $x1 + $spacing || [$obstruction_box xMax] < $x0 - $spacing
           || [$obstruction_box yMin] > $y1 + $spacing || [$obstruction_box yMax] < $y0 - $spacing} continue
-      set strip [facing_strip $obstruction_box $box $width]
+      set strip [facing_strip $obstruction_box $box $spacing]
       if {$strip eq {}} continue
       foreach cut [cut_layers $layer] {
         lappend strips [list [$cut getName] {*}$strip]
       }
+      lappend windows [list [free_window $strip $box] [routing_neighbours $layer]]
       incr found
     }
     if {!$found} {
@@ -136,6 +203,9 @@ if {$::env(MEND_STEP) eq "add"} {
   }
   close $stream
 
+  set neighbours [nets_in_windows $windows]
+  utl::info FLW 1092 "[llength $neighbours] signal nets have wires beside the strips."
+  lappend doomed {*}$neighbours
   set routed 0
   foreach net [lsort -unique $doomed] {
     if {[$net getWire] ne "NULL"} {
