@@ -301,3 +301,44 @@ shift      fast          +631.5                -45.2 (2,400)
 
 The early top repairs hold only on the routed partition's views, so the hold misses stand. The
 clone of the release run took commit eebb8cc before its top started.
+
+The release run's processes ended with the session that started them, at the top's detailed
+route. By then the partition's sign-off run had finished (5,099 s at four jobs): every item
+passed but routing, which read the one M2 spacing marker that the closing rounds had left, so
+the partition was not signed off. The project's place-stage checks on its final database
+(``make check-final``) failed on both SRAM channels, 92.7% and 94.7% against the 65% limit, and
+read 94.4% utilization: they counted the 80,729 fill and decap cells. Without them (commit
+ee89870) the same database reads 53.9% (9,839 of 18,270 um2), with channels of 54.1% and 54.7%,
+and the checks pass; a channel limit of 50% fails them. Scan shift and the clock checks passed.
+
+The marker lies where the net ``_025562_`` climbs the notch keep-out's west edge on the last M3
+track beside it (x = 77.733 um): the M2 end of its M2-to-M3 via stands 13 nm from the keep-out's
+M2, under the 18 nm spacing. The four M3 tracks further in are taken, along most of the notch's
+height, by other nets climbing the same edge, which is why three closing rounds routed the net
+back onto the same track. ``make route-mend`` (flow/lib/route_mend.tcl) blocks the via layers
+above and below the marker's layer in a strip along the edge and routes the marker's net again:
+
+- With a 54 nm strip and the net routed alone, the router kept the net on its track with its
+  vias in the strip, and the strip touched three other nets' vias one track further in (11
+  violations after the first iteration, 3 after the sixth). The run was stopped.
+- With the strip as wide as the marker plus the spacing (31 nm, covering only the last track's
+  cuts) and the wires of the 41 signal nets on M1 to M3 within 0.2 um of it and 10 um of the
+  marker routed again with the net (commit f2e9ddb), detailed routing ended with no violation
+  after 22 iterations (195 after the first, 13, 6, then 2 until the twenty-second; 46 min 43 s,
+  25.2 GB peak at eight threads). The extracted wires then read setup +9.1 ps at SS and hold
+  +4.5 ps at FF, with no slew violation. The strips were then taken out of the database.
+
+The release clone was brought to commit f2e9ddb for the mend, then ran the fill, final and GDS
+steps by hand (``make orfs-do-5_3_fillcell orfs-do-5_route orfs-do-5_route.sdc orfs-do-finish
+orfs-do-gds``), which the ECO stage's recipe now runs after the mend. The top's flow was restarted
+on its own from its global route (``make final BLOCK=ctr_top PARTITION_STAGE=6_final`` at eight
+threads), on the views written before the mend.
+
+The mend moved wires beside the partition's clock root, which runs along the notch edge on M4:
+the root's extracted capacitance rose from 18.5 to 20.0 fF, and the views written after the mend
+give the clock pin 22.7 fF (21.3 before) and a mean register arrival 2.0 ps later at SS (259.1
+ps), 1.7 ps at TT and 1.5 ps at FF (176.8 ps). The new LEF is the same, so it kept its date, and
+the top's abstract, which is copied again only when the LEF changes, kept the old timing views.
+The top's ECO stage had repaired on them by then. The new Liberty views and mean arrivals were
+copied into the top's abstract by hand before its closing rounds and final stage, which read
+them; its tree was built and its repair made against arrivals up to 2 ps earlier.

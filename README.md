@@ -69,8 +69,8 @@ Release 1.0 has not been made.
 | channel density | at most 65% | 51.7% and 52.1% | runs/partition_outline.rst |
 | SLVT share | at most 25% of cells | RTL of abe7b37: partition 7.6% at placement. `make signoff` checks both levels' final databases (`make check-final`), which no run has reached yet | runs/rtl_faults.rst |
 | scan chains | 8 per partition, 4 at the top, at most 1,500 flops | RTL of abe7b37: partition 8 chains of at most 1,466 at placement. RTL of cf04e63: partition 8 chains of at most 1,466, shift simulation passes on the routed partition; top 4 chains of at most 1,408 with lockup latches, shift simulation passes all 36 chains of the routed top | runs/partition_signoff.rst, runs/top_route.rst |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 20 of 20 (2 more proved equivalent); top 27 of 30 and 17 of 20 (RTL of commit afcaec1, `make ci` on 631a506) | make ci |
-| line and branch coverage | 90% | partition 100% of lines, 99.57% of branches; top 100% and 99.52% (RTL of commit afcaec1, `make ci` on 631a506) | make ci |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 20 of 20 (2 more proved equivalent); top 27 of 30 and 17 of 20 (RTL of commit afcaec1, `make ci` on d297257) | make ci |
+| line and branch coverage | 90% | partition 100% of lines, 99.57% of branches; top 100% and 99.52% (RTL of commit afcaec1, `make ci` on d297257) | make ci |
 | power | none set | partition 37.4 mW (ECO with scaled estimates and long-net splits), at the workload's activity (typical); top 163.5 mW after its second ECO round, each partition counted with the 37.43 mW of its own run (13.8 mW for the top's own cells) | runs/eco_estimates.rst, runs/top_closing.rst, runs/top_signoff.rst |
 | clock-pin slew | 320 ps in the SDC | partition (ECO with splits and two rounds): no data pin over 320 ps, every clock pin within sign-off's 60 ps at TT; top (after its second ECO round, splits halfway along the route): no data pin over 320 ps (5 pins up to 488.6 ps after its first round), clock slew within its limit | runs/eco_estimates.rst, runs/top_closing.rst |
 | static IR drop | 1.0% partition, 2.0% top | partition 0.35% (VDD) and 0.43% (VSS) in its whole sign-off run (ECO with splits and two rounds); top 0.585% and 0.586% after its second ECO round; the SRAMs' 3 mW each is an estimate | runs/top_closing.rst, runs/eco_estimates.rst |
@@ -111,9 +111,12 @@ the OVERLAP layer (faults of the tools, tried again with signoff 1.6d: the proje
 `make check-outlines` and the flow's place check stand in); the top's surviving mutants, which no
 port can see, only a reset shorter than its minimum could show, or whose outcome the
 specification leaves open; and the partition's hold buffers, which sit nearly all on input-port
-paths. The bench's twelve runs took 81 s at the top and 96 s at the partition in `make ci` on a
-machine that was also placing and routing, over the 40 s that sign-off's function guide asks.
-They have not been timed on a quiet machine.
+paths. The bench's twelve runs took 78 s at the top and 93 s at the partition in `make ci` on
+commit d297257, on a machine that was also routing both levels, over the 40 s that sign-off's
+function guide asks. Each ring access now follows the last response at the earliest edge that
+the interface specification allows (Register ring), which took the simulated cycles from 274,080
+to 230,856; a profile of the simulation put about 90% of its time in the RTL's 256-slot loops, so the bench alone can't
+reach 40 s. The runs have not been timed on a quiet machine.
 
 ## Building
 
