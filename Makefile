@@ -148,7 +148,10 @@ eco-close:
 		pass=$$((pass + 1)); \
 	done
 
-# The rounds must stop on a route log without the stage's reading and on a missing router report.
+# The rounds must stop on a route log without the stage's reading and on a missing router report,
+# and the route mend on a missing database or report and on a router that wrote no new report
+# (tests/cases/route_mend/unreadable.rpt is the report that the mend's script must stop on, run
+# by hand on a routed database since it needs one).
 .PHONY: check-eco-close-case
 check-eco-close-case:
 	mkdir -p $(WORK)/cases
@@ -161,6 +164,15 @@ check-eco-close-case:
 	grep -q '^FAIL eco-close: .*5_eco_drc.rpt is missing' $(WORK)/cases/eco_close_no_report.log
 	grep -q '^FAIL eco-close: no hold reading' $(WORK)/cases/eco_close_no_hold.log
 	@echo "check-eco-close-case: all three cases failed as expected"
+	for case in no_db no_report no_new_report; do \
+		rm -rf $(WORK)/cases/route_mend_$$case && cp -r tests/cases/route_mend/$$case $(WORK)/cases/route_mend_$$case && \
+		! $(MAKE) --no-print-directory route-mend BLOCK=ctr_partition BUILD=$(WORK)/cases/route_mend_$$case ORFS=true \
+			> $(WORK)/cases/route_mend_$$case.log 2>&1 || exit 1; \
+	done
+	grep -q '^FAIL route-mend: .*5_2_route.odb is missing' $(WORK)/cases/route_mend_no_db.log
+	grep -q '^FAIL route-mend: .*5_eco_drc.rpt is missing' $(WORK)/cases/route_mend_no_report.log
+	grep -q '^FAIL route-mend: the router wrote no report' $(WORK)/cases/route_mend_no_new_report.log
+	@echo "check-eco-close-case: the route mend's three cases failed as expected"
 
 # Router violations against an obstruction edge that the closing rounds left are routed again
 # with the via layers beside the edge blocked (flow/lib/route_mend.tcl). The router's new report
