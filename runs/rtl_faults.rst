@@ -342,3 +342,30 @@ the top's abstract, which is copied again only when the LEF changes, kept the ol
 The top's ECO stage had repaired on them by then. The new Liberty views and mean arrivals were
 copied into the top's abstract by hand before its closing rounds and final stage, which read
 them; its tree was built and its repair made against arrivals up to 2 ps earlier.
+
+The partition's steps of ``make signoff`` then ran again on the mended partition, with the final
+and views steps up to date but for the views written again: the SDC freeze, the flow step,
+``signoff run signoff/ctr_partition.toml --record -j 4`` (4,913 s), scan shift, the clock checks
+and the place-stage checks of the final database::
+
+   PASS  routing      6 of 6 items passed, 3803 s
+   PASS  drc          3 of 3 items passed, 4658 s
+   PASS  mutants      2 of 2 items passed, 4913 s
+   figures: ... cell_area_um2=9756.9 wire_length_um=6.1586e+05 power_mw=37.658 period_ns=1
+            setup_slack_ns=0.009118 hold_slack_ns=0.005373 timed_endpoints=49338 ...
+   SIGNOFF PASS ctr_partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup is met by 9.1 ps at SS (``u_leaf_0.head_column[14]`` to ``u_leaf_0.head[31]``) and hold by
+5.4 ps at FF (a scan path within leaf 3), 22.0 ps at SS; static IR drop is 0.77% on VDD and
+0.64% on VSS, and the clock slew at most 46.0 ps. The lock item is not applicable in the release
+clone, which has no copy of the limits beside it; ``signoff run --only lock`` passed at both
+levels in the working checkout. Scan shift passed on all eight chains (at most 1,467 flops). The
+routed partition has 2,133 hold buffers (1,684 after its clock tree, of which 1,500 lie between
+an input port and a register's D), 3.3% of its 65,083 cells without taps and fill
+(``make hold-buffers``).
+
+The top's ECO stage was killed at 21:19 in its detailed route, 52 minutes in, by the kernel's
+out-of-memory killer (17.3 GB resident), while CI (started at 21:08) and the partition's
+sign-off run shared the machine's 47 GB. The step that follows the top's flow in
+``make signoff``, started by a waiter once the flow had ended, ran the top's ``make final``
+again, which began the ECO stage anew from the routed database.

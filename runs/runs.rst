@@ -671,3 +671,13 @@ are empty.
      -
      - 7,694
      - rtl_faults.rst
+   * - partition of afcaec1 in the release run (clean clone of 7702071, brought to f2e9ddb), ECO stage, three closing rounds and the route mend, signed off (SIGNOFF PASS)
+     - ctr_partition
+     - sign-off
+     - +9.1
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 9,756.9
+     - rtl_faults.rst

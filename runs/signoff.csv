@@ -1,18 +1,18 @@
 name,figure,value
 ctr_partition,bench_idle_latency_cycles,10
 ctr_partition,bench_records_per_kilocycle,1000
-ctr_partition,cell_area_um2,9680.71
+ctr_partition,cell_area_um2,9756.88
 ctr_partition,core_area_um2,29478.4
 ctr_partition,die_area_um2,29859.8
 ctr_partition,excepted_endpoints,0
 ctr_partition,exceptions,1
-ctr_partition,hold_slack_ns,0.00763
+ctr_partition,hold_slack_ns,0.005373
 ctr_partition,period_ns,1
-ctr_partition,power_mw,37.4107
-ctr_partition,setup_slack_ns,0.01772
-ctr_partition,synth_cells,61417
-ctr_partition,timed_endpoints,49510
-ctr_partition,wire_length_um,636003
+ctr_partition,power_mw,37.6583
+ctr_partition,setup_slack_ns,0.009118
+ctr_partition,synth_cells,62219
+ctr_partition,timed_endpoints,49338
+ctr_partition,wire_length_um,615860
 ctr_top,bench_idle_latency_cycles,10
 ctr_top,bench_records_per_kilocycle,1000
 ctr_top,cell_area_um2,8344.56

@@ -13,69 +13,70 @@ the time base, recovery steering, the late merge, event counters and the registe
 ![routed partition](doc/images/ctr_partition_routed.png)
 
 The routed partition's GDS (the L with its notch at the south-east), drawn in KLayout's default
-layer colours without text labels by `scripts/gds_picture.py`, from its ECO with scaled estimates
-and long-net splits and the two rounds after it (`runs/eco_estimates.rst`).
+layer colours without text labels by `scripts/gds_picture.py` (1200 pixels wide), from the
+signed-off partition of the RTL of afcaec1 in the release run of `make signoff`
+(`runs/rtl_faults.rst`).
 
 ![routed top](doc/images/ctr_top_routed.png)
 
 The routed top's GDS with the four partitions merged, without the supply straps on M8 and M9
-(`scripts/gds_picture.py GDS PNG 1400 80,85,88,90,98,100,235`), started early on the partition's
+(`scripts/gds_picture.py GDS PNG 1400 80,85,88,90,98,100,235`), of the RTL of cf04e63, started early on the partition's
 global-route abstract and taken through its ECO stage and two further rounds on the partition's
 final views (`runs/top_closing.rst`). The SRAMs are empty cells, as the kit has no layout for
 them.
 
-**The design is not signed off, and no layout of its present RTL has finished.** The RTL is
-frozen at commit afcaec1 (the plan, RTL freeze). It mends six faults: five that simulation at the
-ports found in the RTL of commit cf04e63 (a partition that stopped for good when a late record
-was dropped during a gap release, line B's record dropped beside a venue's first record or a
-skip, a ring response answered normally after `rst_n` asserted, a recovery channel that carried
+**The partition of the present RTL is signed off; the top is not, and the design is not.** The
+RTL is frozen at commit afcaec1 (the plan, RTL freeze). It mends six faults: five that simulation
+at the ports found in the RTL of commit cf04e63 (a partition that stopped for good when a late
+record was dropped during a gap release, line B's record dropped beside a venue's first record or
+a skip, a ring response answered normally after `rst_n` asserted, a recovery channel that carried
 two beats in three cycles into one partition, and drop counts lost above one drop a cycle), and
 one found after the first freeze at abe7b37 by a bench case, in which a late copy of the number
 256 below a released one cleared that number's release mark. Each has a bench case that fails
 without its mend, and the partition has eight ports more, since `event_drop` now carries a count
-(`runs/rtl_faults.rst`). The partition of abe7b37 was placed (setup +7.9 ps, 51.9% utilization),
-routed globally once global routing kept less of M6 in reserve, and routed in detail with no
-violation, and its ECO stage read setup -27.7 ps on the extracted wires before its repair. An
-early top on that partition's clock-tree views built its tree once two stand-ins no longer shared
-a place, and routed globally with no overflow. `make signoff` of the RTL of afcaec1 runs from a
-clean clone of commit 7702071, brought to eebb8cc (the top's clock step) before its top started.
-Its partition has passed its ECO stage with setup +9.1 ps and hold +4.6 ps on the extracted
-wires and one M2 spacing violation that three closing rounds left, and has written its views.
-The partition's sign-off run, the top and flat timing have not yet finished.
+(`runs/rtl_faults.rst`).
 
-Every layout figure in the table below comes from layouts of the RTL of commit cf04e63, or of
-abe7b37 where marked, and is a record of that RTL, not of the present design. On the RTL of
-cf04e63 the partition's whole sign-off run
-gave SIGNOFF PASS in `make signoff` from a clean clone (setup +17.7 ps, hold +7.6 ps). The top,
-started early on the partition's global-route abstract, passed 26 of its checks, with setup
-+22.8 ps and hold +2.3 ps, and missed DRC on 10 M5.S.2 markers at four of the partition's notch
-pins. Flat timing of those two layouts missed hold at the fast corner by 2.0 ps on one path. The
-flow has since moved the notch pins to the wide-strap spacing, which no routed layout carries yet,
-and ends each clock flight in a buffer beside the partition's clock pin, with which flat timing
-of a test top met hold at the fast corner by 1.1 ps (`runs/clean_build.rst`).
-Release 1.0 has not been made.
+`make signoff` of the RTL of afcaec1 runs from a clean clone of commit 7702071, brought to eebb8cc
+(the top's clock step) before its top started and to f2e9ddb for the partition's route mend. Its
+partition went through its ECO stage and three closing rounds with one M2 spacing marker left
+beside the notch keep-out, which the route mend (`make route-mend`) then routed clean. Its whole
+sign-off run gave SIGNOFF PASS, with setup +9.1 ps and hold +5.4 ps, and its scan shift and
+place-stage checks passed. The top's flow was restarted from its global route on the partition's
+views, was killed once by the out-of-memory killer in its ECO stage and began that stage again.
+The top's sign-off, flat timing of the two levels and the four-state reset step have not run on
+this layout, and `runs/checks.csv` still holds the verdicts of the layouts of cf04e63.
+
+The partition's figures in the table below are those of this release run where they name
+afcaec1. The top's layout figures come from the layouts of the RTL of commit cf04e63 and are a
+record of that RTL, not of the present design. There, the top, started early on the partition's
+global-route abstract, passed 26 of its checks, with setup +22.8 ps and hold +2.3 ps, and missed
+DRC on 10 M5.S.2 markers at four of the partition's notch pins, and flat timing of the two levels
+missed hold at the fast corner by 2.0 ps on one path. The flow has since moved the notch pins to
+the wide-strap spacing, which the partition of afcaec1 carries, and ends each clock flight in a
+buffer beside the partition's clock pin, with which flat timing of a test top met hold at the
+fast corner by 1.1 ps (`runs/clean_build.rst`). Release 1.0 has not been made.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | RTL of abe7b37: setup +7.9 ps at placement (ideal clocks), +28.9 ps estimated after its ECO repair. RTL of cf04e63: sign-off (whole, SIGNOFF PASS) in `make signoff` from a clean clone of 1997f2d/3e0ad03 with the new pin rows: setup +17.7 ps, hold +7.6 ps; the earlier signed-off build (ECO and two rounds by hand): +27.1 ps and +6.5 ps | runs/rtl_faults.rst, runs/clean_build.rst, runs/eco_estimates.rst |
-| core clock, top | same | whole sign-off run on the early-started top after its second ECO round, with the partition's final views: setup +22.8 ps, hold +2.3 ps, both modes (after its first round +14.7 and +2.3 ps) | runs/top_closing.rst |
+| core clock, partition | 1.0 GHz at SS 0.63 V 100 C, 5% OCV | RTL of afcaec1: sign-off (whole, SIGNOFF PASS) in the release run of `make signoff`: setup +9.1 ps, hold +5.4 ps (setup -8.5 ps at placement with ideal clocks). RTL of cf04e63: SIGNOFF PASS from a clean clone, setup +17.7 ps, hold +7.6 ps | runs/rtl_faults.rst, runs/clean_build.rst |
+| core clock, top | same | not signed off on the RTL of afcaec1. RTL of cf04e63: whole sign-off run on the early-started top after its second ECO round, with the partition's final views: setup +22.8 ps, hold +2.3 ps, both modes (after its first round +14.7 and +2.3 ps) | runs/top_closing.rst |
 | output rate | 1000 records per kilocycle | 1000 | bench, run workload |
 | latency | at most 13 cycles | 10 | bench, run idle_latency |
-| partition cells | 25,000 estimated, 50,000 planned in the limits | RTL of abe7b37: 11,725 scan flops. RTL of cf04e63: 63,735 placed at sign-off, 11,788 of them scan flops; 1,350 hold buffers after the clock tree and 236 at global route (10,562 and 353 on the old tree) | runs/partition_signoff.rst, runs/partition_clock.rst |
+| partition cells | 25,000 estimated, 50,000 planned in the limits | RTL of afcaec1: 62,219 synthesized, 65,083 at sign-off, 11,729 of them scan flops; 1,684 hold buffers after the clock tree, 2,133 in the routed partition, 1,815 of them between an input port and a register | runs/rtl_faults.rst |
 | top cells (hub) | 14,000 estimated, 28,000 planned in the limits | RTL of cf04e63: 28,783 synthesized, 5,631 flops | runs/top_floorplan.rst |
-| partition utilization | 52% of the L's free area | RTL of abe7b37: 51.9% at placement (9,478 of 18,270 um2). RTL of cf04e63: 51.4% at placement, 52.1% at sign-off, outline 29,860 um2 against the 30,000 um2 goal | runs/partition_outline.rst, runs/partition_signoff.rst |
-| channel density | at most 65% | 51.7% and 52.1% | runs/partition_outline.rst |
-| SLVT share | at most 25% of cells | RTL of abe7b37: partition 7.6% at placement. `make signoff` checks both levels' final databases (`make check-final`), which no run has reached yet | runs/rtl_faults.rst |
-| scan chains | 8 per partition, 4 at the top, at most 1,500 flops | RTL of abe7b37: partition 8 chains of at most 1,466 at placement. RTL of cf04e63: partition 8 chains of at most 1,466, shift simulation passes on the routed partition; top 4 chains of at most 1,408 with lockup latches, shift simulation passes all 36 chains of the routed top | runs/partition_signoff.rst, runs/top_route.rst |
+| partition utilization | 52% of the L's free area | RTL of afcaec1: 51.1% at placement, 53.9% at sign-off (9,839 of 18,270 um2, fill and decap left out); outline 29,860 um2 against the 30,000 um2 goal | runs/rtl_faults.rst, runs/partition_outline.rst |
+| channel density | at most 65% | RTL of afcaec1: 54.1% and 54.7% on the final database, fill and decap left out | runs/rtl_faults.rst |
+| SLVT share | at most 25% of cells | RTL of afcaec1: partition 11.0% on its final database (`make check-final`); the top's final database has not been reached | runs/rtl_faults.rst |
+| scan chains | 8 per partition, 4 at the top, at most 1,500 flops | RTL of afcaec1: partition 8 chains of at most 1,467, shift simulation passes on the signed-off partition. RTL of cf04e63: top 4 chains of at most 1,408 with lockup latches, shift simulation passes all 36 chains of the routed top | runs/rtl_faults.rst, runs/top_route.rst |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 30 of 30 and 20 of 20 (2 more proved equivalent); top 27 of 30 and 17 of 20 (RTL of commit afcaec1, `make ci` on d297257) | make ci |
 | line and branch coverage | 90% | partition 100% of lines, 99.57% of branches; top 100% and 99.52% (RTL of commit afcaec1, `make ci` on d297257) | make ci |
-| power | none set | partition 37.4 mW (ECO with scaled estimates and long-net splits), at the workload's activity (typical); top 163.5 mW after its second ECO round, each partition counted with the 37.43 mW of its own run (13.8 mW for the top's own cells) | runs/eco_estimates.rst, runs/top_closing.rst, runs/top_signoff.rst |
-| clock-pin slew | 320 ps in the SDC | partition (ECO with splits and two rounds): no data pin over 320 ps, every clock pin within sign-off's 60 ps at TT; top (after its second ECO round, splits halfway along the route): no data pin over 320 ps (5 pins up to 488.6 ps after its first round), clock slew within its limit | runs/eco_estimates.rst, runs/top_closing.rst |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.35% (VDD) and 0.43% (VSS) in its whole sign-off run (ECO with splits and two rounds); top 0.585% and 0.586% after its second ECO round; the SRAMs' 3 mW each is an estimate | runs/top_closing.rst, runs/eco_estimates.rst |
-| setup and hold, extracted, flat | met | partition after its two rounds in the top after its second ECO round: func SS setup +5.0 ps, hold +20.9 ps; func FF hold -2.0 ps (1 endpoint); shift SS hold +23.6 ps, FF -2.0 ps (1); after the top's first round -2.9 ps setup and -3.8 ps hold | `make flat-timing FLAT_BUILD=build/flat_timing_r11`, runs/top_closing.rst |
-| DRC, LVS, antennas | clean | partition (ECO with splits and two rounds): LVS passes, DRC passes on its 62 windows, no router violation. Top (after its second ECO round): no router violation, LVS passes; DRC on 270 of 1,350 windows gives 10 M5.S.2 markers; the markers lie at four of the partition's notch pins, 7 nm from its M5 straps, which the flow now avoids but neither level is built with. Antennas N/A (the kit has none) | runs/top_closing.rst |
+| power | none set | RTL of afcaec1: partition 37.66 mW at the workload's activity (typical), 23.3 mW of it the SRAMs' estimate. RTL of cf04e63: top 163.5 mW after its second ECO round, each partition counted with the 37.43 mW of its own run (13.8 mW for the top's own cells) | runs/rtl_faults.rst, runs/top_closing.rst, runs/top_signoff.rst |
+| clock-pin slew | 320 ps in the SDC | RTL of afcaec1: partition within sign-off's electrical and clock items, clock slew at most 46.0 ps. RTL of cf04e63: top (after its second ECO round, splits halfway along the route): no data pin over 320 ps, clock slew within its limit | runs/rtl_faults.rst, runs/top_closing.rst |
+| static IR drop | 1.0% partition, 2.0% top | RTL of afcaec1: partition 0.77% (VDD) and 0.64% (VSS) in its whole sign-off run. RTL of cf04e63: top 0.585% and 0.586% after its second ECO round; the SRAMs' 3 mW each is an estimate | runs/rtl_faults.rst, runs/top_closing.rst |
+| setup and hold, extracted, flat | met | not run on the layouts of afcaec1. RTL of cf04e63: partition after its two rounds in the top after its second ECO round: func SS setup +5.0 ps, hold +20.9 ps; func FF hold -2.0 ps (1 endpoint); shift SS hold +23.6 ps, FF -2.0 ps (1) | `make flat-timing FLAT_BUILD=build/flat_timing_r11`, runs/top_closing.rst |
+| DRC, LVS, antennas | clean | RTL of afcaec1: partition LVS passes, DRC passes on its 62 windows, no router violation after the route mend. RTL of cf04e63: top (after its second ECO round) no router violation, LVS passes; DRC on 270 of 1,350 windows gives 10 M5.S.2 markers at four of the partition's notch pins, 7 nm from its M5 straps, which the pin rows of the partition of afcaec1 avoid; no top has been built on it yet. Antennas N/A (the kit has none) | runs/rtl_faults.rst, runs/top_closing.rst |
 
 Figures from the bench come from `signoff run --only bench,coverage,mutants` on the committed
 RTL and bench. Placement and routing figures rest on the SRAM's abstract and typical-only timing
@@ -99,13 +100,17 @@ the hub's clock against the partitions' mean), moves wire buffers that stand off
 onto it, repairs, splits nets still over the slew limit (at the top halfway along the routed
 wire), and routes again, then runs closing rounds on the routed database while its own reading
 finds a slew violation or hold below zero, or the router has left violations (`make eco-close`,
-also run by hand as `make eco-round`). `make signoff` also runs the place-stage checks (legality,
+also run by hand as `make eco-round`), and last routes again any net that the router left against
+an obstruction edge with the vias on the edge's last track blocked (`make route-mend`). `make signoff` also runs the place-stage checks (legality,
 macros, supplies, SLVT share against 25%) on each level's final database.
 
-Open items stand in `signoff/pending`, each with its figure. Both levels are to be laid out and
-signed off from the frozen RTL, and the top's DRC, its flat hold and the views behind the
-integration notes are known only on the layouts of cf04e63 (see above). No `make signoff` from a
-clean checkout has finished, and release 1.0 has not been made. Also open: the placement check's
+Open items stand in `signoff/pending`, each with its figure. The partition of the frozen RTL is
+signed off; the top is to be laid out on it and signed off, and the top's DRC, its flat hold and
+the views behind the integration notes are known only on the layouts of cf04e63 (see above). No
+`make signoff` from a clean checkout has finished at both levels, and release 1.0 has not been
+made. The top's abstract takes the partition's views again only when the partition's LEF
+changes, so a partition whose timing views change with the same LEF leaves the top's flow on the
+old ones until they are copied by hand (`runs/rtl_faults.rst`). Also open: the placement check's
 padding and sign-off's macro check, which read each partition's bounding box even with its L on
 the OVERLAP layer (faults of the tools, tried again with signoff 1.6d: the project's
 `make check-outlines` and the flow's place check stand in); the top's surviving mutants, which no
