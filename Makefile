@@ -152,23 +152,22 @@ eco-close:
 # and the route mend on a missing database or report and on a router that wrote no new report
 # (tests/cases/route_mend/unreadable.rpt is the report that the mend's script must stop on, run
 # by hand on a routed database since it needs one).
+# Runs make TARGET ($(1)) on each case ($(3)) of tests/cases/FOLDER ($(2)) copied as a build, with
+# ORFS standing in as $(4), and fails unless every case fails.
+target_cases = for case in $(3); do \
+		rm -rf $(WORK)/cases/$(2)_$$case && cp -r tests/cases/$(2)/$$case $(WORK)/cases/$(2)_$$case && \
+		! $(MAKE) --no-print-directory $(1) BLOCK=ctr_partition BUILD=$(WORK)/cases/$(2)_$$case ORFS=$(4) \
+			> $(WORK)/cases/$(2)_$$case.log 2>&1 || exit 1; \
+	done
 .PHONY: check-eco-close-case
 check-eco-close-case:
 	mkdir -p $(WORK)/cases
-	for case in unparsed no_report no_hold; do \
-		rm -rf $(WORK)/cases/eco_close_$$case && cp -r tests/cases/eco_close/$$case $(WORK)/cases/eco_close_$$case && \
-		! $(MAKE) --no-print-directory eco-close BLOCK=ctr_partition BUILD=$(WORK)/cases/eco_close_$$case ORFS=false \
-			> $(WORK)/cases/eco_close_$$case.log 2>&1 || exit 1; \
-	done
+	$(call target_cases,eco-close,eco_close,unparsed no_report no_hold,false)
 	grep -q '^FAIL eco-close: no FLW-0989 reading' $(WORK)/cases/eco_close_unparsed.log
 	grep -q '^FAIL eco-close: .*5_eco_drc.rpt is missing' $(WORK)/cases/eco_close_no_report.log
 	grep -q '^FAIL eco-close: no hold reading' $(WORK)/cases/eco_close_no_hold.log
 	@echo "check-eco-close-case: all three cases failed as expected"
-	for case in no_db no_report no_new_report; do \
-		rm -rf $(WORK)/cases/route_mend_$$case && cp -r tests/cases/route_mend/$$case $(WORK)/cases/route_mend_$$case && \
-		! $(MAKE) --no-print-directory route-mend BLOCK=ctr_partition BUILD=$(WORK)/cases/route_mend_$$case ORFS=true \
-			> $(WORK)/cases/route_mend_$$case.log 2>&1 || exit 1; \
-	done
+	$(call target_cases,route-mend,route_mend,no_db no_report no_new_report,true)
 	grep -q '^FAIL route-mend: .*5_2_route.odb is missing' $(WORK)/cases/route_mend_no_db.log
 	grep -q '^FAIL route-mend: .*5_eco_drc.rpt is missing' $(WORK)/cases/route_mend_no_report.log
 	grep -q '^FAIL route-mend: the router wrote no report' $(WORK)/cases/route_mend_no_new_report.log

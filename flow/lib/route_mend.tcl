@@ -83,7 +83,9 @@ proc free_window {strip marker} {
   return [list [expr {max($sx0, $mx0 - $span)}] [expr {$sy0 - $reach}] [expr {min($sx1, $mx1 + $span)}] [expr {$sy1 + $reach}]]
 }
 
-# Signal nets other than clocks with a wire on one of the layers inside one of the windows.
+# Signal nets other than clocks with a wire on one of the layers inside one of the windows. The
+# walk over the wires is that of nets_over in flow/lib/eco_route.tcl, which is an input of the ECO
+# stage: moving it into a shared file would run both levels' ECO stages again.
 proc nets_in_windows {windows} {
   set found {}
   set path_itr [odb::new_dbWirePathItr]
