@@ -362,7 +362,10 @@ clone, which has no copy of the limits beside it; ``signoff run --only lock`` pa
 levels in the working checkout. Scan shift passed on all eight chains (at most 1,467 flops). The
 routed partition has 2,133 hold buffers (1,684 after its clock tree, of which 1,500 lie between
 an input port and a register's D), 3.3% of its 65,083 cells without taps and fill
-(``make hold-buffers``).
+(``make hold-buffers``). The clock checks passed (clock slew at most 107.4 ps against 320 ps at
+TT in shift mode, mean register arrival 224.8 ps), and so did the place-stage checks of the
+final database: 65,083 cells, 11.0% of them SLVT, 53.9% of the free area, channels of 54.1% and
+54.7%.
 
 The top's ECO stage was killed at 21:19 in its detailed route, 52 minutes in, by the kernel's
 out-of-memory killer (17.3 GB resident), while CI (started at 21:08) and the partition's
