@@ -387,7 +387,8 @@ clock. The flow times their paths with a multicycle of 10 ``clk`` cycles (9 for 
 ``ring_clk`` with a bound of 10 ns, which holds only for a control that changes at that rate.
 Sign-off holds both at their mode's values.
 
-Each partition stitches its 11,725 scan flops into eight chains of at most 1,466 flops
+Each partition stitches its 11,729 scan flops into eight chains of at most 1,467 flops, and the
+project's shift simulation passed all eight on the signed-off partition of the RTL of afcaec1
 (runs/rtl_faults.rst). The project's shift simulation passed all 36 chains of the
 first routed top (runs/top_signoff.rst), and no run of it on the layout behind the views is
 recorded. The scan flops have only an inverted output, so a chain may invert its data between input
