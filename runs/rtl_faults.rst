@@ -372,3 +372,10 @@ out-of-memory killer (17.3 GB resident), while CI (started at 21:08) and the par
 sign-off run shared the machine's 47 GB. The step that follows the top's flow in
 ``make signoff``, started by a waiter once the flow had ended, ran the top's ``make final``
 again, which began the ECO stage anew from the routed database.
+
+The restarted ECO stage of the top repaired on the old abstract views and routed every net again
+along the kept guides. On its extracted wires it then read setup +17.9 ps and hold +4.0 ps at SS,
+hold +4.6 ps at FF, no router violation and two slew violations. The first closing round left one
+slew violation (hold +4.1 ps). The second round was routing when this record was written. The
+top's final database, its sign-off, flat timing and the four-state reset step have not been run
+on this layout.

@@ -43,6 +43,8 @@ beside the notch keep-out, which the route mend (`make route-mend`) then routed 
 sign-off run gave SIGNOFF PASS, with setup +9.1 ps and hold +5.4 ps, and its scan shift and
 place-stage checks passed. The top's flow was restarted from its global route on the partition's
 views, was killed once by the out-of-memory killer in its ECO stage and began that stage again.
+Its ECO route then read setup +17.9 ps and hold +4.0 ps on the extracted wires, with no router
+violation and two slew violations, one of them left after the first closing round.
 The top's sign-off, flat timing of the two levels and the four-state reset step have not run on
 this layout, and `runs/checks.csv` still holds the verdicts of the layouts of cf04e63.
 
