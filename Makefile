@@ -330,13 +330,17 @@ $(RESULTS)/1_synth.odb: $(WORK)/ports/ctr_partition.v $(WORK)/ports/ctr_partitio
 
 ifeq ($(PARTITION_STAGE),6_final)
 # A routed partition gives the top its hand-off views.
+# The abstract is taken again when the LEF, a Liberty view or a mean clock arrival changes: the
+# views keep their dates when written again unchanged.
 PARTITION_VIEWS := $(abspath $(PARTITION_BUILD))/views
-$(PARTITION_VIEWS)/ctr_partition.lef:
+PARTITION_TIMING_VIEWS := $(foreach corner,fast typical slow,\
+	$(addprefix $(PARTITION_VIEWS)/ctr_partition_$(corner).,lib clock))
+$(PARTITION_VIEWS)/ctr_partition.lef $(PARTITION_TIMING_VIEWS) &:
 	$(MAKE) --no-print-directory views BLOCK=ctr_partition BUILD=$(PARTITION_BUILD)
 
-$(ABSTRACT)/ctr_partition.lef: $(PARTITION_VIEWS)/ctr_partition.lef
+$(ABSTRACT)/ctr_partition.lef: $(PARTITION_VIEWS)/ctr_partition.lef $(PARTITION_TIMING_VIEWS)
 	@mkdir -p $(ABSTRACT)
-	cp $(foreach corner,fast typical slow,$(addprefix $(PARTITION_VIEWS)/ctr_partition_$(corner).,lib clock)) $(ABSTRACT)
+	cp $(PARTITION_TIMING_VIEWS) $(ABSTRACT)
 	cp $< $@
 	if [ -f $(RESULTS)/1_2_yosys.v ]; then $(ORFS) do-1_synth; fi
 else

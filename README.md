@@ -110,9 +110,8 @@ Open items stand in `signoff/pending`, each with its figure. The partition of th
 signed off; the top is to be laid out on it and signed off, and the top's DRC, its flat hold and
 the views behind the integration notes are known only on the layouts of cf04e63 (see above). No
 `make signoff` from a clean checkout has finished at both levels, and release 1.0 has not been
-made. The top's abstract takes the partition's views again only when the partition's LEF
-changes, so a partition whose timing views change with the same LEF leaves the top's flow on the
-old ones until they are copied by hand (`runs/rtl_faults.rst`). Also open: the placement check's
+made. The top's abstract takes the partition's views again when its LEF, a Liberty view or a
+mean clock arrival changes, and the top's flow then starts again from its floorplan. Also open: the placement check's
 padding and sign-off's macro check, which read each partition's bounding box even with its L on
 the OVERLAP layer (faults of the tools, tried again with signoff 1.6d: the project's
 `make check-outlines` and the flow's place check stand in); the top's surviving mutants, which no
