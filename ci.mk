@@ -134,3 +134,4 @@ signoff-top:
 	@$(call step,outlines ctr_top,$(MAKE) --no-print-directory check-outlines BLOCK=ctr_top > $(CHECKS)/top_outlines.log 2>&1)
 	@$(call step,final placement and slvt ctr_top,$(MAKE) --no-print-directory check-final BLOCK=ctr_top > $(CHECKS)/top_final_place.log 2>&1)
 	@$(call step,scan shift ctr_top,$(MAKE) --no-print-directory scan-shift BLOCK=ctr_top > $(CHECKS)/top_scan.log 2>&1)
+	@$(call step,views ctr_top,$(MAKE) --no-print-directory views BLOCK=ctr_top > $(CHECKS)/top_views.log 2>&1)

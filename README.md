@@ -137,7 +137,7 @@ the protocol models (installed by `make model`). The repository builds from its 
 | `make route-mend BLOCK=...` | run by the ECO stage after its closing rounds: router violations against an obstruction edge are routed again with the via cuts on the last track beside the edge blocked, together with the other signal nets' wires beside that track (`flow/lib/route_mend.tcl`); on a routed database by hand, it is followed by `make orfs-do-5_3_fillcell orfs-do-5_route orfs-do-5_route.sdc orfs-do-finish orfs-do-gds` |
 | `make eco-round BLOCK=... ECO_...=...`, `make check-eco-close-case` | a further ECO round on a level's routed database, with the round's settings on make's command line (`ECO_ROUTE_ALL=0` routes again only the nets that it touches and those with router violations); the closing rounds' three fault cases |
 | `make views BLOCK=ctr_partition`, `make views BLOCK=ctr_top`, `make check-views-case` | the hand-off views from the final database into `BUILD/views`: GDS, LEF (the partition's with its L), Liberty at the slow, typical and fast corners (one corner a session, without the port driver, checked to be in corner order), netlist, SPEF at each corner and SDC of each mode (`func`, `shift`); the top's also carry the partition's netlist and SPEF from the views of `PARTITION_BUILD`; the case stops a partition view whose outline has lost its L |
-| `make signoff` | both levels to GDS at 8 threads, `signoff run` whole at each level (the partition's beside the top's flow), the project's own checks, and `runs/signoff.csv` (written by sign-off) and `runs/checks.csv` |
+| `make signoff` | both levels to GDS at 8 threads with their hand-off views, `signoff run` whole at each level (the partition's beside the top's flow), the project's own checks, and `runs/signoff.csv` (written by sign-off) and `runs/checks.csv` |
 | `make check-final BLOCK=...` | the place-stage checks (legality with each partition's padding markers left out, macros, supplies, SLVT share, and on the partition the SRAM channels' density, with fill and decap cells left out of the areas) on the level's final database, run by `make signoff` |
 | `make check-floorplan BLOCK=ctr_partition`, `make check-cases` | the floorplan and scan target check (outline, SRAMs, channels, pin sides, tracks and clearance from supply wires, utilization, scan chains), and the fault cases of the place and floorplan checks |
 | `make flat-timing`, `make rebudget` | flat setup and hold over both levels with the partition's SPEF by instance, and the table of port budgets before and after |
