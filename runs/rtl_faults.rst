@@ -379,3 +379,54 @@ hold +4.6 ps at FF, no router violation and two slew violations. The first closi
 slew violation (hold +4.1 ps). The second round was routing when this record was written. The
 top's final database, its sign-off, flat timing and the four-state reset step have not been run
 on this layout.
+
+Release run on a new machine
+----------------------------
+
+The build folder of the runs above was lost with the machine that held it. ``make signoff`` was
+started again from a clean clone of commit 23fb87b, brought to 97b657f (the top's views step)
+before its top steps began. Its partition steps repeat the earlier release run figure for figure,
+at the same eight threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (start)
+     - reading
+   * - clock tree (07:55)
+     - 1,684 hold buffers
+   * - detailed route (08:24 to 09:05)
+     - 0 violations
+   * - ECO repair and every net routed again (09:05 to 10:12)
+     - before routing +23.5 ps setup, +10.0 ps hold (fast); routed +9.1 ps setup, +4.6 ps hold
+       (fast), 0 slew violations, one router violation
+   * - three closing rounds (10:12 to 11:45)
+     - each left the same M2 spacing marker at the notch keep-out, setup +9.1 ps, hold +4.6 ps
+   * - route mend, fill, GDS, views (to 11:52)
+     - 0 router violations; mean register arrival 259.1 ps (SS), 207.2 ps (TT), 176.8 ps (FF)
+
+``signoff run signoff/ctr_partition.toml --record -j 4`` on that partition::
+
+   figures: ... cell_area_um2=9756.9 wire_length_um=6.1586e+05 power_mw=37.658 period_ns=1
+            setup_slack_ns=0.009118 hold_slack_ns=0.005373 timed_endpoints=49338 ...
+   SIGNOFF PASS ctr_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The clone stood beside the project's copy of the limits, so the lock item ran in it and passed.
+The figures written to ``runs/signoff.csv`` are the same as the earlier run's. Scan shift (eight
+chains, at most 1,467 flops), the clock checks and the place-stage checks of the final database
+passed (65,083 cells, 11.0% SLVT, 53.9% of the free area, channels of 54.1% and 54.7%), and
+``make hold-buffers`` on the final database counts 2,133 hold buffers, as before.
+
+The top's flow began on the partition's final views at 11:53, through the Makefile's abstract
+rule. Its clock tree took 6,287 hold buffers and global route 276. The routed top read setup
++10.7 ps, hold -4.0 ps (fast) and two slew violations after its ECO stage (13:56). The first
+closing round left setup +10.7 ps, hold +0.1 ps (slow) and +5.4 ps (fast), and one slew
+violation. The second round was routing at 14:30, when this record was written, and it ends with
+the session. The top's final database, its sign-off, flat timing and the four-state reset step
+have not run on this layout.
+
+The three closing rounds of the partition each routed the one marked net again into the same
+marker (via counts of 873,201 and 873,179 after rounds one and two, against 873,087 before), and
+took about 90 minutes that the route mend then made good in minutes. The rounds are not
+idempotent, so stopping them early would change the signed-off layout, and the rounds were left
+as they are.

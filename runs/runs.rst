@@ -681,3 +681,23 @@ are empty.
      - 0
      - 9,756.9
      - rtl_faults.rst
+   * - partition of afcaec1 in the release run on a new machine (clean clone of 23fb87b, brought to 97b657f), signed off (SIGNOFF PASS, 28 items)
+     - ctr_partition
+     - sign-off
+     - +9.1
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 9,756.9
+     - rtl_faults.rst
+   * - top of afcaec1 in the same release run, after its ECO stage and first closing round (stopped by the session's end in its second)
+     - ctr_top
+     - ECO stage
+     - +10.7
+     - 0
+     - +0.1
+     - 0
+     - 0
+     -
+     - rtl_faults.rst

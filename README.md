@@ -36,17 +36,18 @@ one found after the first freeze at abe7b37 by a bench case, in which a late cop
 without its mend, and the partition has eight ports more, since `event_drop` now carries a count
 (`runs/rtl_faults.rst`).
 
-`make signoff` of the RTL of afcaec1 runs from a clean clone of commit 7702071, brought to eebb8cc
-(the top's clock step) before its top started and to f2e9ddb for the partition's route mend. Its
-partition went through its ECO stage and three closing rounds with one M2 spacing marker left
-beside the notch keep-out, which the route mend (`make route-mend`) then routed clean. Its whole
-sign-off run gave SIGNOFF PASS, with setup +9.1 ps and hold +5.4 ps, and its scan shift and
-place-stage checks passed. The top's flow was restarted from its global route on the partition's
-views, was killed once by the out-of-memory killer in its ECO stage and began that stage again.
-Its ECO route then read setup +17.9 ps and hold +4.0 ps on the extracted wires, with no router
-violation and two slew violations, one of them left after the first closing round.
-The top's sign-off, flat timing of the two levels and the four-state reset step have not run on
-this layout, and `runs/checks.csv` still holds the verdicts of the layouts of cf04e63.
+`make signoff` of the RTL of afcaec1 last ran from a clean clone of commit 23fb87b, brought to
+97b657f before its top steps began. Its partition went through its ECO stage and three closing
+rounds with one M2 spacing marker left beside the notch keep-out, which the route mend
+(`make route-mend`) then routed clean. Its whole sign-off run gave SIGNOFF PASS (28 items), with
+setup +9.1 ps and hold +5.4 ps, and its scan shift, clock and place-stage checks passed, all
+figure for figure as in the run before it. The top's flow, on the partition's final views, read
+setup +10.7 ps and hold +0.1 ps on its extracted wires after its first closing round, with one
+slew violation, and its second round was stopped by the end of the machine's session. The top's
+final database, its sign-off, flat timing of the two levels and the four-state reset step have
+not run on this layout. No `runs/checks.csv` has been written, as no `make signoff` has reached
+its end. The top's hand-off views, GDS and picture are those of the RTL of cf04e63, which carry
+the five faults that afcaec1 mends (`runs/rtl_faults.rst`).
 
 The partition's figures in the table below are those of this release run where they name
 afcaec1. The top's layout figures come from the layouts of the RTL of commit cf04e63 and are a
